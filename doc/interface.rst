@@ -228,6 +228,9 @@ Special descriptors
      - none
      - ``cmp_fault = 1``, ``cmp_elem = vstart[7:0]``, sets ``ERROR.desc``
 
+Where several rows apply, the first one holds. A misaligned base with
+``vl = 0``, for example, completes without a fault.
+
 Lines, credits and faults
 -------------------------
 

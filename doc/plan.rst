@@ -276,3 +276,177 @@ Register port: ``ctrl_pause`` out, and in the status and event signals
 ``st_count``, ``desc_count``, ``credits``, ``idle``, ``ev_walk``, ``ev_desc``,
 ``ev_fault_err``, ``ev_credit_err``, ``ev_line``, ``ev_store``, ``ev_fault``,
 ``ev_beat``.
+
+Throughput and bank map
+-----------------------
+
+NB banks take at most NB words a cycle, so a beat that touches ``W`` words of
+8 bytes is owed ``min(1, NB/W)`` beats a cycle. A store meets this rule when
+its beats take no more cycles than the sum of ``max(1, W/NB)`` over its beats.
+Under the write schedule a beat takes ``L`` cycles, the largest number of its
+written words in one bank. For every E, nf and legal ``base mod 8`` we take a
+full register store (``vstart = 0``, ``vl = VLMAX``), try every ``d`` from 0 to
+``NB - 8`` and every ``c0`` from 0 to ``NB - 1``, and keep the pair with the
+fewest cycles, then the smallest worst beat. The pair ``d = 0``, ``c0 = 0`` is
+kept unless another is strictly better. Every figure in this section is printed
+by ``python3 model/ssi_model.py banks``.
+
+As an example, E = 1, nf = 2 and ``base mod 8 = 4`` touches 17 words in every
+beat. The rule asks for 16/17 = 0.94 beats a cycle, but 17 words on 16 banks
+need two passes, so the design runs at 0.50.
+
+Rates with 16 banks
+~~~~~~~~~~~~~~~~~~~
+
+Beats a cycle over the whole store, by E (rows), nf and ``base mod 8``
+(columns). A star marks a case below the rule, and a dash a base that is not a
+multiple of E.
+
+=  ==  =====  =====  =====  =====  =====  =====  =====  =====
+E  nf  0      1      2      3      4      5      6      7
+=  ==  =====  =====  =====  =====  =====  =====  =====  =====
+1  1   1.00   1.00   1.00   1.00   1.00   1.00   1.00   1.00
+1  2   1.00   0.67*  0.50*  0.50*  0.50*  0.50*  0.50*  0.67*
+1  3   0.50*  0.50*  0.50*  0.50*  0.50*  0.50*  0.50*  0.50*
+1  4   0.50   0.44*  0.40*  0.36*  0.33*  0.36*  0.40*  0.44*
+1  5   0.33*  0.33*  0.33*  0.33*  0.33*  0.33*  0.33*  0.33*
+1  6   0.33   0.32*  0.30*  0.30*  0.30*  0.30*  0.30*  0.32*
+1  7   0.25*  0.25*  0.25*  0.25*  0.25*  0.25*  0.25*  0.25*
+1  8   0.25   0.25   0.25   0.25   0.25   0.25   0.25   0.25
+2  1   1.00   -      1.00   -      1.00   -      1.00   -
+2  2   1.00   -      0.67*  -      0.50*  -      0.67*  -
+2  3   0.50*  -      0.50*  -      0.50*  -      0.50*  -
+2  4   0.50   -      0.50   -      0.50   -      0.50   -
+2  5   0.33*  -      0.33*  -      0.33*  -      0.33*  -
+2  6   0.50   -      0.50   -      0.50   -      0.50   -
+2  7   0.34*  -      0.34*  -      0.34*  -      0.34*  -
+2  8   0.50   -      0.47*  -      0.44*  -      0.47*  -
+4  1   1.00   -      -      -      1.00   -      -      -
+4  2   1.00   -      -      -      1.00   -      -      -
+4  3   0.50*  -      -      -      0.50*  -      -      -
+4  4   1.00   -      -      -      0.80*  -      -      -
+4  5   0.50*  -      -      -      0.50*  -      -      -
+4  6   1.00   -      -      -      1.00   -      -      -
+4  7   0.52*  -      -      -      0.52*  -      -      -
+4  8   1.00   -      -      -      0.89*  -      -      -
+8  1   1.00   -      -      -      -      -      -      -
+8  2   1.00   -      -      -      -      -      -      -
+8  3   1.00   -      -      -      -      -      -      -
+8  4   1.00   -      -      -      -      -      -      -
+8  5   1.00   -      -      -      -      -      -      -
+8  6   1.00   -      -      -      -      -      -      -
+8  7   1.00   -      -      -      -      -      -      -
+8  8   1.00   -      -      -      -      -      -      -
+=  ==  =====  =====  =====  =====  =====  =====  =====  =====
+
+The pairs that differ from ``d = 0``, ``c0 = 0`` are below. ``ssi_pkg::map_params``
+returns 0 for both in every other case, including the illegal bases.
+
+=  ==  =============  =  ==
+E  nf  base mod 8     d  c0
+=  ==  =============  =  ==
+2  7   0              1  4
+2  7   2, 4, 6        1  3
+2  8   0, 2, 4        1  0
+2  8   6              1  15
+4  4   0, 4           1  0
+4  7   0              1  3
+4  7   4              1  2
+4  8   0, 4           1  0
+8  4   0              1  0
+8  8   0              1  0
+=  ==  =============  =  ==
+
+Missed cases
+~~~~~~~~~~~~
+
+With 16 banks, 49 of the 120 cases meet the rule. The 71 misses have one of two
+causes. In the pass cases a beat of ``W`` words takes ``ceil(W/16)`` passes
+where the rule allows ``W/16`` cycles, and no choice of ``d`` or ``c0`` helps.
+In the map cases the skew cannot spread the words of some beats evenly, because
+the beat spans three rows or its word stride does not fit the bank count, so
+``L`` exceeds ``ceil(W/16)``.
+
+=  ==  ==========  ======  ============  ============  =====
+E  nf  base mod 8  W       rule          design        cause
+=  ==  ==========  ======  ============  ============  =====
+1  2   1 to 7      17      0.94 to 0.97  0.50 to 0.67  pass
+1  3   0 to 7      24, 25  0.64 to 0.67  0.50          pass
+1  4   1 to 7      33      0.48 to 0.50  0.33 to 0.44  pass
+1  5   0 to 7      40, 41  0.39 to 0.40  0.33          pass
+1  6   1 to 7      49      0.33          0.30 to 0.32  pass
+1  7   0 to 7      56, 57  0.28 to 0.29  0.25          pass
+2  2   2, 4, 6     17      0.94 to 0.97  0.50 to 0.67  pass
+2  3   0, 2, 4, 6  24, 25  0.66 to 0.67  0.50          pass
+2  5   0, 2, 4, 6  32      0.50          0.33          map
+2  7   0, 2, 4, 6  32      0.50          0.34          map
+2  8   2, 4, 6     32      0.50          0.44 to 0.47  map
+4  3   0, 4        16      1.00          0.50          map
+4  4   4           16      1.00          0.80          map
+4  5   0, 4        16      1.00          0.50          map
+4  7   0, 4        16      1.00          0.52          map
+4  8   4           16      1.00          0.89          map
+=  ==  ==========  ======  ============  ============  =====
+
+Note that the table is searched with ``vstart = 0``. A store with a nonzero
+``vstart`` counts its words from ``F0``, whose offset in its word and whose
+place in the first beat differ from the full register, so it can run below
+these figures.
+
+Bank count
+~~~~~~~~~~
+
+Every 64-bit case is met for every bank count from 14 to 20, and no bank count
+in that range meets every 32-bit case. With 14 or 15 banks the 16 words of an
+E = 4 beat with two or more fields always take two passes.
+
+==  ================  ===============  ===============
+NB  cases met of 120  E = 4 met of 16  E = 8 met of 8
+==  ================  ===============  ===============
+14  23                2                8
+15  22                2                8
+16  49                8                8
+17  42                10               8
+18  40                8                8
+19  42                10               8
+20  47                14               8
+==  ================  ===============  ===============
+
+Other write mechanisms
+~~~~~~~~~~~~~~~~~~~~~~
+
+We also estimated three mechanisms that the schedule leaves out, at 16 banks.
+Each is given its own best ``d`` and ``c0``, and its rate is taken over a
+stream of copies of the same store, so that a queue or an overlap can carry
+work from one store into the next.
+
+* Combining (a) writes each word once, in the pass of the beat that brings its
+  last byte, and holds the partial words until then.
+* Bank queues (b) give each bank two entries that the SRAM drains at one word a
+  cycle.
+* Overlap (c) lets the next beat's first words use the banks that the current
+  beat leaves idle in its last pass.
+
+A bank queue fed by a single crossbar slot per bank changes no rate at all,
+because the bank still takes one word a cycle. The figures for (b) therefore
+assume two words into a bank per cycle, which needs a second crossbar slot.
+Costs count one cell per flop or mux bit and take the crossbar at about 44k
+cells. Combining needs up to four open words per bank (E = 1 with nf of 6 to 8,
+and E = 2 with nf of 7 and 8).
+
+==========  ================  ===========  =================================================================
+mechanism   cases met of 120  added cells  assumption
+==========  ================  ===========  =================================================================
+none        49                0
+a           106               9.6k         4 staging words per bank, each 78 flops and 72 merge mux bits
+b           56                49k          2 entries of 78 flops per bank, input muxes, second crossbar slot
+c           65                46k          second beat and lane decode register, 128-input byte slots
+a and c     120               55k          a plus c
+a, b and c  120               104k         a plus b plus c
+==========  ================  ===========  =================================================================
+
+Combining and overlap together meet every case, at roughly the cell count
+estimated for the whole block. No mechanism alone meets every 32-bit case.
+Combining alone leaves E = 4 with nf = 3, 5 and 7 at 0.75 to 0.93. Queues alone
+leave E = 4 with nf = 4 at base 4 (0.94) and nf = 7 (0.82). Overlap alone
+leaves the same two at 0.94 and 0.85.

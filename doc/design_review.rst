@@ -1,0 +1,203 @@
+Caracas-SSI design review
+=========================
+
+The plan was reviewed against the requirements before the RTL was written, by
+working concrete cases through it. A second round of cases was taken later.
+Each row gives the failing case, its severity, what the design does about it
+and the test or run that covers it. Run names are the testbench's plusargs
+(``test=faults`` and so on), ``make model`` runs the Murphi models, and
+``model`` commands are those of the reference model.
+
+Limits, errors and resets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - With nf = 8 and E = 8 a fault for line 2 returns while lines 3 and 4
+       are already offered and lines 5 to 8 sit in drain registers. Without a
+       squash of those registers younger data of a faulted store reaches
+       memory, and a fault that follows its line's credit can arrive after
+       the completion.
+     - high
+     - The registered fault is looked up in the sent-line queue and, in the
+       next cycle, clears every younger line of that store in the drain
+       stages and never picks its unpicked lines, refunding credits taken at
+       the pick. From the third cycle after ``flt_valid`` no younger line is
+       offered, and the store queue drops those offered before. A fault comes
+       no later than its line's credit.
+     - ``make model`` (both models), ``test=faults``
+   * - L2
+     - Rows freed only when every word was read leak for a faulted store, a
+       short store and an all-masked line, and the ring deadlocks after about
+       52 rows.
+     - high
+     - Rows are allocated per store and freed in store order once all its
+       beats are decoded and every line has been read, dropped or squashed.
+       Nothing waits on a word that is never read.
+     - ``make model`` (drain model, each row freed once, no deadlock),
+       ``model ring``, ``test=ring``
+   * - L3
+     - One credit free and four finished lines: four picks in a row all see
+       the credit when the count is kept at the port.
+     - high
+     - The count lives at the pick: count plus registered ``ln_credit``, minus
+       the pick, plus refunds, within 0 to 8.
+     - ``make model`` (drain model), ``test=credits``
+   * - L4
+     - A reset register behind a gate that is off during reset keeps its
+       value. A registered ready can still be high in the first reset cycle.
+       A mid-traffic reset sets credits to 8 while lines are still in the
+       store queue.
+     - medium
+     - Only datapath registers without reset sit behind gates, and every
+       gate's enable is forced on during reset. Ready and acknowledge outputs
+       are ANDed with ``rst_n``. The block and the store queue are reset
+       together. The minimum reset (two cycles) follows from the registered
+       reset.
+     - ``test=reset``, the four-state reset simulation
+   * - L5
+     - With nf = 8 and E = 8 one beat finishes eight lines, and one line port
+       can't offer all of them by t+8.
+     - medium
+     - The interface states both bounds: t+8 for a line not held by a credit,
+       a bank conflict or an older line, and t+8+(k-1) for the k-th line
+       finished by one beat. The README lists the literal reading as
+       unreachable. ``line_latency_max`` and ``line_wait_max`` report both.
+     - ``test=workload`` (FIGURE lines), ``test=banks``
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - At the centre cut of the crossbar band about 2,480 horizontal tracks
+       were needed against about 1,160 after the routing adjustment.
+     - high
+     - The read selection is eight line-word buses, the read return may run on
+       M6 over the SRAMs, and the plan gives a track budget per band from
+       which the band heights are sized.
+     - the plan's track budget, global-route congestion of the placement runs
+   * - B2
+     - The crossbar alone is about 44,000 cells, so the first 6,500 um2 of
+       standard cells was too small.
+     - medium
+     - The outline comes from the first synthesis at 46% utilization, and the
+       planned size is corrected with the measured count.
+     - runs/ synthesis records
+   * - B3
+     - About 2,700 control flops don't fit under the control pin segment.
+     - medium
+     - A control column in the centre, from the control pins to the north
+       edge, between the two halves of the banks.
+     - floorplan script, placed density map
+   * - B4
+     - The 32 SRAM clock pins left off the register tree made a leaf 88 ps
+       late with a 237 ps slew.
+     - high
+     - The SRAM clock pins are tree sinks from the first clock-tree run and
+       their arrival is measured against their registers.
+     - clock-tree report (from the first routed run)
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - RGB floats (E = 4, nf = 3) touch 16 words in a span of 23, so with any
+       map three banks take two words and the beat takes two cycles.
+     - high
+     - Not fixed in this design. The model's search sets the skew table, and
+       write combining and bank queues are evaluated with their cost in the
+       plan. The cases still missed are listed with their rates.
+     - ``model banks``, ``test=workload`` (``throughput_pct``)
+   * - O2
+     - Beats wider than the banks (8- and 16-bit elements with several
+       fields) written in whole cycles reach 0.50 where the rule asks 0.67.
+     - high
+     - Not fixed in this design (no overlap of beats). Listed misses with
+       their rates.
+     - ``model banks``, ``test=workload``
+   * - O3
+     - One-beat stores held their sequencer slot until the mask merge and ran
+       at 50%.
+     - medium
+     - A descriptor leaves the sequencer when its last beat is decoded, and
+       masks, counts and completion state live in the eight-entry store
+       table.
+     - ``test=workload`` (one-beat and two-beat stores)
+   * - O4
+     - At 14 or 15 banks every 32-bit beat with nf of 2 or more touches more
+       words than there are banks.
+     - medium
+     - NUM_BANKS is chosen as the plan says, from the model's table and the
+       synthesis counts.
+     - ``model banks``, runs/ synthesis records
+   * - O5
+     - A one-line store never reads half of its row, so a row freed on every
+       word read never frees.
+     - medium
+     - As L2, rows are freed per store.
+     - as L2
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 16 banks, credits withheld, rows 1 to 63 hold undrained lines. A store
+       with E = 8, nf = 8, vl = 1 gets one row, but its beats carry elements
+       2 to 7, whose bytes would land in rows 1 to 3 and overwrite the oldest
+       store's waiting data.
+     - high
+     - Already excluded: only bytes of active elements (``vstart <= e < vl``
+       and the mask) are written, so no write leaves the store's own rows.
+     - ``test=ring``
+   * - R2
+     - Line 2's fault comes back first, then line 0 faults. Keeping the first
+       fault completes with ``cmp_elem = 2`` and element 0 is never stored.
+     - high
+     - The recorded fault is the one on the oldest line, by distance from the
+       store's first line, and a later fault on an older line replaces it.
+     - ``test=faults`` (two faults in either order), ``make model``
+   * - R3
+     - Line A of store 0 waits in the store queue while B and C of store 1
+       follow. B faults, C is dropped and its credit returned at once. A bare
+       credit pulse is then taken as A's, store 0 completes, and A's later
+       fault is lost.
+     - high
+     - The interface requires credits in the order lines were sent, with
+       dropped lines keeping their place, and the sent-line queue assigns
+       each credit to the oldest sent line.
+     - ``make model`` (message model), ``test=faults``

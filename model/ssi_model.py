@@ -1,0 +1,778 @@
+#!/usr/bin/env python3
+"""Reference model of the segment store interleaver, with the bank map search."""
+
+import argparse
+import multiprocessing
+import os
+import random
+import sys
+from collections import deque
+from fractions import Fraction
+
+LANES = 64
+ROWS = 64
+CREDITS = 8
+NUM_BANKS = 16
+BANK_RANGE = range(14, 21)
+REGISTER_BYTES = 256
+
+
+# Descriptors
+
+def encode_descriptor(desc):
+    value = desc["base"] & ((1 << 48) - 1)
+    value |= (desc["nf"] - 1) << 48
+    value |= {1: 0, 2: 1, 4: 2, 8: 3}[desc["esize"]] << 51
+    value |= desc["vl"] << 53
+    value |= desc["vstart"] << 62
+    value |= desc.get("vm", 0) << 71
+    value |= desc["tag"] << 72
+    return value
+
+
+def decode_descriptor(value):
+    if isinstance(value, dict):
+        return dict(value)
+    return {
+        "base": value & ((1 << 48) - 1),
+        "nf": ((value >> 48) & 7) + 1,
+        "esize": 1 << ((value >> 51) & 3),
+        "vl": (value >> 53) & 0x1FF,
+        "vstart": (value >> 62) & 0x1FF,
+        "vm": (value >> 71) & 1,
+        "tag": (value >> 72) & 0x3F,
+    }
+
+
+class Store:
+    """One store with the quantities derived from its descriptor."""
+
+    def __init__(self, desc):
+        d = decode_descriptor(desc)
+        self.base = d["base"]
+        self.nf = d["nf"]
+        self.esize = d["esize"]
+        self.vl = d["vl"]
+        self.vstart = d["vstart"]
+        self.vm = d["vm"]
+        self.tag = d["tag"]
+        self.segment = self.nf * self.esize
+        self.vlmax = REGISTER_BYTES // self.esize
+
+        # The first row of the special cases wins, so vl = 0 never faults.
+        self.empty = self.vl == 0 or self.vstart >= self.vl
+        self.error = not self.empty and (
+            self.base % self.esize != 0 or self.vl > self.vlmax)
+        self.walk_vl = min(self.vl, self.vlmax)
+
+        self.walk = []
+        if not self.empty:
+            first = self.vstart * self.esize // 64
+            last = -(-self.walk_vl * self.esize // 64) - 1
+            self.walk = [(b, f) for b in range(first, last + 1)
+                         for f in range(self.nf)]
+
+        self.has_lines = not self.empty and not self.error
+        self.first_byte = self.base + self.vstart * self.segment
+        self.last_byte = self.base + self.vl * self.segment - 1
+        self.line0 = self.first_byte >> 6
+        self.line1 = self.last_byte >> 6
+
+    def rows(self, banks, col0):
+        if not self.has_lines:
+            return 0
+        span = col0 + (self.last_byte >> 3) - (self.first_byte >> 3)
+        return span // banks + 1
+
+
+def beat_bytes(data):
+    if isinstance(data, (bytes, bytearray)):
+        return bytes(data)
+    return data.to_bytes(64, "little")
+
+
+# Lines of one store
+
+def store_lines(store, beats):
+    """Lines of a store from its walk's beats, in address order."""
+    if not store.has_lines:
+        return []
+    esize = store.esize
+    per_beat = 64 // esize
+
+    register = {}
+    mask = [1] * REGISTER_BYTES
+    for (b, f), beat in zip(store.walk, beats):
+        register[(b, f)] = beat_bytes(beat["data"])
+        if f == 0 and store.vm:
+            for j in range(per_beat):
+                mask[b * per_beat + j] = (beat["emask"] >> j) & 1
+
+    def active(e):
+        return store.vstart <= e < store.vl and mask[e]
+
+    lines = []
+    for line in range(store.line0, store.line1 + 1):
+        data = bytearray(64)
+        enables = 0
+        first = None
+        for k in range(64):
+            address = (line << 6) + k
+            offset = address - store.base
+            if offset < 0:
+                continue
+            e = offset // store.segment
+            if not active(e):
+                continue
+            f = (offset % store.segment) // esize
+            b, lane = divmod(e * esize, 64)
+            data[k] = register[(b, f)][lane + offset % esize]
+            enables |= 1 << k
+            if first is None:
+                first = e
+        if enables:
+            lines.append({
+                "addr": line & ((1 << 42) - 1),
+                "be": enables,
+                "data": bytes(data),
+                "elem": first & 0xFF,
+                "tag": store.tag,
+                "number": line - store.line0,
+            })
+    return lines
+
+
+# Store queue and port
+
+class StoreQueue:
+    """Store queue seen by the port: credit delay and faults per sent line.
+
+    credit_delay is an int or a function of the send index. faults maps a send
+    index to the delay of its fault after the offer (at most the credit delay).
+    """
+
+    def __init__(self, credit_delay=2, faults=None, squash_lag=0):
+        self.credit_delay = credit_delay
+        self.faults = faults or {}
+        self.squash_lag = squash_lag
+
+    def delay(self, index):
+        if callable(self.credit_delay):
+            return self.credit_delay(index)
+        return self.credit_delay
+
+
+def run(descriptors, beats, queue=None):
+    """Run a sequence of stores. beats are dicts with data, emask, field, tag."""
+    queue = queue or StoreQueue()
+    stores = [Store(d) for d in descriptors]
+    errors = set()
+    beats_taken = 0
+
+    # Beats by walk, field and tag checked
+    position = 0
+    for store in stores:
+        taken = beats[position:position + len(store.walk)]
+        if len(taken) < len(store.walk):
+            raise ValueError("beats run out in the walk of tag %d" % store.tag)
+        position += len(store.walk)
+        beats_taken += len(taken)
+        for (b, f), beat in zip(store.walk, taken):
+            if beat.get("field", f) != f or beat.get("tag", store.tag) != store.tag:
+                errors.add("walk")
+        if store.error:
+            errors.add("desc")
+        store.lines = store_lines(store, taken)
+        store.fault = None
+        store.squash_from = None
+        store.last_credit = -1
+
+    # Line port with simplified timing
+    pending = deque((store, line) for store in stores for line in store.lines)
+    sent = []
+    credits = CREDITS
+    credit_events = {}
+    fault_events = {}
+    cycle = 0
+    faults_taken = 0
+    while pending or credit_events or fault_events:
+        for store, line in fault_events.pop(cycle, []):
+            faults_taken += 1
+            distance = (line["addr"] - store.line0) % 64
+            if store.fault is None or distance < (store.fault["addr"] - store.line0) % 64:
+                store.fault = line
+            start = cycle + queue.squash_lag
+            if store.squash_from is None or start < store.squash_from:
+                store.squash_from = start
+
+        while pending:
+            store, line = pending[0]
+            if store.squash_from is None or cycle < store.squash_from:
+                break
+            pending.popleft()
+
+        if pending and credits > 0:
+            store, line = pending.popleft()
+            index = len(sent)
+            sent.append(line)
+            credits -= 1
+            back = cycle + queue.delay(index)
+            credit_events.setdefault(back, []).append(store)
+            store.last_credit = max(store.last_credit, back)
+            if index in queue.faults:
+                if queue.faults[index] > queue.delay(index):
+                    raise ValueError("fault of line %d after its credit" % index)
+                when = cycle + queue.faults[index]
+                fault_events.setdefault(when, []).append((store, line))
+
+        for store in credit_events.pop(cycle, []):
+            credits += 1
+        cycle += 1
+
+    # Completions in order
+    completions = []
+    previous = -1
+    for store in stores:
+        ready = store.last_credit + 2 if store.lines else 0
+        when = max(ready, previous + 1)
+        previous = when
+        if store.error:
+            completions.append({"tag": store.tag, "fault": 1,
+                                "elem": store.vstart & 0xFF, "cycle": when})
+        elif store.fault is not None:
+            completions.append({"tag": store.tag, "fault": 1,
+                                "elem": store.fault["elem"], "cycle": when})
+        else:
+            completions.append({"tag": store.tag, "fault": 0, "elem": 0,
+                                "cycle": when})
+
+    counters = {"lines": len(sent), "stores": len(stores),
+                "faults": faults_taken, "beats": beats_taken}
+    return sent, completions, errors, counters
+
+
+# Bank map
+
+def bank_of(word, banks, skew):
+    return (word + skew * (word // banks)) % banks
+
+
+def full_register_beats(esize, nf, base_low):
+    """Words of every beat of a full register store (vstart 0, vl VLMAX)."""
+    per_beat = 64 // esize
+    result = []
+    for b in range(REGISTER_BYTES // 64):
+        for f in range(nf):
+            words = set()
+            for e in range(b * per_beat, (b + 1) * per_beat):
+                for i in range(esize):
+                    words.add((base_low + (e * nf + f) * esize + i) >> 3)
+            result.append(sorted(words))
+    return result
+
+
+def legal_cases():
+    for esize in (1, 2, 4, 8):
+        for nf in range(1, 9):
+            for base_low in range(0, 8, esize):
+                yield esize, nf, base_low
+
+
+def bank_table(banks, skew, size):
+    return [bank_of(g, banks, skew) for g in range(size)]
+
+
+def beat_cycles(words, table, col0, banks):
+    load = [0] * banks
+    for g in words:
+        load[table[g + col0]] += 1
+    return max(load)
+
+
+def required_cycles(beats, banks):
+    """Cycles the rule allows, as a fraction: max(1, W/NB) per beat."""
+    return sum(Fraction(max(banks, len(w)), banks) for w in beats)
+
+
+def search_map(esize, nf, base_low, banks):
+    beats = full_register_beats(esize, nf, base_low)
+    size = max(max(w) for w in beats) + 2 * banks
+    floor_total = sum(-(-len(w) // banks) for w in beats)
+    floor_worst = max(-(-len(w) // banks) for w in beats)
+
+    best = None
+    for skew in range(banks - 7):
+        table = bank_table(banks, skew, size)
+        for col0 in range(banks):
+            total = 0
+            worst = 0
+            for words in beats:
+                cycles = beat_cycles(words, table, col0, banks)
+                total += cycles
+                worst = max(worst, cycles)
+                if best is not None and total > best[0]:
+                    break
+            else:
+                if best is None or (total, worst) < best[:2]:
+                    best = (total, worst, skew, col0)
+                if best[:2] == (floor_total, floor_worst):
+                    return beats, best
+    return beats, best
+
+
+def case_result(esize, nf, base_low, banks):
+    beats, (total, worst, skew, col0) = search_map(esize, nf, base_low, banks)
+    allowed = required_cycles(beats, banks)
+    return {
+        "esize": esize, "nf": nf, "base_low": base_low, "banks": banks,
+        "beats": beats, "skew": skew, "col0": col0,
+        "cycles": total, "worst": worst,
+        "words": max(len(w) for w in beats),
+        "rule": Fraction(len(beats)) / allowed,
+        "rate": Fraction(len(beats), total),
+        "met": total <= allowed,
+    }
+
+
+_map_cache = {}
+
+
+def map_cases(banks):
+    if banks not in _map_cache:
+        _map_cache[banks] = [case_result(e, n, b, banks) for e, n, b in legal_cases()]
+    return _map_cache[banks]
+
+
+def map_params(esize, nf, base_low, banks=NUM_BANKS):
+    for case in map_cases(banks):
+        if (case["esize"], case["nf"], case["base_low"]) == (esize, nf, base_low):
+            return case["skew"], case["col0"]
+    return 0, 0
+
+
+# Write mechanisms
+
+def combined_words(beats):
+    """Words written by each beat when a word is written once, by its last beat."""
+    last = {}
+    for index, words in enumerate(beats):
+        for g in words:
+            last[g] = index
+    written = [[] for _ in beats]
+    for g, index in last.items():
+        written[index].append(g)
+    return [sorted(w) for w in written]
+
+
+def staging_depth(beats, skew, col0, banks):
+    """Most words of one bank held open at once while combining."""
+    table = bank_table(banks, skew, max(max(w) for w in beats if w) + 2 * banks)
+    last = {}
+    for index, words in enumerate(beats):
+        for g in words:
+            last[g] = index
+    open_words = set()
+    depth = 0
+    for index, words in enumerate(beats):
+        open_words.update(g for g in words if last[g] != index)
+        open_words.difference_update(g for g in words if last[g] == index)
+        load = [0] * banks
+        for g in open_words:
+            load[table[g + col0]] += 1
+        depth = max(depth, max(load))
+    return depth
+
+
+def steady_rate(beats, skew, col0, banks, queue_depth=0, queue_inputs=None,
+                overlap=False, copies=3):
+    """Beats a cycle of a stream of copies of one store, between copy ends.
+
+    Without a queue each bank takes one word a cycle. With a queue a bank takes
+    up to queue_inputs words a cycle into queue_depth entries and the SRAM
+    drains one. With overlap the next beat fills banks the current one leaves
+    idle.
+    """
+    size = max([max(w) for w in beats if w] + [0]) + 2 * banks
+    table = bank_table(banks, skew, size)
+    loads = []
+    for words in beats:
+        load = [0] * banks
+        for g in words:
+            load[table[g + col0]] += 1
+        loads.append(load)
+    loads = loads * copies
+
+    if queue_inputs is None:
+        queue_inputs = queue_depth if queue_depth else 1
+    occupancy = [0] * banks
+    window = [list(x) for x in loads[:2 if overlap else 1]]
+    following = len(window)
+    cycles = 0
+    finished = []
+    while len(finished) < len(loads):
+        for bank in range(banks):
+            if queue_depth:
+                room = min(queue_inputs, queue_depth - occupancy[bank])
+            else:
+                room = 1
+            for load in window:
+                take = min(room, load[bank])
+                load[bank] -= take
+                room -= take
+                if queue_depth:
+                    occupancy[bank] += take
+            if queue_depth and occupancy[bank]:
+                occupancy[bank] -= 1
+        cycles += 1
+        if not any(window[0]):
+            window.pop(0)
+            finished.append(cycles)
+            if following < len(loads):
+                window.append(list(loads[following]))
+                following += 1
+
+    # Measure whole periods so that the first fill and the last drain drop out.
+    n = len(beats)
+    return Fraction(n * (copies - 1), finished[-1] - finished[n - 1])
+
+
+MECHANISMS = [
+    ("a", dict(combine=True)),
+    ("b", dict(queue_depth=2)),
+    ("c", dict(overlap=True)),
+    ("a+c", dict(combine=True, overlap=True)),
+    ("a+b+c", dict(combine=True, queue_depth=2, overlap=True)),
+]
+
+
+def mechanism_rate(case, combine=False, **options):
+    """Best rate of a mechanism over every (d, c0), with its own map."""
+    beats = combined_words(case["beats"]) if combine else case["beats"]
+    banks = case["banks"]
+    bound = min(Fraction(1), Fraction(len(beats) * banks, sum(len(w) for w in beats)))
+    best = None
+    for skew, col0 in [(case["skew"], case["col0"])] + [
+            (d, c) for d in range(banks - 7) for c in range(banks)]:
+        rate = steady_rate(beats, skew, col0, banks, **options)
+        if best is None or rate > best:
+            best = rate
+        if best >= bound:
+            break
+    return best
+
+
+def mechanism_row(case):
+    rates = [mechanism_rate(case, **options) for _, options in MECHANISMS]
+    return rates, mechanism_rate(case, queue_depth=2, queue_inputs=1)
+
+
+# Reports
+
+def case_name(case):
+    return "E%d nf%d b%d" % (case["esize"], case["nf"], case["base_low"])
+
+
+def rate_text(value):
+    return "%.3f" % float(value)
+
+
+def print_banks(detail_banks):
+    print("Bank map search, vstart 0, vl VLMAX, rates in beats per cycle")
+    print()
+    print("NB  met of 120  E4 met of 16  E8 met of 8  every E4/E8 case met")
+    for banks in BANK_RANGE:
+        cases = map_cases(banks)
+        met = sum(c["met"] for c in cases)
+        met4 = sum(c["met"] for c in cases if c["esize"] == 4)
+        met8 = sum(c["met"] for c in cases if c["esize"] == 8)
+        print("%2d  %10d  %12d  %11d  %s" % (banks, met, met4, met8,
+                                             "yes" if met4 + met8 == 24 else "no"))
+    print()
+
+    cases = map_cases(detail_banks)
+    print("NB %d, rates in beats per cycle, * where the rule is met" % detail_banks)
+    print("a combining, b two-entry bank queues, c overlap, each with its own best map,")
+    print("steady rate over a stream of copies of the store")
+    print("case          d  c0  W   L  rule   design  "
+          + "  ".join("%-6s" % name for name, _ in MECHANISMS))
+    totals = {name: 0 for name, _ in MECHANISMS}
+    queue_single = 0
+    with multiprocessing.Pool(2) as pool:
+        results = pool.map(mechanism_row, cases)
+    for c, (rates, single) in zip(cases, results):
+        row = "%-12s %2d  %2d  %2d  %d  %s  %s%s " % (
+            case_name(c), c["skew"], c["col0"], c["words"], c["worst"],
+            rate_text(c["rule"]), rate_text(c["rate"]), "*" if c["met"] else " ")
+        for (name, _), rate in zip(MECHANISMS, rates):
+            met = rate >= c["rule"]
+            totals[name] += met
+            row += " %s%s" % (rate_text(rate), "*" if met else " ")
+        queue_single += single == c["rate"]
+        print(row)
+    print("met: design %d, " % sum(c["met"] for c in cases)
+          + ", ".join("%s %d" % (n, totals[n]) for n, _ in MECHANISMS)
+          + " of %d" % len(cases))
+    print("queue with one input per bank: rate unchanged in %d of %d cases"
+          % (queue_single, len(cases)))
+    depth = max(staging_depth(c["beats"], c["skew"], c["col0"], detail_banks) for c in cases)
+    print("combining: at most %d open words in one bank" % depth)
+    print()
+    print_costs(detail_banks, depth)
+
+
+def print_costs(banks, depth):
+    crossbar = 44000
+    word_flops = 64 + 8 + 6
+    combine = banks * depth * (word_flops + 64 + 8)
+    queue = banks * 2 * (word_flops + word_flops) + crossbar
+    overlap = (512 + 64) + LANES * 16 + crossbar
+    print("Cost estimates in cells (flop or mux bit = 1 cell, crossbar %d)" % crossbar)
+    print("a  %6d  %d staging words per bank, each 78 flops and 72 merge mux bits"
+          % (combine, depth))
+    print("b  %6d  2 entries per bank of %d flops and input muxes, second crossbar slot"
+          % (queue, word_flops))
+    print("c  %6d  second beat and lane decode register, 128-input byte slots"
+          % overlap)
+
+
+def print_table(banks=NUM_BANKS):
+    print("// {esize, nf_m1, base_low3} -> {skew, col0}, NUM_BANKS = %d" % banks)
+    for c in map_cases(banks):
+        if (c["skew"], c["col0"]) == (0, 0):
+            continue
+        code = {1: 0, 2: 1, 4: 2, 8: 3}[c["esize"]]
+        print("{2'd%d, 3'd%d, 3'd%d}: map_params = {5'd%d, 5'd%d};"
+              % (code, c["nf"] - 1, c["base_low"], c["skew"], c["col0"]))
+    print("default: map_params = {5'd0, 5'd0};")
+
+
+# Ring of rows
+
+def check_store_map(store, banks, skew, col0, start_row, owner, number):
+    """Place every word of the store's span, and check line reads."""
+    rows = store.rows(banks, col0)
+    first_word = store.first_byte >> 3
+    for word in range(first_word, (store.last_byte >> 3) + 1):
+        g = word - first_word + col0
+        bank = bank_of(g, banks, skew)
+        offset = g // banks
+        if offset >= rows:
+            return "word %d past the store's %d rows" % (g, rows)
+        row = (start_row + offset) % ROWS
+        if owner.get((bank, row), number) != number:
+            return "bank %d row %d held by store %d" % (bank, row, owner[(bank, row)])
+        owner[(bank, row)] = number
+    for line in range(store.line0, store.line1 + 1):
+        words = [w for w in range(line * 8, line * 8 + 8)
+                 if first_word <= w <= store.last_byte >> 3]
+        seen = {bank_of(w - first_word + col0, banks, skew) for w in words}
+        if len(seen) != len(words):
+            return "line %x reads one bank twice" % line
+    return None
+
+
+def random_descriptor(rng, tag):
+    esize = rng.choice((1, 2, 4, 8))
+    vlmax = REGISTER_BYTES // esize
+    roll = rng.random()
+    if roll < 0.02:
+        vl = 0
+    elif roll < 0.04:
+        vl = rng.randint(vlmax + 1, 256) if vlmax < 256 else vlmax
+    elif roll < 0.5:
+        vl = vlmax
+    else:
+        vl = rng.randint(1, vlmax)
+    vstart = rng.randint(0, vl) if rng.random() < 0.2 else 0
+    base = rng.randrange(1 << 40) * esize
+    if rng.random() < 0.02:
+        base += 1 if esize > 1 else 0
+    return {"base": base, "nf": rng.randint(1, 8), "esize": esize, "vl": vl,
+            "vstart": vstart, "vm": rng.randint(0, 1), "tag": tag}
+
+
+def ring_check(banks, stores, seed):
+    rng = random.Random(seed)
+    free = ROWS
+    head = 0
+    table = deque()
+    owner = {}
+    most_rows = 0
+    least_free = ROWS
+    problems = []
+    waiting = deque()
+    started = 0
+    finished = 0
+    cycle = 0
+
+    while finished < stores:
+        # descriptors arrive
+        while len(waiting) < 4 and started + len(waiting) < stores:
+            store = Store(random_descriptor(rng, (started + len(waiting)) % 64))
+            skew, col0 = map_params(store.esize, store.nf, store.base % 8, banks)
+            waiting.append((store, skew, col0))
+
+        # start at the head when the table and ring have room
+        if waiting and len(table) < 8:
+            store, skew, col0 = waiting[0]
+            rows = store.rows(banks, col0)
+            if rows > ROWS:
+                problems.append("store %d needs %d rows" % (started, rows))
+                break
+            if rows <= free:
+                waiting.popleft()
+                start_row = head
+                head = (head + rows) % ROWS
+                free -= rows
+                most_rows = max(most_rows, rows)
+                least_free = min(least_free, free)
+                if store.has_lines:
+                    problem = check_store_map(store, banks, skew, col0, start_row,
+                                              owner, started)
+                    if problem:
+                        problems.append("store %d: %s" % (started, problem))
+                done = cycle + len(store.walk) + rng.randint(2, 40)
+                table.append((started, start_row, rows, done))
+                started += 1
+
+        # free in store order
+        if table and table[0][3] <= cycle:
+            number, start_row, rows, _ = table.popleft()
+            for offset in range(rows):
+                row = (start_row + offset) % ROWS
+                for bank in range(banks):
+                    if owner.get((bank, row)) == number:
+                        del owner[(bank, row)]
+            free += rows
+            finished += 1
+        cycle += 1
+
+    empty = free == ROWS and not owner and not table and not waiting
+    return {"banks": banks, "stores": stores, "cycles": cycle, "free": free,
+            "most_rows": most_rows, "least_free": least_free, "problems": problems,
+            "empty": empty}
+
+
+# Bench vectors
+
+def vector_descriptors():
+    rng = random.Random(7)
+    descs = []
+
+    def add(esize, nf, vl, vstart=0, vm=0, base_low=None, base=None):
+        if base is None:
+            low = base_low if base_low is not None else rng.randrange(0, 64, esize)
+            base = (0x2A5 << 36) | (rng.randrange(1 << 20) << 12) | (rng.randrange(64) << 6) | low
+        descs.append({"base": base, "nf": nf, "esize": esize, "vl": vl,
+                      "vstart": vstart, "vm": vm, "tag": len(descs) % 64})
+
+    # every element size and field count, one or two beat indices
+    for esize in (1, 2, 4, 8):
+        per_beat = 64 // esize
+        for nf in range(1, 9):
+            vl = per_beat if nf > 4 else per_beat + rng.randint(1, per_beat - 1)
+            add(esize, nf, vl, vm=rng.randint(0, 1))
+
+    # vstart, short vl and masks
+    add(1, 3, 100, vstart=70, vm=1)
+    add(2, 2, 40, vstart=33)
+    add(4, 5, 9, vstart=3, vm=1)
+    add(8, 7, 32, vstart=30, vm=1)
+    add(8, 1, 32, vm=1, base_low=0)
+    add(1, 1, 256, vstart=200, vm=1, base_low=63)
+
+    # special descriptors
+    add(4, 2, 10, base=(0x2A5 << 36) | 0x1002)
+    add(2, 3, 0)
+    add(8, 2, 40, vstart=5)
+    add(2, 4, 12, vstart=12)
+    return descs
+
+
+def vector_beats(stores):
+    beats = []
+    n = 0
+    for store in stores:
+        for b, f in store.walk:
+            data = bytes((n * 37 + k * 11 + 5) % 256 for k in range(64))
+            emask = sum(1 << j for j in range(64) if (n * 7 + j * 3) % 5 != 0)
+            beats.append({"data": data, "emask": emask, "field": f, "tag": store.tag})
+            n += 1
+    return beats
+
+
+def write_vectors(root):
+    descs = vector_descriptors()
+    stores = [Store(d) for d in descs]
+    beats = vector_beats(stores)
+    lines, completions, errors, counters = run(descs, beats, StoreQueue(credit_delay=2))
+    header = "// generated by python3 model/ssi_model.py vectors\n"
+    cases = os.path.join(root, "tests", "cases")
+    os.makedirs(cases, exist_ok=True)
+
+    with open(os.path.join(cases, "model_desc.hex"), "w") as out:
+        out.write(header)
+        for d in descs:
+            out.write("%032x\n" % encode_descriptor(d))
+        out.write("f" * 32 + "\n")
+
+    with open(os.path.join(cases, "model_lines.hex"), "w") as out:
+        out.write(header)
+        for line in lines:
+            word = line["tag"]
+            word = (word << 8) | line["elem"]
+            word = (word << 42) | line["addr"]
+            word = (word << 64) | line["be"]
+            word = (word << 512) | int.from_bytes(line["data"], "little")
+            out.write("%0160x\n" % word)
+        out.write("f" * 160 + "\n")
+
+    with open(os.path.join(cases, "model_cmp.hex"), "w") as out:
+        out.write(header)
+        for c in completions:
+            out.write("%04x\n" % ((c["fault"] << 14) | (c["elem"] << 6) | c["tag"]))
+        out.write("ffff\n")
+
+    return "%d stores, %d beats, %d lines, %d completions (%d faulted), errors: %s" % (
+        len(descs), len(beats), len(lines), len(completions),
+        sum(c["fault"] for c in completions), ", ".join(sorted(errors)) or "none")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    sub = parser.add_subparsers(dest="command", required=True)
+    banks = sub.add_parser("banks")
+    banks.add_argument("--banks", type=int, default=NUM_BANKS)
+    table = sub.add_parser("table")
+    table.add_argument("--banks", type=int, default=NUM_BANKS)
+    ring = sub.add_parser("ring")
+    ring.add_argument("--banks", type=int, default=NUM_BANKS)
+    ring.add_argument("--stores", type=int, default=20000)
+    ring.add_argument("--seed", type=int, default=1)
+    sub.add_parser("vectors")
+    args = parser.parse_args()
+
+    if args.command == "banks":
+        if args.banks not in BANK_RANGE:
+            parser.error("--banks must be 14 to 20")
+        print_banks(args.banks)
+    elif args.command == "table":
+        print_table(args.banks)
+    elif args.command == "ring":
+        result = ring_check(args.banks, args.stores, args.seed)
+        print("ring: NB %d, %d stores in %d cycles, largest store %d rows, "
+              "fewest free rows %d, free at end %d" % (
+                  result["banks"], result["stores"], result["cycles"],
+                  result["most_rows"], result["least_free"], result["free"]))
+        for problem in result["problems"][:10]:
+            print("ring: " + problem)
+        ok = result["empty"] and not result["problems"]
+        print("ring: %s" % ("PASS, empty at end" if ok else "FAIL"))
+        return 0 if ok else 1
+    elif args.command == "vectors":
+        print(write_vectors(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
