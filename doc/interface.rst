@@ -241,7 +241,10 @@ must return credits in the order the lines were sent, and a line that it drops
 keeps its place in that order. A credit returned in the cycle of a pick is
 counted from the next cycle on, so the order of the two does not matter.
 
-``ln_valid`` is not answered. The store queue takes every offered line.
+``ln_valid`` is not answered. The store queue takes every offered line. A
+credit returned in cycle ``c`` can be used by a pick from cycle ``c + 2`` on.
+The store queue may return a line's fault from the cycle after that line's
+``ln_valid`` on.
 
 A fault (``flt_valid``) names a sent line by its store's tag and
 ``ln_addr[5:0]``. The store queue returns a line's fault no later than that
@@ -257,6 +260,12 @@ A fault for line ``n`` of store ``s``:
 * the remaining beats of ``s`` are taken and discarded,
 * lines of other stores are not affected.
 
+After a fault on line ``n`` the store queue drops every younger line of that
+store, those it holds and those offered in the window above, and still
+returns their credits in their places. A fault on such a dropped line is legal,
+since the line still awaits its credit, and is ignored as a younger fault
+without setting ``ERROR.fault``.
+
 The recorded fault of a store is the one on its oldest line in address order.
 A later fault for an older line of the same store replaces it, and one for a
 younger line is ignored. Order is judged by the distance from the store's first
@@ -270,7 +279,8 @@ dropped or squashed, and every sent line has its credit back. Completions
 are in descriptor order, at most one per cycle, on ``cmp_valid`` for one cycle.
 ``cmp_fault`` is 1 after a fault, and ``cmp_elem`` is then ``ln_elem`` of the
 recorded faulting line. Without a fault ``cmp_elem`` is 0. A store whose last
-credit comes back in cycle ``c`` completes in cycle ``c + 2`` at the earliest.
+credit comes back in cycle ``c`` completes in cycle ``c + 2`` at the earliest,
+and in ``c + 3`` at the earliest when a fault for it came in the same cycle.
 
 Latency and throughput
 ----------------------

@@ -450,3 +450,233 @@ estimated for the whole block. No mechanism alone meets every 32-bit case.
 Combining alone leaves E = 4 with nf = 3, 5 and 7 at 0.75 to 0.93. Queues alone
 leave E = 4 with nf = 4 at base 4 (0.94) and nf = 7 (0.82). Overlap alone
 leaves the same two at 0.94 and 0.85.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/murphi`` check the credit and fault protocol and
+the drain pipeline. They are built and run by ``make -C model/murphi model``,
+which translates each model with Rumur, compiles the verifier with ``cc -O2
+-mcx16`` and fails when a tool is missing, a property fails or the verifier
+does not report a result.
+
+The message model (``ssi_messages.m``) treats the block and the store queue as
+two processes joined by message channels. The block picks lines with credits,
+drops empty lines with a refund, sends the rest and keeps them in its sent-line
+queue. The store queue takes lines, returns faults and returns credits in send
+order. A fault may come alone or together with a credit, and the block takes
+it after an arbitrary delay. When it does, it records the oldest fault,
+squashes the younger lines of that store still in the drain and stops picking
+the store. The store queue writes a line to memory only when no line at or
+before it in its store has faulted, and otherwise drops it in its place.
+Stores start and complete in a ring, so the model also covers a fault while
+the next store drains.
+
+The drain model (``ssi_drain.m``) fires one rule per clock cycle. The inputs
+of a cycle are a store start, a finished count from the sequencer, whether the
+picked line is empty, ``ln_credit`` and ``flt_valid``. The registers are those
+of the plan: the credit count, the registered credit, the registered fault,
+the lookup result, the four stages after the pick (read address, SRAM output,
+line word, line output), the sent-line queue and the store table with its row
+ring. The pick uses the finished count of the same cycle and needs a count
+above zero, and the next count is the count plus the registered credit, minus
+the pick, plus the refunds.
+
+Sizes and results
+~~~~~~~~~~~~~~~~~
+
+Both models have a store table of two entries, three lines per store and two
+credits, so the sent-line queue holds two lines. In the drain model a store
+has zero to three lines and takes one or two rows of a ring of three, so a
+new store often waits for rows. The figures are from one run of
+``make -C model/murphi model`` with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - run time
+   * - ``ssi_messages``
+     - 86,816
+     - 299,822
+     - 2 s
+   * - ``ssi_drain``
+     - 335,028
+     - 1,520,436
+     - 130 s
+
+Most of the drain model's time goes into the liveness pass.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - property
+     - model
+   * - ownership
+     - the count stays within 0 to ``CREDITS``, and the count, the lines in
+       the drain, the lines in the store queue and the credits on their way
+       back always add up to ``CREDITS``
+     - both
+   * - unexpected messages
+     - no credit arrives with the sent-line queue empty, no fault names a line
+       that is not awaiting its credit, no line arrives at a full store queue
+     - both
+   * - order
+     - lines of a store are offered in ascending order and at most once, and
+       no line overtakes an older store
+     - both
+   * - squash
+     - no line of a faulted store is offered from the third cycle after
+       ``flt_valid`` (drain model), or after the block took the fault
+       (message model)
+     - both
+   * - memory
+     - memory receives every non-empty line below the oldest fault, in order,
+       and nothing at or above it
+     - messages
+   * - completion
+     - stores complete in order, once, after every credit, with the oldest
+       fault the store queue returned
+     - both
+   * - rows
+     - rows are freed once and in store order, no line is read from rows freed
+       in an earlier cycle, no finished count comes for a store whose rows are
+       freed, and a store completes only with its rows freed
+     - drain
+   * - progress
+     - Rumur's deadlock check, and every state can reach an idle block with
+       all credits home
+     - both
+
+Each property was shown to fail by breaking one rule in a copy of a model.
+Every break below made the verifier report an error, and the models were
+then run again unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - rule broken
+     - reported error
+   * - messages
+     - no squash of lines in the drain at a fault
+     - younger line of a faulted store sent after the squash
+   * - messages
+     - faulted store still picked
+     - younger line of a faulted store sent after the squash
+   * - messages
+     - credit taken before a fault of the same step
+     - fault for a line not awaiting its credit
+   * - messages
+     - a fault on a younger line replaces the record
+     - completion names the wrong line
+   * - messages
+     - completion without waiting for credits
+     - completion before every credit
+   * - messages
+     - squashed lines not refunded
+     - ownership invariant
+   * - messages
+     - store queue writes the faulting line
+     - line at or after the fault written
+   * - messages
+     - youngest store picked first
+     - line overtook an older store
+   * - drain
+     - count taken when the line is offered, not at the pick
+     - ownership invariant
+   * - drain
+     - no squash into the line output register
+     - line offered three cycles after the fault
+   * - drain
+     - faulted store still picked
+     - line offered three cycles after the fault
+   * - drain
+     - squashed or empty lines not refunded
+     - ownership invariant
+   * - drain
+     - a fault on a younger line replaces the record
+     - completion names the wrong line
+   * - drain
+     - completion not held for a pending lookup result
+     - completion fault flag wrong
+   * - drain
+     - rows freed before the last line is picked
+     - SRAM read of freed rows
+   * - drain
+     - rows freed before the last finished count
+     - SRAM write to freed rows
+   * - drain
+     - freed flag not kept
+     - row ring invariant
+   * - drain
+     - youngest store picked first
+     - line overtook an older store
+   * - drain
+     - a faulted store never completes
+     - deadlock
+
+Counterexample
+~~~~~~~~~~~~~~
+
+With the rules of this plan as written, the drain model found one error. A
+store has one line, and the store queue returns its fault and its credit in
+the same cycle ``c``. The credit pops the sent-line queue at the end of
+``c + 1``, so the store can complete in ``c + 2``. The lookup result of the
+fault is only written to the store table at the end of ``c + 2``, so the
+completion reported ``cmp_fault = 0``. The fix is that a store does not
+complete while the lookup result names it. Such a store completes in
+``c + 3``, which still meets the bound of the interface document.
+
+Rules the models assume
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document and this plan leave the following open, and the models
+take them as rules.
+
+* A fault returned in cycle ``f`` is looked up in the sent-line queue in
+  ``f + 1``. A credit returned in the same cycle pops the queue only at the
+  end of ``f + 1``, so the lookup still finds the line.
+* In ``f + 2`` the lookup result is written to the store table and squashes
+  every younger line of that store that enters a drain stage at the end of
+  ``f + 2``, including the line picked in ``f + 2``. Picks of the store stop
+  from ``f + 3`` on. The squash and the empty-line drop of one line refund one
+  credit.
+* A store does not complete in a cycle where the lookup result of a fault on
+  it is pending. A store whose fault comes with its last credit in cycle ``c``
+  completes in ``c + 3`` at the earliest.
+* A credit returned in cycle ``c`` is added to the count at the end of
+  ``c + 1`` and can be used by a pick in ``c + 2``.
+* The store queue returns a fault for a line from the cycle after that line's
+  ``ln_valid`` on.
+* After a fault on line ``n`` of store ``s``, the store queue drops every line
+  of ``s`` younger than ``n``, those it already holds as well as those
+  offered in the three cycles from ``flt_valid``, and returns their credits in
+  their places.
+* A fault on a line that the store queue drops is legal, because the line
+  still awaits its credit. The block ignores it as a younger fault.
+* All beats of a store count as decoded for the row free once the finished
+  count with ``fin_last`` has arrived.
+* A store with no lines takes no rows. Rows are freed no later than the
+  completion, and the store table entry is released at the completion.
+
+Limits
+~~~~~~
+
+The models have two stores, two credits and three lines, so the four-line
+refund and a full queue of eight are not reached. ``CTRL.pause``, reset, the
+register port, the bank writes and the line data are left out, and the line
+number stands for ``ln_elem``. Faults are matched by store and line number,
+so two lines of one store that alias in ``ln_addr[5:0]`` are not covered. In
+the message model the delay from a fault to its squash is unbounded, which
+covers the three-cycle window, and every store has three lines. The bound
+of ``c + 2`` for a completion is not checked as a property. Freeing rows with
+the last line still in the read address register did not fail the drain
+model, because a line is checked only against rows freed in an earlier cycle.
+The read-stage condition is kept as the plan states it.
