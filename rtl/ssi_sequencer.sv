@@ -1,0 +1,848 @@
+// The sequencer turns descriptors and register beats into bank writes.
+// Descriptors are prepared in two stages and started towards the line drain
+// with their rows of the ring. Each beat is then matched to its place in the
+// walk, decoded lane by lane in D1 and written in one or more passes from D2,
+// where every bank takes the lowest waiting word.
+
+module ssi_sequencer
+  import ssi_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic reset,
+  input  logic scan_en,
+
+  // Register beats
+  input  logic rb_valid,
+  output logic rb_ready,
+  input  logic [LANES*8-1:0] rb_data,
+  input  logic [LANES-1:0] rb_emask,
+  input  logic [2:0] rb_field,
+  input  logic [5:0] rb_tag,
+
+  // Descriptors
+  input  logic desc_valid,
+  output logic desc_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The reserved bits 127:78 are ignored.
+  input  logic [127:0] desc_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Store start
+  output logic st_valid,
+  input  logic st_ready,
+  input  logic [SI-1:0] st_index,
+  output logic [47:0] st_base,
+  output logic [2:0] st_nf_m1,
+  output logic [1:0] st_esize,
+  output logic [8:0] st_vl,
+  output logic [8:0] st_vstart,
+  output logic st_vm,
+  output logic [5:0] st_tag,
+  output logic st_error,
+  output logic [41:0] st_line0,
+  output logic [5:0] st_lines,
+  output logic [2:0] st_word0,
+  output logic [BW-1:0] st_skew,
+  output logic [BW-1:0] st_col0,
+  output logic [5:0] st_row0,
+  output logic [4:0] st_rows,
+
+  // Mask of field 0 beats
+  output logic mask_valid,
+  output logic [SI-1:0] mask_index,
+  output logic [5:0] mask_beat,
+  output logic [LANES-1:0] mask_bits,
+
+  // Finished lines
+  output logic fin_valid,
+  output logic [SI-1:0] fin_index,
+  output logic [5:0] fin_lines,
+  output logic fin_last,
+
+  // Rows returned by the drain
+  input  logic row_free_valid,
+  input  logic [4:0] row_free_count,
+
+  // Pass register, per-lane buses indexed [lane] and per-bank buses [bank]
+  output logic [LANES-1:0][7:0] lane_data,
+  output logic [LANES-1:0] lane_grant,
+  output logic [LANES-1:0][BW-1:0] lane_bank,
+  output logic [LANES-1:0][2:0] lane_slot,
+  output logic [NUM_BANKS-1:0] bank_en,
+  output logic [NUM_BANKS-1:0][5:0] bank_row,
+
+  // Status and events
+  output logic [2:0] desc_count,
+  output logic ev_walk,
+  output logic ev_desc,
+  output logic ev_beat
+);
+
+  localparam int QW = $clog2(DESC_DEPTH);
+  localparam logic [7:0] NB8 = 8'(NUM_BANKS);
+  localparam logic [10:0] NB11 = 11'(NUM_BANKS);
+
+  // Word numbers of a beat are biased by eight rows to keep them positive.
+  localparam logic [10:0] WORD_BIAS = 11'(8 * NUM_BANKS);
+
+  typedef struct packed {
+    logic [5:0] tag;
+    logic vm;
+    logic [8:0] vstart;
+    logic [8:0] vl;
+    logic [1:0] esize;
+    logic [2:0] nf_m1;
+    logic [47:0] base;
+  } queued_t;
+
+  // Per-beat values of the walk
+  typedef struct packed {
+    logic [7:0] position;
+    logic [5:0] row;
+    logic [BW-1:0] skew;
+    logic [6:0] low;
+    logic [6:0] high;
+    logic [5:0] fin_lines;
+    logic fin_send;
+    logic last;
+  } beat_t;
+
+  typedef struct packed {
+    logic [47:0] base;
+    logic [2:0] nf_m1;
+    logic [1:0] esize;
+    logic [8:0] vl;
+    logic [8:0] vstart;
+    logic vm;
+    logic [5:0] tag;
+    logic error;
+    logic [41:0] line0;
+    logic [5:0] lines;
+    logic [2:0] word0;
+    logic [BW-1:0] skew;
+    logic [BW-1:0] col0;
+    logic [5:0] row0;
+    logic [4:0] rows;
+    logic has_beats;
+    logic [10:0] word_shift;
+    logic [5:0] line_skip;
+    logic [1:0] beat_first;
+    logic [1:0] beat_last;
+    beat_t first;
+  } store_t;
+
+  // Inclusive prefix OR in log depth
+  function automatic logic [LANES-1:0] prefix_or(input logic [LANES-1:0] value);
+    logic [LANES-1:0] result;
+    result = value;
+    for (int span = 1; span < LANES; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
+  endfunction
+
+  // Position of a lane's byte from the beat's first byte
+  function automatic logic [8:0] lane_offset(input logic [5:0] lane, input logic [1:0] esize, input logic [3:0] nf);
+    logic [8:0] lane_bits;
+    logic [8:0] element_bits;
+    lane_bits = 9'(lane);
+    element_bits = (lane_bits >> esize) << esize;
+    return element_bits * 9'(nf) + (lane_bits ^ element_bits);
+  endfunction
+
+  // Element of the beat held by a lane
+  function automatic logic [5:0] lane_element(input int lane, input logic [1:0] esize);
+    logic [5:0] element;
+    case (esize)
+      2'd0: element = 6'(lane);
+      2'd1: element = 6'(lane >> 1);
+      2'd2: element = 6'(lane >> 2);
+      default: element = 6'(lane >> 3);
+    endcase
+    return element;
+  endfunction
+
+  // Values of beat (b, f) of a store
+  function automatic beat_t beat_setup(
+    input logic [1:0] beat,
+    input logic [2:0] field,
+    input logic [1:0] esize,
+    input logic [2:0] nf_m1,
+    input logic [2:0] base_low,
+    input logic [10:0] word_shift,
+    input logic [BW-1:0] skew,
+    input logic [8:0] vstart,
+    input logic [8:0] vl,
+    input logic [5:0] lines,
+    input logic [5:0] line_skip,
+    input logic [1:0] beat_last
+  );
+    beat_t setup;
+    logic [3:0] nf;
+    logic [5:0] field_bytes;
+    logic [10:0] word;
+    logic [7:0] row_offset;
+    logic [7:0] row_skew;
+    logic [8:0] element;
+    logic [8:0] low;
+    logic [8:0] high;
+    logic [6:0] lines_done;
+
+    nf = {1'b0, nf_m1} + 4'd1;
+    field_bytes = {3'b000, base_low} + (6'(field) << esize);
+
+    // First word and its bank step
+    word = 11'({3'b000, 6'(beat) * 6'(nf), 3'b000}) + 11'(field_bytes[5:3]) + word_shift + WORD_BIAS;
+    row_offset = 8'(word / NB11);
+    setup.position = 8'((word % NB11) << 3) | 8'(field_bytes[2:0]);
+    setup.row = 6'(row_offset - 8'd8);
+    row_skew = (row_offset + NB8 - 8'd8) % NB8;
+    setup.skew = BW'((16'(skew) * 16'(row_skew)) % 16'(NUM_BANKS));
+
+    // Active element range within the beat
+    element = 9'(beat) << (3'd6 - 3'(esize));
+    low = vstart > element ? vstart - element : 9'd0;
+    high = vl > element ? vl - element : 9'd0;
+    setup.low = low > 9'd64 ? 7'd64 : 7'(low);
+    setup.high = high > 9'd64 ? 7'd64 : 7'(high);
+
+    // Lines finished after the last field of this beat index
+    lines_done = 7'(({5'b00000, beat} + 7'd1) * 7'(nf)) - {1'b0, line_skip};
+    setup.last = beat == beat_last && field == nf_m1;
+    setup.fin_send = field == nf_m1;
+    if (setup.last || (!lines_done[6] && lines_done[5:0] > lines)) begin
+      setup.fin_lines = lines;
+    end else if (lines_done[6]) begin
+      setup.fin_lines = 6'd0;
+    end else begin
+      setup.fin_lines = lines_done[5:0];
+    end
+    return setup;
+  endfunction
+
+  // Descriptor queue
+
+  queued_t queue [DESC_DEPTH];
+  logic [QW-1:0] queue_write;
+  logic [QW-1:0] queue_read;
+  logic [2:0] queue_used;
+  logic desc_ready_q;
+  logic desc_push;
+  logic queue_pop;
+  logic st_handshake;
+  queued_t desc_in;
+
+  assign desc_in = queued_t'(desc_data[77:0]);
+  assign desc_ready = desc_ready_q & rst_n;
+  assign desc_push = desc_valid & desc_ready;
+  assign desc_count = queue_used;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_used <= '0;
+      desc_ready_q <= 1'b0;
+    end else begin
+      queue_write <= queue_write + QW'(desc_push);
+      queue_read <= queue_read + QW'(queue_pop);
+      queue_used <= queue_used + 3'(desc_push) - 3'(queue_pop);
+      // Only the queue limits descriptors, so the two preparation stages and the
+      // start entries keep one-beat stores at one per cycle.
+      desc_ready_q <= queue_used + 3'(desc_push) - 3'(queue_pop) < 3'(DESC_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_push) begin
+      queue[queue_write] <= desc_in;
+    end
+  end
+
+  // Preparation stage A
+
+  logic a_valid;
+  logic a_move;
+  queued_t a_desc;
+  logic a_empty;
+  logic a_error;
+  logic [14:0] a_first_offset;
+  logic [11:0] a_last_offset;
+  map_t a_map;
+
+  queued_t head;
+  logic [3:0] head_nf;
+  logic [6:0] head_segment;
+  logic [8:0] head_vlmax;
+  logic [8:0] head_vl;
+  queued_t head_clamped;
+  logic [2:0] head_align;
+  logic head_empty;
+
+  assign queue_pop = queue_used != 3'd0 && (!a_valid || a_move);
+
+  always_comb begin
+    head = queue[queue_read];
+    head_nf = {1'b0, head.nf_m1} + 4'd1;
+    head_segment = 7'(head_nf) << head.esize;
+    head_vlmax = 9'd256 >> head.esize;
+    head_vl = head.vl > head_vlmax ? head_vlmax : head.vl;
+    head_align = 3'((4'd1 << head.esize) - 4'd1);
+    head_empty = head.vl <= head.vstart;
+    head_clamped = head;
+    head_clamped.vl = head_vl;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      a_valid <= 1'b0;
+    end else if (queue_pop) begin
+      a_valid <= 1'b1;
+    end else if (a_move) begin
+      a_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      a_desc <= head_clamped;
+      a_empty <= head_empty;
+      a_error <= !head_empty && ((head.base[2:0] & head_align) != 3'd0 || head.vl > head_vlmax);
+      a_first_offset <= 15'(head.vstart * 15'(head_segment));
+      a_last_offset <= 12'(head_vl * 12'(head_segment));
+      a_map <= map_params(head.esize, head.nf_m1, head.base[2:0]);
+    end
+  end
+
+  // Preparation stage B
+
+  logic b_valid;
+  logic b_move;
+  store_t b_store;
+  store_t prepared;
+  logic [47:0] first_byte;
+  logic [11:0] span_m1;
+  logic [11:0] line_span;
+  logic [11:0] word_span;
+  logic lines_ok;
+  logic [9:0] vl_bytes;
+
+  assign a_move = a_valid && (!b_valid || b_move);
+
+  always_comb begin
+    first_byte = a_desc.base + 48'(a_first_offset);
+    lines_ok = !a_empty && !a_error;
+    span_m1 = a_last_offset - a_first_offset[11:0] - 12'd1;
+    line_span = 12'(first_byte[5:0]) + span_m1;
+    word_span = 12'(first_byte[2:0]) + span_m1;
+    vl_bytes = 10'(a_desc.vl) << a_desc.esize;
+
+    prepared.base = a_desc.base;
+    prepared.nf_m1 = a_desc.nf_m1;
+    prepared.esize = a_desc.esize;
+    prepared.vl = a_desc.vl;
+    prepared.vstart = a_desc.vstart;
+    prepared.vm = a_desc.vm;
+    prepared.tag = a_desc.tag;
+    prepared.error = a_error;
+    prepared.line0 = first_byte[47:6];
+    prepared.lines = lines_ok ? 6'(line_span >> 6) + 6'd1 : 6'd0;
+    prepared.word0 = first_byte[5:3];
+    prepared.skew = a_map.skew;
+    prepared.col0 = a_map.col0;
+    prepared.row0 = 6'd0;
+    prepared.rows = lines_ok ? 5'((12'(a_map.col0) + (word_span >> 3)) / 12'(NUM_BANKS)) + 5'd1 : 5'd0;
+    prepared.has_beats = !a_empty && a_desc.vstart < a_desc.vl;
+    prepared.word_shift = 11'(a_map.col0) - 11'((15'(a_desc.base[2:0]) + a_first_offset) >> 3);
+    prepared.line_skip = 6'((15'(a_desc.base[5:0]) + a_first_offset) >> 6);
+    prepared.beat_first = 2'(a_desc.vstart >> (3'd6 - 3'(a_desc.esize)));
+    prepared.beat_last = 2'((vl_bytes + 10'd63) >> 6) - 2'd1;
+    prepared.first = beat_setup(prepared.beat_first, 3'd0, a_desc.esize, a_desc.nf_m1, a_desc.base[2:0],
+                                prepared.word_shift, a_map.skew, a_desc.vstart, a_desc.vl, prepared.lines,
+                                prepared.line_skip, prepared.beat_last);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      b_valid <= 1'b0;
+    end else if (a_move) begin
+      b_valid <= 1'b1;
+    end else if (b_move) begin
+      b_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_move) begin
+      b_store <= prepared;
+    end
+  end
+
+  // Row ring and store start
+
+  // Two started stores can wait for the walk, so a store can start in the
+  // cycle its predecessor's last beat is decoded.
+  store_t st_entry [2];
+  logic [SI-1:0] st_entry_index [2];
+  logic [1:0] st_count;
+  logic [1:0] st_started;
+  logic st_head;
+  logic st_offer;
+  logic st_valid_q;
+  logic [6:0] rows_used;
+  logic [5:0] row_next;
+  logic rows_fit;
+  logic walk_take;
+  store_t placed;
+  // The drain and the walk each use part of an entry.
+  /* verilator lint_off UNUSEDSIGNAL */
+  store_t offered;
+  store_t started;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign rows_fit = 7'(b_store.rows) <= 7'(ROWS) - rows_used;
+  assign b_move = b_valid && st_count != 2'd2 && rows_fit;
+  assign st_offer = st_head ^ st_started[0];
+  assign st_handshake = st_valid_q & st_ready;
+  assign st_valid = st_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      st_count <= 2'd0;
+      st_started <= 2'd0;
+      st_head <= 1'b0;
+      st_valid_q <= 1'b0;
+      rows_used <= 7'd0;
+      row_next <= 6'd0;
+      ev_desc <= 1'b0;
+    end else begin
+      st_count <= st_count + 2'(b_move) - 2'(walk_take);
+      st_started <= st_started + 2'(st_handshake) - 2'(walk_take);
+      st_head <= st_head ^ walk_take;
+      st_valid_q <= st_count + 2'(b_move) - 2'(walk_take) > st_started + 2'(st_handshake) - 2'(walk_take);
+      rows_used <= rows_used + (b_move ? 7'(b_store.rows) : 7'd0) - (row_free_valid ? 7'(row_free_count) : 7'd0);
+      row_next <= row_next + (b_move ? 6'(b_store.rows) : 6'd0);
+      ev_desc <= st_handshake & offered.error;
+    end
+  end
+
+  always_comb begin
+    placed = b_store;
+    placed.row0 = row_next;
+    placed.first.row = row_next + b_store.first.row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_move) begin
+      st_entry[st_head ^ st_count[0]] <= placed;
+    end
+    if (st_handshake) begin
+      st_entry_index[st_offer] <= st_index;
+    end
+  end
+
+  assign offered = st_entry[st_offer];
+  assign started = st_entry[st_head];
+
+  assign st_base = offered.base;
+  assign st_nf_m1 = offered.nf_m1;
+  assign st_esize = offered.esize;
+  assign st_vl = offered.vl;
+  assign st_vstart = offered.vstart;
+  assign st_vm = offered.vm;
+  assign st_tag = offered.tag;
+  assign st_error = offered.error;
+  assign st_line0 = offered.line0;
+  assign st_lines = offered.lines;
+  assign st_word0 = offered.word0;
+  assign st_skew = offered.skew;
+  assign st_col0 = offered.col0;
+  assign st_row0 = offered.row0;
+  assign st_rows = offered.rows;
+
+  // Beat buffer
+
+  logic [1:0][LANES*8-1:0] buffer_data;
+  logic [1:0][LANES-1:0] buffer_emask;
+  logic [1:0][2:0] buffer_field;
+  logic [1:0][5:0] buffer_tag;
+  logic [1:0] buffer_count;
+  logic buffer_write;
+  logic buffer_read;
+  logic rb_ready_q;
+  logic beat_push;
+  logic beat_pop;
+  logic [1:0] buffer_clk;
+  logic [1:0] buffer_count_next;
+
+  assign rb_ready = rb_ready_q & rst_n;
+  assign beat_push = rb_valid & rb_ready;
+  assign buffer_count_next = buffer_count + 2'(beat_push) - 2'(beat_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_count <= 2'd0;
+      buffer_write <= 1'b0;
+      buffer_read <= 1'b0;
+      rb_ready_q <= 1'b0;
+      ev_beat <= 1'b0;
+    end else begin
+      buffer_count <= buffer_count_next;
+      buffer_write <= buffer_write ^ beat_push;
+      buffer_read <= buffer_read ^ beat_pop;
+      rb_ready_q <= buffer_count_next != 2'd2;
+      ev_beat <= beat_push;
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
+    ssi_clock_gate u_gate (
+      .clk(clk),
+      .enable((beat_push && buffer_write == 1'(entry)) || reset),
+      .scan_en(scan_en),
+      .gated_clk(buffer_clk[entry])
+    );
+
+    logic [LANES*8-1:0] data_q;
+    logic [LANES-1:0] emask_q;
+    logic [2:0] field_q;
+    logic [5:0] tag_q;
+
+    always_ff @(posedge buffer_clk[entry]) begin
+      data_q <= rb_data;
+      emask_q <= rb_emask;
+      field_q <= rb_field;
+      tag_q <= rb_tag;
+    end
+
+    assign buffer_data[entry] = data_q;
+    assign buffer_emask[entry] = emask_q;
+    assign buffer_field[entry] = field_q;
+    assign buffer_tag[entry] = tag_q;
+  end
+
+  // Beat walk
+
+  logic walk_valid;
+  logic walk_phantom;
+  logic [SI-1:0] walk_index;
+  logic [1:0] walk_esize;
+  logic [2:0] walk_nf_m1;
+  logic walk_vm;
+  logic [5:0] walk_tag;
+  logic walk_error;
+  logic [8:0] walk_vstart;
+  logic [8:0] walk_vl;
+  logic [BW-1:0] walk_skew;
+  logic [10:0] walk_word_shift;
+  logic [2:0] walk_base_low;
+  logic [5:0] walk_line_skip;
+  logic [5:0] walk_lines;
+  logic [1:0] walk_beat_last;
+  logic [5:0] walk_row0;
+  logic [1:0] walk_b;
+  logic [2:0] walk_f;
+  beat_t walk_beat;
+
+  logic d1_valid;
+  logic last_pass;
+  logic d1_free;
+  logic d1_load;
+  logic walk_done;
+  logic [1:0] next_b;
+  logic [2:0] next_f;
+  beat_t next_beat;
+
+  assign d1_free = !d1_valid || last_pass;
+  assign d1_load = d1_free && walk_valid && (walk_phantom || buffer_count != 2'd0);
+  assign walk_done = d1_load && (walk_phantom || walk_beat.last);
+  assign walk_take = (!walk_valid || walk_done) && (st_started != 2'd0 || st_handshake);
+  assign beat_pop = d1_load && !walk_phantom;
+
+  always_comb begin
+    next_b = walk_f == walk_nf_m1 ? walk_b + 2'd1 : walk_b;
+    next_f = walk_f == walk_nf_m1 ? 3'd0 : walk_f + 3'd1;
+    next_beat = beat_setup(next_b, next_f, walk_esize, walk_nf_m1, walk_base_low, walk_word_shift, walk_skew,
+                           walk_vstart, walk_vl, walk_lines, walk_line_skip, walk_beat_last);
+    next_beat.row = walk_row0 + next_beat.row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_valid <= 1'b0;
+    end else if (walk_take) begin
+      walk_valid <= 1'b1;
+    end else if (walk_done) begin
+      walk_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_take) begin
+      walk_phantom <= !started.has_beats;
+      walk_index <= st_started != 2'd0 ? st_entry_index[st_head] : st_index;
+      walk_esize <= started.esize;
+      walk_nf_m1 <= started.nf_m1;
+      walk_vm <= started.vm;
+      walk_tag <= started.tag;
+      walk_error <= started.error;
+      walk_vstart <= started.vstart;
+      walk_vl <= started.vl;
+      walk_skew <= started.skew;
+      walk_word_shift <= started.word_shift;
+      walk_base_low <= started.base[2:0];
+      walk_line_skip <= started.line_skip;
+      walk_lines <= started.lines;
+      walk_beat_last <= started.beat_last;
+      walk_row0 <= started.row0;
+      walk_b <= started.beat_first;
+      walk_f <= 3'd0;
+      walk_beat <= started.first;
+    end else if (d1_load) begin
+      walk_b <= next_b;
+      walk_f <= next_f;
+      walk_beat <= next_beat;
+    end
+  end
+
+  // Stage D1, lane decode
+
+  logic [LANES-1:0][7:0] head_data;
+  logic [LANES-1:0] head_emask;
+  logic [2:0] head_field;
+  logic [5:0] head_tag;
+  logic [LANES-1:0] element_mask;
+  logic [3:0] walk_nf;
+  logic [7:0][BW-1:0] bank_step;
+  logic [LANES-1:0] decode_active;
+  logic [LANES-1:0][BW-1:0] decode_bank;
+  logic [LANES-1:0][2:0] decode_slot;
+  logic [LANES-1:0][2:0] decode_delta;
+  logic [LANES-1:0][6:0] decode_word;
+  logic [LANES-1:0] decode_adjacent;
+
+  logic [LANES-1:0] lane_wait;
+  logic [LANES-1:0][7:0] d1_data;
+  logic [LANES-1:0][BW-1:0] d1_bank;
+  logic [LANES-1:0][2:0] d1_slot;
+  logic [LANES-1:0][2:0] d1_delta;
+  logic [LANES-1:0] d1_adjacent;
+  logic [5:0] d1_row;
+  logic [SI-1:0] d1_index;
+  logic d1_fin_send;
+  logic [5:0] d1_fin_lines;
+  logic d1_last;
+  logic [LANES-1:0] grant;
+  logic d1_clk;
+  logic mask_clk;
+  logic mask_load;
+
+  always_comb begin
+    head_data = buffer_data[buffer_read];
+    head_emask = buffer_emask[buffer_read];
+    head_field = buffer_field[buffer_read];
+    head_tag = buffer_tag[buffer_read];
+    element_mask = walk_f == 3'd0 ? head_emask : mask_bits;
+    walk_nf = {1'b0, walk_nf_m1} + 4'd1;
+    for (int step = 0; step < 8; step++) begin
+      bank_step[step] = BW'((8'(walk_beat.skew) + 8'(walk_skew) * 8'(step)) % NB8);
+    end
+  end
+
+  // Element, word, bank, row and byte of each lane
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [5:0] element;
+      logic [9:0] position;
+      logic [6:0] word;
+      logic [5:0] column;
+      logic in_range;
+      logic selected;
+
+      element = lane_element(lane, walk_esize);
+      position = 10'(walk_beat.position) + 10'(lane_offset(6'(lane), walk_esize, walk_nf));
+      word = position[9:3];
+      column = 6'(word % 7'(NUM_BANKS));
+      decode_word[lane] = word;
+      decode_slot[lane] = position[2:0];
+      decode_delta[lane] = 3'(word / 7'(NUM_BANKS));
+      decode_bank[lane] = BW'((column + 6'(bank_step[decode_delta[lane]])) % 6'(NUM_BANKS));
+
+      in_range = 7'(element) >= walk_beat.low && 7'(element) < walk_beat.high;
+      selected = !walk_vm || element_mask[element];
+      decode_active[lane] = !walk_error && !walk_phantom && in_range && selected;
+    end
+    decode_adjacent[0] = 1'b0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      decode_adjacent[lane] = decode_word[lane] == decode_word[lane-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      d1_valid <= 1'b0;
+      lane_wait <= '0;
+      ev_walk <= 1'b0;
+      mask_valid <= 1'b0;
+    end else begin
+      if (d1_free) begin
+        d1_valid <= d1_load;
+      end
+      if (d1_load) begin
+        lane_wait <= decode_active;
+      end else begin
+        lane_wait <= lane_wait & ~grant;
+      end
+      ev_walk <= beat_pop && (head_field != walk_f || head_tag != walk_tag);
+      mask_valid <= mask_load;
+    end
+  end
+
+  // Beat values travel with the beat to the pass that finishes it.
+  always_ff @(posedge clk) begin
+    if (d1_load) begin
+      d1_row <= walk_beat.row;
+      d1_index <= walk_index;
+      d1_fin_send <= walk_phantom || walk_beat.fin_send;
+      d1_fin_lines <= walk_phantom ? 6'd0 : walk_beat.fin_lines;
+      d1_last <= walk_phantom || walk_beat.last;
+      mask_index <= walk_index;
+      mask_beat <= 6'(walk_b);
+    end
+  end
+
+  ssi_clock_gate u_d1_gate (
+    .clk(clk),
+    .enable(d1_load || reset),
+    .scan_en(scan_en),
+    .gated_clk(d1_clk)
+  );
+
+  always_ff @(posedge d1_clk) begin
+    d1_data <= head_data;
+    d1_bank <= decode_bank;
+    d1_slot <= decode_slot;
+    d1_delta <= decode_delta;
+    d1_adjacent <= decode_adjacent;
+  end
+
+  // The mask register also keeps the field 0 mask for the later fields.
+  assign mask_load = beat_pop && walk_f == 3'd0;
+
+  ssi_clock_gate u_mask_gate (
+    .clk(clk),
+    .enable(mask_load || reset),
+    .scan_en(scan_en),
+    .gated_clk(mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    mask_bits <= head_emask;
+  end
+
+  // Stage D2, pass grant
+
+  logic [NUM_BANKS-1:0][LANES-1:0] bank_request;
+  logic [NUM_BANKS-1:0][LANES-1:0] bank_prefix;
+  logic [LANES-1:0][NUM_BANKS-1:0] lane_onehot;
+  logic [LANES-1:0] lane_first;
+  logic [NUM_BANKS-1:0] bank_any;
+  logic [NUM_BANKS-1:0][2:0] bank_delta;
+  logic pass_clk;
+  logic fin_pass_valid;
+  logic [SI-1:0] fin_pass_index;
+  logic [5:0] fin_pass_lines;
+  logic fin_pass_last;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        lane_onehot[lane][bank] = d1_bank[lane] == BW'(bank);
+        bank_request[bank][lane] = lane_wait[lane] && lane_onehot[lane][bank];
+      end
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bank_prefix[bank] = prefix_or(bank_request[bank]);
+      bank_any[bank] = bank_prefix[bank][LANES-1];
+    end
+
+    // A lane is first when no lower lane waits on its bank.
+    lane_first[0] = lane_wait[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      logic lower_waits;
+      lower_waits = 1'b0;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        lower_waits = lower_waits | (lane_onehot[lane][bank] & bank_prefix[bank][lane-1]);
+      end
+      lane_first[lane] = lane_wait[lane] && !lower_waits;
+    end
+
+    // A word has at most eight lanes, so the first lane of the bank is at
+    // most seven lanes below any other lane of the granted word.
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic same_word;
+      logic hit;
+      same_word = 1'b1;
+      hit = lane_first[lane];
+      for (int back = 1; back < 8; back++) begin
+        if (lane >= back) begin
+          same_word = same_word & d1_adjacent[lane-back+1];
+          hit = hit | (same_word & lane_first[lane-back]);
+        end
+      end
+      grant[lane] = lane_wait[lane] && hit;
+    end
+
+    // Row of each bank's granted word
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bank_delta[bank] = 3'd0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_delta[bank] = bank_delta[bank] | ({3{lane_first[lane] & lane_onehot[lane][bank]}} & d1_delta[lane]);
+      end
+    end
+
+    last_pass = d1_valid && (lane_wait & ~grant) == '0;
+  end
+
+  // Pass register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_grant <= '0;
+      bank_en <= '0;
+      fin_pass_valid <= 1'b0;
+      fin_valid <= 1'b0;
+    end else begin
+      lane_grant <= grant;
+      bank_en <= bank_any;
+      fin_pass_valid <= last_pass && d1_fin_send;
+      fin_valid <= fin_pass_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bank_row[bank] <= d1_row + 6'(bank_delta[bank]);
+    end
+    fin_pass_index <= d1_index;
+    fin_pass_lines <= d1_fin_lines;
+    fin_pass_last <= d1_last;
+    fin_index <= fin_pass_index;
+    fin_lines <= fin_pass_lines;
+    fin_last <= fin_pass_last;
+  end
+
+  ssi_clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(d1_valid || reset),
+    .scan_en(scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    lane_data <= d1_data;
+    lane_bank <= d1_bank;
+    lane_slot <= d1_slot;
+  end
+
+endmodule
