@@ -58,8 +58,9 @@ Limits, errors and resets
        store queue.
      - medium
      - Only datapath registers without reset sit behind gates, and every
-       gate's enable is forced on during reset. Ready and acknowledge outputs
-       are ANDed with ``rst_n``. The block and the store queue are reset
+       gate's enable is forced on during reset. ``rb_ready`` and
+       ``desc_ready`` are ANDed with ``rst_n``, and ``reg_req`` is ANDed with
+       ``rst_n`` where it is taken (see R4). The block and the store queue are reset
        together. The minimum reset (two cycles) follows from the registered
        reset.
      - ``test=reset``, the four-state reset simulation
@@ -201,3 +202,12 @@ Second round
        dropped lines keeping their place, and the sent-line queue assigns
        each credit to the oldest sent line.
      - ``make model`` (message model), ``test=faults``
+   * - R4
+     - The plan ANDs ``reg_ack`` with ``rst_n``. With ``rst_n`` arriving at
+       469 ps and ``reg_ack`` due 515 ps before the edge, that path needs
+       984 ps in a 937.5 ps cycle.
+     - medium
+     - The request is gated with ``rst_n`` where it is taken, and ``reg_ack``
+       comes straight from its register. No request is taken in reset, and an
+       acknowledge in the first reset cycle answers a request made before it.
+     - ``test=reset``, slack of the port paths

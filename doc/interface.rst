@@ -118,7 +118,7 @@ Ports
      - scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16, 16
+     - 24, 24
      - scan chain ends (``scan_out`` is 0 in the RTL)
 
 Descriptor
@@ -365,14 +365,20 @@ After it every valid is clear, the credit count is 8, the counters and
 ``CTRL`` and ``ERROR`` are 0, and the store table, descriptor queue and beat
 buffer are empty. Datapath registers and the SRAMs are not reset.
 
-Call ``R`` the first cycle with ``rst_n`` high after a reset. ``rb_ready``,
-``desc_ready`` and ``reg_ack`` are low in every cycle with ``rst_n`` low and in
-cycle ``R``. ``rb_ready`` and ``desc_ready`` are also low in ``R+1`` and rise in
-``R+2``. ``ln_valid`` and ``cmp_valid`` are low from the second reset cycle until
-the first line or completion after it. ``rb_valid``, ``desc_valid``,
-``reg_req``, ``ln_credit`` and ``flt_valid`` are ignored during reset and in
-cycle ``R``. ``reg_req``, ``ln_credit`` and ``flt_valid`` are taken from
-``R+1`` on, so a register request in ``R+1`` is acknowledged in ``R+2``.
+Call ``R`` the first cycle with ``rst_n`` high after a reset. ``rb_ready`` and
+``desc_ready`` are low in every cycle with ``rst_n`` low and in cycles ``R`` and
+``R+1``, and rise in ``R+2``. ``ln_valid`` and ``cmp_valid`` come from
+registers cleared by the registered reset, so in the first two reset cycles they
+can still offer a line or completion that the store queue, being in reset too,
+ignores. They are low from the third reset cycle and from cycle ``R`` until the
+first line or completion after it. Gating them with ``rst_n`` would need 939 ps
+(469 ps of ``rst_n`` and 470 ps of ``ln_*``) in a 937.5 ps cycle. ``rb_valid``,
+``desc_valid``, ``reg_req``, ``ln_credit`` and ``flt_valid`` are ignored in every
+cycle with ``rst_n`` low and in cycle ``R``. ``reg_req``, ``ln_credit`` and
+``flt_valid`` are taken from ``R+1`` on, so a register request in ``R+1`` is
+acknowledged in ``R+2``. ``reg_ack`` answers only requests that were taken, so it
+is low from the second reset cycle to ``R+1``, and in the first reset cycle it
+can still acknowledge a request of the cycle before.
 
 The store queue is reset with the block, so credits in flight are dropped.
 

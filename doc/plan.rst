@@ -180,9 +180,12 @@ Reset
 
 ``rst_n`` is registered once, and the registered copy resets the control
 registers. Datapath registers have no reset and are qualified by valids.
-``rb_ready``, ``desc_ready`` and ``reg_ack`` are ANDed with ``rst_n`` on their
-way to the pins, which leaves 937.5 - 469 - 375 - 28 = 65 ps for the gate and
-its wires on ``rb_ready``. The minimum reset is two cycles: one to load the reset
+``rb_ready`` and ``desc_ready`` are ANDed with ``rst_n`` on their way to the
+pins, which leaves 937.5 - 469 - 375 - 28 = 65 ps for the gate and its wires on
+``rb_ready`` and 20 ps on ``desc_ready``, so the gates sit beside the control
+pins. ``reg_ack`` can't be gated the same way, since ``rst_n`` at 469 ps plus
+``reg_ack`` at 515 ps exceeds the period. The register port ANDs ``reg_req``
+with ``rst_n`` instead, so no request is taken in reset. The minimum reset is two cycles: one to load the reset
 register and one for the control registers to take it. Every clock gate's
 enable is forced on while the registered reset is asserted.
 

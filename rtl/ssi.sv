@@ -45,8 +45,8 @@ module ssi
 
   // scan
   input  logic          scan_en,
-  input  logic [15:0]   scan_in,
-  output logic [15:0]   scan_out
+  input  logic [23:0]   scan_in,
+  output logic [23:0]   scan_out
 );
 
   // Reset register
@@ -348,7 +348,7 @@ module ssi
   // (515 ps) would be a 984 ps path in a 937.5 ps cycle.
 
   // Scan chains are stitched after synthesis.
-  assign scan_out = 16'd0;
+  assign scan_out = 24'd0;
 
   logic unused_ok;
   assign unused_ok = &{1'b0, scan_in};
