@@ -1,0 +1,61 @@
+# Caracas-SSI on ORFS, included by the flow's Makefile
+
+SSI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = ssi
+export PLATFORM = asap7
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(SSI_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(SSI_ROOT)/constraints/func.sdc
+
+# The flow clears SDC_FILE after synthesis, so the hooks read it under this name.
+export SSI_SDC = $(SDC_FILE)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# The bank map table comes out as a 5,120-bit ROM, which maps to gates.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Register files
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export SSI_UTILIZATION = 46
+export SSI_ASPECT = 2.5
+export SSI_CORE_MARGIN = 2.16
+export SSI_CHANNEL = 8
+export PRE_FLOORPLAN_TCL = $(SSI_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(SSI_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SSI_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(SSI_ROOT)/flow/pdn.tcl
+
+# Scan
+export SSI_SCAN_CHAINS = 24
+export SSI_CHAIN_MAX = 600
+export POST_FLOORPLAN_TCL = $(SSI_ROOT)/flow/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(SSI_ROOT)/flow/scan_stitch.tcl
+
+# Placement
+export POST_DETAIL_PLACE_TCL = $(SSI_ROOT)/flow/supplies.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SSI_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,2 @@
+# Repair buffers onto the supplies
+global_connect
