@@ -86,6 +86,10 @@ module ssi_sequencer
   // Word numbers of a beat are biased by eight rows to keep them positive.
   localparam logic [10:0] WORD_BIAS = 11'(8 * NUM_BANKS);
 
+  // A beat starts in the first NUM_BANKS words and its last lane lies at most
+  // 504 bytes further, so its lanes fall in this many rows (5 for 16 banks).
+  localparam int ROW_SPAN = (NUM_BANKS + 62) / NUM_BANKS + 1;
+
   typedef struct packed {
     logic [5:0] tag;
     logic vm;
@@ -132,23 +136,17 @@ module ssi_sequencer
     beat_t first;
   } store_t;
 
-  // Inclusive prefix OR in log depth
-  function automatic logic [LANES-1:0] prefix_or(input logic [LANES-1:0] value);
-    logic [LANES-1:0] result;
-    result = value;
-    for (int span = 1; span < LANES; span = span * 2) begin
-      result = result | (result << span);
-    end
-    return result;
-  endfunction
-
-  // Position of a lane's byte from the beat's first byte
-  function automatic logic [8:0] lane_offset(input logic [5:0] lane, input logic [1:0] esize, input logic [3:0] nf);
-    logic [8:0] lane_bits;
-    logic [8:0] element_bits;
-    lane_bits = 9'(lane);
-    element_bits = (lane_bits >> esize) << esize;
-    return element_bits * 9'(nf) + (lane_bits ^ element_bits);
+  // Position of a lane's byte from the beat's first byte. The lane is a
+  // constant, so each size costs a small constant multiplier.
+  function automatic logic [8:0] lane_offset(input int lane, input logic [1:0] esize, input logic [3:0] nf);
+    logic [8:0] offset;
+    case (esize)
+      2'd0: offset = 9'(lane) * 9'(nf);
+      2'd1: offset = 9'((lane >> 1) << 1) * 9'(nf) + 9'(lane % 2);
+      2'd2: offset = 9'((lane >> 2) << 2) * 9'(nf) + 9'(lane % 4);
+      default: offset = 9'((lane >> 3) << 3) * 9'(nf) + 9'(lane % 8);
+    endcase
+    return offset;
   endfunction
 
   // Element of the beat held by a lane
@@ -234,8 +232,12 @@ module ssi_sequencer
   queued_t desc_in;
 
   assign desc_in = queued_t'(desc_data[77:0]);
+  // The queue takes descriptors without the rst_n gate, which leaves rst_n
+  // off the 300 queue enables. A push in the first reset cycle is undone by
+  // the registered reset in the second, and later reset cycles have
+  // desc_ready_q low.
   assign desc_ready = desc_ready_q & rst_n;
-  assign desc_push = desc_valid & desc_ready;
+  assign desc_push = desc_valid & desc_ready_q;
   assign desc_count = queue_used;
 
   always_ff @(posedge clk) begin
@@ -272,9 +274,9 @@ module ssi_sequencer
   map_t a_map;
 
   queued_t head;
-  logic [3:0] head_nf;
-  logic [6:0] head_segment;
-  logic [8:0] head_vlmax;
+  logic [11:0] head_first_elements;
+  logic [11:0] head_last_elements;
+  logic head_over;
   logic [8:0] head_vl;
   queued_t head_clamped;
   logic [2:0] head_align;
@@ -284,10 +286,17 @@ module ssi_sequencer
 
   always_comb begin
     head = queue[queue_read];
-    head_nf = {1'b0, head.nf_m1} + 4'd1;
-    head_segment = 7'(head_nf) << head.esize;
-    head_vlmax = 9'd256 >> head.esize;
-    head_vl = head.vl > head_vlmax ? head_vlmax : head.vl;
+    case (head.esize)
+      2'd0: head_over = head.vl > 9'd256;
+      2'd1: head_over = head.vl > 9'd128;
+      2'd2: head_over = head.vl > 9'd64;
+      default: head_over = head.vl > 9'd32;
+    endcase
+    head_vl = head_over ? 9'd256 >> head.esize : head.vl;
+
+    // Offsets are counted in elements times nf and shifted by the size after.
+    head_first_elements = 12'(head.vstart) * 12'(head.nf_m1) + 12'(head.vstart);
+    head_last_elements = 12'(head.vl) * 12'(head.nf_m1) + 12'(head.vl);
     head_align = 3'((4'd1 << head.esize) - 4'd1);
     head_empty = head.vl <= head.vstart;
     head_clamped = head;
@@ -308,9 +317,9 @@ module ssi_sequencer
     if (queue_pop) begin
       a_desc <= head_clamped;
       a_empty <= head_empty;
-      a_error <= !head_empty && ((head.base[2:0] & head_align) != 3'd0 || head.vl > head_vlmax);
-      a_first_offset <= 15'(head.vstart * 15'(head_segment));
-      a_last_offset <= 12'(head_vl * 12'(head_segment));
+      a_error <= !head_empty && ((head.base[2:0] & head_align) != 3'd0 || head_over);
+      a_first_offset <= 15'(head_first_elements) << head.esize;
+      a_last_offset <= head_over ? 12'(head.nf_m1) * 12'd256 + 12'd256 : head_last_elements << head.esize;
       a_map <= map_params(head.esize, head.nf_m1, head.base[2:0]);
     end
   end
@@ -619,15 +628,12 @@ module ssi_sequencer
   logic [LANES-1:0][BW-1:0] decode_bank;
   logic [LANES-1:0][2:0] decode_slot;
   logic [LANES-1:0][2:0] decode_delta;
-  logic [LANES-1:0][6:0] decode_word;
-  logic [LANES-1:0] decode_adjacent;
 
   logic [LANES-1:0] lane_wait;
   logic [LANES-1:0][7:0] d1_data;
   logic [LANES-1:0][BW-1:0] d1_bank;
   logic [LANES-1:0][2:0] d1_slot;
   logic [LANES-1:0][2:0] d1_delta;
-  logic [LANES-1:0] d1_adjacent;
   logic [5:0] d1_row;
   logic [SI-1:0] d1_index;
   logic d1_fin_send;
@@ -661,10 +667,9 @@ module ssi_sequencer
       logic selected;
 
       element = lane_element(lane, walk_esize);
-      position = 10'(walk_beat.position) + 10'(lane_offset(6'(lane), walk_esize, walk_nf));
+      position = 10'(walk_beat.position) + 10'(lane_offset(lane, walk_esize, walk_nf));
       word = position[9:3];
       column = 6'(word % 7'(NUM_BANKS));
-      decode_word[lane] = word;
       decode_slot[lane] = position[2:0];
       decode_delta[lane] = 3'(word / 7'(NUM_BANKS));
       decode_bank[lane] = BW'((column + 6'(bank_step[decode_delta[lane]])) % 6'(NUM_BANKS));
@@ -672,10 +677,6 @@ module ssi_sequencer
       in_range = 7'(element) >= walk_beat.low && 7'(element) < walk_beat.high;
       selected = !walk_vm || element_mask[element];
       decode_active[lane] = !walk_error && !walk_phantom && in_range && selected;
-    end
-    decode_adjacent[0] = 1'b0;
-    for (int lane = 1; lane < LANES; lane++) begin
-      decode_adjacent[lane] = decode_word[lane] == decode_word[lane-1];
     end
   end
 
@@ -689,11 +690,9 @@ module ssi_sequencer
       if (d1_free) begin
         d1_valid <= d1_load;
       end
-      if (d1_load) begin
-        lane_wait <= decode_active;
-      end else begin
-        lane_wait <= lane_wait & ~grant;
-      end
+      // Every lane is granted by the last pass, so the new beat can simply be
+      // ORed in and last_pass reaches the lane flops through one gate.
+      lane_wait <= (lane_wait & ~grant) | (decode_active & {LANES{d1_load}});
       ev_walk <= beat_pop && (head_field != walk_f || head_tag != walk_tag);
       mask_valid <= mask_load;
     end
@@ -724,7 +723,6 @@ module ssi_sequencer
     d1_bank <= decode_bank;
     d1_slot <= decode_slot;
     d1_delta <= decode_delta;
-    d1_adjacent <= decode_adjacent;
   end
 
   // The mask register also keeps the field 0 mask for the later fields.
@@ -743,66 +741,94 @@ module ssi_sequencer
 
   // Stage D2, pass grant
 
-  logic [NUM_BANKS-1:0][LANES-1:0] bank_request;
-  logic [NUM_BANKS-1:0][LANES-1:0] bank_prefix;
+  // Words of one bank in a beat always sit in different rows, the lower word
+  // in the lower row. We track which rows of each bank still hold a waiting
+  // word, grant the lowest, and end the beat when no bank has two. This needs
+  // wide ORs only, so synthesis finds no prefix chain to ripple.
   logic [LANES-1:0][NUM_BANKS-1:0] lane_onehot;
-  logic [LANES-1:0] lane_first;
+  logic [LANES-1:0][ROW_SPAN-1:0] lane_row_onehot;
+  logic [LANES-1:0][ROW_SPAN-1:0] lane_row_above;
+  logic [NUM_BANKS-1:0][ROW_SPAN-1:0] bank_waiting;
+  logic [NUM_BANKS-1:0][ROW_SPAN-1:0] bank_lowest;
   logic [NUM_BANKS-1:0] bank_any;
-  logic [NUM_BANKS-1:0][2:0] bank_delta;
+  logic [NUM_BANKS-1:0] bank_more;
+  logic [ROW_SPAN-1:0][5:0] row_choice;
+  logic [NUM_BANKS-1:0][5:0] bank_row_next;
   logic pass_clk;
   logic fin_pass_valid;
   logic [SI-1:0] fin_pass_index;
   logic [5:0] fin_pass_lines;
   logic fin_pass_last;
 
+  // Bank and row of each lane
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         lane_onehot[lane][bank] = d1_bank[lane] == BW'(bank);
-        bank_request[bank][lane] = lane_wait[lane] && lane_onehot[lane][bank];
+      end
+      for (int row = 0; row < ROW_SPAN; row++) begin
+        lane_row_onehot[lane][row] = d1_delta[lane] == 3'(row);
+        lane_row_above[lane][row] = d1_delta[lane] > 3'(row);
       end
     end
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bank_prefix[bank] = prefix_or(bank_request[bank]);
-      bank_any[bank] = bank_prefix[bank][LANES-1];
-    end
+  end
 
-    // A lane is first when no lower lane waits on its bank.
-    lane_first[0] = lane_wait[0];
-    for (int lane = 1; lane < LANES; lane++) begin
-      logic lower_waits;
-      lower_waits = 1'b0;
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        lower_waits = lower_waits | (lane_onehot[lane][bank] & bank_prefix[bank][lane-1]);
-      end
-      lane_first[lane] = lane_wait[lane] && !lower_waits;
-    end
-
-    // A word has at most eight lanes, so the first lane of the bank is at
-    // most seven lanes below any other lane of the granted word.
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic same_word;
-      logic hit;
-      same_word = 1'b1;
-      hit = lane_first[lane];
-      for (int back = 1; back < 8; back++) begin
-        if (lane >= back) begin
-          same_word = same_word & d1_adjacent[lane-back+1];
-          hit = hit | (same_word & lane_first[lane-back]);
+  // Waiting rows of each bank
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_waiting
+    for (genvar row = 0; row < ROW_SPAN; row++) begin : g_row
+      always_comb begin
+        bank_waiting[bank][row] = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          bank_waiting[bank][row] = bank_waiting[bank][row] | (lane_wait[lane] & lane_onehot[lane][bank] & lane_row_onehot[lane][row]);
         end
       end
-      grant[lane] = lane_wait[lane] && hit;
     end
+  end
 
-    // Row of each bank's granted word
+  // Lowest waiting row, and whether a second one waits
+  always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bank_delta[bank] = 3'd0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        bank_delta[bank] = bank_delta[bank] | ({3{lane_first[lane] & lane_onehot[lane][bank]}} & d1_delta[lane]);
+      logic below;
+      below = 1'b0;
+      bank_more[bank] = 1'b0;
+      for (int row = 0; row < ROW_SPAN; row++) begin
+        bank_lowest[bank][row] = bank_waiting[bank][row] & !below;
+        bank_more[bank] = bank_more[bank] | (bank_waiting[bank][row] & below);
+        below = below | bank_waiting[bank][row];
+      end
+      bank_any[bank] = below;
+    end
+    last_pass = d1_valid && bank_more == '0;
+  end
+
+  // A lane waits for a later pass while its bank holds a lower row.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
+    always_comb begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int row = 0; row < ROW_SPAN; row++) begin
+        logic lower;
+        lower = 1'b0;
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          lower = lower | (lane_onehot[lane][bank] & bank_waiting[bank][row]);
+        end
+        blocked = blocked | (lane_row_above[lane][row] & lower);
+      end
+      grant[lane] = lane_wait[lane] & !blocked;
+    end
+  end
+
+  // Row of each bank's granted word
+  always_comb begin
+    for (int row = 0; row < ROW_SPAN; row++) begin
+      row_choice[row] = d1_row + 6'(row);
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bank_row_next[bank] = 6'd0;
+      for (int row = 0; row < ROW_SPAN; row++) begin
+        bank_row_next[bank] = bank_row_next[bank] | ({6{bank_lowest[bank][row]}} & row_choice[row]);
       end
     end
-
-    last_pass = d1_valid && (lane_wait & ~grant) == '0;
   end
 
   // Pass register
@@ -821,9 +847,7 @@ module ssi_sequencer
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bank_row[bank] <= d1_row + 6'(bank_delta[bank]);
-    end
+    bank_row <= bank_row_next;
     fin_pass_index <= d1_index;
     fin_pass_lines <= d1_fin_lines;
     fin_pass_last <= d1_last;

@@ -2,9 +2,9 @@ include = "signoff/ssi.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/ssi/synth.v"
-odb = "build/ssi/final.odb"
-gds = "build/ssi/final.gds"
+synth = "build/flow/results/asap7/ssi/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/ssi/base/6_final.odb"
+gds = "build/flow/results/asap7/ssi/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -74,8 +74,7 @@ module ssi_reset_tb;
     reg_addr = 8'h08;
     @(posedge clk);
     #0.1 reg_req = 1'b0;
-    @(posedge clk);
-    #0.1 if (reg_ack !== 1'b1 || $isunknown(reg_rdata)) begin
+    if (reg_ack !== 1'b1 || $isunknown(reg_rdata)) begin
       $display("STATUS read gave ack=%b data=%h", reg_ack, reg_rdata);
       errors++;
     end
