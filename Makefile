@@ -13,6 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan place ci-place check-floorplan report-place
+.PHONY: ci model model-check bench reset-sim early signoff
 
 synth floorplan place:
 	$(ORFS) $@
@@ -26,3 +27,30 @@ check-floorplan:
 
 report-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# Verification
+
+ci:
+	scripts/ci.sh
+
+model:
+	$(MAKE) -C model/murphi model
+
+model-check:
+	python3 -m unittest tests/test_model.py
+	python3 model/ssi_model.py ring
+
+bench:
+	signoff run signoff/ssi.toml --only lock,design,bench,coverage,mutants
+
+reset-sim: $(RESULTS)/1_synth.odb
+	tests/reset/run.sh $(RESULTS)/1_2_yosys.v $(WORK_HOME)/reset
+
+$(RESULTS)/1_synth.odb:
+	$(ORFS) synth
+
+early:
+	signoff run signoff/ssi.toml --early $(RESULTS)/3_3_place_gp.odb
+
+signoff:
+	signoff run signoff/ssi.toml

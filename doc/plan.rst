@@ -189,6 +189,130 @@ with ``rst_n`` instead, so no request is taken in reset. The minimum reset is tw
 register and one for the control registers to take it. Every clock gate's
 enable is forced on while the registered reset is asserted.
 
+Size
+----
+
+The first synthesis of the full RTL (flow run ``place-1`` in runs/) gave
+144,197 cells and 20,919 um2 of Liberty area. Of these, 20,060 are BUFx2 that
+ABC adds, 11,674 are flip-flops and 33 are clock gates. The crossbar is about
+half of the logic, as its 1,024 output bits are each a 64-input AND-OR. The
+plan's estimate of 50,000 cells is therefore corrected to about 125,000 logic
+cells (buffers aside) with 16 banks. Function is neither padded nor cut for
+this, and the locked ceiling of 100,000 cells with its allowance of 1.5 times
+for the synthesized netlist still holds. Fewer banks would shrink the crossbar
+in proportion, but 14 and 15 banks lose every 32-bit case with two or more
+fields (see Throughput and bank map), so the design keeps 16, which also meets
+the most cases of any count from 16 to 20.
+
+Floorplan
+---------
+
+The core is sized from the synthesized area at 46% utilization and a 2.5:1
+aspect ratio. With 17,250 um2 of standard cells and 16 x 234.1 um2 of SRAM
+(LEF area) the core needs 45,641 um2, which rounds to 337.824 x 135.270 um on
+whole rows (0.27 um) and sites (0.054 um). A 2.16 um margin, which is on both
+the site grid and the M4 and M5 tracks, gives a die of 342.144 x 139.590 um.
+The outline is computed by ``flow/floorplan.tcl`` and will be frozen at RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - size
+   * - bank band (north)
+     - 16 SRAMs in mirrored pairs (left one MY) with an 8.002 um pin channel,
+       flush with the core top, four pairs west and four east
+     - 28 um high, 8 x 24.72 um wide
+   * - control column (centre)
+     - sequencer control, descriptor queue, store table, drain control,
+       store-queue port and register port
+     - the 140 um between the two halves of the bank band
+   * - crossbar band
+     - lane bytes running east and west to every bank column, bank write
+       registers, line-word selection
+     - about 105 um under the banks
+   * - lane band (south)
+     - pins, beat buffer and line output register of each lane
+     - along the south edge
+
+The channel width of 8.002 um puts both macros of a pair on the site grid. A
+soft blockage covers each channel and 4 um below it, so logic stays out of the
+channel mouths where the SRAM pins on M4 escape.
+
+Pins
+~~~~
+
+All 1,506 signal pins are on the south edge, alternating between M5 and M7 on
+their tracks: lanes 0 to 31 from the west, then the control segment (clock,
+reset, scan, descriptors, fault, completion, register port, ``rb_ready``,
+``rb_valid``, ``ln_valid`` and ``ln_credit``), then lanes 32 to 63. Each lane
+keeps ``rb_data[8k+7:8k]``, ``rb_emask[k]``, ``ln_data[8k+7:8k]`` and
+``ln_be[k]`` together. Over 337.8 um that is about 0.224 um a pin, or 0.45 um
+between pins on one layer, against pitches of 0.048 um (M5) and 0.064 um (M7).
+``flow/pins.tcl`` places them by name and stops on an unknown port.
+
+Track budget
+~~~~~~~~~~~~
+
+The narrowest cut is vertical, through the crossbar band at the centre, where
+every east-west signal crosses. The band's 105 um give 2,187 M4 tracks
+(0.048 um) and 1,640 M6 tracks (0.064 um). The M5 and M6 straps and the
+router's adjustment leave roughly 2,900 of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals crossing the centre cut
+     - tracks
+   * - lane bytes to the far bank columns
+     - 512
+   * - lane bank and byte slot codes of the pass register
+     - 576
+   * - eight line-word buses from the banks to their lanes
+     - 512
+   * - bank rows, enables, read rows and drain control
+     - about 250
+   * - total
+     - about 1,850, 64% of the tracks left
+
+The read return may also run on M6 over the SRAMs, whose M5 to M7 are free.
+The global-route congestion map of each placement run checks this budget.
+
+Clocking
+--------
+
+There is one clock, ``clk``, at 937.5 ps in mode ``func`` and 5 ns in mode
+``shift``. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF,
+each with 5% on-chip variation and 10% more on the SRAM, whose view is typical
+only. Every figure that rests on the SRAM view is an estimate. The 32 SRAM clock
+pins (25 fF each) are sinks of the register tree, each bank pair on a leaf of
+its own at the channel mouth, so that their arrival matches the write and read
+address registers. The flow measures that arrival against the registers after
+the tree is built. Clock gates are ICG cells behind ``ssi_clock_gate`` with the
+test enable on ``scan_en``, and they gate only datapath registers without
+reset. The block is one flat level, so there is no timing across a hierarchy
+to compare.
+
+Scan
+----
+
+Every flip-flop is a scan flop. Synthesis maps to DFFHQN cells, and
+``flow/scan.tcl`` swaps them for SDFH cells at the floorplan, since the flow's
+own scan insertion fails on ASAP7. With 11,674 flops, 16 chains of at most
+600 can't hold them, so the block has 24 chains (``scan_in[23:0]``,
+``scan_out[23:0]``) of about 487 flops. ``flow/scan_stitch.tcl`` stitches them
+after global placement in stripes from west to east. Note that SDFH has only
+a QN output, so a chain inverts at every flop.
+
+Power grid
+----------
+
+M1 and M2 rails feed the rows, M5 and M6 straps form the mesh, each SRAM gets
+M5 straps across its M4 rails, and M8 and M9 straps carry the block's supply
+pins. The static IR limit is 3% per rail, with each SRAM taken at 1.2 mW.
+
 Internal interfaces
 -------------------
 
@@ -255,9 +379,13 @@ Bank writes, crossbar to transpose buffer (the crossbar's output is not
 registered, the bank write register is in ``ssi_bank``): per bank ``wr_en``,
 ``wr_row`` (6), ``wr_data`` (64), ``wr_bytes`` (8).
 
-Pass register, sequencer to crossbar: per lane ``lane_data`` (8),
-``lane_grant``, ``lane_bank`` (BW), ``lane_slot`` (3), and per bank
-``bank_en`` and ``bank_row`` (6).
+Pass register, sequencer to crossbar: per lane ``lane_data`` (8), ``lane_hit``
+(NB) and ``lane_slot`` (8), and per bank ``bank_en`` and ``bank_row`` (6).
+``lane_hit`` is the lane's bank as a one-hot, and is zero when the lane is not
+granted in the pass. ``lane_slot`` is the byte slot as a one-hot, and each
+crossbar select is the AND of two register bits. Both are loaded only while D2
+holds a beat and otherwise keep their value, which is harmless because every
+``bank_en`` is then low.
 
 Bank reads, line drain to transpose buffer: per bank ``rd_en`` and ``rd_row``
 (6), registered in ``ssi_bank`` at the end of the pick cycle. ``rd_data`` (64 per
