@@ -1,8 +1,8 @@
 // The line drain keeps the store table and hands the store-queue port one finished line
-// a cycle, in address order. We keep a cursor on the store being drained and step its
-// bank map and element position from line to line, so a pick only decodes eight
-// ready-made word addresses. The line is read and windowed at t+5 and meets its byte
-// enables at t+6.
+// a cycle, in address order. A start is registered and takes two cycles to fill its
+// table entry, which then holds the first line's word addresses ready-made. We keep a
+// cursor on the store being drained and step its bank map and element position from
+// line to line. The line is read and windowed at t+5 and meets its byte enables at t+6.
 module ssi_line_drain
   import ssi_pkg::*;
 (
@@ -202,6 +202,33 @@ module ssi_line_drain
     return position[0];
   endfunction
 
+  // Groups of six ones in the line address
+  function automatic logic [5:0] full_groups(input logic [35:0] value);
+    logic [5:0] group_full;
+    for (int g = 0; g < 6; g++) begin
+      group_full[g] = &value[6 * g +: 6];
+    end
+    return group_full;
+  endfunction
+
+  // The group flags are taken from a register, so the carry of the increment is two
+  // short ANDs and synthesis can't turn it into a 36-bit chain.
+  function automatic logic [35:0] increment(input logic [35:0] value, input logic [5:0] group_full);
+    logic [35:0] result;
+    logic        carry;
+    for (int k = 0; k < 36; k++) begin
+      carry = 1'b1;
+      for (int g = 0; g < k / 6; g++) begin
+        carry = carry & group_full[g];
+      end
+      for (int j = (k / 6) * 6; j < k; j++) begin
+        carry = carry & value[j];
+      end
+      result[k] = value[k] ^ carry;
+    end
+    return result;
+  endfunction
+
   // Store table
   logic [7:0]           store_valid;
   logic [7:0]           store_ready;
@@ -228,7 +255,8 @@ module ssi_line_drain
   logic [7:0][5:0]      store_fault_line;
   logic [7:0][7:0]      store_fault_elem;
   logic [7:0][255:0]    store_mask;
-  line_map_t [7:0]      store_map;
+  line_map_t [7:0]      store_following;
+  word_map_t [7:0]      store_words;
 
   logic [2:0]           head;
   logic [2:0]           tail;
@@ -241,44 +269,107 @@ module ssi_line_drain
   assign st_count = count;
   assign start = st_valid & st_ready;
 
-  // First element of a store. The division by nf gets a cycle of its own.
+  // Start register
+  logic                 start_valid;
+  logic [2:0]           start_index;
+  logic [2:0]           start_base_low;
+  logic [2:0]           start_nf_m1;
+  logic [1:0]           start_esize;
+  logic [8:0]           start_vl;
+  logic [8:0]           start_vstart;
+  logic                 start_vm;
+  logic [5:0]           start_tag;
+  logic                 start_error;
+  logic [41:0]          start_line0;
+  logic [5:0]           start_lines;
+  logic [2:0]           start_word0;
+  logic [BW-1:0]        start_skew;
+  logic [BW-1:0]        start_col0;
+  logic [5:0]           start_row0;
+  logic [4:0]           start_rows;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= start;
+    end
+  end
+
+  // The fields are taken every cycle so that the start handshake has no fanout
+  // beyond the table pointers.
+  always_ff @(posedge clk) begin
+    start_index <= tail;
+    start_base_low <= st_base[2:0];
+    start_nf_m1 <= st_nf_m1;
+    start_esize <= st_esize;
+    start_vl <= st_vl;
+    start_vstart <= st_vstart;
+    start_vm <= st_vm;
+    start_tag <= st_tag;
+    start_error <= st_error;
+    start_line0 <= st_line0;
+    start_lines <= st_lines;
+    start_word0 <= st_word0;
+    start_skew <= st_skew;
+    start_col0 <= st_col0;
+    start_row0 <= st_row0;
+    start_rows <= st_rows;
+  end
+
+  // Bank map, line step and first element units
+  logic [2:0]           start_low;
+  logic [5:0]           start_offset;
+  logic [9:0]           start_step;
+  logic [BW-1:0]        start_skew8;
+  line_map_t            start_map;
+
+  assign start_low = 3'(start_vstart[2:0] * start_nf_m1 + start_vstart[2:0]) << start_esize;
+  assign start_offset = {start_word0, start_base_low + start_low};
+  assign start_step = LINE_STEP[{start_esize, start_nf_m1}];
+  assign start_skew8 = bank_add(start_skew, EIGHT);
+  assign start_map = first_map(start_col0, start_word0, start_skew, start_row0);
+
+  // First element and first line words. The division by nf gets a cycle of its own.
   logic                 init_valid;
   logic [2:0]           init_index;
   logic [5:0]           init_units;
   logic [2:0]           init_nf_m1;
   logic [8:0]           init_vstart;
-  logic [5:0]           start_offset;
-  logic [2:0]           start_low;
-  logic [9:0]           start_segment;
-
-  assign start_low = 3'(st_vstart[2:0] * st_nf_m1 + st_vstart[2:0]) << st_esize;
-  assign start_offset = {st_word0, st_base[2:0] + start_low};
-  assign start_segment = SEGMENT_START[{init_nf_m1, init_units}];
+  logic [BW-1:0]        init_skew8;
+  line_map_t            init_map;
+  logic [9:0]           init_segment;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       init_valid <= 1'b0;
     end else begin
-      init_valid <= start;
+      init_valid <= start_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    init_index <= tail;
-    init_units <= start_offset >> st_esize;
-    init_nf_m1 <= st_nf_m1;
-    init_vstart <= st_vstart;
+    init_index <= start_index;
+    init_units <= start_offset >> start_esize;
+    init_nf_m1 <= start_nf_m1;
+    init_vstart <= start_vstart;
+    init_skew8 <= start_skew8;
+    init_map <= start_map;
   end
+
+  assign init_segment = SEGMENT_START[{init_nf_m1, init_units}];
 
   // Cursor on the store being drained. A store spans at most 33 lines, so the low six
   // bits of the line address wrap at most once and the carry is added at t+5.
   logic                 cursor_loaded;
   logic [2:0]           cursor_index;
+  logic [7:0]           cursor_select;
   logic [2:0]           load_index;
   logic [5:0]           cursor_line;
   logic [5:0]           cursor_finished;
   logic [5:0]           cursor_lines;
   logic [35:0]          cursor_addr_high;
+  logic [5:0]           cursor_addr_full;
   logic [5:0]           cursor_addr_low;
   logic                 cursor_addr_wrap;
   logic [5:0]           cursor_tag;
@@ -292,30 +383,28 @@ module ssi_line_drain
   logic [2:0]           cursor_step_offset;
   logic [10:0]          cursor_element;
   logic [2:0]           cursor_offset;
+  logic                 cursor_carry;
   line_map_t            cursor_map;
   word_map_t            cursor_read;
 
-  logic [5:0]           finished_lines;
+  logic                 fin_cursor;
+  logic                 line_ready;
   logic                 fault_cut;
   logic                 cursor_done;
+  logic                 load_ready;
   logic                 load;
-  line_map_t            load_map;
-  line_map_t            load_following;
   line_map_t            cursor_following;
-  word_map_t            load_words;
   word_map_t            cursor_words;
 
   // Pick
-  assign finished_lines = (fin_valid && fin_index == cursor_index) ? fin_lines : cursor_finished;
+  assign fin_cursor = fin_valid && fin_index == cursor_index;
+  assign line_ready = fin_cursor ? cursor_line < fin_lines : cursor_line < cursor_finished;
   assign fault_cut = flt_hit && flt_index == cursor_index;
-  assign pick = cursor_loaded && cursor_line < finished_lines && credit_ok && !ctrl_pause && !fault_cut;
+  assign pick = cursor_loaded && line_ready && credit_ok && !ctrl_pause && !fault_cut;
   assign cursor_done = cursor_loaded && (cursor_lines == 6'd0 || fault_cut || (pick && cursor_line + 6'd1 == cursor_lines));
-  assign load = (!cursor_loaded || cursor_done) && store_valid[load_index] && store_ready[load_index];
+  assign load_ready = store_valid[load_index] && store_ready[load_index];
+  assign load = (!cursor_loaded || cursor_done) && load_ready;
 
-  // Both candidates are mapped in parallel to keep the map out of the pick path.
-  assign load_map = store_map[load_index];
-  assign load_following = step_map(load_map, store_skew8[load_index]);
-  assign load_words = map_words(load_map);
   assign cursor_following = step_map(cursor_map, cursor_skew8);
   assign cursor_words = map_words(cursor_map);
 
@@ -332,11 +421,17 @@ module ssi_line_drain
     end
   end
 
-  // Next element position
+  // Next element position. The carry of the offset into the next segment is kept one
+  // line ahead, because it feeds the element adder and the window.
   logic [3:0]           offset_sum;
   logic [3:0]           fields;
-  logic                 offset_carry;
   logic [2:0]           next_offset;
+  logic [3:0]           next_sum;
+  logic                 next_carry;
+  logic [2:0]           load_offset;
+  logic [2:0]           load_step_offset;
+  logic [3:0]           load_fields;
+  logic                 load_carry;
   logic [10:0]          next_element;
   logic [6:0]           touched;
   logic [6:0]           window_low;
@@ -347,15 +442,29 @@ module ssi_line_drain
 
   assign fields = {1'b0, cursor_nf_m1} + 4'd1;
   assign offset_sum = {1'b0, cursor_offset} + {1'b0, cursor_step_offset};
-  assign offset_carry = offset_sum >= fields;
-  assign next_offset = offset_carry ? 3'(offset_sum - fields) : offset_sum[2:0];
-  assign next_element = cursor_element + 11'(cursor_step_element) + 11'(offset_carry);
-  assign touched = cursor_step_element + 7'(offset_carry) + 7'(next_offset != 3'd0);
+  assign next_offset = cursor_carry ? 3'(offset_sum - fields) : offset_sum[2:0];
+  assign next_sum = {1'b0, next_offset} + {1'b0, cursor_step_offset};
+  assign next_carry = next_sum >= fields;
+  assign next_element = cursor_element + 11'(cursor_step_element) + 11'(cursor_carry);
+  assign touched = cursor_step_element + 7'(cursor_carry) + 7'(next_offset != 3'd0);
   assign window_low = clip64(11'(cursor_vstart) - cursor_element);
   assign vl_high = clip64(11'(cursor_vl) - cursor_element);
   assign window_high = vl_high < touched ? vl_high : touched;
 
-  assign cursor_mask = store_mask[cursor_index];
+  // First carry of a loaded store
+  assign load_offset = store_offset0[load_index];
+  assign load_step_offset = store_step_offset[load_index];
+  assign load_fields = {1'b0, store_nf_m1[load_index]} + 4'd1;
+  assign load_carry = {1'b0, load_offset} + {1'b0, load_step_offset} >= load_fields;
+
+  // The mask is selected with the one-hot copy of the cursor index, because each of
+  // its bits drives 256 mask bits.
+  always_comb begin
+    cursor_mask = '0;
+    for (int i = 0; i < 8; i++) begin
+      cursor_mask = cursor_mask | ({256{cursor_select[i]}} & store_mask[i]);
+    end
+  end
 
   always_comb begin
     case (cursor_element[7:6])
@@ -381,15 +490,17 @@ module ssi_line_drain
   always_ff @(posedge clk) begin
     if (load) begin
       cursor_finished <= (fin_valid && fin_index == load_index) ? fin_lines : store_finished[load_index];
-    end else if (fin_valid && fin_index == cursor_index) begin
+    end else if (fin_cursor) begin
       cursor_finished <= fin_lines;
     end
 
     if (load) begin
       cursor_index <= load_index;
+      cursor_select <= 8'd1 << load_index;
       cursor_line <= '0;
       cursor_lines <= store_lines[load_index];
       cursor_addr_high <= store_line0[load_index][41:6];
+      cursor_addr_full <= full_groups(store_line0[load_index][41:6]);
       cursor_addr_low <= store_line0[load_index][5:0];
       cursor_addr_wrap <= 1'b0;
       cursor_tag <= store_tag[load_index];
@@ -400,20 +511,19 @@ module ssi_line_drain
       cursor_esize <= store_esize[load_index];
       cursor_skew8 <= store_skew8[load_index];
       cursor_step_element <= store_step_element[load_index];
-      cursor_step_offset <= store_step_offset[load_index];
+      cursor_step_offset <= load_step_offset;
       cursor_element <= store_element0[load_index];
-      cursor_offset <= store_offset0[load_index];
+      cursor_offset <= load_offset;
+      cursor_carry <= load_carry;
+      cursor_map <= store_following[load_index];
+      cursor_read <= store_words[load_index];
     end else if (pick) begin
       cursor_line <= cursor_line + 6'd1;
       cursor_addr_low <= cursor_addr_low + 6'd1;
       cursor_addr_wrap <= cursor_addr_wrap || cursor_addr_low == 6'd63;
       cursor_element <= next_element;
       cursor_offset <= next_offset;
-    end
-    if (load) begin
-      cursor_map <= load_following;
-      cursor_read <= load_words;
-    end else if (pick) begin
+      cursor_carry <= next_carry;
       cursor_map <= cursor_following;
       cursor_read <= cursor_words;
     end
@@ -425,6 +535,7 @@ module ssi_line_drain
   logic [2:0]           read_index;
   logic [5:0]           read_line;
   logic [35:0]          read_addr_high;
+  logic [5:0]           read_addr_full;
   logic [5:0]           read_addr_low;
   logic                 read_addr_wrap;
   logic [5:0]           read_tag;
@@ -459,6 +570,7 @@ module ssi_line_drain
     read_index <= cursor_index;
     read_line <= cursor_line;
     read_addr_high <= cursor_addr_high;
+    read_addr_full <= cursor_addr_full;
     read_addr_low <= cursor_addr_low;
     read_addr_wrap <= cursor_addr_wrap;
     read_tag <= cursor_tag;
@@ -482,24 +594,24 @@ module ssi_line_drain
   end
 
   // Window stage (t+6)
-  logic                 window_valid;
-  logic                 window_squash;
-  logic [2:0]           window_index;
-  logic [5:0]           window_line;
-  logic [41:0]          window_addr;
-  logic [5:0]           window_tag;
-  logic [7:0]           window_element;
-  logic [2:0]           window_offset;
-  logic [2:0]           window_nf_m1;
-  logic [1:0]           window_esize;
-  logic [7:0][BW-1:0]   window_bank;
-  logic [63:0]          window_active;
-  logic                 window_load;
-  logic                 window_clk;
-  logic [70:0]          unit_window;
-  logic [63:0]          unit_active;
-  logic [63:0]          line_be;
-  logic [7:0][63:0]     line_words;
+  logic                          window_valid;
+  logic                          window_squash;
+  logic [2:0]                    window_index;
+  logic [5:0]                    window_line;
+  logic [41:0]                   window_addr;
+  logic [5:0]                    window_tag;
+  logic [7:0]                    window_element;
+  logic [2:0]                    window_offset;
+  logic [2:0]                    window_nf_m1;
+  logic [1:0]                    window_esize;
+  logic [7:0][NUM_BANKS-1:0]     window_select;
+  logic [63:0]                   window_active;
+  logic                          window_load;
+  logic                          window_clk;
+  logic [70:0]                   unit_window;
+  logic [63:0]                   unit_active;
+  logic [63:0]                   line_be;
+  logic [7:0][63:0]              line_words;
 
   assign window_load = read_valid && !read_squash;
 
@@ -521,13 +633,15 @@ module ssi_line_drain
   always_ff @(posedge window_clk) begin
     window_index <= read_index;
     window_line <= read_line;
-    window_addr <= {read_addr_high + 36'(read_addr_wrap), read_addr_low};
+    window_addr <= {read_addr_wrap ? increment(read_addr_high, read_addr_full) : read_addr_high, read_addr_low};
     window_tag <= read_tag;
     window_element <= read_element;
     window_offset <= read_offset;
     window_nf_m1 <= read_nf_m1;
     window_esize <= read_esize;
-    window_bank <= read_bank;
+    for (int w = 0; w < 8; w++) begin
+      window_select[w] <= NUM_BANKS'(1) << read_bank[w];
+    end
     window_active <= read_active;
   end
 
@@ -551,9 +665,14 @@ module ssi_line_drain
     end
   end
 
+  // The bank of each line word is held one-hot, so the word select after the SRAM
+  // read is a flat AND-OR.
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      line_words[w] = rd_data[window_bank[w]];
+      line_words[w] = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        line_words[w] = line_words[w] | ({64{window_select[w][b]}} & rd_data[b]);
+      end
     end
   end
 
@@ -617,6 +736,8 @@ module ssi_line_drain
   assign refund = 3'(read_squash) + 3'(window_squash) + 3'(word_drop);
 
   // Awaited credits, recorded fault
+  logic [7:0][2:0]      released;
+  logic [7:0][3:0]      remaining;
   logic [7:0][3:0]      waiting_next;
   logic [7:0]           fault_next;
   logic [7:0][5:0]      fault_line_next;
@@ -624,12 +745,13 @@ module ssi_line_drain
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      waiting_next[i] = store_waiting[i]
-                      + 4'(pick && cursor_index == 3'(i))
-                      - 4'(credit_valid && credit_index == 3'(i))
-                      - 4'(read_squash && read_index == 3'(i))
-                      - 4'(window_squash && window_index == 3'(i))
-                      - 4'(word_drop && word_index == 3'(i));
+      released[i] = 3'(credit_valid && credit_index == 3'(i))
+                  + 3'(read_squash && read_index == 3'(i))
+                  + 3'(window_squash && window_index == 3'(i))
+                  + 3'(word_drop && word_index == 3'(i));
+      remaining[i] = store_waiting[i] - 4'(released[i]);
+      // The pick comes late, so it only chooses between two ready counts.
+      waiting_next[i] = (pick && cursor_select[i]) ? remaining[i] + 4'd1 : remaining[i];
       fault_next[i] = store_fault[i];
       fault_line_next[i] = store_fault_line[i];
       fault_elem_next[i] = store_fault_elem[i];
@@ -703,13 +825,13 @@ module ssi_line_drain
       for (int i = 0; i < 8; i++) begin
         store_waiting[i] <= waiting_next[i];
         store_fault[i] <= fault_next[i];
-        if (start && tail == 3'(i)) begin
+        if (start_valid && start_index == 3'(i)) begin
           store_valid[i] <= 1'b1;
           store_ready[i] <= 1'b0;
           store_last[i] <= 1'b0;
           store_drained[i] <= 1'b0;
           store_freed[i] <= 1'b0;
-          store_fault[i] <= st_error;
+          store_fault[i] <= start_error;
           store_finished[i] <= '0;
           store_waiting[i] <= '0;
         end
@@ -720,7 +842,7 @@ module ssi_line_drain
           store_finished[i] <= fin_lines;
           store_last[i] <= fin_last;
         end
-        if (cursor_done && cursor_index == 3'(i)) begin
+        if (cursor_done && cursor_select[i]) begin
           store_drained[i] <= 1'b1;
         end
         if (free_ready && free_pointer == 3'(i)) begin
@@ -734,40 +856,38 @@ module ssi_line_drain
   end
 
   // Table fields
-  logic [9:0] start_step;
-
-  assign start_step = LINE_STEP[{st_esize, st_nf_m1}];
-
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       store_fault_line[i] <= fault_line_next[i];
       store_fault_elem[i] <= fault_elem_next[i];
-      if (start && tail == 3'(i)) begin
-        store_lines[i] <= st_lines;
-        store_rows[i] <= st_rows;
-        store_line0[i] <= st_line0;
-        store_tag[i] <= st_tag;
-        store_vl[i] <= st_vl;
-        store_vstart[i] <= st_vstart;
-        store_vm[i] <= st_vm;
-        store_nf_m1[i] <= st_nf_m1;
-        store_esize[i] <= st_esize;
-        store_skew8[i] <= bank_add(st_skew, EIGHT);
-        store_map[i] <= first_map(st_col0, st_word0, st_skew, st_row0);
+      if (start_valid && start_index == 3'(i)) begin
+        store_lines[i] <= start_lines;
+        store_rows[i] <= start_rows;
+        store_line0[i] <= start_line0;
+        store_tag[i] <= start_tag;
+        store_vl[i] <= start_vl;
+        store_vstart[i] <= start_vstart;
+        store_vm[i] <= start_vm;
+        store_nf_m1[i] <= start_nf_m1;
+        store_esize[i] <= start_esize;
+        store_skew8[i] <= start_skew8;
         store_step_element[i] <= start_step[9:3];
         store_step_offset[i] <= start_step[2:0];
-        store_fault_elem[i] <= st_vstart[7:0];
+        store_fault_elem[i] <= start_vstart[7:0];
         store_fault_line[i] <= '0;
       end
       if (init_valid && init_index == 3'(i)) begin
-        store_element0[i] <= 11'(init_vstart) - 11'(start_segment[9:3]);
-        store_offset0[i] <= start_segment[2:0];
+        store_element0[i] <= 11'(init_vstart) - 11'(init_segment[9:3]);
+        store_offset0[i] <= init_segment[2:0];
+        store_following[i] <= step_map(init_map, init_skew8);
+        store_words[i] <= map_words(init_map);
       end
     end
   end
 
-  // Mask bits of each beat of field 0. They are written a cycle late, when the table
-  // already holds the element size of a store started in the cycle of its first mask.
+  // Mask bits of each beat of field 0. They are registered before the write, because
+  // the table takes the element size only in the cycle after the start and a store's
+  // first mask can come in that cycle.
   logic         mask_input_clk;
   logic         mask_write_valid;
   logic [2:0]   mask_write_index;

@@ -100,23 +100,32 @@ module ssi_sq_port
     fault_line <= flt_line;
   end
 
-  // Credit count
+  // Credit count. Both outcomes of the pick are worked out ahead, because the pick is
+  // decided late in the drain and should only choose between them.
   logic [4:0] count;
   logic [4:0] settled;
+  logic [4:0] settled_pick;
   logic       credit_error;
+  logic       credit_error_pick;
+  logic [4:0] count_next;
+  logic [4:0] count_next_pick;
 
   assign credits = count[3:0];
   assign credit_ok = count != 5'd0;
-  assign settled = count + 5'(refund) - 5'(pick);
+  assign settled = count + 5'(refund);
+  assign settled_pick = settled - 5'd1;
   assign credit_error = credit_in && settled >= FULL;
+  assign credit_error_pick = credit_in && settled_pick >= FULL;
+  assign count_next = settled + 5'(credit_in && !credit_error);
+  assign count_next_pick = settled_pick + 5'(credit_in && !credit_error_pick);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= FULL;
       ev_credit_err <= 1'b0;
     end else begin
-      count <= settled + 5'(credit_in && !credit_error);
-      ev_credit_err <= credit_error;
+      count <= pick ? count_next_pick : count_next;
+      ev_credit_err <= pick ? credit_error_pick : credit_error;
     end
   end
 
