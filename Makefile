@@ -12,11 +12,15 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place ci-place check-floorplan report-place
+.PHONY: synth floorplan place place-repair ci-place check-floorplan report-place
 .PHONY: ci model model-check bench reset-sim early signoff
 
 synth floorplan place:
 	$(ORFS) $@
+
+# Timing repair on the placed design, then legalization (3_6_place_repair_timing.odb)
+place-repair: place
+	$(ORFS) place_repair_timing
 
 ci-place:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb

@@ -1,0 +1,86 @@
+# Caracas-SSI
+
+Caracas-SSI is the segment store interleaver of a long-vector core's store
+unit. It takes the field registers of a vector segment store (up to eight
+2,048-bit registers of 8- to 64-bit elements) one 64-byte beat at a time,
+scatters the bytes through a 64-lane crossbar into a transpose buffer of 16
+two-port 64 x 64 SRAMs, and offers the store queue whole 64-byte lines in
+element order, with byte enables, fault squash and completions. It is one flat
+ASAP7 block, top module `ssi`, at 937.5 ps (1.0667 GHz), with every port on
+the south edge.
+
+![Placement density of run place-2](runs/place-2.png)
+
+The block is **not signed off**. This is the trial netlist: the full-size RTL,
+its testbench, the constraints and the flow through placement. No clock tree,
+routing or GDS has been built yet.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clock, SS setup | 937.5 ps, WNS >= 0 | see runs/README.rst (placement only) | place-2 |
+| throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
+| line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
+| line wait with port queueing | reported | 18 | bench `test=workload` |
+| cells | about 50,000 (ceiling 100,000) | 144,197 at first synthesis, 20,060 of them ABC buffers | place-1 |
+| utilization at RTL freeze | 46% | 45.9% at the floorplan | place-1 |
+| SLVT share | <= 35% of cells | not measured yet | |
+| scan | chains of at most 600 flops | 24 chains, about 490 flops each (11,674 flops) | place-1 |
+| static IR drop | <= 3% per rail | not measured yet | |
+| setup and hold, both modes, SS and FF | closed | not measured yet (no tree) | |
+
+Figures that rest on the SRAM's typical-only view are estimates. The literal
+reading of the t+8 target (every line of a beat by t+8) can't be met by any
+design with one line port: a beat that finishes k lines sends the last one at
+t+8+(k-1). The specification states both bounds, and `line_latency_max` covers
+lines not held by a credit, a bank conflict or an older line.
+
+Known misses, with figures in `signoff/pending` and the plan:
+
+* Throughput: 71 of 120 element-size, field-count and alignment cases miss the
+  rule with 16 banks (`python3 model/ssi_model.py banks`), so the workload gives
+  85.3% against 100%. The cause is the write schedule without write combining
+  or overlap of beats, whose cost the plan estimates.
+* Size: about 125,000 logic cells against the 50,000 estimate, because the
+  crossbar alone is about half of them.
+* `desc_ready` gated by `rst_n` has 20.5 ps between the locked budgets, less
+  than a port buffer and a gate need.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file (`ssi.sv` is the top) |
+| `tb/` | self-checking testbench `ssi_tb.sv`, SRAM model in `tb/models/` |
+| `model/` | Python reference model and bank-map search, Murphi models in `model/murphi/` |
+| `tests/` | model self-test, model vectors in `tests/cases/`, four-state reset check in `tests/reset/` |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `flow/` | ORFS configuration and our own floorplan, macro, pin, grid and scan scripts |
+| `scripts/` | CI script, placement checks and reports |
+| `signoff/` | sign-off configuration; `ssi.limits.toml` holds the specification's limits |
+| `doc/` | the plan, the interface and the design review |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Tools and commands
+
+The project needs the installed `signoff` command (the project's sign-off),
+OpenROAD with ORFS in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout, Python 3.11 and, for `make model`, the Debian package
+`rumur`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: everything CI runs, ending in a passed/failed count |
+| `make bench` | `signoff run signoff/ssi.toml --only lock,design,bench,coverage,mutants` |
+| `make model-check` | reference model self-test and ring check |
+| `make model` | both Murphi models (outside CI) |
+| `make synth`, `make floorplan`, `make place`, `make place-repair` | flow stages, databases in `build/flow/results/asap7/ssi/base/` |
+| `make ci-place` | flow through global placement with its constraint, macro and supply checks |
+| `make reset-sim` | four-state reset simulation of the synthesized netlist (Icarus) |
+| `make early` | `signoff run --early` on the globally placed database |
+| `make check-floorplan` | placed design against the floorplan and scan targets |
+| `make signoff` | the whole `signoff run` (needs a routed database, not built yet) |
+
+`build/` is a scratch folder, and every result in it is rebuilt by `make` from
+the committed files.
