@@ -12,7 +12,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-repair ci-place check-floorplan report-place
+.PHONY: synth floorplan place place-repair ci-place check-floorplan report-place picture
 .PHONY: ci model model-check bench reset-sim early signoff
 
 synth floorplan place:
@@ -28,6 +28,12 @@ ci-place:
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
+
+ODB ?= 3_6_place_repair_timing.odb
+PNG ?= $(CURDIR)/runs/place.png
+picture:
+	SSI_PICTURE_ODB=$(ODB) SSI_PICTURE_PNG=$(abspath $(PNG)) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
 
 report-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place

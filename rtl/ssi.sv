@@ -91,9 +91,8 @@ module ssi
 
   // Pass register and bank buses
   logic [LANES-1:0][7:0]             lane_data;
-  logic [LANES-1:0]                  lane_grant;
-  logic [LANES-1:0][BW-1:0]          lane_bank;
-  logic [LANES-1:0][2:0]             lane_slot;
+  logic [LANES-1:0][NUM_BANKS-1:0]   lane_hit;
+  logic [LANES-1:0][7:0]             lane_slot;
   logic [NUM_BANKS-1:0]              bank_en;
   logic [NUM_BANKS-1:0][5:0]         bank_row;
   logic [NUM_BANKS-1:0]              wr_en;
@@ -180,8 +179,7 @@ module ssi
     .row_free_valid (row_free_valid),
     .row_free_count (row_free_count),
     .lane_data      (lane_data),
-    .lane_grant     (lane_grant),
-    .lane_bank      (lane_bank),
+    .lane_hit       (lane_hit),
     .lane_slot      (lane_slot),
     .bank_en        (bank_en),
     .bank_row       (bank_row),
@@ -193,8 +191,7 @@ module ssi
 
   ssi_crossbar u_crossbar (
     .lane_data  (lane_data),
-    .lane_grant (lane_grant),
-    .lane_bank  (lane_bank),
+    .lane_hit   (lane_hit),
     .lane_slot  (lane_slot),
     .bank_en    (bank_en),
     .bank_row   (bank_row),

@@ -66,9 +66,8 @@ module ssi_sequencer
 
   // Pass register, per-lane buses indexed [lane] and per-bank buses [bank]
   output logic [LANES-1:0][7:0] lane_data,
-  output logic [LANES-1:0] lane_grant,
-  output logic [LANES-1:0][BW-1:0] lane_bank,
-  output logic [LANES-1:0][2:0] lane_slot,
+  output logic [LANES-1:0][NUM_BANKS-1:0] lane_hit,
+  output logic [LANES-1:0][7:0] lane_slot,
   output logic [NUM_BANKS-1:0] bank_en,
   output logic [NUM_BANKS-1:0][5:0] bank_row,
 
@@ -538,6 +537,7 @@ module ssi_sequencer
   logic [SI-1:0] walk_index;
   logic [1:0] walk_esize;
   logic [2:0] walk_nf_m1;
+  logic [31:0] walk_mode;
   logic walk_vm;
   logic [5:0] walk_tag;
   logic walk_error;
@@ -559,6 +559,8 @@ module ssi_sequencer
   logic d1_free;
   logic d1_load;
   logic walk_done;
+  logic walk_restart;
+  logic walk_clk;
   logic [1:0] next_b;
   logic [2:0] next_f;
   beat_t next_beat;
@@ -568,6 +570,7 @@ module ssi_sequencer
   assign walk_done = d1_load && (walk_phantom || walk_beat.last);
   assign walk_take = (!walk_valid || walk_done) && (st_started != 2'd0 || st_handshake);
   assign beat_pop = d1_load && !walk_phantom;
+  assign walk_restart = !walk_valid || walk_phantom || walk_beat.last;
 
   always_comb begin
     next_b = walk_f == walk_nf_m1 ? walk_b + 2'd1 : walk_b;
@@ -587,12 +590,23 @@ module ssi_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_take) begin
+  // The walk registers sit behind a clock gate and pick their source without
+  // last_pass, which keeps last_pass off a hundred enables. When the walk ends
+  // with no store waiting they take a stale entry, but walk_valid is then low.
+  ssi_clock_gate u_walk_gate (
+    .clk(clk),
+    .enable(walk_take || d1_load || reset),
+    .scan_en(scan_en),
+    .gated_clk(walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    if (walk_restart) begin
       walk_phantom <= !started.has_beats;
       walk_index <= st_started != 2'd0 ? st_entry_index[st_head] : st_index;
       walk_esize <= started.esize;
       walk_nf_m1 <= started.nf_m1;
+      walk_mode <= 32'd1 << {started.esize, started.nf_m1};
       walk_vm <= started.vm;
       walk_tag <= started.tag;
       walk_error <= started.error;
@@ -608,7 +622,7 @@ module ssi_sequencer
       walk_b <= started.beat_first;
       walk_f <= 3'd0;
       walk_beat <= started.first;
-    end else if (d1_load) begin
+    end else begin
       walk_b <= next_b;
       walk_f <= next_f;
       walk_beat <= next_beat;
@@ -622,18 +636,22 @@ module ssi_sequencer
   logic [2:0] head_field;
   logic [5:0] head_tag;
   logic [LANES-1:0] element_mask;
-  logic [3:0] walk_nf;
-  logic [7:0][BW-1:0] bank_step;
+  logic [ROW_SPAN-1:0][BW-1:0] bank_step;
+  logic [ROW_SPAN-1:0][NUM_BANKS-1:0] step_onehot;
   logic [LANES-1:0] decode_active;
-  logic [LANES-1:0][BW-1:0] decode_bank;
+  logic [LANES-1:0][NUM_BANKS-1:0] decode_bank;
   logic [LANES-1:0][2:0] decode_slot;
-  logic [LANES-1:0][2:0] decode_delta;
+  logic [LANES-1:0][ROW_SPAN-1:0] decode_delta;
 
   logic [LANES-1:0] lane_wait;
+  logic [LANES-1:0] lane_done;
+  logic [LANES-1:0] d1_active;
   logic [LANES-1:0][7:0] d1_data;
-  logic [LANES-1:0][BW-1:0] d1_bank;
   logic [LANES-1:0][2:0] d1_slot;
-  logic [LANES-1:0][2:0] d1_delta;
+
+  // Bank and row step of each lane, one-hot
+  logic [LANES-1:0][NUM_BANKS-1:0] d1_bank;
+  logic [LANES-1:0][ROW_SPAN-1:0] d1_delta;
   logic [5:0] d1_row;
   logic [SI-1:0] d1_index;
   logic d1_fin_send;
@@ -650,29 +668,78 @@ module ssi_sequencer
     head_field = buffer_field[buffer_read];
     head_tag = buffer_tag[buffer_read];
     element_mask = walk_f == 3'd0 ? head_emask : mask_bits;
-    walk_nf = {1'b0, walk_nf_m1} + 4'd1;
-    for (int step = 0; step < 8; step++) begin
-      bank_step[step] = BW'((8'(walk_beat.skew) + 8'(walk_skew) * 8'(step)) % NB8);
+    for (int row = 0; row < ROW_SPAN; row++) begin
+      bank_step[row] = BW'((8'(walk_beat.skew) + 8'(walk_skew) * 8'(row)) % NB8);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        step_onehot[row][bank] = bank_step[row] == BW'(bank);
+      end
     end
   end
 
-  // Element, word, bank, row and byte of each lane
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
+  // Element, word, bank, row and byte of each lane. The beat's first word is
+  // in row 0, so a lane's word lies in the row of its offset or the next one.
+  // We pick both bank steps one-hot, let the column carry choose, and rotate
+  // the choice by the column, so no add or decode follows the column sum.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_decode
+    always_comb begin
       logic [5:0] element;
-      logic [9:0] position;
-      logic [6:0] word;
-      logic [5:0] column;
+      logic [2:0] offset_byte;
+      logic [2:0] offset_row;
+      logic [BW-1:0] offset_column;
+      logic [3:0] byte_sum;
+      logic [5:0] column_sum;
+      logic wrap;
+      logic [BW-1:0] column;
+      logic [ROW_SPAN-1:0] row_low;
+      logic [ROW_SPAN-1:0] row_high;
+      logic [NUM_BANKS-1:0] step_low;
+      logic [NUM_BANKS-1:0] step_high;
+      logic [NUM_BANKS-1:0] rotated;
+      logic [NUM_BANKS-1:0] shifted;
       logic in_range;
       logic selected;
 
       element = lane_element(lane, walk_esize);
-      position = 10'(walk_beat.position) + 10'(lane_offset(lane, walk_esize, walk_nf));
-      word = position[9:3];
-      column = 6'(word % 7'(NUM_BANKS));
-      decode_slot[lane] = position[2:0];
-      decode_delta[lane] = 3'(word / 7'(NUM_BANKS));
-      decode_bank[lane] = BW'((column + 6'(bank_step[decode_delta[lane]])) % 6'(NUM_BANKS));
+
+      // Lane offset, a constant for each size and field count
+      offset_byte = '0;
+      offset_row = '0;
+      offset_column = '0;
+      for (int mode = 0; mode < 32; mode++) begin
+        logic [8:0] offset;
+        offset = lane_offset(lane, 2'(mode / 8), 4'(mode % 8 + 1));
+        offset_byte = offset_byte | ({3{walk_mode[mode]}} & offset[2:0]);
+        offset_row = offset_row | ({3{walk_mode[mode]}} & 3'(offset[8:3] / 6'(NUM_BANKS)));
+        offset_column = offset_column | ({BW{walk_mode[mode]}} & BW'(offset[8:3] % 6'(NUM_BANKS)));
+      end
+
+      // Byte and column sums
+      byte_sum = {1'b0, walk_beat.position[2:0]} + {1'b0, offset_byte};
+      decode_slot[lane] = byte_sum[2:0];
+      column_sum = 6'(walk_beat.position[7:3]) + 6'(offset_column) + 6'(byte_sum[3]);
+      wrap = column_sum >= 6'(NUM_BANKS);
+      column = BW'(wrap ? column_sum - 6'(NUM_BANKS) : column_sum);
+
+      // Row and bank step candidates
+      step_low = '0;
+      step_high = '0;
+      for (int row = 0; row < ROW_SPAN; row++) begin
+        row_low[row] = offset_row == 3'(row);
+        row_high[row] = offset_row + 3'd1 == 3'(row);
+        step_low = step_low | ({NUM_BANKS{row_low[row]}} & step_onehot[row]);
+        step_high = step_high | ({NUM_BANKS{row_high[row]}} & step_onehot[row]);
+      end
+      decode_delta[lane] = wrap ? row_high : row_low;
+
+      // Rotate the step by the column
+      rotated = wrap ? step_high : step_low;
+      for (int index = 0; index < BW; index++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          shifted[bank] = rotated[(bank + NUM_BANKS - (1 << index) % NUM_BANKS) % NUM_BANKS];
+        end
+        rotated = column[index] ? shifted : rotated;
+      end
+      decode_bank[lane] = rotated;
 
       in_range = 7'(element) >= walk_beat.low && 7'(element) < walk_beat.high;
       selected = !walk_vm || element_mask[element];
@@ -683,33 +750,22 @@ module ssi_sequencer
   always_ff @(posedge clk) begin
     if (reset) begin
       d1_valid <= 1'b0;
-      lane_wait <= '0;
+      lane_done <= '1;
       ev_walk <= 1'b0;
       mask_valid <= 1'b0;
     end else begin
       if (d1_free) begin
         d1_valid <= d1_load;
       end
-      // Every lane is granted by the last pass, so the new beat can simply be
-      // ORed in and last_pass reaches the lane flops through one gate.
-      lane_wait <= (lane_wait & ~grant) | (decode_active & {LANES{d1_load}});
+      // A lane waits while it is active and not yet granted. The active bits
+      // load with D1, so last_pass reaches the lane flops through one gate.
+      lane_done <= (lane_done | grant) & ~{LANES{d1_load}};
       ev_walk <= beat_pop && (head_field != walk_f || head_tag != walk_tag);
       mask_valid <= mask_load;
     end
   end
 
-  // Beat values travel with the beat to the pass that finishes it.
-  always_ff @(posedge clk) begin
-    if (d1_load) begin
-      d1_row <= walk_beat.row;
-      d1_index <= walk_index;
-      d1_fin_send <= walk_phantom || walk_beat.fin_send;
-      d1_fin_lines <= walk_phantom ? 6'd0 : walk_beat.fin_lines;
-      d1_last <= walk_phantom || walk_beat.last;
-      mask_index <= walk_index;
-      mask_beat <= 6'(walk_b);
-    end
-  end
+  assign lane_wait = d1_active & ~lane_done;
 
   ssi_clock_gate u_d1_gate (
     .clk(clk),
@@ -718,11 +774,20 @@ module ssi_sequencer
     .gated_clk(d1_clk)
   );
 
+  // Beat values travel with the beat to the pass that finishes it.
   always_ff @(posedge d1_clk) begin
+    d1_active <= decode_active;
     d1_data <= head_data;
     d1_bank <= decode_bank;
     d1_slot <= decode_slot;
     d1_delta <= decode_delta;
+    d1_row <= walk_beat.row;
+    d1_index <= walk_index;
+    d1_fin_send <= walk_phantom || walk_beat.fin_send;
+    d1_fin_lines <= walk_phantom ? 6'd0 : walk_beat.fin_lines;
+    d1_last <= walk_phantom || walk_beat.last;
+    mask_index <= walk_index;
+    mask_beat <= 6'(walk_b);
   end
 
   // The mask register also keeps the field 0 mask for the later fields.
@@ -745,9 +810,7 @@ module ssi_sequencer
   // in the lower row. We track which rows of each bank still hold a waiting
   // word, grant the lowest, and end the beat when no bank has two. This needs
   // wide ORs only, so synthesis finds no prefix chain to ripple.
-  logic [LANES-1:0][NUM_BANKS-1:0] lane_onehot;
-  logic [LANES-1:0][ROW_SPAN-1:0] lane_row_onehot;
-  logic [LANES-1:0][ROW_SPAN-1:0] lane_row_above;
+  logic [LANES-1:0][NUM_BANKS-1:0] hit;
   logic [NUM_BANKS-1:0][ROW_SPAN-1:0] bank_waiting;
   logic [NUM_BANKS-1:0][ROW_SPAN-1:0] bank_lowest;
   logic [NUM_BANKS-1:0] bank_any;
@@ -760,26 +823,13 @@ module ssi_sequencer
   logic [5:0] fin_pass_lines;
   logic fin_pass_last;
 
-  // Bank and row of each lane
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        lane_onehot[lane][bank] = d1_bank[lane] == BW'(bank);
-      end
-      for (int row = 0; row < ROW_SPAN; row++) begin
-        lane_row_onehot[lane][row] = d1_delta[lane] == 3'(row);
-        lane_row_above[lane][row] = d1_delta[lane] > 3'(row);
-      end
-    end
-  end
-
   // Waiting rows of each bank
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_waiting
     for (genvar row = 0; row < ROW_SPAN; row++) begin : g_row
       always_comb begin
         bank_waiting[bank][row] = 1'b0;
         for (int lane = 0; lane < LANES; lane++) begin
-          bank_waiting[bank][row] = bank_waiting[bank][row] | (lane_wait[lane] & lane_onehot[lane][bank] & lane_row_onehot[lane][row]);
+          bank_waiting[bank][row] = bank_waiting[bank][row] | (lane_wait[lane] & d1_bank[lane][bank] & d1_delta[lane][row]);
         end
       end
     end
@@ -801,20 +851,20 @@ module ssi_sequencer
     last_pass = d1_valid && bank_more == '0;
   end
 
-  // A lane waits for a later pass while its bank holds a lower row.
+  // A lane is granted when its row is the lowest waiting one of its bank.
+  // The hit is formed for every bank, which is the crossbar's select and
+  // keeps the wide OR across banks off the pass register.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
     always_comb begin
-      logic blocked;
-      blocked = 1'b0;
-      for (int row = 0; row < ROW_SPAN; row++) begin
-        logic lower;
-        lower = 1'b0;
-        for (int bank = 0; bank < NUM_BANKS; bank++) begin
-          lower = lower | (lane_onehot[lane][bank] & bank_waiting[bank][row]);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        logic lowest;
+        lowest = 1'b0;
+        for (int row = 0; row < ROW_SPAN; row++) begin
+          lowest = lowest | (d1_delta[lane][row] & bank_lowest[bank][row]);
         end
-        blocked = blocked | (lane_row_above[lane][row] & lower);
+        hit[lane][bank] = lane_wait[lane] & d1_bank[lane][bank] & lowest;
       end
-      grant[lane] = lane_wait[lane] & !blocked;
+      grant[lane] = |hit[lane];
     end
   end
 
@@ -834,12 +884,10 @@ module ssi_sequencer
   // Pass register
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane_grant <= '0;
       bank_en <= '0;
       fin_pass_valid <= 1'b0;
       fin_valid <= 1'b0;
     end else begin
-      lane_grant <= grant;
       bank_en <= bank_any;
       fin_pass_valid <= last_pass && d1_fin_send;
       fin_valid <= fin_pass_valid;
@@ -863,10 +911,15 @@ module ssi_sequencer
     .gated_clk(pass_clk)
   );
 
+  // Bank hits are only used in banks with bank_en set and need no reset.
   always_ff @(posedge pass_clk) begin
+    lane_hit <= hit;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        lane_slot[lane][slot] <= d1_slot[lane] == 3'(slot);
+      end
+    end
     lane_data <= d1_data;
-    lane_bank <= d1_bank;
-    lane_slot <= d1_slot;
   end
 
 endmodule
