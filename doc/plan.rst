@@ -268,16 +268,19 @@ router's adjustment leave roughly 2,900 of these.
      - tracks
    * - lane bytes to the far bank columns
      - 512
-   * - lane bank and byte slot codes of the pass register
-     - 576
+   * - pass register: per lane the far banks' hits and the one-hot byte
+       slot
+     - 1,024
    * - eight line-word buses from the banks to their lanes
      - 512
    * - bank rows, enables, read rows and drain control
      - about 250
    * - total
-     - about 1,850, 64% of the tracks left
+     - about 2,300, 79% of the tracks left
 
-The read return may also run on M6 over the SRAMs, whose M5 to M7 are free.
+The one-hot pass register costs about 450 tracks more than encoded bank and
+slot codes would, and buys four levels of crossbar logic in place of eight. The
+read return may also run on M6 over the SRAMs, whose M5 to M7 are free.
 The global-route congestion map of each placement run checks this budget.
 
 Clocking
