@@ -26,8 +26,10 @@ ci-place:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place
 
+CHECK_ODB ?= 3_place.odb
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
+	SSI_CHECK_ODB=$(RESULTS)/$(CHECK_ODB) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
 
 ODB ?= 3_6_place_repair_timing.odb
 PNG ?= $(CURDIR)/runs/place.png

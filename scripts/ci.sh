@@ -31,7 +31,7 @@ step model make model-check
 step place make ci-place
 step reset make reset-sim
 step early make early
-step floorplan make check-floorplan
+step floorplan make check-floorplan CHECK_ODB=3_3_place_gp.odb
 
 wait $rtl_job
 echo "== rtl_signoff"
