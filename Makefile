@@ -1,6 +1,7 @@
 # Caracas-SSI build
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 WORK_HOME ?= $(CURDIR)/build/flow
 NUM_CORES ?= 8
 RESULTS = $(WORK_HOME)/results/asap7/ssi/base

@@ -46,7 +46,8 @@
       "+test=regs",
       "+test=reset",
       "+test=model",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

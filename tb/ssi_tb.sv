@@ -417,6 +417,9 @@ module ssi_tb;
   int     st_events [MAX_STORES];
   int     st_event_cycle [MAX_STORES][MAX_EVENTS];
   int     st_event_dist [MAX_STORES][MAX_EVENTS];
+  int     st_cmp_cycle [MAX_STORES];
+  int     st_cmp_fault [MAX_STORES];
+  int     st_cmp_elem [MAX_STORES];
   int     sb_desc_count;
 
   logic [511:0] bt_data [MAX_BEATS];
@@ -687,6 +690,9 @@ module ssi_tb;
     st_fault_dist[s] = 64;
     st_fault_elem[s] = 0;
     st_events[s] = 0;
+    st_cmp_cycle[s] = -1;
+    st_cmp_fault[s] = -1;
+    st_cmp_elem[s] = -1;
     if (st[s].kind == KIND_ERROR)
       exp_err_desc = 1;
     if (verbose)
@@ -982,6 +988,9 @@ module ssi_tb;
                        {1'b0, cmp_fault, cmp_elem, cmp_tag}));
       model_cmp_next++;
     end
+    st_cmp_cycle[s] = cycle;
+    st_cmp_fault[s] = int'(cmp_fault);
+    st_cmp_elem[s] = int'(cmp_elem);
     if (verbose)
       $display("completion cycle %0d: store %0d tag %0d fault %0d elem %0d", cycle, s, cmp_tag, cmp_fault, cmp_elem);
     cmp_next++;
@@ -1904,6 +1913,237 @@ module ssi_tb;
     check_idle("model");
   endtask
 
+  // Rows of the ring that a planned store takes
+  function automatic int plan_rows(int s);
+    store_t r;
+    r = decode(plan_desc[s]);
+    if (r.kind != KIND_LINES)
+      return 0;
+    return int'((r.col0 + (r.f1 >> 3) - (r.f0 >> 3)) / NUM_BANKS) + 1;
+  endfunction
+
+  function automatic void show_rows(int s, string role, inout int row);
+    $display("review ring: store %0d (%s) rows %0d..%0d", s, role, row % 64, (row + plan_rows(s) - 1) % 64);
+    row += plan_rows(s);
+  endfunction
+
+  // Completion of a faulted store against the line named by one of its planned faults
+  function automatic void expect_fault_cmp(int s, int plan, string what);
+    int line_index;
+    line_index = fp_line[plan];
+    if (line_index < 0)
+      fail($sformatf("%s: the faulting line of store %0d was never sent", what, s));
+    else if (st_cmp_cycle[s] < 0)
+      fail($sformatf("%s: store %0d did not complete", what, s));
+    else if (st_cmp_fault[s] != 1 || st_cmp_elem[s] != sq_elem[line_index])
+      fail($sformatf("%s: store %0d completed with fault %0d elem %0d, expected fault 1 elem %0d", what, s,
+                     st_cmp_fault[s], st_cmp_elem[s], sq_elem[line_index]));
+  endfunction
+
+  task automatic wait_beats(int limit);
+    int waited;
+    waited = 0;
+    while (beat_next < plan_beat_count && waited < limit) begin
+      @(sampled);
+      waited++;
+    end
+  endtask
+
+  task automatic test_review();
+    store_t r;
+    store_t next_r;
+    logic [31:0] status;
+    int s;
+    int row;
+    int drained;
+    int picked;
+    int oldest;
+    int short_store;
+    int oldest_row;
+    int short_row;
+    int short_beat;
+    int plan;
+    int older_plan;
+    int cmp_before;
+    int next_store;
+    int fault_cycle;
+    int first_offer;
+    int run_length;
+    int window;
+    int late;
+    int first_beat;
+    int expected_lines;
+    int lowest;
+    int highest;
+    int waited;
+
+    // writes beyond vl beside the oldest undrained store
+    set_credits(1, 2);
+    row = 0;
+    drained = add_store_at(random_base(64), 3, 8, 32, 0, 0, MASK_ONES);
+    show_rows(drained, "drained with credits", row);
+    wait_done(2000, "review, first ring store");
+
+    // Credits are withheld from here on. The eight lines of the next store use them all, so its rows are freed
+    // and the store after it becomes the oldest one with lines left in the ring.
+    starve = 1;
+    credit_allow = 0;
+    picked = add_store_at(random_base(64), 3, 8, 8, 0, 0, MASK_ONES);
+    show_rows(picked, "every line picked, rows freed", row);
+    oldest = add_store_at(random_base(64), 3, 8, 32, 0, 0, MASK_ONES);
+    oldest_row = row;
+    show_rows(oldest, "oldest undrained", row);
+    s = add_store_at(random_base(64), 3, 8, 32, 0, 0, MASK_ONES);
+    show_rows(s, "undrained", row);
+    s = add_store_at(random_base(64), 3, 8, 32, 0, 0, MASK_ONES);
+    show_rows(s, "undrained, wraps", row);
+    s = add_store_at(random_base(64), 3, 8, 30, 0, 0, MASK_ONES);
+    show_rows(s, "filler", row);
+    short_beat = plan_beat_count;
+    short_store = add_store_at(random_base(64), 3, 8, 1, 0, 0, MASK_ONES);
+    short_row = row;
+    show_rows(short_store, "vl 1", row);
+    $display("review ring: %0d of 64 rows held, vl 1 store in row %0d, oldest undrained store from row %0d",
+             row - oldest_row, short_row % 64, oldest_row % 64);
+
+    wait_beats(800);
+    wait_cycles(20);
+    $display("review ring: cycle %0d, %0d of %0d beats of the vl 1 store taken, %0d lines sent, %0d of the oldest store",
+             cycle, (beat_next > short_beat) ? beat_next - short_beat : 0, plan_beat_count - short_beat, sq_count,
+             st_sent[oldest]);
+    if (beat_next < plan_beat_count)
+      $display("review ring: the vl 1 store was not started while credits were withheld");
+    if (st_sent[oldest] != 0)
+      $display("review ring: the oldest undrained store sent %0d lines before the release", st_sent[oldest]);
+
+    starve = 0;
+    wait_done(3000, "review, ring released");
+    $display("review ring: oldest undrained store sent %0d of %0d lines after the release", st_sent[oldest],
+             st[oldest].l1 - st[oldest].l0 + 1);
+    reg_expect(ADDR_ERROR, 32'h0, 32'hf, "review ring ERROR");
+
+    // fault with the last credit of a one-line store
+    for (int delay = 1; delay <= 6; delay += 5) begin
+      set_credits(delay, delay);
+      cmp_before = n_cmp;
+      s = fault_store(3, 1, 1, 0, 0, 0, 1);
+      plan = fp_count - 1;
+      wait_done(500, "review, fault with the last credit");
+      wait_cycles(10);
+      if (n_cmp != cmp_before + 1)
+        fail($sformatf("fault with the last credit: %0d completions, expected 1", n_cmp - cmp_before));
+      expect_fault_cmp(s, plan, "fault with the last credit");
+      if (st_events[s] != 1 || st_event_cycle[s][0] != st_last_credit[s])
+        fail($sformatf("fault with the last credit: fault and credit of store %0d not in one cycle", s));
+      else if (st_cmp_cycle[s] >= 0 && st_cmp_cycle[s] < st_last_credit[s] + 2)
+        fail($sformatf("fault with the last credit: store %0d completed %0d cycles after its credit", s,
+                       st_cmp_cycle[s] - st_last_credit[s]));
+      $display("review last credit: store %0d fault and credit in cycle %0d, completion %0d cycles later", s,
+               st_last_credit[s], st_cmp_cycle[s] - st_last_credit[s]);
+      reg_expect(ADDR_ERROR, 32'h0, 32'hf, "review ERROR after a fault with the last credit");
+    end
+
+    // fault window on lines leaving back to back
+    set_credits(1, 1);
+    reg_write(ADDR_CTRL, 32'h1);
+    s = add_store(3, 8, 32, 0, 0, MASK_ONES);
+    r = decode(plan_desc[s]);
+    plan_fault(s, r.l0, r.l0, 1, 0);
+    next_store = add_store(2, 4, 64, 0, 0, MASK_ONES);
+    next_r = decode(plan_desc[next_store]);
+    wait_beats(600);
+    wait_cycles(16);
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_done(1500, "review, fault window");
+    if (st_events[s] == 0) begin
+      fail($sformatf("fault window: no fault taken for store %0d", s));
+    end else begin
+      fault_cycle = st_event_cycle[s][0];
+      first_offer = -1;
+      run_length = 0;
+      window = 0;
+      late = 0;
+      for (int i = 0; i < sq_count; i++) begin
+        if (sq_store[i] != s)
+          continue;
+        if (first_offer < 0)
+          first_offer = sq_cycle[i];
+        if (sq_cycle[i] == first_offer + run_length)
+          run_length++;
+        if (sq_cycle[i] >= fault_cycle + 3)
+          late++;
+        else if (sq_cycle[i] >= fault_cycle)
+          window++;
+      end
+      $display("review fault window: first line in cycle %0d, fault in %0d, %0d lines back to back, %0d in the window",
+               first_offer, fault_cycle, run_length, window);
+      if (late != 0)
+        fail($sformatf("fault window: %0d lines of store %0d offered from cycle %0d on", late, s, fault_cycle + 3));
+    end
+    if (st_sent[next_store] != next_r.l1 - next_r.l0 + 1)
+      fail($sformatf("fault window: next store sent %0d of %0d lines", st_sent[next_store],
+                     next_r.l1 - next_r.l0 + 1));
+    reg_expect(ADDR_STATUS, 32'h8, 32'hf, "review credits after the fault window");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hf, "review ERROR after the fault window");
+
+    // two faults one cycle apart, younger first and then older first
+    set_credits(2, 4);
+    for (int order = 0; order < 2; order++) begin
+      s = add_store(0, 4, 200, 0, 0, MASK_ONES);
+      r = decode(plan_desc[s]);
+      plan_fault(s, r.l0 + 2, r.l0 + 2, (order == 0) ? 1 : 2, 0);
+      plan_fault(s, r.l0 + 1, r.l0 + 2, (order == 0) ? 2 : 1, 0);
+      older_plan = fp_count - 1;
+      wait_done(1500, "review, two faults");
+      if (st_events[s] != 2 || st_event_cycle[s][1] != st_event_cycle[s][0] + 1)
+        fail($sformatf("two faults: store %0d took %0d faults, not two in consecutive cycles", s, st_events[s]));
+      expect_fault_cmp(s, older_plan, (order == 0) ? "two faults, younger first" : "two faults, older first");
+      $display("review two faults: store %0d, line distances %0d and %0d in cycles %0d and %0d, cmp_elem %0d", s,
+               st_event_dist[s][0], st_event_dist[s][1], st_event_cycle[s][0], st_event_cycle[s][1], st_cmp_elem[s]);
+      reg_expect(ADDR_ERROR, 32'h0, 32'hf, "review ERROR after two faults");
+    end
+
+    // empty middle lines under credit pressure
+    set_credits(16, 16);
+    void'(add_store(3, 2, 32, 0, 0, MASK_ONES));
+    first_beat = plan_beat_count;
+    s = add_store_at(random_base(64), 1, 2, 128, 0, 1, MASK_ONES);
+    r = decode(plan_desc[s]);
+    for (int b = 1; b <= 2; b++)
+      plan_mask[first_beat + (b - r.b_lo) * r.nf] = '0;
+    expected_lines = int'(r.l1 - r.l0 + 1) - 4;
+    first_beat = plan_beat_count;
+    next_store = add_store_at(random_base(64), 0, 1, 256, 0, 1, MASK_ONES);
+    next_r = decode(plan_desc[next_store]);
+    for (int b = 1; b <= 2; b++)
+      plan_mask[first_beat + b] = '0;
+    void'(add_store(0, 3, 150, 0, 0, MASK_ONES));
+    lowest = CREDITS;
+    highest = 0;
+    waited = 0;
+    while (!all_done() && waited < 1500) begin
+      reg_read(ADDR_STATUS, status);
+      if (int'(status[3:0]) < lowest)
+        lowest = int'(status[3:0]);
+      if (int'(status[3:0]) > highest)
+        highest = int'(status[3:0]);
+      waited++;
+    end
+    wait_done(1500, "review, empty lines");
+    $display("review empty lines: credits read between %0d and %0d, %0d and %0d lines sent", lowest, highest,
+             st_sent[s], st_sent[next_store]);
+    if (highest > CREDITS)
+      fail($sformatf("empty lines: STATUS showed %0d credits", highest));
+    if (st_sent[s] != expected_lines)
+      fail($sformatf("empty lines: store %0d sent %0d lines, expected %0d", s, st_sent[s], expected_lines));
+    if (st_sent[next_store] != int'(next_r.l1 - next_r.l0 + 1) - 2)
+      fail($sformatf("empty lines: store %0d sent %0d lines, expected %0d", next_store, st_sent[next_store],
+                     next_r.l1 - next_r.l0 - 1));
+    reg_expect(ADDR_STATUS, 32'h8, 32'hf, "review credits after empty lines");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hf, "review ERROR after empty lines");
+    check_idle("review");
+  endtask
+
   // Main
   initial begin
     errors = 0;
@@ -1985,6 +2225,7 @@ module ssi_tb;
       "reset":    test_reset();
       "model":    test_model();
       "mixed":    test_mixed();
+      "review":   test_review();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
