@@ -184,14 +184,16 @@ Second round
      - high
      - Already excluded: only bytes of active elements (``vstart <= e < vl``
        and the mask) are written, so no write leaves the store's own rows.
-     - ``test=ring``
+     - ``test=review`` (exact wrap, vl = 1 store in the row before the
+       oldest undrained store; fails on an RTL copy that writes beyond vl)
    * - R2
      - Line 2's fault comes back first, then line 0 faults. Keeping the first
        fault completes with ``cmp_elem = 2`` and element 0 is never stored.
      - high
      - The recorded fault is the one on the oldest line, by distance from the
        store's first line, and a later fault on an older line replaces it.
-     - ``test=faults`` (two faults in either order), ``make model``
+     - ``test=faults`` and ``test=review`` (two faults in either order, one
+       cycle apart), ``make model``
    * - R3
      - Line A of store 0 waits in the store queue while B and C of store 1
        follow. B faults, C is dropped and its credit returned at once. A bare
@@ -201,7 +203,8 @@ Second round
      - The interface requires credits in the order lines were sent, with
        dropped lines keeping their place, and the sent-line queue assigns
        each credit to the oldest sent line.
-     - ``make model`` (message model), ``test=faults``
+     - ``make model`` (message model), ``test=faults``, ``test=review``
+       (empty middle lines under low credits)
    * - R4
      - The plan ANDs ``reg_ack`` with ``rst_n``. With ``rst_n`` arriving at
        469 ps and ``reg_ack`` due 515 ps before the edge, that path needs
