@@ -192,17 +192,22 @@ enable is forced on while the registered reset is asserted.
 Size
 ----
 
-The first synthesis of the full RTL (flow run ``place-1`` in runs/) gave
-144,197 cells and 20,919 um2 of Liberty area. Of these, 20,060 are BUFx2 that
-ABC adds, 11,674 are flip-flops and 33 are clock gates. The crossbar is about
-half of the logic, as its 1,024 output bits are each a 64-input AND-OR. The
-plan's estimate of 50,000 cells is therefore corrected to about 125,000 logic
-cells (buffers aside) with 16 banks. Function is neither padded nor cut for
-this, and the locked ceiling of 100,000 cells with its allowance of 1.5 times
-for the synthesized netlist still holds. Fewer banks would shrink the crossbar
-in proportion, but 14 and 15 banks lose every 32-bit case with two or more
-fields (see Throughput and bank map), so the design keeps 16, which also meets
-the most cases of any count from 16 to 20.
+The first synthesis of the full RTL (run ``place-1`` in runs/) gave 144,197
+cells and 20,919 um2 of Liberty area. Of these, 20,060 were BUFx2 that ABC adds,
+11,674 were flip-flops and 33 were clock gates. After the timing fixes of the
+sequencer and the line drain (run ``place-3``) synthesis gives 152,047 cells,
+126,357 of them without buffers, and 14,220 flip-flops. The crossbar is about
+50,000 cells of it, as its 1,024 output bits are each a 64-input AND-OR. The
+one-hot lane registers of the sequencer and the precomputed first-line values
+of the drain add about 2,500 flops, which buy the placed timing. The plan's
+estimate of 50,000 cells is therefore corrected to about 126,000 logic cells
+(buffers aside) with 16 banks. Function is neither padded nor cut for this, and
+the synthesized netlist stays within the allowance of 1.5 times the locked
+ceiling of 100,000 cells. Fewer banks would shrink the crossbar in proportion,
+but 14 and 15 banks lose every 32-bit case with two or more fields (see
+Throughput and bank map), so the design keeps 16, which also meets the most
+cases of any count from 16 to 20. Note that the outline below still comes
+from the first synthesis, and the placed utilization of run ``place-3`` is 50%.
 
 Floorplan
 ---------
@@ -303,9 +308,10 @@ Scan
 
 Every flip-flop is a scan flop. Synthesis maps to DFFHQN cells, and
 ``flow/scan.tcl`` swaps them for SDFH cells at the floorplan, since the flow's
-own scan insertion fails on ASAP7. With 11,674 flops, 16 chains of at most
-600 can't hold them, so the block has 24 chains (``scan_in[23:0]``,
-``scan_out[23:0]``) of about 487 flops. ``flow/scan_stitch.tcl`` stitches them
+own scan insertion fails on ASAP7. With 14,220 flops (run ``place-3``), 16
+chains of at most 600 can't hold them, so the block has 24 chains
+(``scan_in[23:0]``, ``scan_out[23:0]``) of about 593 flops. That is close to
+the limit, and a 25th chain is needed once the count passes 14,400. ``flow/scan_stitch.tcl`` stitches them
 after global placement in stripes from west to east. Note that SDFH has only
 a QN output, so a chain inverts at every flop.
 

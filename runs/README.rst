@@ -35,3 +35,12 @@ the global placer's final overflow, since no global route has been run.
      - not routed
      - 140,215, 23,479 um2
      - place-2.rst
+   * - place-3
+     - placement timing repair
+     - -55.6 (reg to reg -5.3)
+     - -136.0
+     - 0 violations
+     - 0.168
+     - not routed
+     - 152,047, 23,945 um2
+     - place-3.rst

@@ -9,7 +9,7 @@ element order, with byte enables, fault squash and completions. It is one flat
 ASAP7 block, top module `ssi`, at 937.5 ps (1.0667 GHz), with every port on
 the south edge.
 
-![Placement density of run place-2](runs/place-2.png)
+![Placement density of run place-3](runs/place-3.png)
 
 The block is **not signed off**. This is the trial netlist: the full-size RTL,
 its testbench, the constraints and the flow through placement. No clock tree,
@@ -19,14 +19,14 @@ routing or GDS has been built yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS setup | 937.5 ps, WNS >= 0 | see runs/README.rst (placement only) | place-2 |
+| clock, SS setup | 937.5 ps, WNS >= 0 | placed: -55.6 ps on `rst_n` to `desc_ready`, -5.3 ps worst register path | place-3 |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
 | line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
 | line wait with port queueing | reported | 18 | bench `test=workload` |
-| cells | about 50,000 (ceiling 100,000) | 144,197 at first synthesis, 20,060 of them ABC buffers | place-1 |
+| cells | about 50,000 (ceiling 100,000) | 152,047, of them 126,357 without buffers | place-3 |
 | utilization at RTL freeze | 46% | 45.9% at the floorplan | place-1 |
-| SLVT share | <= 35% of cells | not measured yet | |
-| scan | chains of at most 600 flops | 24 chains, about 490 flops each (11,674 flops) | place-1 |
+| SLVT share | <= 35% of cells | 18.8% after synthesis, not measured on a final netlist | place-3 |
+| scan | chains of at most 600 flops | 24 chains of about 593 flops (14,220 flops) | place-3 |
 | static IR drop | <= 3% per rail | not measured yet | |
 | setup and hold, both modes, SS and FF | closed | not measured yet (no tree) | |
 
@@ -42,8 +42,9 @@ Known misses, with figures in `signoff/pending` and the plan:
   rule with 16 banks (`python3 model/ssi_model.py banks`), so the workload gives
   85.3% against 100%. The cause is the write schedule without write combining
   or overlap of beats, whose cost the plan estimates.
-* Size: about 125,000 logic cells against the 50,000 estimate, because the
-  crossbar alone is about half of them.
+* Size: about 126,000 logic cells against the 50,000 estimate, because the
+  crossbar alone is about a third of them and the one-hot lane registers and
+  precomputed drain values add flops for timing.
 * `desc_ready` gated by `rst_n` has 20.5 ps between the locked budgets, less
   than a port buffer and a gate need.
 
