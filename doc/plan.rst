@@ -206,19 +206,18 @@ the synthesized netlist stays within the allowance of 1.5 times the locked
 ceiling of 100,000 cells. Fewer banks would shrink the crossbar in proportion,
 but 14 and 15 banks lose every 32-bit case with two or more fields (see
 Throughput and bank map), so the design keeps 16, which also meets the most
-cases of any count from 16 to 20. Note that the outline below still comes
-from the first synthesis, and the placed utilization of run ``place-3`` is 50%.
-
+cases of any count from 16 to 20.
 Floorplan
 ---------
 
 The core is sized from the synthesized area at 46% utilization and a 2.5:1
-aspect ratio. With 17,250 um2 of standard cells and 16 x 234.1 um2 of SRAM
-(LEF area) the core needs 45,641 um2, which rounds to 337.824 x 135.270 um on
-whole rows (0.27 um) and sites (0.054 um). A 2.16 um margin, which is on both
-the site grid and the M4 and M5 tracks, gives a die of 342.144 x 139.590 um.
-The outline is computed by ``flow/floorplan.tcl`` and will be frozen at RTL
-freeze.
+aspect ratio. In run ``place-3``, 18,300 um2 of standard cells and 16 x 234.1 um2
+of SRAM (LEF area) need a core of 47,924 um2, which rounds to 346.140 x
+138.510 um on whole rows (0.27 um) and sites (0.054 um). A 2.16 um margin, which
+is on both the site grid and the M4 and M5 tracks, gives a die of 350.460 x
+142.830 um (50,056 um2). The outline is computed by ``flow/floorplan.tcl`` from
+each synthesis, and it will be frozen at RTL freeze by setting it in the flow's
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -233,11 +232,11 @@ freeze.
    * - control column (centre)
      - sequencer control, descriptor queue, store table, drain control,
        store-queue port and register port
-     - the 140 um between the two halves of the bank band
+     - the 148 um between the two halves of the bank band
    * - crossbar band
      - lane bytes running east and west to every bank column, bank write
        registers, line-word selection
-     - about 105 um under the banks
+     - about 108 um under the banks
    * - lane band (south)
      - pins, beat buffer and line output register of each lane
      - along the south edge
@@ -254,7 +253,7 @@ their tracks: lanes 0 to 31 from the west, then the control segment (clock,
 reset, scan, descriptors, fault, completion, register port, ``rb_ready``,
 ``rb_valid``, ``ln_valid`` and ``ln_credit``), then lanes 32 to 63. Each lane
 keeps ``rb_data[8k+7:8k]``, ``rb_emask[k]``, ``ln_data[8k+7:8k]`` and
-``ln_be[k]`` together. Over 337.8 um that is about 0.224 um a pin, or 0.45 um
+``ln_be[k]`` together. Over 346.1 um that is about 0.230 um a pin, or 0.46 um
 between pins on one layer, against pitches of 0.048 um (M5) and 0.064 um (M7).
 ``flow/pins.tcl`` places them by name and stops on an unknown port.
 
@@ -262,8 +261,8 @@ Track budget
 ~~~~~~~~~~~~
 
 The narrowest cut is vertical, through the crossbar band at the centre, where
-every east-west signal crosses. The band's 105 um give 2,187 M4 tracks
-(0.048 um) and 1,640 M6 tracks (0.064 um). The M5 and M6 straps and the
+every east-west signal crosses. The band's 108 um give 2,250 M4 tracks
+(0.048 um) and 1,687 M6 tracks (0.064 um). The M5 and M6 straps and the
 router's adjustment leave roughly 2,900 of these.
 
 .. list-table::
