@@ -214,3 +214,22 @@ Second round
        comes straight from its register. No request is taken in reset, and an
        acknowledge in the first reset cycle answers a request made before it.
      - ``test=reset``, slack of the port paths
+   * - R5
+     - The plan ANDs ``desc_ready`` with ``rst_n``. The locked budgets leave
+       937.5 - 469 - 420 - 28 = 20.5 ps for the input buffer, the gate and
+       the output buffer, and run ``place-3`` measures 77 ps for them in
+       SLVT.
+     - medium
+     - None within the locked budgets. The gate stays, since without it a
+       descriptor could be taken in the first reset cycle, and the path is a
+       listed timing miss (-55.6 ps).
+     - runs/place-3.rst, ``signoff/pending``
+   * - R6
+     - ``ln_valid`` and ``cmp_valid`` come from registers cleared by the
+       registered reset, so they can still be high in the first two cycles of
+       a reset. Gating them with ``rst_n`` needs 939 ps.
+     - low
+     - The interface states that they are low from the third reset cycle and
+       from cycle R, and the store queue ignores them while it is in reset
+       too.
+     - ``test=reset``, the four-state reset simulation
