@@ -321,6 +321,42 @@ M1 and M2 rails feed the rows, M5 and M6 straps form the mesh, each SRAM gets
 M5 straps across its M4 rails, and M8 and M9 straps carry the block's supply
 pins. The static IR limit is 3% per rail, with each SRAM taken at 1.2 mW.
 
+Project checks
+--------------
+
+Besides ``signoff``, the project runs a few checks of its own. Each was seen to
+fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - bad input seen to fail it
+   * - ``tests/reset/run.sh`` (``make reset-sim``)
+     - four-state Icarus simulation of the synthesized netlist from an unknown
+       start: no control output is unknown after the two-cycle reset, and a
+       register read returns known data
+     - a netlist copy with ``ln_valid`` left undriven
+   * - ``flow/check_place.tcl`` (``make ci-place``)
+     - the SDC names only what exists, ``check_setup`` is clean, macros are
+       fixed, inside the core, on the grid and apart, and every supply pin is
+       connected
+     - database copies with a macro overlapping, off grid, outside the core or
+       not fixed, a supply pin disconnected, and SDC copies with a wrong port
+       name or without the ``ln_*`` output delays
+   * - ``scripts/check_floorplan.py`` (``make check-floorplan``)
+     - utilization at 46%, aspect ratio, macro orientation and position,
+       channel blockages, keep-outs, pin edge, layers and lane order, scan
+       chain count and length, routing layers M1 to M7
+     - database copies with a macro turned, moved or a blockage removed, pins
+       on the wrong edge, layer or order, a broken chain, and configuration
+       copies with wrong utilization, aspect, channel, chains or top layer
+   * - ``tests/test_model.py`` (``make model-check``)
+     - the reference model against a separate byte-by-byte model, and the
+       committed vectors against the model
+     - out-of-date vectors
+
 Internal interfaces
 -------------------
 
