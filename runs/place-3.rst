@@ -54,5 +54,8 @@ within 1% of the period on every register path. The flop count leaves 24
 chains at about 593 flops each, close to the limit of 600, so the next flop
 added needs a 25th chain. The picture is ``runs/place-3.png``.
 
-Not run: clock tree, global route (the trial on place-2 is in the table of
-runs), sign-off timing.
+A global route of the place-2 database (M2 to M7, layer adjustment 0.3) was
+still removing overflow after 17 of 30 extra iterations and about 45 minutes,
+so the crossbar band is congested beyond what the plan's track budget
+suggests, and no congestion map came out of it yet. Not run: clock tree,
+detailed routing, sign-off timing.
