@@ -20,6 +20,8 @@ ASPECT_TOLERANCE = 0.01
 # Scan flops, taps, port buffers and repair add area after the core is sized.
 PLACED_UTILIZATION_MAX = 60.0
 CHANNEL_TOLERANCE = 0.2
+SLVT_SHARE_MAX = 35.0
+PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 LANE_BUSES = {"rb_data": 8, "rb_emask": 1, "ln_data": 8, "ln_be": 1}
 
 failures = []
@@ -57,6 +59,8 @@ def area(block, blocks_only=None):
     total = 0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if master.getName().startswith(("FILLER", "DECAP")):
+            continue
         if blocks_only is None or master.isBlock() == blocks_only:
             total += master.getWidth() * master.getHeight()
     return total
@@ -163,7 +167,7 @@ if control and order and not (max(lanes[order[middle - 1]]) < min(control)
                               and max(control) < min(lanes[order[middle]])):
     fail(f"control pins are not between lanes {middle - 1} and {middle}")
 
-# Scan chains, traced from scan_in through SI and QN to scan_out. Repair buffers and
+# Scan chains, traced from scan_in through SI and QN to scan_out. Repair and hold buffers and
 # inverters may sit on a link, so each link is searched through them.
 flops = {inst.getName() for inst in block.getInsts()
          if inst.getMaster().getName().startswith("SDFH")}
@@ -182,7 +186,7 @@ def next_link(net, port):
             inst = iterm.getInst()
             if inst.getName() in flops and iterm.getMTerm().getName() == "SI":
                 return inst
-            if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "INV")):
+            if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB", "INV", "CKINV")):
                 queue.extend(t.getNet() for t in inst.getITerms() if t.isOutputSignal())
     return None
 
@@ -213,6 +217,18 @@ if chains != int(config["SSI_SCAN_CHAINS"]):
     fail(f"{chains} chains stitched, expected {config['SSI_SCAN_CHAINS']}")
 if seen != flops:
     fail(f"{len(flops - seen)} scan flops are in no chain")
+
+# Threshold voltage mix: SLVT on at most 35% of the logic cells
+logic = [inst for inst in block.getInsts()
+         if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(PHYSICAL_CELLS)]
+slvt = sum(1 for inst in logic if inst.getMaster().getName().endswith("_SL"))
+if not logic:
+    fail("no logic cells found")
+else:
+    share = 100.0 * slvt / len(logic)
+    if share > SLVT_SHARE_MAX:
+        fail(f"SLVT share {share:.1f}% is over {SLVT_SHARE_MAX}%")
+    print(f"SLVT cells {slvt} of {len(logic)} logic cells, {share:.1f}%")
 
 # Routing layers
 with open(LIMITS, "rb") as limits:

@@ -6,22 +6,7 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-
-step() {
-    local name=$1
-    shift
-    echo "== $name"
-    if "$@" > "$out/$name.log" 2>&1; then
-        echo "PASS $name"
-        passed=$((passed + 1))
-    else
-        tail -30 "$out/$name.log"
-        echo "FAIL $name (log $out/$name.log)"
-        failed=$((failed + 1))
-    fi
-}
+source scripts/steps.sh
 
 # RTL checks run beside the flow, since neither needs the other.
 ( signoff run signoff/ssi.toml --only lock,design,bench,coverage,mutants > "$out/rtl_signoff.log" 2>&1; echo $? > "$out/rtl_signoff.rc" ) &

@@ -36,8 +36,8 @@ module ssi_reset_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic scan_en = 1'b0;
-  logic [15:0] scan_in = 'x;
-  logic [15:0] scan_out;
+  logic [23:0] scan_in = 'x;
+  logic [23:0] scan_out;
 
   int errors = 0;
 
@@ -45,10 +45,12 @@ module ssi_reset_tb;
 
   always #0.46875 clk = ~clk;
 
-  // Control outputs, checked after each rising edge
+  // Control outputs, checked after each rising edge.
+  // scan_out carries the last flop of each chain, which may be a datapath flop
+  // without reset, so it is left out.
   task automatic check(input string when);
-    logic [5:0] control;
-    control = {rb_ready, desc_ready, ln_valid, cmp_valid, reg_ack, ^scan_out};
+    logic [4:0] control;
+    control = {rb_ready, desc_ready, ln_valid, cmp_valid, reg_ack};
     if ($isunknown(control)) begin
       $display("X on a control output %s: rb_ready=%b desc_ready=%b ln_valid=%b cmp_valid=%b reg_ack=%b",
                when, rb_ready, desc_ready, ln_valid, cmp_valid, reg_ack);

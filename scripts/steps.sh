@@ -1,0 +1,17 @@
+# Counted steps for ci.sh and signoff.sh; the caller sets out
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        tail -30 "$out/$name.log"
+        echo "FAIL $name (log $out/$name.log)"
+        failed=$((failed + 1))
+    fi
+}
