@@ -13,15 +13,25 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-repair ci-place check-floorplan report-place picture
-.PHONY: ci model model-check bench reset-sim early signoff
+.PHONY: synth floorplan place place-repair cts route final ci-place check-floorplan report-place picture congestion
+.PHONY: ci model model-check bench reset-sim early signoff scan-sim
 
 synth floorplan place:
 	$(ORFS) $@
 
-# Timing repair on the placed design, then legalization (3_6_place_repair_timing.odb)
+# Timing repair on the placed design feeds the clock tree
 place-repair: place
 	$(ORFS) place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+cts: place-repair
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
 
 ci-place:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
@@ -38,8 +48,10 @@ picture:
 	SSI_PICTURE_ODB=$(ODB) SSI_PICTURE_PNG=$(abspath $(PNG)) \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
 
+STAGE ?= 3_place
 report-place:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	SSI_REPORT_STAGE=$(STAGE) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
 # Verification
 
@@ -65,5 +77,14 @@ $(RESULTS)/1_synth.odb:
 early:
 	signoff run signoff/ssi.toml --early $(RESULTS)/3_3_place_gp.odb
 
-signoff:
-	signoff run signoff/ssi.toml
+# Everything from the RTL to GDS, then the signoff command and our own checks
+signoff: final
+	scripts/signoff.sh
+
+congestion:
+	SSI_PICTURE_ODB=$(ODB) SSI_PICTURE_PNG=$(abspath $(PNG)) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
+NETLIST ?= $(RESULTS)/6_final.v
+scan-sim:
+	tests/scan/run.sh $(NETLIST) $(WORK_HOME)/scan

@@ -215,9 +215,9 @@ aspect ratio. In run ``place-3``, 18,300 um2 of standard cells and 16 x 234.1 um
 of SRAM (LEF area) need a core of 47,924 um2, which rounds to 346.140 x
 138.510 um on whole rows (0.27 um) and sites (0.054 um). A 2.16 um margin, which
 is on both the site grid and the M4 and M5 tracks, gives a die of 350.460 x
-142.830 um (50,056 um2). The outline is computed by ``flow/floorplan.tcl`` from
-each synthesis, and it will be frozen at RTL freeze by setting it in the flow's
-configuration.
+142.830 um (50,056 um2). ``flow/floorplan.tcl`` computes this outline from a
+synthesis, and since RTL freeze ``DIE_AREA`` and ``CORE_AREA`` in the flow's
+configuration hold it fixed.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +314,14 @@ the limit, and a 25th chain is needed once the count passes 14,400. ``flow/scan_
 after global placement in stripes from west to east. Note that SDFH has only
 a QN output, so a chain inverts at every flop.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cfb70f1`` (the RTL of runs ``place-3`` and
+``route-1``), with the outline above: die 350.460 x 142.830 um, 50,056 um2.
+Later RTL changes need a reason from a report, a review finding or a failing
+test, and the outline stays as it is.
+
 Power grid
 ----------
 
@@ -352,6 +360,18 @@ fail once on a bad input.
      - database copies with a macro turned, moved or a blockage removed, pins
        on the wrong edge, layer or order, a broken chain, and configuration
        copies with wrong utilization, aspect, channel, chains or top layer
+   * - ``tests/scan/run.sh`` (``make scan-sim``)
+     - four-state Icarus simulation of a netlist in shift: every chain traced
+       from ``scan_in`` to ``scan_out`` in the netlist is at most 600 flops
+       long and passes a random stream with its traced length and inversion,
+       with ``rst_n`` held low for one pass and high for the next
+     - netlist copies with a scan enable tied low inside chain 5 (fails in
+       simulation), an SI moved into another chain (fails in the trace) and an
+       unknown cell (fails to compile), and a missing netlist
+   * - SLVT share in ``scripts/check_floorplan.py``
+     - at most 35% of the logic cells (taps, fillers and decaps aside) are
+       SLVT
+     - a database copy with every logic cell swapped to its SLVT twin
    * - ``tests/test_model.py`` (``make model-check``)
      - the reference model against a separate byte-by-byte model, and the
        committed vectors against the model

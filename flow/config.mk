@@ -5,6 +5,10 @@ SSI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export DESIGN_NAME = ssi
 export PLATFORM = asap7
 
+# The stock metric reports take minutes a stage at this size, so stages report
+# through scripts/report_place.tcl and the signoff command instead.
+export SKIP_REPORT_METRICS = 1
+
 # Synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(SSI_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
@@ -35,6 +39,10 @@ export SSI_UTILIZATION = 46
 export SSI_ASPECT = 2.5
 export SSI_CORE_MARGIN = 2.16
 export SSI_CHANNEL = 8
+
+# Outline frozen at RTL freeze, from run place-3 at 46% utilization (die 50,056 um2)
+export DIE_AREA = 0 0 350.460 142.830
+export CORE_AREA = 2.160 2.160 348.300 140.670
 export PRE_FLOORPLAN_TCL = $(SSI_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL = $(SSI_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SSI_ROOT)/flow/macros.tcl
@@ -52,10 +60,21 @@ export POST_GLOBAL_PLACE_TCL = $(SSI_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SSI_ROOT)/flow/supplies.tcl
 
 # Clock tree
+export PRE_CTS_TCL = $(SSI_ROOT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SSI_ROOT)/flow/post_cts.tcl
+export SSI_CTS_REPAIR ?= 1
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(SSI_ROOT)/flow/route_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# Timing is repaired after the tree and by ECO on the routed database, since
+# repair at global route takes longer than the rest of the stage at this size.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(SSI_ROOT)/flow/final_pre.tcl

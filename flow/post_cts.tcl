@@ -1,5 +1,143 @@
+# Register file clocks go back on the register tree, one leaf buffer a bank pair.
+# Each buffer hangs from the parent net of the leaf that clocks the pair's
+# read address register and sits at the channel mouth, so the pair is clocked
+# with its address registers.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+
+proc register_behind {iterm} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} { return $inst }
+    set iterm NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set iterm $input; break }
+    }
+    if {$iterm eq "NULL"} { return NULL }
+  }
+  return NULL
+}
+
+proc clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} { return $iterm }
+  }
+  error "post_cts.tcl: no clock pin on [$inst getName]"
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Banks west to east, pairs as the macro script placed them
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { lappend banks [list [[$inst getBBox] xMin] $inst] }
+}
+set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
+if {[llength $banks] % 2 != 0} { error "post_cts.tcl: odd number of register files" }
+foreach bank $banks {
+  foreach pin {wclk rclk} {
+    if {[[$bank findITerm $pin] getNet] ne "NULL"} { error "post_cts.tcl: [$bank getName]/$pin is still connected" }
+  }
+}
+
+set candidates {BUFx4_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t BUFx24_ASAP7_75t}
+set pair_report {}
+for {set index 0} {$index < [llength $banks]} {incr index 2} {
+  set west [lindex $banks $index]
+  set east [lindex $banks [expr {$index + 1}]]
+
+  # Clock nets above the pair's read address register, leaf first
+  set register [register_behind [$west findITerm raddr_in[0]]]
+  if {$register eq "NULL"} { error "post_cts.tcl: no read address register found for [$west getName]" }
+  set register_clock [clock_iterm $register]
+  set tree_nets {}
+  set net [$register_clock getNet]
+  while {[llength $tree_nets] < 3} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set stage [$driver getInst]
+    if {![string match BUF* [[$stage getMaster] getName]]} { break }
+    set net NULL
+    foreach input [$stage getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set net [$input getNet] }
+    }
+    if {$net eq "NULL"} { break }
+    lappend tree_nets $net
+  }
+  if {$tree_nets eq {}} { error "post_cts.tcl: no tree buffer above [$register getName]" }
+  set parent [lindex $tree_nets 0]
+  set vt [lindex [split [[$stage getMaster] getName] _] end]
+
+  # Buffer at the channel mouth
+  set name "ssi_sram_clock_buffer_$index"
+  set net_name "ssi_sram_clock_$index"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $candidates 4]_$vt] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach bank [list $west $east] {
+    foreach pin {wclk rclk} { [$bank findITerm $pin] connect $net }
+  }
+  set x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+  set y [expr {[[$west getBBox] yMin] - round(3 * $micron)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  set write_register [register_behind [$west findITerm waddr_in[0]]]
+  if {$write_register eq "NULL"} { error "post_cts.tcl: no write address register found for [$west getName]" }
+  set write_pin [$write_register getName]/[[[clock_iterm $write_register] getMTerm] getName]
+  lappend pair_report [list $west $east $buffer $vt [$register getName]/[[$register_clock getMTerm] getName] $write_pin $tree_nets]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Tree level and buffer size that bring the register files nearest their read address register
+puts "Register file clock arrival against its address registers (ps, placement parasitics)"
+foreach entry $pair_report {
+  lassign $entry west east buffer vt register_pin write_pin tree_nets
+  set best {}
+  set best_gap 1e9
+  foreach net $tree_nets {
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    foreach candidate $candidates {
+      $buffer swapMaster [[ord::get_db] findMaster ${candidate}_$vt]
+      set gap [expr {[pin_arrival [$west getName]/rclk] - [pin_arrival $register_pin]}]
+      if {abs($gap) < abs($best_gap)} {
+        set best_gap $gap
+        set best [list $net $candidate]
+      }
+    }
+  }
+  lassign $best net candidate
+  [$buffer findITerm A] connect $net
+  $buffer swapMaster [[ord::get_db] findMaster ${candidate}_$vt]
+  estimate_parasitics -placement
+  set best $candidate
+  set register_arrival [pin_arrival $register_pin]
+  set write_arrival [pin_arrival $write_pin]
+  foreach bank [list $west $east] {
+    foreach pin {wclk rclk} {
+      set arrival [pin_arrival [$bank getName]/$pin]
+      puts [format "  %-48s %-5s %-19s %6.1f  read row %6.1f (%+6.1f)  write row %6.1f (%+6.1f)" \
+        [$bank getName] $pin ${best}_$vt $arrival $register_arrival [expr {$arrival - $register_arrival}] \
+        $write_arrival [expr {$arrival - $write_arrival}]]
+    }
+  }
+}
+detailed_placement
+
 # Port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(SSI_SDC)
-repair_timing_helper
-detailed_placement
+estimate_parasitics -placement
+if {$::env(SSI_CTS_REPAIR)} {
+  repair_timing_helper
+  detailed_placement
+}

@@ -1,0 +1,3 @@
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
