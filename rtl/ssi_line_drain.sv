@@ -402,7 +402,7 @@ module ssi_line_drain
   assign fault_cut = flt_hit && flt_index == cursor_index;
   assign pick = cursor_loaded && line_ready && credit_ok && !ctrl_pause && !fault_cut;
   assign cursor_done = cursor_loaded && (cursor_lines == 6'd0 || fault_cut || (pick && cursor_line + 6'd1 == cursor_lines));
-  assign load_ready = store_valid[load_index] && store_ready[load_index];
+  assign load_ready = store_valid[load_index] && store_ready[load_index] && !store_drained[load_index];
   assign load = (!cursor_loaded || cursor_done) && load_ready;
 
   assign cursor_following = step_map(cursor_map, cursor_skew8);

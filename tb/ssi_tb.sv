@@ -13,7 +13,7 @@ module ssi_tb;
   localparam int MAX_EVENTS = 4;
   localparam int MAX_FAULT_PLANS = 64;
   localparam int MAX_REQUESTS = 1024;
-  localparam int MAX_PAUSES = 16;
+  localparam int MAX_PAUSES = 32;
   localparam int MODEL_DESCS = 512;
   localparam int MODEL_LINES = 4096;
   localparam int MODEL_CMPS = 512;
@@ -1358,8 +1358,38 @@ module ssi_tb;
 
   task automatic test_banks();
     int esize_code;
+    int first;
+    int second;
     set_credits(1, 1);
+
+    // One byte a word, so lane k reaches bank (k - vstart) mod 16 and slot f in beat 1. Each store is
+    // repeated with inverted data to drive every bit of every lane both ways.
+    for (int start = 0; start < 16; start++) begin
+      first = plan_beat_count;
+      void'(add_store_at(random_base(64), 0, 8, 128, start, 0, MASK_ONES));
+      second = plan_beat_count;
+      void'(add_store_at(random_base(64), 0, 8, 128, start, 0, MASK_ONES));
+      for (int n = second; n < plan_beat_count; n++)
+        plan_data[n] = ~plan_data[first + n - second];
+    end
+    wait_done(4000, "banks with one byte a word");
+
+    // One active element in every word of a beat, from every word offset of F0
+    for (int start = 0; start < 16; start++)
+      for (int lane = 0; lane < 8; lane++) begin
+        first = plan_beat_count;
+        void'(add_store_at(random_base(64), 0, 1, 128, 8 * start, 1, MASK_ONES));
+        for (int n = first; n < plan_beat_count; n++)
+          plan_mask[n] = 64'h0101_0101_0101_0101 << lane;
+      end
+    wait_done(4000, "banks with one active byte a word");
+
+    // Latency bound from here on. The short stores above keep all eight table entries busy, and a start that
+    // waits for an entry is outside the bound.
     check_bound = 1;
+    bank_seen = '0;
+    counted_lines = 0;
+    latency_max = 0;
     beat_gap_pct = 70;
 
     // every word offset of F0 in its line, which puts the following lines in every bank
@@ -1457,6 +1487,8 @@ module ssi_tb;
     logic [31:0] status;
     int lines_before;
     int release_cycle;
+    int long_store;
+    int waited;
     set_credits(2, 2);
 
     // zero credits
@@ -1506,12 +1538,48 @@ module ssi_tb;
     wait_cycles(60);
     starve = 0;
     wait_done(4000, "mid-traffic starvation");
+
+    // Table full behind a drained store. Seven credits come back, enough for every line of the 14-line store
+    // and the one-line store, and the rest are held until the six empty stores and the one-line store have
+    // taken the other seven entries and passed through the drain.
+    starve = 1;
+    credit_allow = 0;
+    lines_before = sq_count;
+    long_store = add_store_at(random_base(64), 3, 8, 14, 0, 0, MASK_ONES);
+    for (int i = 0; i < 6; i++)
+      void'(add_store(3, 1, 0, 0, 0, MASK_ONES));
+    void'(add_store_at(random_base(64), 3, 1, 1, 0, 0, MASK_ONES));
+    waited = 0;
+    while (sq_count < lines_before + CREDITS && waited < 400) begin
+      @(sampled);
+      waited++;
+    end
+    credit_allow = 7;
+    waited = 0;
+    while (sq_count < lines_before + 15 && waited < 400) begin
+      @(sampled);
+      waited++;
+    end
+    wait_cycles(40);
+    if (sq_count != lines_before + 15 || st_sent[long_store] != 14)
+      fail($sformatf("full table: %0d lines offered, %0d of them from the 14-line store, expected 15 and 14",
+                     sq_count - lines_before, st_sent[long_store]));
+    reg_expect(ADDR_STATUS, 32'h0000_0800, 32'h0000_0f8f, "STATUS with the table full and no credit");
+    starve = 0;
+    wait_done(1000, "full table behind a picked store");
+    if (sq_count != lines_before + 15)
+      fail($sformatf("full table: %0d lines offered in all, expected 15", sq_count - lines_before));
     check_idle("credits");
   endtask
 
   task automatic test_masks();
     int s;
     int vlmax;
+    int first;
+    int beat;
+    bit flip;
+    logic [63:0] base_mask;
+    store_t r;
     set_credits(1, 4);
     desc_gap_pct = 20;
     beat_gap_pct = 10;
@@ -1550,6 +1618,31 @@ module ssi_tb;
     void'(add_store(1, 3, 200, 120, 1, MASK_RANDOM));
     void'(add_store(0, 4, 50, 0, 0, MASK_ONES));
     wait_done(6000, "mask and descriptor cases");
+
+    // masks of eight stores held together while the drain is paused
+    for (int esize_code = 0; esize_code < 4; esize_code++)
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        reg_write(ADDR_CTRL, 32'h1);
+        for (int i = 0; i < 8; i++) begin
+          first = plan_beat_count;
+          s = add_store(esize_code, 2, 256 >> esize_code, i * (8 >> esize_code), 1, MASK_ONES);
+          r = decode(plan_desc[s]);
+          // field 0 masks flip every beat or every second beat, other fields carry the inverse
+          base_mask = {$urandom, $urandom};
+          for (int n = first; n < plan_beat_count; n++) begin
+            beat = r.b_lo + (n - first) / r.nf;
+            flip = ((pattern % 2 == 0) ? beat % 2 : beat / 2) != pattern / 2;
+            plan_mask[n] = base_mask ^ {64{flip}};
+            if (plan_field[n] != 3'd0)
+              plan_mask[n] = ~plan_mask[n];
+          end
+        end
+        wait_beats(1000);
+        wait_cycles(8);
+        reg_expect(ADDR_STATUS, 32'h0000_0800, 32'h0000_0f80, "STATUS with eight stores held while paused");
+        reg_write(ADDR_CTRL, 32'h0);
+        wait_done(2000, "masks held while paused");
+      end
 
     // field and tag mismatches are taken at the walk's place
     s = plan_store(make_desc(random_base(2), 1, 3, 60, 0, 1, plan_desc_count % 64), MASK_RANDOM, CORRUPT_FIELD, 4);
