@@ -297,9 +297,17 @@ only. Every figure that rests on the SRAM view is an estimate. The 32 SRAM clock
 pins (25 fF each) are sinks of the register tree, each bank pair on a leaf of
 its own at the channel mouth, so that their arrival matches the write and read
 address registers. The flow measures that arrival against the registers after
-the tree is built. Clock gates are ICG cells behind ``ssi_clock_gate`` with the
-test enable on ``scan_en``, and they gate only datapath registers without
-reset. The block is one flat level, so there is no timing across a hierarchy
+the tree is built. ``flow/cts_pre.tcl`` takes the SRAM clock pins off the
+clock net before the tree build, and ``flow/post_cts.tcl`` hangs each pair on a
+buffer at its channel mouth, choosing the tree level and the buffer size that
+bring the pair nearest its read address register. In run ``route-1`` the SRAMs
+were clocked 15 to 53 ps after their read address registers and 61 to 120 ps
+after their write address registers (SS, placement parasitics). Clock gates
+are ICG cells behind ``ssi_clock_gate`` with the test enable on ``scan_en``,
+and they gate only datapath registers without reset. The tree builder clocks
+the 35 gates about 270 ps before the registers, so their enables miss by up to
+381 ps in ``route-1``. The gates must be cloned next to their registers, and
+the sequencer's gate enables taken one stage earlier. The block is one flat level, so there is no timing across a hierarchy
 to compare.
 
 Scan
@@ -317,10 +325,12 @@ a QN output, so a chain inverts at every flop.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``cfb70f1`` (the RTL of runs ``place-3`` and
-``route-1``), with the outline above: die 350.460 x 142.830 um, 50,056 um2.
-Later RTL changes need a reason from a report, a review finding or a failing
-test, and the outline stays as it is.
+The RTL is frozen at commit ``77939e5``, with the outline above: die 350.460
+x 142.830 um, 50,056 um2. That commit differs from the RTL of runs ``place-3``
+and ``route-1`` in one term of the line drain, which keeps a store whose lines
+are all picked from being loaded again while it waits for credits (found by
+``test=credits``). Later RTL changes need a reason from a report, a review
+finding or a failing test, and the outline stays as it is.
 
 Power grid
 ----------

@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run here is a flow run of the full-size design. Timing is at SS with
-ideal clocks and placement parasitics, until a clock tree exists. Overflow is
-the global placer's final overflow, since no global route has been run.
+placement parasitics, with ideal clocks before the tree and propagated ones
+after it. Overflow is the global placer's final overflow for the placement
+runs and the global router's overflow for route-1.
 
 .. list-table::
    :header-rows: 1
@@ -44,3 +45,12 @@ the global placer's final overflow, since no global route has been run.
      - not routed
      - 152,047, 23,945 um2
      - place-3.rst
+   * - route-1
+     - detailed route (three iterations)
+     - -381.1 after the tree, no repair
+     - -37,520.9
+     - -282.3
+     - 0 (global route)
+     - see route-1.rst
+     - 4_cts: 24,542 um2, 51%
+     - route-1.rst

@@ -11,24 +11,27 @@ the south edge.
 
 ![Placement density of run place-3](runs/place-3.png)
 
-The block is **not signed off**. This is the trial netlist: the full-size RTL,
-its testbench, the constraints and the flow through placement. No clock tree,
-routing or GDS has been built yet.
+The block is **not signed off**. The RTL is frozen (plan, RTL freeze) with the
+outline of 350.460 x 142.830 um, and the first pass through the clock tree and
+routing is recorded in `runs/route-1.rst`. Its clock tree leaves the clock
+gates about 270 ps ahead of their registers, so timing is far from closed, and
+each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS setup | 937.5 ps, WNS >= 0 | placed: -55.6 ps on `rst_n` to `desc_ready`, -5.3 ps worst register path | place-3 |
+| clock, SS setup | 937.5 ps, WNS >= 0 | after the tree, no repair: -381.1 ps at a clock gate enable; placed: -5.3 ps worst register path | route-1, place-3 |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
 | line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
 | line wait with port queueing | reported | 18 | bench `test=workload` |
 | cells | about 50,000 (ceiling 100,000) | 152,047, of them 126,357 without buffers | place-3 |
 | utilization at RTL freeze | 46% | 45.9% at the floorplan | place-1 |
-| SLVT share | <= 35% of cells | 18.8% after synthesis, not measured on a final netlist | place-3 |
-| scan | chains of at most 600 flops | 24 chains of about 593 flops (14,220 flops) | place-3 |
+| SLVT share | <= 35% of cells | 8.7% of logic cells after placement repair | place-3 |
+| scan | chains of at most 600 flops | 24 chains of 592 or 593 flops (14,220 flops), each flushed in simulation | place-3, `make scan-sim` |
 | static IR drop | <= 3% per rail | not measured yet | |
-| setup and hold, both modes, SS and FF | closed | not measured yet (no tree) | |
+| setup and hold, both modes, SS and FF | closed | func after the tree, placement parasitics: setup -381.1 ps, hold -282.3 ps at the register file inputs | route-1 |
+| global route | no overflow | none (12 extra iterations) | route-1 |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
 reading of the t+8 target (every line of a beat by t+8) can't be met by any
@@ -55,7 +58,7 @@ Known misses, with figures in `signoff/pending` and the plan:
 | `rtl/` | SystemVerilog RTL, one module per file (`ssi.sv` is the top) |
 | `tb/` | self-checking testbench `ssi_tb.sv`, SRAM model in `tb/models/` |
 | `model/` | Python reference model and bank-map search, Murphi models in `model/murphi/` |
-| `tests/` | model self-test, model vectors in `tests/cases/`, four-state reset check in `tests/reset/` |
+| `tests/` | model self-test, model vectors in `tests/cases/`, four-state reset check in `tests/reset/`, scan shift check in `tests/scan/` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS configuration and our own floorplan, macro, pin, grid and scan scripts |
 | `scripts/` | CI script, placement checks and reports |
@@ -81,7 +84,10 @@ Icarus Verilog, KLayout, Python 3.11 and, for `make model`, the Debian package
 | `make reset-sim` | four-state reset simulation of the synthesized netlist (Icarus) |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make signoff` | the whole `signoff run` (needs a routed database, not built yet) |
+| `make cts`, `make route`, `make final` | clock tree, routing, final database and GDS |
+| `make scan-sim` | scan shift simulation of every chain (`NETLIST=`, default the final netlist) |
+| `make congestion` | short global route of a placed database with its congestion report (`ODB=`, `PNG=`) |
+| `make signoff` | everything from the RTL to GDS, then the whole `signoff run` and the scan, reset and layout checks |
 
 `build/` is a scratch folder, and every result in it is rebuilt by `make` from
 the committed files.
