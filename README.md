@@ -50,6 +50,15 @@ Known misses, with figures in `signoff/pending` and the plan:
   precomputed drain values add flops for timing.
 * `desc_ready` gated by `rst_n` has 20.5 ps between the locked budgets, less
   than a port buffer and a gate need.
+* Clock tree (route-1): the tree builder clocks the 35 clock gates about 270 ps
+  ahead of their registers, so the gate enables miss setup by up to 381 ps and
+  the register file write inputs miss hold by up to 282 ps. Gates cloned next
+  to their registers and enables taken one stage earlier are the planned fix.
+* Four mutants survive the bench (the mutants check passes at 28 of 30 and 18
+  of 20): a bank-map table bit (6), one lane's bank-wait term (12), which the
+  new lone-byte case of `test=banks` catches from the bench's own start state
+  but not from the check's random one, and two drain terms (99, 110) that no
+  legal input was found to reach.
 
 ## Layout of the repository
 
