@@ -46,11 +46,11 @@ runs and the global router's overflow for route-1.
      - 152,047, 23,945 um2
      - place-3.rst
    * - route-1
-     - detailed route (three iterations)
+     - detailed route, first iteration
      - -381.1 after the tree, no repair
      - -37,520.9
      - -282.3
      - 0 (global route)
-     - see route-1.rst
+     - 264,387 after the first iteration
      - 4_cts: 24,542 um2, 51%
      - route-1.rst

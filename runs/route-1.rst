@@ -74,5 +74,31 @@ Detailed route
 
 The first detailed route at 8 threads reached 43.6 GB in the middle of its
 first iteration, on a machine of 47 GB, and was stopped before it ran out of
-memory. The second was started at 5 threads, limited to three iterations, with
-a 48 GB swap file added to the machine.
+memory. The second was started at 5 threads, limited to three iterations,
+with a 48 GB swap file added to the machine for the run. Its first iteration
+took 1 hour 56 minutes and ended with a quarter of a million violations::
+
+    Completing 50% with 63900 violations.
+    Completing 80% with 188735 violations.
+    Completing 100% with 246793 violations.
+  [INFO DRT-0199]   Number of violations = 264387.
+  [INFO DRT-0267] cpu time = 09:12:01, elapsed time = 01:56:02, memory = 47077.94 (MB), peak = 47634.16 (MB)
+
+The run was stopped at the start of the second iteration, since it could not
+have converged from there. So the global route was clean only because M4 to
+M7 held back a tenth of their tracks, which the detailed router can't use.
+The block needs more real horizontal capacity where the read data of the
+banks and the crossbar inputs meet, at the inner bank pairs. The next run
+should be judged at global route with the stock adjustment (0.25), after one
+or more of these changes: read selection placed by bank column so that the
+read data leave each bank on M6 over the SRAMs, as the plan allows, a lower
+cell density at the inner pairs, and the gate cloning above, which also moves
+logic out of the control column.
+
+Not run
+-------
+
+No routed database, GDS, extracted timing, power, IR drop, DRC or LVS came
+out of this run, and the whole ``signoff run`` was not started. The database
+of this run was built from the RTL before the line-drain fix of commit
+``77939e5``.

@@ -15,7 +15,8 @@ The block is **not signed off**. The RTL is frozen (plan, RTL freeze) with the
 outline of 350.460 x 142.830 um, and the first pass through the clock tree and
 routing is recorded in `runs/route-1.rst`. Its clock tree leaves the clock
 gates about 270 ps ahead of their registers, so timing is far from closed, and
-each miss is listed in `signoff/pending`.
+its detailed route ended the first iteration with 264,387 violations and was
+stopped, so there is no GDS yet. Each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,7 +32,8 @@ each miss is listed in `signoff/pending`.
 | scan | chains of at most 600 flops | 24 chains of 592 or 593 flops (14,220 flops), each flushed in simulation | place-3, `make scan-sim` |
 | static IR drop | <= 3% per rail | not measured yet | |
 | setup and hold, both modes, SS and FF | closed | func after the tree, placement parasitics: setup -381.1 ps, hold -282.3 ps at the register file inputs | route-1 |
-| global route | no overflow | none (12 extra iterations) | route-1 |
+| global route | no overflow | none (12 extra iterations), with a tenth held back on M4 to M7 | route-1 |
+| detailed route | no violation | 264,387 after the first of three iterations, stopped | route-1 |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
 reading of the t+8 target (every line of a beat by t+8) can't be met by any
