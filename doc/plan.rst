@@ -286,6 +286,13 @@ The one-hot pass register costs about 450 tracks more than encoded bank and
 slot codes would, and buys four levels of crossbar logic in place of eight. The
 read return may also run on M6 over the SRAMs, whose M5 to M7 are free.
 The global-route congestion map of each placement run checks this budget.
+The centre cut is not where the block is short, though. In runs ``place-3``
+and ``route-1`` the overflow sits over and under the innermost bank pair of
+each half, where the read data of eight banks turn toward the control column
+beside the crossbar inputs, and the detailed route of ``route-1`` could not
+finish there. The budget of that cut (bank band and the rows below it, about
+40 um high) is the next thing to size, with the read return on M6 over the
+SRAMs.
 
 Clocking
 --------
