@@ -311,11 +311,18 @@ bring the pair nearest its read address register. In run ``route-1`` the SRAMs
 were clocked 15 to 53 ps after their read address registers and 61 to 120 ps
 after their write address registers (SS, placement parasitics). Clock gates
 are ICG cells behind ``ssi_clock_gate`` with the test enable on ``scan_en``,
-and they gate only datapath registers without reset. The tree builder clocks
-the 35 gates about 270 ps before the registers, so their enables miss by up to
-381 ps in ``route-1``. The gates must be cloned next to their registers, and
-the sequencer's gate enables taken one stage earlier. The block is one flat level, so there is no timing across a hierarchy
-to compare.
+and they gate only datapath registers without reset. A gate that clocks a thousand registers
+needs a subtree of four or five levels, and the tree builder then clocks the gate that much earlier
+than the registers that drive its enable (about 270 ps in run ``route-1``,
+where the sequencer's gate enables missed by up to 381 ps). After global
+placement ``flow/clock_gates.tcl`` therefore splits each gate into copies of
+at most 32 registers by halving the group along its longer side, and places
+each copy at the centre of its group. The 35 gates of the RTL become about 430
+cells, each at a leaf of the tree, sharing the enable and test enable of the
+gate in the RTL.
+
+The block is one flat level, so there is no timing across a hierarchy to
+compare.
 
 Scan
 ----

@@ -55,8 +55,17 @@ export SSI_SCAN_CHAINS = 24
 export SSI_CHAIN_MAX = 600
 export POST_FLOORPLAN_TCL = $(SSI_ROOT)/flow/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(SSI_ROOT)/flow/scan_stitch.tcl
+export SSI_GATE_SINKS = 32
 
 # Placement
+# The cells fill about 42% of the free core, so a target density near that
+# spreads them evenly. At the stock 0.60 the placer packed them into the
+# crossbar band, and the detailed router of run route-1 ended its first pass
+# with most of its violations on M2 and M3 around the cell pins. One site of
+# padding on each side keeps neighbouring pins apart for the same reason.
+export PLACE_DENSITY = 0.56
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_DETAIL_PLACE_TCL = $(SSI_ROOT)/flow/supplies.tcl
 
 # Clock tree

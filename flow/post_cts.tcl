@@ -97,36 +97,53 @@ for {set index 0} {$index < [llength $banks]} {incr index 2} {
 detailed_placement
 estimate_parasitics -placement
 
-# Tree level and buffer size that bring the register files nearest their read address register
-puts "Register file clock arrival against its address registers (ps, placement parasitics)"
+# Tree level and buffer size that bring the register files nearest their read
+# address register. Every pair moves to the same level before one parasitic
+# estimate, since an estimate takes half a minute at this size.
 foreach entry $pair_report {
-  lassign $entry west east buffer vt register_pin write_pin tree_nets
-  set best {}
-  set best_gap 1e9
-  foreach net $tree_nets {
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
+  dict set best [lindex $entry 2] [list {} 1e9]
+}
+for {set level 0} {$level < 3} {incr level} {
+  set moved 0
+  foreach entry $pair_report {
+    lassign $entry west east buffer vt register_pin write_pin tree_nets
+    if {$level < [llength $tree_nets]} {
+      [$buffer findITerm A] connect [lindex $tree_nets $level]
+      incr moved
+    }
+  }
+  if {$moved == 0} { break }
+  estimate_parasitics -placement
+  foreach entry $pair_report {
+    lassign $entry west east buffer vt register_pin write_pin tree_nets
+    if {$level >= [llength $tree_nets]} { continue }
     foreach candidate $candidates {
       $buffer swapMaster [[ord::get_db] findMaster ${candidate}_$vt]
       set gap [expr {[pin_arrival [$west getName]/rclk] - [pin_arrival $register_pin]}]
-      if {abs($gap) < abs($best_gap)} {
-        set best_gap $gap
-        set best [list $net $candidate]
+      if {abs($gap) < abs([lindex [dict get $best $buffer] 1])} {
+        dict set best $buffer [list [list [lindex $tree_nets $level] $candidate] $gap]
       }
     }
   }
-  lassign $best net candidate
+}
+foreach entry $pair_report {
+  lassign $entry west east buffer vt register_pin write_pin tree_nets
+  lassign [lindex [dict get $best $buffer] 0] net candidate
   [$buffer findITerm A] connect $net
   $buffer swapMaster [[ord::get_db] findMaster ${candidate}_$vt]
-  estimate_parasitics -placement
-  set best $candidate
+}
+estimate_parasitics -placement
+
+puts "Register file clock arrival against its address registers (ps, placement parasitics)"
+foreach entry $pair_report {
+  lassign $entry west east buffer vt register_pin write_pin tree_nets
   set register_arrival [pin_arrival $register_pin]
   set write_arrival [pin_arrival $write_pin]
   foreach bank [list $west $east] {
     foreach pin {wclk rclk} {
       set arrival [pin_arrival [$bank getName]/$pin]
       puts [format "  %-48s %-5s %-19s %6.1f  read row %6.1f (%+6.1f)  write row %6.1f (%+6.1f)" \
-        [$bank getName] $pin ${best}_$vt $arrival $register_arrival [expr {$arrival - $register_arrival}] \
+        [$bank getName] $pin [[$buffer getMaster] getName] $arrival $register_arrival [expr {$arrival - $register_arrival}] \
         $write_arrival [expr {$arrival - $write_arrival}]]
     }
   }

@@ -70,6 +70,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan: chain $chain has [llength $order] flops"
 }
 
+source [file join [file dirname [info script]] clock_gates.tcl]
+
 # repair_design skips a net under case analysis, which would leave scan_en driving
 # every scan flop unbuffered. The case is lifted while its tree is built.
 unset_case_analysis [get_ports scan_en]
