@@ -1356,10 +1356,34 @@ module ssi_tb;
     check_idle("workload");
   endtask
 
+  // Beats of a store against the passes of the bench's bank map. With beats offered back to back, beat n + 2
+  // is taken in the cycle after beat n enters the decode, so the third beat to the last one are as many cycles
+  // apart as all but the last three beats have passes.
+  function automatic void check_passes(int s);
+    int first;
+    int last;
+    int passes;
+    first = st_first_beat[s];
+    last = first + st[s].nbeats - 1;
+    passes = 0;
+    for (int n = first; n <= last - 3; n++)
+      passes += bt_passes[n];
+    $display("banks: E %0d nf %0d base %0d mod 8, map %0d %0d: %0d beats, %0d cycles, %0d passes", st[s].esize,
+             st[s].nf, st[s].base % 8, st[s].skew, st[s].col0, st[s].nbeats, bt_cycle[last] - bt_cycle[first + 2],
+             passes);
+    if (bt_cycle[last] - bt_cycle[first + 2] != passes)
+      fail($sformatf("store %0d (E %0d nf %0d base %0d mod 8) took beats 2 to %0d in %0d cycles, the bank map gives %0d",
+                     s, st[s].esize, st[s].nf, st[s].base % 8, st[s].nbeats - 1,
+                     bt_cycle[last] - bt_cycle[first + 2], passes));
+  endfunction
+
   task automatic test_banks();
     int esize_code;
     int first;
     int second;
+    int s;
+    int skew;
+    int col0;
     set_credits(1, 1);
 
     // One byte a word, so lane k reaches bank (k - vstart) mod 16 and slot f in beat 1. Each store is
@@ -1374,13 +1398,20 @@ module ssi_tb;
     end
     wait_done(4000, "banks with one byte a word");
 
-    // One active element in every word of a beat, from every word offset of F0
+    // One active element in every word of a beat, from every word offset of F0. A lone byte that is never
+    // written leaves the stale SRAM byte on the line, which can match by chance, so each store is repeated
+    // with inverted data.
     for (int start = 0; start < 16; start++)
       for (int lane = 0; lane < 8; lane++) begin
         first = plan_beat_count;
         void'(add_store_at(random_base(64), 0, 1, 128, 8 * start, 1, MASK_ONES));
-        for (int n = first; n < plan_beat_count; n++)
+        second = plan_beat_count;
+        void'(add_store_at(random_base(64), 0, 1, 128, 8 * start, 1, MASK_ONES));
+        for (int n = first; n < second; n++) begin
           plan_mask[n] = 64'h0101_0101_0101_0101 << lane;
+          plan_mask[n + second - first] = plan_mask[n];
+          plan_data[n + second - first] = ~plan_data[n];
+        end
       end
     wait_done(4000, "banks with one active byte a word");
 
@@ -1409,6 +1440,21 @@ module ssi_tb;
              latency_max);
     if (bank_seen != '1)
       fail($sformatf("no counted line started in some bank: %b", bank_seen));
+
+    // Every entry of the bank map table, one full register store at a time with its beats back to back
+    check_bound = 0;
+    beat_gap_pct = 0;
+    for (int esize_code = 1; esize_code < 4; esize_code++)
+      for (int nf = 1; nf <= 8; nf++)
+        for (int base_low = 0; base_low < 8; base_low += 1 << esize_code) begin
+          map_params(1 << esize_code, nf, base_low, skew, col0);
+          if (skew == 0)
+            continue;
+          s = add_store_at((random_base(64) & ~longint'(63)) + base_low, esize_code, nf, 256 >> esize_code, 0, 0,
+                           MASK_ONES);
+          wait_done(1000, "banks by map entry");
+          check_passes(s);
+        end
     check_idle("banks");
   endtask
 
