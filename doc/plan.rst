@@ -317,9 +317,18 @@ than the registers that drive its enable (about 270 ps in run ``route-1``,
 where the sequencer's gate enables missed by up to 381 ps). After global
 placement ``flow/clock_gates.tcl`` therefore splits each gate into copies of
 at most 32 registers by halving the group along its longer side, and places
-each copy at the centre of its group. The 35 gates of the RTL become about 430
-cells, each at a leaf of the tree, sharing the enable and test enable of the
-gate in the RTL.
+each copy at the centre of its group. The 35 gates of the RTL become 428
+cells sharing the enable and test enable of the gate in the RTL. The tree
+builder would still treat every gate as a sink with insertion delay and clock
+it on a short tree of its own, so the tree is built without insertion delay
+and the gates are ordinary sinks of the one tree. The registers behind a gate
+then come about 100 ps after the free ones. That leaves hold misses on the
+scan inputs between free and gated registers, more than a repair after the
+tree could fix in the time of run ``route-2``, so the gated subtrees must be
+balanced against the free registers by script, as the register files are. The enables of the sequencer's gates still miss setup by up to
+171 ps in run ``route-2``, since they follow most of a cycle of logic and then
+fan out to the copies. Taking those enables one stage earlier in the RTL is the
+fix that remains.
 
 The block is one flat level, so there is no timing across a hierarchy to
 compare.

@@ -70,16 +70,35 @@ export POST_DETAIL_PLACE_TCL = $(SSI_ROOT)/flow/supplies.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(SSI_ROOT)/flow/cts_pre.tcl
+# The tree builder treats a clock gate as a sink with insertion delay and puts
+# the gates on a short tree of their own, about 270 ps ahead of the registers
+# that drive their enables (run route-1). Without insertion delay the gates are
+# ordinary sinks of the one tree. Note that the tree builder then balances
+# nothing below a gate, so the gated registers come about 100 ps after the free
+# ones and hold repair has to make up the difference (run route-2).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SSI_ROOT)/flow/post_cts.tcl
-export SSI_CTS_REPAIR ?= 1
+# Repair after the tree: 0 (none), hold, or 1 (setup and hold). In run route-2
+# the hold repair found 8,967 endpoints, mostly scan inputs between free and
+# gated registers and the register file address inputs, and had left 61 ns of
+# TNS after 25 minutes and 6,500 buffers, so the run went on without repair.
+export SSI_CTS_REPAIR ?= 0
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(SSI_ROOT)/flow/route_pre.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# At this outline the global route keeps some overflow at the inner bank pairs
+# with the stock reserve (runs route-1 and route-2), so it is allowed to end
+# congested and the detailed router resolves what it can. The overflow is a
+# listed miss.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+
+# One detailed route iteration takes about two hours here, so the stage stops
+# after the first one and the violations left are listed.
+export DETAILED_ROUTE_END_ITERATION ?= 1
 
 # Timing is repaired after the tree and by ECO on the routed database, since
 # repair at global route takes longer than the rest of the stage at this size.

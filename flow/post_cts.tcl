@@ -154,7 +154,12 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(SSI_SDC)
 estimate_parasitics -placement
-if {$::env(SSI_CTS_REPAIR)} {
+# The setup misses after the tree are at the clock gate enables, where a
+# repair gains about a picosecond a minute, so hold can be repaired alone.
+if {$::env(SSI_CTS_REPAIR) eq "hold"} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  detailed_placement
+} elseif {$::env(SSI_CTS_REPAIR)} {
   repair_timing_helper
   detailed_placement
 }
