@@ -22,7 +22,7 @@ synth floorplan place:
 # Timing repair on the placed design feeds the clock tree
 place-repair: place
 	$(ORFS) place_repair_timing
-	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	cp -p $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 
 cts: place-repair
 	$(ORFS) cts
