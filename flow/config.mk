@@ -92,9 +92,11 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(SSI_ROOT)/flow/route_pre.tcl
 # At this outline the global route keeps some overflow at the inner bank pairs
 # with the stock reserve (runs route-1 and route-2), so it is allowed to end
-# congested and the detailed router resolves what it can. The overflow is a
+# congested and the detailed router resolves what it can. Each extra iteration
+# takes over a minute here, and five of them leave about 2,500 overflowing
+# edges (make congestion), so the route stops after five. The overflow is a
 # listed miss.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # One detailed route iteration takes about two hours here, so the stage stops
 # after the first one and the violations left are listed.
