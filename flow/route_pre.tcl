@@ -4,3 +4,17 @@
 # realize, so a global route is judged with the full quarter.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Clock nets at default width and spacing
+# The tree builder gives every clock net below a gate a wide rule of its own
+# (864 nets here). Where the route is congested the global router drops one
+# such rule per round of iterations and starts the round again, which did not
+# end in run route-2, so the rules are removed before the route.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route_pre.tcl: wide rule removed from $ndr_nets clock nets"
