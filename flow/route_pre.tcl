@@ -18,3 +18,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "route_pre.tcl: wide rule removed from $ndr_nets clock nets"
+
+# Congestion allowed for the whole stage
+# Every later 'global_route -end_incremental' of the stage parses its own flags
+# and clears -allow_congestion, so the incremental route after the power
+# recovery stopped the stage with GRT-0116 in run route-2. The flag is added
+# to every call of the stage.
+if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {[lsearch -exact $args -allow_congestion] < 0} { lappend args -allow_congestion }
+    uplevel 1 [list ::global_route_stock {*}$args]
+  }
+}
