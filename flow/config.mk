@@ -98,6 +98,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(SSI_ROOT)/flow/route_pre.tcl
 # listed miss.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# The kit has no antenna diode cell (GRT-0246), so antenna repair can insert
+# nothing, and with congestion allowed it dropped the global routes (EST-0005
+# in run route-2). Antennas are still checked after the detailed route.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # One detailed route iteration takes about two hours here, so the stage stops
 # after the first one and the violations left are listed.
 export DETAILED_ROUTE_END_ITERATION ?= 1
