@@ -4,7 +4,7 @@ Runs
 Every run here is a flow run of the full-size design. Timing is at SS with
 placement parasitics, with ideal clocks before the tree and propagated ones
 after it. Overflow is the global placer's final overflow for the placement
-runs and the global router's overflow for route-1.
+runs and the global router's overflowing edges for the route runs.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +54,12 @@ runs and the global router's overflow for route-1.
      - 264,387 after the first iteration
      - 4_cts: 24,542 um2, 51%
      - route-1.rst
+   * - route-2
+     - detailed route, first iteration (90% at the record)
+     - -196.1 after the tree, no repair
+     - -31,391.2
+     - -268.5
+     - 3,487 edges (global route)
+     - 142,490 at 90% of the first iteration
+     - synthesis: 151,742 cells, 21,969 um2
+     - route-2.rst

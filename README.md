@@ -9,31 +9,33 @@ element order, with byte enables, fault squash and completions. It is one flat
 ASAP7 block, top module `ssi`, at 937.5 ps (1.0667 GHz), with every port on
 the south edge.
 
-![Placement density of run place-3](runs/place-3.png)
+![Placement density of run route-2 after the clock tree](runs/route-2.png)
 
 The block is **not signed off**. The RTL is frozen (plan, RTL freeze) with the
-outline of 350.460 x 142.830 um, and the first pass through the clock tree and
-routing is recorded in `runs/route-1.rst`. Its clock tree leaves the clock
-gates about 270 ps ahead of their registers, so timing is far from closed, and
-its detailed route ended the first iteration with 264,387 violations and was
-stopped, so there is no GDS yet. Each miss is listed in `signoff/pending`.
+outline of 350.460 x 142.830 um. Run `route-2` (`runs/route-2.rst`) took the
+frozen RTL through the clock tree with the clock gates copied to their
+registers and into the detailed route, whose first iteration was still running
+with 142,490 violations at 90% when this record was made, so there is no GDS
+and no whole `signoff run` yet. Timing after the tree misses setup by 196.1 ps
+at the clock gate enables and hold by 268.5 ps at the register files. Each miss
+is listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS setup | 937.5 ps, WNS >= 0 | after the tree, no repair: -381.1 ps at a clock gate enable; placed: -5.3 ps worst register path | route-1, place-3 |
+| clock, SS setup | 937.5 ps, WNS >= 0 | after the tree, no repair: -196.1 ps at a clock gate enable (placement parasitics) | route-2 |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
 | line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
 | line wait with port queueing | reported | 18 | bench `test=workload` |
 | cells | about 50,000 (ceiling 100,000) | 152,047, of them 126,357 without buffers | place-3 |
 | utilization at RTL freeze | 46% | 45.9% at the floorplan | place-1 |
 | SLVT share | <= 35% of cells | 8.7% of logic cells after placement repair | place-3 |
-| scan | chains of at most 600 flops | 24 chains of 592 or 593 flops (14,220 flops), each flushed in simulation | place-3, `make scan-sim` |
+| scan | chains of at most 600 flops | 24 chains of 592 or 593 flops (14,220 flops), each flushed in simulation of the netlist after the tree | route-2, `make scan-sim` |
 | static IR drop | <= 3% per rail | not measured yet | |
-| setup and hold, both modes, SS and FF | closed | func after the tree, placement parasitics: setup -381.1 ps, hold -282.3 ps at the register file inputs | route-1 |
-| global route | no overflow | none (12 extra iterations), with a tenth held back on M4 to M7 | route-1 |
-| detailed route | no violation | 264,387 after the first of three iterations, stopped | route-1 |
+| setup and hold, both modes, SS and FF | closed | func after the tree, placement parasitics: setup -196.1 ps (TNS -31,391 ps), hold -268.5 ps at the register file inputs | route-2 |
+| global route | no overflow | 3,487 overflowing edges after five iterations, a quarter held back | route-2 |
+| detailed route | no violation | 142,490 at 90% of the first iteration | route-2 |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
 reading of the t+8 target (every line of a beat by t+8) can't be met by any
@@ -52,15 +54,23 @@ Known misses, with figures in `signoff/pending` and the plan:
   precomputed drain values add flops for timing.
 * `desc_ready` gated by `rst_n` has 20.5 ps between the locked budgets, less
   than a port buffer and a gate need.
-* Clock tree (route-1): the tree builder clocks the 35 clock gates about 270 ps
-  ahead of their registers, so the gate enables miss setup by up to 381 ps and
-  the register file write inputs miss hold by up to 282 ps. Gates cloned next
-  to their registers and enables taken one stage earlier are the planned fix.
-* Four mutants survive the bench (the mutants check passes at 28 of 30 and 18
-  of 20): a bank-map table bit (6), one lane's bank-wait term (12), which the
-  new lone-byte case of `test=banks` catches from the bench's own start state
-  but not from the check's random one, and two drain terms (99, 110) that no
-  legal input was found to reach.
+* Clock tree (route-2): the 35 clock gates are copied into 428 cells next to
+  their registers and sit in one tree with the free registers. A register
+  behind a gate still comes about 200 ps after the gate it feeds, so the
+  sequencer's gate enables miss setup by up to 196.1 ps (SS, placement
+  parasitics), and the register file inputs miss hold by up to 268.5 ps at FF.
+  The hold repair after the tree found 8,967 endpoints and did not finish in
+  the time of the run. Enables taken one stage earlier and gated subtrees
+  balanced by script are the next fixes.
+* Routing (route-2): the global route ends with 3,487 overflowing edges, on
+  the horizontal layers at the inner bank pairs, with the platform's quarter of
+  every layer held back. Spreading the cells did not lower it.
+* Two mutants survive the bench (the mutants check passes at 30 of 30 and 18
+  of 20). Both are in the line drain: a mask write enable that sets a bit of
+  the store's own entry (99) and an element0 write on every cycle (110). By
+  our reading of the RTL each of them writes an entry that is always rewritten
+  before it is read, so no legal input can show them. That is reasoning, not
+  a proof.
 
 ## Layout of the repository
 
