@@ -326,7 +326,7 @@ then come about 100 ps after the free ones. That leaves hold misses on the
 scan inputs between free and gated registers, more than a repair after the
 tree could fix in the time of run ``route-2``, so the gated subtrees must be
 balanced against the free registers by script, as the register files are. The enables of the sequencer's gates still miss setup by up to
-171 ps in run ``route-2``, since they follow most of a cycle of logic and then
+196 ps in run ``route-2``, since they follow most of a cycle of logic and then
 fan out to the copies. Taking those enables one stage earlier in the RTL is the
 fix that remains.
 
