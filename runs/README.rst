@@ -55,11 +55,11 @@ runs and the global router's overflowing edges for the route runs.
      - 4_cts: 24,542 um2, 51%
      - route-1.rst
    * - route-2
-     - detailed route, first iteration (90% at the record)
+     - detailed route, first iteration
      - -196.1 after the tree, no repair
      - -31,391.2
      - -268.5
      - 3,487 edges (global route)
-     - 142,490 at 90% of the first iteration
+     - 206,998 after the first iteration
      - synthesis: 151,742 cells, 21,969 um2
      - route-2.rst

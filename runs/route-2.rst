@@ -125,6 +125,12 @@ fifths, on a machine of 47 GB with a 32 GB swap file added for the run::
 At 80% it had about half the violations of route-1 at the same point
 (188,735 at 80%), so the spread placement and the leaf clock gates helped, but
 the violations still grow with the congested guides of the inner bank pairs.
+The iteration ended with::
+
+  [INFO DRT-0199]   Number of violations = 206998.
+  [INFO DRT-0267] cpu time = 15:11:29, elapsed time = 01:14:28, memory = 38945.46 (MB), peak = 47804.42 (MB)
+
+against 264,387 for route-1.
 
 Own checks
 ----------
@@ -162,8 +168,8 @@ Before and after
 Not run
 -------
 
-The detailed route was still in its first iteration when this record was
-made, so the run has no routed database, fill, GDS, extracted timing, power,
+Fill, the final database and GDS were still running when this record was
+made, so the run has no final database, GDS, extracted timing, power,
 IR drop, DRC or LVS, and the whole ``signoff run`` was not started. The
 ``gatesim`` and ``size`` checks were run alone on the synthesized netlist
 (``size`` passed, ``gatesim`` passed 11 of its 12 items and failed the one

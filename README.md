@@ -14,9 +14,9 @@ the south edge.
 The block is **not signed off**. The RTL is frozen (plan, RTL freeze) with the
 outline of 350.460 x 142.830 um. Run `route-2` (`runs/route-2.rst`) took the
 frozen RTL through the clock tree with the clock gates copied to their
-registers and into the detailed route, whose first iteration was still running
-with 142,490 violations at 90% when this record was made, so there is no GDS
-and no whole `signoff run` yet. Timing after the tree misses setup by 196.1 ps
+registers and through the first detailed route iteration, which ended with 206,998
+violations. Fill, the final database and GDS were still running when this
+record was made, so there is no GDS and no whole `signoff run` yet. Timing after the tree misses setup by 196.1 ps
 at the clock gate enables and hold by 268.5 ps at the register files. Each miss
 is listed in `signoff/pending`.
 
@@ -35,7 +35,7 @@ is listed in `signoff/pending`.
 | static IR drop | <= 3% per rail | not measured yet | |
 | setup and hold, both modes, SS and FF | closed | func after the tree, placement parasitics: setup -196.1 ps (TNS -31,391 ps), hold -268.5 ps at the register file inputs | route-2 |
 | global route | no overflow | 3,487 overflowing edges after five iterations, a quarter held back | route-2 |
-| detailed route | no violation | 142,490 at 90% of the first iteration | route-2 |
+| detailed route | no violation | 206,998 after the first iteration | route-2 |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
 reading of the t+8 target (every line of a beat by t+8) can't be met by any
