@@ -1,7 +1,7 @@
 # Caracas-SSI, the specification's limits for the flat block ssi
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the 50,000-cell estimate
+cells = 125000                 # planned size corrected from the first synthesis at 16 banks (plan, Size)
 
 [limits]
 ir_drop_pct = 3
@@ -109,3 +109,9 @@ min = 100
 [[goal]]
 figure = "bench_line_latency_max"
 max = 8
+
+# Outline fixed at RTL freeze: 350.460 x 142.830 um at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 50055
+max = 50058
