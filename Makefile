@@ -33,8 +33,12 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# CI places without the routability-driven passes, which take most of global
+# placement here (twelve rounds of congestion estimates in run route-5) and which
+# none of the placement checks need. The timing-driven mode stays, since it also
+# takes out the synthesis buffers that the utilization check counts.
 ci-place:
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) GPL_ROUTABILITY_DRIVEN=0 $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place
 
 CHECK_ODB ?= 3_place.odb

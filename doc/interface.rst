@@ -360,27 +360,60 @@ Reset
 -----
 
 ``rst_n`` is registered once inside the block, and the registered copy resets
-every control register. The minimum reset is two cycles with ``rst_n`` low.
-After it every valid is clear, the credit count is 8, the counters and
+every control register. The logic enters reset at the edge after ``rst_n`` is
+first sampled low and leaves it one edge after ``rst_n`` is sampled high again.
+After a reset every valid is clear, the credit count is 8, the counters and
 ``CTRL`` and ``ERROR`` are 0, and the store table, descriptor queue and beat
-buffer are empty. Datapath registers and the SRAMs are not reset.
+buffer are empty. Datapath registers and the SRAMs are not reset. The store
+queue is reset with the block, so credits in flight are dropped.
 
-Call ``R`` the first cycle with ``rst_n`` high after a reset. ``rb_ready`` and
-``desc_ready`` are low in every cycle with ``rst_n`` low and in cycles ``R`` and
-``R+1``, and rise in ``R+2``. ``ln_valid`` and ``cmp_valid`` come from
-registers cleared by the registered reset, so in the first two reset cycles they
-can still offer a line or completion that the store queue, being in reset too,
-ignores. They are low from the third reset cycle and from cycle ``R`` until the
-first line or completion after it. Gating them with ``rst_n`` would need 939 ps
-(469 ps of ``rst_n`` and 470 ps of ``ln_*``) in a 937.5 ps cycle. ``rb_valid``,
-``desc_valid``, ``reg_req``, ``ln_credit`` and ``flt_valid`` are ignored in every
-cycle with ``rst_n`` low and in cycle ``R``. ``reg_req``, ``ln_credit`` and
-``flt_valid`` are taken from ``R+1`` on, so a register request in ``R+1`` is
-acknowledged in ``R+2``. ``reg_ack`` answers only requests that were taken, so it
-is low from the second reset cycle to ``R+1``, and in the first reset cycle it
-can still acknowledge a request of the cycle before.
+The minimum reset is two cycles with ``rst_n`` low. The first edge loads the
+reset register and the second clears the control registers, since every clock
+gate is enabled while the reset is asserted. The second cycle is needed because
+``ln_valid`` and ``cmp_valid`` come from registers that only the registered
+reset clears. With two cycles they are low by the first cycle with ``rst_n``
+high, when the store queue may already be running again.
 
-The store queue is reset with the block, so credits in flight are dropped.
+Call ``F`` the first cycle with ``rst_n`` low and ``R`` the first cycle with
+``rst_n`` high after it. Every output comes from a register, and no path runs
+from ``rst_n`` to an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``rb_ready``, ``desc_ready``
+     - ``reg_ack``
+     - ``ln_valid``, ``cmp_valid``
+   * - ``F``
+     - as before the reset
+     - may acknowledge a request of the cycle before ``F``
+     - may be high
+   * - ``F+1``
+     - low
+     - low
+     - may be high
+   * - ``F+2`` to ``R+1``
+     - low
+     - low
+     - low
+   * - ``R+2`` on
+     - normal
+     - acknowledges a request of ``R+1`` on
+     - normal
+
+The ready and acknowledge registers are cleared from ``rst_n`` itself at the end
+of ``F``, and they rise again only once the registered copy is high, so they are
+low at every edge at which the logic behind them is in reset. A beat or a
+descriptor that meets a high ready at the end of ``F`` completes its handshake
+and is taken by logic that is still running, and the reset one edge later
+clears it, so it leaves no trace. The same holds for a register request in
+``F``: a write may act for one cycle before the reset clears it, and the
+request is never acknowledged. ``rb_valid``, ``desc_valid``, ``reg_req``,
+``ln_credit`` and ``flt_valid`` in any later cycle with ``rst_n`` low and in
+cycle ``R`` are ignored. ``reg_req``, ``ln_credit`` and ``flt_valid`` are taken
+from ``R+1`` on, so a register request in ``R+1`` is acknowledged in ``R+2``,
+and beats and descriptors from ``R+2`` on.
 
 Order where requests meet
 -------------------------
@@ -409,5 +442,9 @@ Order where requests meet
      - the bit stays set
    * - a descriptor and a beat of that store in one cycle
      - both taken, the beat waits for the descriptor if needed
-   * - any request in a reset cycle or in cycle ``R``
+   * - a beat or descriptor handshake at the end of ``F``
+     - taken, then cleared by the reset, so no line or completion follows
+   * - a register request in ``F``
+     - never acknowledged, and its write cleared by the reset
+   * - any other request in a reset cycle or in cycle ``R``
      - ignored, ready and acknowledge outputs low

@@ -178,16 +178,25 @@ younger lines of that store in the drain stages in the next cycle.
 Reset
 -----
 
-``rst_n`` is registered once, and the registered copy resets the control
-registers. Datapath registers have no reset and are qualified by valids.
-``rb_ready`` and ``desc_ready`` are ANDed with ``rst_n`` on their way to the
-pins, which leaves 937.5 - 469 - 375 - 28 = 65 ps for the gate and its wires on
-``rb_ready`` and 20 ps on ``desc_ready``, so the gates sit beside the control
-pins. ``reg_ack`` can't be gated the same way, since ``rst_n`` at 469 ps plus
-``reg_ack`` at 515 ps exceeds the period. The register port ANDs ``reg_req``
-with ``rst_n`` instead, so no request is taken in reset. The minimum reset is two cycles: one to load the reset
-register and one for the control registers to take it. Every clock gate's
-enable is forced on while the registered reset is asserted.
+``rst_n`` is registered once by the control pins, and the registered copy resets the
+control registers. Datapath registers have no reset and are qualified by valids.
+Every clock gate's enable is forced on while the registered reset is asserted.
+The ready and acknowledge registers (``rb_ready``, ``desc_ready``, ``reg_ack``)
+are cleared from the unregistered ``rst_n`` at the edge where it is first
+sampled low, and rise again only once the registered copy is high. Every output
+then leaves a register, and nothing runs from ``rst_n`` to a pin, so the port
+budgets need no exception. The path from the pin into the ready registers has
+937.5 - 469 - 28 = 440 ps for one gate. In the first plan the ready outputs were
+ANDed with ``rst_n`` on the way to the pins, which left 20 ps on ``desc_ready``
+and nothing on ``reg_ack``, and run route-2 missed both (-61.9 ps to
+``desc_ready`` and -149.2 ps to ``rb_ready`` in shift).
+
+A transfer that completes at the edge where ``rst_n`` is first sampled low is
+taken by logic that is still running, and the reset one edge later clears it.
+The minimum reset is two cycles: one edge loads the reset register and the next
+clears the control registers. One cycle would clear them too, but ``ln_valid``
+and ``cmp_valid`` could then still be high in the first cycle with ``rst_n``
+high, when the store queue is running again.
 
 Size
 ----

@@ -49,7 +49,7 @@ module ssi
   output logic [23:0]   scan_out
 );
 
-  // Reset register
+  // Reset register. Only the ready and acknowledge registers see the pin itself.
   logic rst_n_q;
   logic reset;
 
@@ -318,8 +318,9 @@ module ssi
   // is in neither, and idle can read 1 for those cycles.
   ssi_reg_port u_reg_port (
     .clk           (clk),
+    .rst_n         (rst_n),
     .reset         (reset),
-    .reg_req       (reg_req & rst_n),
+    .reg_req       (reg_req),
     .reg_we        (reg_we),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
@@ -339,10 +340,6 @@ module ssi
     .ev_fault      (ev_fault),
     .ev_beat       (ev_beat)
   );
-
-  // The sequencer gates rb_ready and desc_ready with rst_n itself. The register
-  // port gates the request instead of reg_ack, because rst_n (469 ps) to reg_ack
-  // (515 ps) would be a 984 ps path in a 937.5 ps cycle.
 
   // Scan chains are stitched after synthesis.
   assign scan_out = 24'd0;

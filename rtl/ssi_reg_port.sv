@@ -3,6 +3,7 @@ module ssi_reg_port
   import ssi_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        reset,
 
   // requests
@@ -49,7 +50,6 @@ module ssi_reg_port
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      reg_ack <= 1'b0;
       ctrl_pause <= 1'b0;
       error <= '0;
       lines <= '0;
@@ -57,7 +57,6 @@ module ssi_reg_port
       faults <= '0;
       beats <= '0;
     end else begin
-      reg_ack <= reg_req;
       if (write && word == 6'h01) begin
         ctrl_pause <= reg_wdata[0];
       end
@@ -66,6 +65,16 @@ module ssi_reg_port
       stores <= stores + 32'(ev_store);
       faults <= faults + 32'(ev_fault);
       beats <= beats + 32'(ev_beat);
+    end
+  end
+
+  // The acknowledge clears straight from the pin, so a request in the first
+  // reset cycle is not acknowledged, and the reset one edge later undoes it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= reg_req;
     end
   end
 

@@ -231,11 +231,7 @@ module ssi_sequencer
   queued_t desc_in;
 
   assign desc_in = queued_t'(desc_data[77:0]);
-  // The queue takes descriptors without the rst_n gate, which leaves rst_n
-  // off the 300 queue enables. A push in the first reset cycle is undone by
-  // the registered reset in the second, and later reset cycles have
-  // desc_ready_q low.
-  assign desc_ready = desc_ready_q & rst_n;
+  assign desc_ready = desc_ready_q;
   assign desc_push = desc_valid & desc_ready_q;
   assign desc_count = queue_used;
 
@@ -244,11 +240,20 @@ module ssi_sequencer
       queue_write <= '0;
       queue_read <= '0;
       queue_used <= '0;
-      desc_ready_q <= 1'b0;
     end else begin
       queue_write <= queue_write + QW'(desc_push);
       queue_read <= queue_read + QW'(queue_pop);
       queue_used <= queue_used + 3'(desc_push) - 3'(queue_pop);
+    end
+  end
+
+  // The ready register clears straight from the pin, so it is low at every
+  // edge at which the queue is in reset. A push at the edge where rst_n is
+  // first low is taken and then cleared by the registered reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset) begin
+      desc_ready_q <= 1'b0;
+    end else begin
       // Only the queue limits descriptors, so the two preparation stages and the
       // start entries keep one-beat stores at one per cycle.
       desc_ready_q <= queue_used + 3'(desc_push) - 3'(queue_pop) < 3'(DESC_DEPTH);
@@ -486,7 +491,7 @@ module ssi_sequencer
   logic [1:0] buffer_clk;
   logic [1:0] buffer_count_next;
 
-  assign rb_ready = rb_ready_q & rst_n;
+  assign rb_ready = rb_ready_q;
   assign beat_push = rb_valid & rb_ready;
   assign buffer_count_next = buffer_count + 2'(beat_push) - 2'(beat_pop);
 
@@ -495,14 +500,21 @@ module ssi_sequencer
       buffer_count <= 2'd0;
       buffer_write <= 1'b0;
       buffer_read <= 1'b0;
-      rb_ready_q <= 1'b0;
       ev_beat <= 1'b0;
     end else begin
       buffer_count <= buffer_count_next;
       buffer_write <= buffer_write ^ beat_push;
       buffer_read <= buffer_read ^ beat_pop;
-      rb_ready_q <= buffer_count_next != 2'd2;
       ev_beat <= beat_push;
+    end
+  end
+
+  // Cleared from the pin like desc_ready_q
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset) begin
+      rb_ready_q <= 1'b0;
+    end else begin
+      rb_ready_q <= buffer_count_next != 2'd2;
     end
   end
 
