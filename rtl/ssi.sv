@@ -91,14 +91,11 @@ module ssi
 
   // Pass register and bank buses
   logic [LANES-1:0][7:0]             lane_data;
-  logic [LANES-1:0][NUM_BANKS-1:0]   lane_hit;
-  logic [LANES-1:0][7:0]             lane_slot;
+  logic [LANES-1:0]                  lane_go;
+  logic [LANES-1:0][BANK_BITS-1:0]   lane_bank;
+  logic [7:0][7:0]                   phase_slot;
   logic [NUM_BANKS-1:0]              bank_en;
   logic [NUM_BANKS-1:0][5:0]         bank_row;
-  logic [NUM_BANKS-1:0]              wr_en;
-  logic [NUM_BANKS-1:0][5:0]         wr_row;
-  logic [NUM_BANKS-1:0][63:0]        wr_data;
-  logic [NUM_BANKS-1:0][7:0]         wr_bytes;
   logic [NUM_BANKS-1:0]              rd_en;
   logic [NUM_BANKS-1:0][5:0]         rd_row;
   logic [NUM_BANKS-1:0][63:0]        rd_data;
@@ -179,8 +176,9 @@ module ssi
     .row_free_valid (row_free_valid),
     .row_free_count (row_free_count),
     .lane_data      (lane_data),
-    .lane_hit       (lane_hit),
-    .lane_slot      (lane_slot),
+    .lane_go        (lane_go),
+    .lane_bank      (lane_bank),
+    .phase_slot     (phase_slot),
     .bank_en        (bank_en),
     .bank_row       (bank_row),
     .desc_count     (desc_count),
@@ -189,29 +187,20 @@ module ssi
     .ev_beat        (ev_beat)
   );
 
-  ssi_crossbar u_crossbar (
-    .lane_data  (lane_data),
-    .lane_hit   (lane_hit),
-    .lane_slot  (lane_slot),
-    .bank_en    (bank_en),
-    .bank_row   (bank_row),
-    .wr_en      (wr_en),
-    .wr_row     (wr_row),
-    .wr_data    (wr_data),
-    .wr_bytes   (wr_bytes)
-  );
-
+  // Each bank column selects its own bytes from the lane trunks.
   ssi_transpose_buffer u_transpose_buffer (
-    .clk      (clk),
-    .reset    (reset),
-    .scan_en  (scan_en),
-    .wr_en    (wr_en),
-    .wr_row   (wr_row),
-    .wr_data  (wr_data),
-    .wr_bytes (wr_bytes),
-    .rd_en    (rd_en),
-    .rd_row   (rd_row),
-    .rd_data  (rd_data)
+    .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
+    .lane_data  (lane_data),
+    .lane_go    (lane_go),
+    .lane_bank  (lane_bank),
+    .phase_slot (phase_slot),
+    .wr_en      (bank_en),
+    .wr_row     (bank_row),
+    .rd_en      (rd_en),
+    .rd_row     (rd_row),
+    .rd_data    (rd_data)
   );
 
   ssi_line_drain u_line_drain (

@@ -1,18 +1,29 @@
-// One bank of the transpose buffer with its write and read address registers
+// One bank column: byte selection, write register, read address register and SRAM
 
-module ssi_bank (
+module ssi_bank
+  import ssi_pkg::*;
+#(
+  parameter int BANK = 0
+) (
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
+
+  // Lane trunks, indexed [lane] and [lane % 8]
+  input  logic [LANES-1:0][7:0] lane_data,
+  input  logic [LANES-1:0] lane_go,
+  input  logic [LANES-1:0][BANK_BITS-1:0] lane_bank,
+  input  logic [7:0][7:0] phase_slot,
+
   input  logic wr_en,
   input  logic [5:0] wr_row,
-  input  logic [63:0] wr_data,
-  input  logic [7:0] wr_bytes,
   input  logic rd_en,
   input  logic [5:0] rd_row,
   output logic [63:0] rd_data
 );
 
+  logic [63:0] wr_data;
+  logic [7:0] wr_bytes;
   logic write_clk;
   logic write_q;
   logic [5:0] write_row_q;
@@ -20,6 +31,17 @@ module ssi_bank (
   logic [7:0] write_bytes_q;
   logic read_q;
   logic [5:0] read_row_q;
+
+  ssi_crossbar #(
+    .BANK(BANK)
+  ) u_crossbar (
+    .lane_data(lane_data),
+    .lane_go(lane_go),
+    .lane_bank(lane_bank),
+    .phase_slot(phase_slot),
+    .wr_data(wr_data),
+    .wr_bytes(wr_bytes)
+  );
 
   // Bank write register
   ssi_clock_gate u_write_gate (

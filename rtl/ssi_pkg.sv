@@ -17,6 +17,9 @@ package ssi_pkg;
   localparam int BW = 5;
   localparam int SI = $clog2(STORES);
 
+  // Bank index of a lane on the crossbar trunks
+  localparam int BANK_BITS = $clog2(NUM_BANKS);
+
   // Descriptor
   typedef struct packed {
     logic [49:0] reserved;

@@ -64,10 +64,12 @@ module ssi_sequencer
   input  logic row_free_valid,
   input  logic [4:0] row_free_count,
 
-  // Pass register, per-lane buses indexed [lane] and per-bank buses [bank]
+  // Pass register, per-lane buses indexed [lane], lane phases [lane % 8] and
+  // per-bank buses [bank]
   output logic [LANES-1:0][7:0] lane_data,
-  output logic [LANES-1:0][NUM_BANKS-1:0] lane_hit,
-  output logic [LANES-1:0][7:0] lane_slot,
+  output logic [LANES-1:0] lane_go,
+  output logic [LANES-1:0][BANK_BITS-1:0] lane_bank,
+  output logic [7:0][7:0] phase_slot,
   output logic [NUM_BANKS-1:0] bank_en,
   output logic [NUM_BANKS-1:0][5:0] bank_row,
 
@@ -642,14 +644,14 @@ module ssi_sequencer
   logic [ROW_SPAN-1:0][NUM_BANKS-1:0] step_onehot;
   logic [LANES-1:0] decode_active;
   logic [LANES-1:0][NUM_BANKS-1:0] decode_bank;
-  logic [LANES-1:0][2:0] decode_slot;
+  logic [7:0][2:0] decode_slot;
   logic [LANES-1:0][ROW_SPAN-1:0] decode_delta;
 
   logic [LANES-1:0] lane_wait;
   logic [LANES-1:0] lane_done;
   logic [LANES-1:0] d1_active;
   logic [LANES-1:0][7:0] d1_data;
-  logic [LANES-1:0][2:0] d1_slot;
+  logic [7:0][2:0] d1_slot;
 
   // Bank and row step of each lane, one-hot
   logic [LANES-1:0][NUM_BANKS-1:0] d1_bank;
@@ -715,9 +717,12 @@ module ssi_sequencer
         offset_column = offset_column | ({BW{walk_mode[mode]}} & BW'(offset[8:3] % 6'(NUM_BANKS)));
       end
 
-      // Byte and column sums
+      // Byte and column sums. The byte slot repeats every eight lanes, so only
+      // the first eight lanes give it.
       byte_sum = {1'b0, walk_beat.position[2:0]} + {1'b0, offset_byte};
-      decode_slot[lane] = byte_sum[2:0];
+      if (lane < 8) begin
+        decode_slot[lane % 8] = byte_sum[2:0];
+      end
       column_sum = 6'(walk_beat.position[7:3]) + 6'(offset_column) + 6'(byte_sum[3]);
       wrap = column_sum >= 6'(NUM_BANKS);
       column = BW'(wrap ? column_sum - 6'(NUM_BANKS) : column_sum);
@@ -813,6 +818,7 @@ module ssi_sequencer
   // word, grant the lowest, and end the beat when no bank has two. This needs
   // wide ORs only, so synthesis finds no prefix chain to ripple.
   logic [LANES-1:0][NUM_BANKS-1:0] hit;
+  logic [LANES-1:0][BANK_BITS-1:0] bank_code;
   logic [NUM_BANKS-1:0][ROW_SPAN-1:0] bank_waiting;
   logic [NUM_BANKS-1:0][ROW_SPAN-1:0] bank_lowest;
   logic [NUM_BANKS-1:0] bank_any;
@@ -854,8 +860,6 @@ module ssi_sequencer
   end
 
   // A lane is granted when its row is the lowest waiting one of its bank.
-  // The hit is formed for every bank, which is the crossbar's select and
-  // keeps the wide OR across banks off the pass register.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
     always_comb begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -864,9 +868,19 @@ module ssi_sequencer
         for (int row = 0; row < ROW_SPAN; row++) begin
           lowest = lowest | (d1_delta[lane][row] & bank_lowest[bank][row]);
         end
-        hit[lane][bank] = lane_wait[lane] & d1_bank[lane][bank] & lowest;
+        hit[lane][bank] = d1_bank[lane][bank] & lowest;
       end
-      grant[lane] = |hit[lane];
+      grant[lane] = lane_wait[lane] & |hit[lane];
+    end
+  end
+
+  // Bank index of each lane for the trunks
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      bank_code[lane] = '0;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        bank_code[lane] = bank_code[lane] | ({BANK_BITS{d1_bank[lane][bank]}} & BANK_BITS'(bank));
+      end
     end
   end
 
@@ -913,15 +927,17 @@ module ssi_sequencer
     .gated_clk(pass_clk)
   );
 
-  // Bank hits are only used in banks with bank_en set and need no reset.
+  // The lane trunks are only used in banks with bank_en set and need no
+  // reset.
   always_ff @(posedge pass_clk) begin
-    lane_hit <= hit;
-    for (int lane = 0; lane < LANES; lane++) begin
+    lane_data <= d1_data;
+    lane_go <= grant;
+    lane_bank <= bank_code;
+    for (int phase = 0; phase < 8; phase++) begin
       for (int slot = 0; slot < 8; slot++) begin
-        lane_slot[lane][slot] <= d1_slot[lane] == 3'(slot);
+        phase_slot[phase][slot] <= d1_slot[phase] == 3'(slot);
       end
     end
-    lane_data <= d1_data;
   end
 
 endmodule
