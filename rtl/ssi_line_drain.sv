@@ -83,6 +83,9 @@ module ssi_line_drain
   localparam logic [BW:0]   BANKS = (BW + 1)'(NUM_BANKS);
   localparam logic [BW-1:0] EIGHT = BW'(8);
 
+  // Banks in the west half of the bank band, as the macro placement fills it
+  localparam int WEST_BANKS = 2 * ((NUM_BANKS + 3) / 4);
+
   // Bank map of a line, stepped from line to line. The row is one below start_row
   // (negative) while the line begins before the store's first word.
   typedef struct packed {
@@ -611,7 +614,6 @@ module ssi_line_drain
   logic [70:0]                   unit_window;
   logic [63:0]                   unit_active;
   logic [63:0]                   line_be;
-  logic [7:0][63:0]              line_words;
 
   assign window_load = read_valid && !read_squash;
 
@@ -665,17 +667,6 @@ module ssi_line_drain
     end
   end
 
-  // The bank of each line word is held one-hot, so the word select after the SRAM
-  // read is a flat AND-OR.
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      line_words[w] = '0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        line_words[w] = line_words[w] | ({64{window_select[w][b]}} & rd_data[b]);
-      end
-    end
-  end
-
   // Word stage (t+7)
   logic                 word_valid;
   logic                 word_squash;
@@ -688,6 +679,8 @@ module ssi_line_drain
   logic [5:0]           word_first;
   logic [63:0]          word_be;
   logic [511:0]         word_data;
+  logic [511:0]         west_words;
+  logic [511:0]         east_words;
   logic                 word_load;
   logic                 word_clk;
   logic                 word_drop;
@@ -718,7 +711,28 @@ module ssi_line_drain
     word_first <= lowest_set(window_active);
     word_empty <= window_active == 64'd0;
     word_be <= line_be;
-    word_data <= line_words;
+  end
+
+  // Each line word picks its bank from the one-hot select in two halves, the banks
+  // west and east of the control column, and each half's result crosses the die to
+  // the word's own register. Nothing is shared between words, so each word's select
+  // and register can sit in the lane band under its lanes.
+  for (genvar w = 0; w < 8; w++) begin : gen_word
+    always_comb begin
+      west_words[64 * w +: 64] = '0;
+      east_words[64 * w +: 64] = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (b < WEST_BANKS) begin
+          west_words[64 * w +: 64] = west_words[64 * w +: 64] | ({64{window_select[w][b]}} & rd_data[b]);
+        end else begin
+          east_words[64 * w +: 64] = east_words[64 * w +: 64] | ({64{window_select[w][b]}} & rd_data[b]);
+        end
+      end
+    end
+
+    always_ff @(posedge word_clk) begin
+      word_data[64 * w +: 64] <= west_words[64 * w +: 64] | east_words[64 * w +: 64];
+    end
   end
 
   assign word_squash = word_valid && flt_hit && word_index == flt_index;
