@@ -14,6 +14,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan place place-repair cts route final ci-place check-floorplan report-place picture congestion grid-drop
+.PHONY: wire-budget
 .PHONY: ci model model-check bench reset-sim early signoff scan-sim
 
 synth floorplan place:
@@ -84,6 +85,13 @@ signoff: final
 congestion:
 	SSI_PICTURE_ODB=$(ODB) SSI_PICTURE_PNG=$(abspath $(PNG)) \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
+# Wire demand by class of net against the free tracks at the centre cut and the inner bank pairs
+WIRE_ODB ?= $(RESULTS)/3_place.odb
+WIRE_CSV ?= $(WORK_HOME)/wire_budget.csv
+wire-budget:
+	SSI_WIRE_ODB=$(abspath $(WIRE_ODB)) SSI_WIRE_CSV=$(abspath $(WIRE_CSV)) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/wire_budget.py RUN_LOG_NAME_STEM=wire_budget
 
 # Drop at VDD for a grid script on an existing database, cells at a uniform activity
 GRID ?= $(CURDIR)/flow/pdn.tcl
