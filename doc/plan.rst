@@ -260,44 +260,197 @@ between pins on one layer, against pitches of 0.048 um (M5) and 0.064 um (M7).
 Track budget
 ~~~~~~~~~~~~
 
-The narrowest cut is vertical, through the crossbar band at the centre, where
-every east-west signal crosses. The band's 108 um give 2,250 M4 tracks
-(0.048 um) and 1,687 M6 tracks (0.064 um). The M5 and M6 straps and the
-router's adjustment leave roughly 2,900 of these.
+Every east-west wire between the two halves crosses the centre cut, the
+vertical line at the die's centre (x = 175.230 um). The global route overflows
+somewhere else, though. In runs route-1, route-2, route-4 and route-5 the
+overflow sits over and under the inner bank pairs, where the read data of the banks turns toward the
+control column beside the crossbar inputs. The budget is therefore kept at both
+places. On each side the window over the inner bank pairs spans the two pairs
+nearest the centre and reaches from the top of the bank band down one macro
+height. On route-5's placement these are 51.624 to 101.078 um (west) and
+249.372 to 298.826 um (east), from y = 84.656 to 140.656 um.
+
+The figures come from ``make wire-budget`` (``scripts/wire_budget.py``), which
+reads a placed database and sorts every net into one class. A net behind
+buffers and inverters takes the class of the net at the root of its repeater
+tree, and the classes are tried in this order:
 
 .. list-table::
    :header-rows: 1
 
-   * - signals crossing the centre cut
-     - tracks
-   * - lane bytes to the far bank columns
-     - 512
-   * - pass register: per lane the far banks' hits and the one-hot byte
-       slot
-     - 1,024
-   * - eight line-word buses from the banks to their lanes
-     - 512
-   * - bank rows, enables, read rows and drain control
-     - about 250
-   * - total
-     - about 2,300, 79% of the tracks left
+   * - class
+     - nets
+   * - clock
+     - clock nets and every net into a clock pin, the register file clocks
+       included
+   * - scan
+     - nets into nothing but scan inputs (SI and SE), and the scan ports
+   * - bank addresses
+     - nets into the register files' address and enable pins
+   * - read return
+     - register file outputs, the read selection cone back from the line word
+       registers, and the registers at the cone's inputs (``window_select``)
+   * - lane trunks
+     - outputs of the pass register (``lane_data``, ``lane_hit``,
+       ``lane_slot``) and of any other register at the inputs of the crossbar
+       cone
+   * - crossbar select trees
+     - the cone back from the bank write registers (``write_data_q``,
+       ``write_bytes_q``) to registers
+   * - control
+     - everything else, the sequencer's decode included
 
-The one-hot pass register costs about 450 tracks more than encoded bank and
-slot codes would, and buys four levels of crossbar logic in place of eight. The
-read return may also run on M6 over the SRAMs, whose M5 to M7 are free.
-The global-route congestion map of each placement run checks this budget.
-The centre cut is not where the block is short, though. In runs ``place-3``
-and ``route-1`` the overflow sits over and under the innermost bank pair of
-each half, where the read data of eight banks turn toward the control column
-beside the crossbar inputs, and the detailed route of ``route-1`` could not
-finish there. The budget of that cut (bank band and the rows below it, about
-40 um high) is the next thing to size, with the read return on M6 over the
-SRAMs. Two placement answers were tried in run ``route-4`` and failed. Moving
-the line word select 40 um down into the control column raised the global
-route overflow from 3,344 to 64,494 edges, because the crossbar band under the
-banks is as full, and reserving less routing capacity over the SRAMs raised it
-to 4,155. The read return therefore needs fewer wires across that cut, not
-another place for its logic.
+Register names are matched by a short table of patterns at the top of the
+script, and the script stops with an error when a pattern matches no register,
+when a cone is empty or a class has no net, and when the database holds no
+register files. Note that synthesis names the line word registers ``lo_data``
+after the drain output they drive. A register output that also feeds the next
+flop's scan input keeps its functional class (14,219 nets in route-5).
+
+Lengths are given as half-perimeter and as FLUTE Steiner trees. The wires at a
+cut are counted on a rectilinear minimum spanning tree of each net, because
+the Steiner builder's Python interface gives no branches. At the centre every
+tree edge that crosses the line counts once. Over a window the horizontal
+length inside it is divided by its width, which gives the mean number of wires
+across any vertical line in the window, and vertical wires are counted the
+same way over its height.
+
+Tracks are taken from the database's track grids. A track is lost where a
+supply strap, a supply via pad, a register file obstruction or pin, or a routing
+blockage comes closer than half a wire width plus the layer's spacing. Cell pins
+are not counted. At the centre the tracks free at the line are counted, and over
+a window the free track length is divided by the window's width or height.
+The global router holds back a quarter of every layer, so its capacity is
+three quarters of these figures.
+
+.. list-table:: Free tracks on route-5's placement
+   :header-rows: 1
+
+   * - layer
+     - centre cut
+     - west window
+     - east window
+   * - M2 (horizontal)
+     - 3,188
+     - 847
+     - 847
+   * - M4 (horizontal)
+     - 2,526
+     - 777
+     - 777
+   * - M6 (horizontal)
+     - 1,920
+     - 755
+     - 755
+   * - horizontal, all
+     - 7,634
+     - 2,379
+     - 2,379
+   * - M3, M5, M7 (vertical)
+     -
+     - 2,506
+     - 2,506
+
+The centre line happens to run through an M5 strap, whose via stacks to the M2
+rails take 450 of the 2,976 M4 tracks there (half a strap pitch away all 2,976
+are free). A wire that crosses the die meets such a stack at every strap, so the
+count at the line is what long wires can use. The window means count those
+tracks as free between the straps, so a wire that crosses a whole window has
+about 90 M4 tracks fewer than the table gives.
+
+.. list-table:: Wire demand by class, route-5's placement (before the revision)
+   :header-rows: 1
+
+   * - class
+     - nets
+     - Steiner length (mm)
+     - wires at the centre cut
+     - horizontal wires, west window
+     - horizontal wires, east window
+   * - lane trunks
+     - 13,515
+     - 955.0
+     - 906
+     - 689
+     - 789
+   * - crossbar select trees
+     - 53,518
+     - 118.2
+     - 0
+     - 94
+     - 89
+   * - read return
+     - 7,387
+     - 240.8
+     - 1,469
+     - 390
+     - 393
+   * - bank addresses
+     - 677
+     - 18.7
+     - 43
+     - 65
+     - 58
+   * - control
+     - 76,350
+     - 705.0
+     - 2,980
+     - 121
+     - 134
+   * - scan
+     - 722
+     - 17.6
+     - 26
+     - 2
+     - 3
+   * - clock (ideal, before the tree)
+     - 429
+     - 30.7
+     - 28
+     - 6
+     - 5
+   * - all
+     - 152,598
+     - 2,086.0
+     - 5,452
+     - 1,367
+     - 1,472
+   * - free tracks after the router's quarter
+     -
+     -
+     - 5,726
+     - 1,784
+     - 1,784
+
+At the centre cut 5,452 wires meet 5,726 tracks, so the cut is 95% full at
+placement. Control takes more than half of it. Of its wires 628 come from
+``d1_bank`` and 448 from ``d1_delta``, the sequencer's lane decode registers,
+and 1,555 from combinational cells, which the flat netlist does not assign to a
+unit. The read return takes 1,469, because the line word select sits at the top of the
+control column and its bank selects (``window_select``) fan out from there.
+
+Over the inner bank pairs 1,367 (west) and 1,472 (east) horizontal wires meet
+1,784 tracks, 77% and 83%. Half of them are lane trunks on their way to the
+bank columns, and a quarter is the read return. Vertical wires take about 30% of the vertical tracks there (572 and 608 of
+1,880), so the window is
+short of horizontal tracks only, as the overflow on the horizontal layers
+shows. These are estimates from pin to pin. The global route of route-5 laid
+2.74 m of wire against 2.09 m of Steiner length here, about a third more, and
+at that ratio the windows reach the router's capacity. The counts also give M2
+in full, although it carries the cell pins as well.
+
+The earlier estimate of this section put about 2,300 wires at the centre cut,
+from the lane bytes, the pass register, the line words and the bank rows alone.
+The measured figure is more than twice that, mostly from the decode and the
+read selects. Two placement answers were tried in run ``route-4`` and failed.
+Moving the line word select 40 um down into the control column raised the
+global route overflow from 3,344 to 64,494 edges, because the crossbar band
+under the banks is as full, and reserving less routing capacity over the SRAMs
+raised it to 4,155. The revision therefore takes wires out instead. It replaces
+the per-lane destinations with a short broadcast decoded in each bank column
+and selects the read data per line word in the lane band. Its RTL has not been
+placed yet, and its figures go beside these, from the same command on its
+placed database.
 
 Clocking
 --------
