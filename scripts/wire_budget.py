@@ -13,8 +13,9 @@ import openroad
 # Every pattern must match at least one register of the database.
 LANE_REGISTERS = (
     r"^u_sequencer\.lane_data\[",
-    r"^u_sequencer\.lane_hit\[",
-    r"^u_sequencer\.lane_slot\[",
+    r"^u_sequencer\.lane_go\[",
+    r"^u_sequencer\.lane_bank\[",
+    r"^u_sequencer\.phase_slot\[",
 )
 BANK_WRITE_REGISTERS = (
     r"^u_transpose_buffer\.g_bank\[\d+\]\.u_bank\.write_data_q\[",
