@@ -96,6 +96,14 @@ module ssi_line_drain
     logic [5:0]    row;
   } line_map_t;
 
+  // First line of a store, whose bank is its column
+  typedef struct packed {
+    logic [BW-1:0] column;
+    logic          negative;
+    logic [BW-1:0] bank_skew;
+    logic [5:0]    row;
+  } start_map_t;
+
   // Words of one line
   typedef struct packed {
     logic [7:0][BW-1:0] bank;
@@ -112,18 +120,27 @@ module ssi_line_drain
     return sum[BW-1:0];
   endfunction
 
-  function automatic line_map_t first_map(input logic [BW-1:0] col0, input logic [2:0] word0,
-                                          input logic [BW-1:0] skew, input logic [5:0] row0);
-    line_map_t map;
+  function automatic start_map_t first_map(input logic [BW-1:0] col0, input logic [2:0] word0,
+                                           input logic skew, input logic [5:0] row0);
+    start_map_t map;
     map.negative = col0 < BW'(word0);
     map.column = map.negative ? BW'(BANKS + (BW + 1)'(col0) - (BW + 1)'(word0)) : col0 - BW'(word0);
-    map.bank = map.column;
-    map.bank_skew = map.negative ? map.column : bank_add(map.column, skew);
+    map.bank_skew = map.negative ? map.column : bank_add(map.column, BW'(skew));
     map.row = map.negative ? row0 - 6'd1 : row0;
     return map;
   endfunction
 
-  function automatic line_map_t step_map(input line_map_t map, input logic [BW-1:0] skew8);
+  function automatic line_map_t first_line(input start_map_t start);
+    line_map_t map;
+    map.column = start.column;
+    map.negative = start.negative;
+    map.bank = start.column;
+    map.bank_skew = start.bank_skew;
+    map.row = start.row;
+    return map;
+  endfunction
+
+  function automatic line_map_t step_map(input line_map_t map, input logic skew);
     line_map_t next;
     logic [BW:0] column8;
     logic        wrap;
@@ -132,7 +149,7 @@ module ssi_line_drain
     next.column = wrap ? BW'(column8 - BANKS) : column8[BW-1:0];
     next.negative = map.negative & ~wrap;
     next.bank = wrap ? bank_add(map.bank_skew, EIGHT) : bank_add(map.bank, EIGHT);
-    next.bank_skew = wrap ? bank_add(map.bank_skew, skew8) : bank_add(map.bank_skew, EIGHT);
+    next.bank_skew = wrap ? bank_add(map.bank_skew, EIGHT + BW'(skew)) : bank_add(map.bank_skew, EIGHT);
     next.row = wrap ? map.row + 6'd1 : map.row;
     return next;
   endfunction
@@ -153,11 +170,11 @@ module ssi_line_drain
 
   // The first line begins units before F0, which is ceil(units / nf) segments back
   // plus a remainder. Both come from a table indexed by {nf - 1, units}.
-  function automatic logic [511:0][9:0] segment_table();
-    logic [511:0][9:0] table_value;
+  function automatic logic [511:0][8:0] segment_table();
+    logic [511:0][8:0] table_value;
     for (int n = 1; n <= 8; n++) begin
       for (int units = 0; units < 64; units++) begin
-        table_value[(n - 1) * 64 + units] = 10'((((units + n - 1) / n) << 3) + ((64 * n - units) % n));
+        table_value[(n - 1) * 64 + units] = 9'((((units + n - 1) / n) << 3) + ((64 * n - units) % n));
       end
     end
     return table_value;
@@ -174,7 +191,7 @@ module ssi_line_drain
     return table_value;
   endfunction
 
-  localparam logic [511:0][9:0] SEGMENT_START = segment_table();
+  localparam logic [511:0][8:0] SEGMENT_START = segment_table();
   localparam logic [31:0][9:0]  LINE_STEP = step_table();
 
   function automatic logic [6:0] clip64(input logic [10:0] value);
@@ -205,10 +222,11 @@ module ssi_line_drain
     return position[0];
   endfunction
 
-  // Groups of six ones in the line address
-  function automatic logic [5:0] full_groups(input logic [35:0] value);
-    logic [5:0] group_full;
-    for (int g = 0; g < 6; g++) begin
+  // Groups of six ones in the line address, below the top group, which no carry
+  // passes
+  function automatic logic [4:0] full_groups(input logic [35:0] value);
+    logic [4:0] group_full;
+    for (int g = 0; g < 5; g++) begin
       group_full[g] = &value[6 * g +: 6];
     end
     return group_full;
@@ -216,7 +234,7 @@ module ssi_line_drain
 
   // The group flags are taken from a register, so the carry of the increment is two
   // short ANDs and synthesis can't turn it into a 36-bit chain.
-  function automatic logic [35:0] increment(input logic [35:0] value, input logic [5:0] group_full);
+  function automatic logic [35:0] increment(input logic [35:0] value, input logic [4:0] group_full);
     logic [35:0] result;
     logic        carry;
     for (int k = 0; k < 36; k++) begin
@@ -250,10 +268,10 @@ module ssi_line_drain
   logic [7:0]           store_vm;
   logic [7:0][2:0]      store_nf_m1;
   logic [7:0][1:0]      store_esize;
-  logic [7:0][BW-1:0]   store_skew8;
+  logic [7:0]           store_skew;
   logic [7:0][6:0]      store_step_element;
   logic [7:0][2:0]      store_step_offset;
-  logic [7:0][10:0]     store_element0;
+  logic [7:0][9:0]      store_element0;
   logic [7:0][2:0]      store_offset0;
   logic [7:0][5:0]      store_fault_line;
   logic [7:0][7:0]      store_fault_elem;
@@ -286,10 +304,11 @@ module ssi_line_drain
   logic [41:0]          start_line0;
   logic [5:0]           start_lines;
   logic [2:0]           start_word0;
-  logic [BW-1:0]        start_skew;
-  logic [BW-1:0]        start_col0;
+  logic                 start_skew;
+  logic [3:0]           start_col0;
   logic [5:0]           start_row0;
   logic [4:0]           start_rows;
+  logic [9:0]           start_step;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -300,7 +319,8 @@ module ssi_line_drain
   end
 
   // The fields are taken every cycle so that the start handshake has no fanout
-  // beyond the table pointers.
+  // beyond the table pointers. Only bit 0 of the skew and bits 3 to 0 of the start
+  // column are kept, because the bank map table sets d to 0 or 1 and c0 to 15 at most.
   always_ff @(posedge clk) begin
     start_index <= tail;
     start_base_low <= st_base[2:0];
@@ -314,34 +334,29 @@ module ssi_line_drain
     start_line0 <= st_line0;
     start_lines <= st_lines;
     start_word0 <= st_word0;
-    start_skew <= st_skew;
-    start_col0 <= st_col0;
+    start_skew <= st_skew[0];
+    start_col0 <= st_col0[3:0];
     start_row0 <= st_row0;
     start_rows <= st_rows;
+    start_step <= LINE_STEP[{st_esize, st_nf_m1}];
   end
 
-  // Bank map, line step and first element units
+  // Bank map and first element units
   logic [2:0]           start_low;
   logic [5:0]           start_offset;
-  logic [9:0]           start_step;
-  logic [BW-1:0]        start_skew8;
-  line_map_t            start_map;
+  start_map_t           start_map;
 
   assign start_low = 3'(start_vstart[2:0] * start_nf_m1 + start_vstart[2:0]) << start_esize;
   assign start_offset = {start_word0, start_base_low + start_low};
-  assign start_step = LINE_STEP[{start_esize, start_nf_m1}];
-  assign start_skew8 = bank_add(start_skew, EIGHT);
-  assign start_map = first_map(start_col0, start_word0, start_skew, start_row0);
+  assign start_map = first_map(BW'(start_col0), start_word0, start_skew, start_row0);
 
-  // First element and first line words. The division by nf gets a cycle of its own.
+  // First element and first line words, a cycle after the division by nf
   logic                 init_valid;
   logic [2:0]           init_index;
-  logic [5:0]           init_units;
-  logic [2:0]           init_nf_m1;
   logic [8:0]           init_vstart;
-  logic [BW-1:0]        init_skew8;
-  line_map_t            init_map;
-  logic [9:0]           init_segment;
+  logic                 init_skew;
+  start_map_t           init_map;
+  logic [8:0]           init_segment;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -353,14 +368,11 @@ module ssi_line_drain
 
   always_ff @(posedge clk) begin
     init_index <= start_index;
-    init_units <= start_offset >> start_esize;
-    init_nf_m1 <= start_nf_m1;
+    init_segment <= SEGMENT_START[{start_nf_m1, 6'(start_offset >> start_esize)}];
     init_vstart <= start_vstart;
-    init_skew8 <= start_skew8;
+    init_skew <= start_skew;
     init_map <= start_map;
   end
-
-  assign init_segment = SEGMENT_START[{init_nf_m1, init_units}];
 
   // Cursor on the store being drained. A store spans at most 33 lines, so the low six
   // bits of the line address wrap at most once and the carry is added at t+5.
@@ -372,7 +384,7 @@ module ssi_line_drain
   logic [5:0]           cursor_finished;
   logic [5:0]           cursor_lines;
   logic [35:0]          cursor_addr_high;
-  logic [5:0]           cursor_addr_full;
+  logic [4:0]           cursor_addr_full;
   logic [5:0]           cursor_addr_low;
   logic                 cursor_addr_wrap;
   logic [5:0]           cursor_tag;
@@ -381,7 +393,7 @@ module ssi_line_drain
   logic                 cursor_vm;
   logic [2:0]           cursor_nf_m1;
   logic [1:0]           cursor_esize;
-  logic [BW-1:0]        cursor_skew8;
+  logic                 cursor_skew;
   logic [6:0]           cursor_step_element;
   logic [2:0]           cursor_step_offset;
   logic [10:0]          cursor_element;
@@ -408,7 +420,7 @@ module ssi_line_drain
   assign load_ready = store_valid[load_index] && store_ready[load_index] && !store_drained[load_index];
   assign load = (!cursor_loaded || cursor_done) && load_ready;
 
-  assign cursor_following = step_map(cursor_map, cursor_skew8);
+  assign cursor_following = step_map(cursor_map, cursor_skew);
   assign cursor_words = map_words(cursor_map);
 
   always_comb begin
@@ -512,10 +524,10 @@ module ssi_line_drain
       cursor_vm <= store_vm[load_index];
       cursor_nf_m1 <= store_nf_m1[load_index];
       cursor_esize <= store_esize[load_index];
-      cursor_skew8 <= store_skew8[load_index];
+      cursor_skew <= store_skew[load_index];
       cursor_step_element <= store_step_element[load_index];
       cursor_step_offset <= load_step_offset;
-      cursor_element <= store_element0[load_index];
+      cursor_element <= 11'(signed'(store_element0[load_index]));
       cursor_offset <= load_offset;
       cursor_carry <= load_carry;
       cursor_map <= store_following[load_index];
@@ -538,7 +550,7 @@ module ssi_line_drain
   logic [2:0]           read_index;
   logic [5:0]           read_line;
   logic [35:0]          read_addr_high;
-  logic [5:0]           read_addr_full;
+  logic [4:0]           read_addr_full;
   logic [5:0]           read_addr_low;
   logic                 read_addr_wrap;
   logic [5:0]           read_tag;
@@ -884,28 +896,29 @@ module ssi_line_drain
         store_vm[i] <= start_vm;
         store_nf_m1[i] <= start_nf_m1;
         store_esize[i] <= start_esize;
-        store_skew8[i] <= start_skew8;
+        store_skew[i] <= start_skew;
         store_step_element[i] <= start_step[9:3];
         store_step_offset[i] <= start_step[2:0];
         store_fault_elem[i] <= start_vstart[7:0];
         store_fault_line[i] <= '0;
       end
       if (init_valid && init_index == 3'(i)) begin
-        store_element0[i] <= 11'(init_vstart) - 11'(init_segment[9:3]);
+        store_element0[i] <= 10'(init_vstart) - 10'(init_segment[8:3]);
         store_offset0[i] <= init_segment[2:0];
-        store_following[i] <= step_map(init_map, init_skew8);
-        store_words[i] <= map_words(init_map);
+        store_following[i] <= step_map(first_line(init_map), init_skew);
+        store_words[i] <= map_words(first_line(init_map));
       end
     end
   end
 
   // Mask bits of each beat of field 0. They are registered before the write, because
   // the table takes the element size only in the cycle after the start and a store's
-  // first mask can come in that cycle.
+  // first mask can come in that cycle. A 2,048-bit register is four beats, so the
+  // beat index has two bits.
   logic         mask_input_clk;
   logic         mask_write_valid;
   logic [2:0]   mask_write_index;
-  logic [5:0]   mask_write_beat;
+  logic [1:0]   mask_write_beat;
   logic [63:0]  mask_write_bits;
   logic [1:0]   mask_esize;
   logic [255:0] mask_write;
@@ -928,7 +941,7 @@ module ssi_line_drain
 
   always_ff @(posedge mask_input_clk) begin
     mask_write_index <= mask_index;
-    mask_write_beat <= mask_beat;
+    mask_write_beat <= mask_beat[1:0];
     mask_write_bits <= mask_bits;
   end
 
@@ -938,19 +951,19 @@ module ssi_line_drain
     for (int k = 0; k < 256; k++) begin
       case (mask_esize)
         2'd0: begin
-          mask_write[k] = mask_write_beat == 6'(k >> 6);
+          mask_write[k] = 6'(mask_write_beat) == 6'(k >> 6);
           mask_data[k] = mask_write_bits[k % 64];
         end
         2'd1: begin
-          mask_write[k] = mask_write_beat == 6'(k >> 5);
+          mask_write[k] = 6'(mask_write_beat) == 6'(k >> 5);
           mask_data[k] = mask_write_bits[k % 32];
         end
         2'd2: begin
-          mask_write[k] = mask_write_beat == 6'(k >> 4);
+          mask_write[k] = 6'(mask_write_beat) == 6'(k >> 4);
           mask_data[k] = mask_write_bits[k % 16];
         end
         default: begin
-          mask_write[k] = mask_write_beat == 6'(k >> 3);
+          mask_write[k] = 6'(mask_write_beat) == 6'(k >> 3);
           mask_data[k] = mask_write_bits[k % 8];
         end
       endcase
@@ -980,6 +993,6 @@ module ssi_line_drain
   end
 
   logic unused_ok;
-  assign unused_ok = &{1'b0, st_base[47:3]};
+  assign unused_ok = &{1'b0, st_base[47:3], st_skew[BW-1:1], st_col0[BW-1:4], mask_beat[5:2]};
 
 endmodule

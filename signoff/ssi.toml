@@ -27,11 +27,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement and scan_en is held low in functional runs"
 
-# Registers moved by synthesis
-[[retimed]]
-registers = ["u_line_drain.init_units", "u_line_drain.init_nf_m1"]
-reason = "synthesis folds these address registers into the read port of the SEGMENT_START table (memory_dff) and registers the table entry instead, as init_segment"
-
 # Unread inputs
 [[allow]]
 what = "unread_input"
