@@ -153,6 +153,16 @@ to their completion, in a ring. Each entry keeps the descriptor, ``d``, ``c0``,
 0), the finished line count, the pick position, the recorded fault and the
 count of lines awaiting credits.
 
+The drain registers only the bits that can vary, since synthesis drops
+constant registers and the signoff command's ``rtl`` check then cannot pair
+them. It keeps bit 0 of ``d`` and bits 3 to 0 of ``c0``, because the bank map
+table sets ``d`` to 0 or 1 and ``c0`` to at most 15, and two bits of a mask's
+beat index, because a 2,048-bit register is four beats. A table with a larger
+skew or start column needs those fields widened. For the same reason the two
+table reads of the start (segments per line, and the first line's segment
+offset) are written as registers of the table entry, which is where synthesis
+put them.
+
 The drain picks one line a cycle, from the oldest store with a finished line not
 yet picked, while a credit is free and ``CTRL.pause`` is clear. It keeps, for
 the line being picked, the element ``e`` whose segment holds the line's first
@@ -164,6 +174,87 @@ active. An empty line is dropped in the merge stage and its credit refunded.
 A store's rows return to the ring once all its beats are decoded and every line
 of it has passed the read stage, been dropped or been squashed. Rows are freed
 in store order.
+
+Read return
+~~~~~~~~~~~
+
+The eight words of a line come from eight different banks in the same cycle,
+and each line word has its own select and its own register. Word ``w`` is
+``ln_data[64w+63:64w]``, on lanes ``8w`` to ``8w+7``. Its bank is held as a
+one-hot select, registered with the window at the end of t+5. In t+6 each half
+of the bank band ORs its own banks' read data under that select, and the two
+half results meet in the word's register. The west half is banks 0 to 7 and the
+east half banks 8 to 15, as the macro placement fills the bank band (the west
+half takes ``2 * ceil(NUM_BANKS / 4)`` banks for other counts). No logic is
+shared between words, so the flow can place each word's final OR and register
+in the lane band under its lanes, and the data on their way to the pins never
+turn back.
+
+As an example, word 5 sits under lanes 40 to 47, east of the control column.
+Its east result is formed below the east banks and runs down to those lanes,
+while its west result crosses the centre in the crossbar band. Each half thus
+sends one 64-bit bus per word of the other side across the centre, 512 wires in
+all, where a select of all 16 banks at every word would take all 1,024 bits of
+read data to both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - bits of word ``w``
+     - contents
+   * - ``window_select``
+     - ``w * NUM_BANKS + b`` for bank ``b``
+     - one-hot bank of the word, register loaded at the end of t+5
+   * - ``west_words``, ``east_words``
+     - ``64w + 63`` to ``64w``
+     - OR of the west or east banks under the select, not registered
+   * - ``word_data``
+     - ``64w + 63`` to ``64w``
+     - line word register, loaded at the end of t+6
+
+The read data must be selected and registered in the cycle after the SRAM read.
+The longest path runs from bank 0 to word 7 (or from bank 15 to word 0). Bank
+0's read data pins are on M4 at the west edge of its channel (x = 10.5 um),
+within 6 um of the mouth (y = 112.7 um). Word 7 takes the last 144 of the 1,506
+pins, from x = 315 to 348 um, so its register sits near x = 332 um, a few rows
+above the south edge. That is about 112 um south on M5 and 321 um east on
+M4 and M6, or 433 um. For the wire we take a chain of BUFx6f (RVT) every 130
+um, which OpenSTA times at 72 ps per 100 um at SS with the flow's M4 resistance
+and capacitance (20.3 ohm and 0.189 fF per um) and at 60 ps on M6. The whole
+length is taken at the M4 figure, since M5 has about the same RC. The select is
+three levels: an AO22 of two banks, an OR4 of the pairs and the OR2 of the
+halves. Every cell and wire term carries the 5% late derate, and the SRAM its
+10%. Clock skew between the SRAM and the word register is taken as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ps
+     - basis
+   * - SRAM clock to ``rdata_out``
+     - 239.8
+     - 218 ps in the register file's Liberty, its only view and the same at
+       every slew and load, plus 10%
+   * - wire from bank 0 to word 7
+     - 327.4
+     - 433 um at 72 ps per 100 um, plus 5%
+   * - select
+     - 193.6
+     - AO22x2 55.5 ps, OR4x2 82.3 ps and OR2x2 46.6 ps (RVT, SS, 60 ps input
+       slew, 1 to 2 fF), plus 5%
+   * - setup of the word register
+     - 33.2
+     - SDFHx1 at SS with 40 ps clock and data slews
+   * - total
+     - 794.0
+     - against 937.5 - 28 = 909.5 ps, which leaves 115.5 ps
+
+These are estimates from the Liberty of the kit and the flow's layer RC, not
+figures of a placed design. Detours around the SRAM channels, a fourth select
+level or a register file clocked after the word register would come out of the
+115.5 ps.
 
 Store-queue port
 ----------------
