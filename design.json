@@ -47,7 +47,8 @@
       "+test=reset",
       "+test=model",
       "+test=mixed",
-      "+test=review"
+      "+test=review",
+      "+test=unaligned"
     ]
   },
   "spec": "doc/plan.rst",

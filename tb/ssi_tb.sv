@@ -334,6 +334,28 @@ module ssi_tb;
     return index;
   endfunction
 
+  // Beat bytes that name their own address and the store, so a word from a wrong bank, row or half, or left
+  // from an earlier store, reads differently
+  function automatic void plan_address_data(int s, int first);
+    store_t r;
+    int per;
+    int b;
+    int f;
+    int e;
+    longint address;
+    r = decode(plan_desc[s]);
+    per = 64 / r.esize;
+    for (int n = first; n < first + r.nbeats; n++) begin
+      b = r.b_lo + (n - first) / r.nf;
+      f = (n - first) % r.nf;
+      for (int k = 0; k < 64; k++) begin
+        e = b * per + k / r.esize;
+        address = r.base + (longint'(e) * r.nf + f) * r.esize + k % r.esize;
+        plan_data[n][8*k +: 8] = 8'(address) ^ 8'(address >> 8) ^ 8'(s * 29);
+      end
+    end
+  endfunction
+
   function automatic longint random_base(int esize);
     longint base;
     base = {$urandom, $urandom};
@@ -362,6 +384,9 @@ module ssi_tb;
   int credit_at;
   int flt_force;
   int flt_at;
+  int beat_at;
+  int desc_at;
+  logic [5:0] at_tag;
   logic [5:0] flt_force_tag;
   logic [5:0] flt_force_line;
 
@@ -400,6 +425,8 @@ module ssi_tb;
 
   // Reset control
   int reset_request;
+  bit edge_beat;
+  bit edge_desc;
 
   // Scoreboard: descriptors and beats as taken at the pins
   store_t st [MAX_STORES];
@@ -479,6 +506,8 @@ module ssi_tb;
   int counted_lines;
   bit check_bound;
   bit [NUM_BANKS-1:0] bank_seen;
+  bit [NUM_BANKS*8-1:0] bank_word_seen;
+  int bank_latency [NUM_BANKS];
 
   // Model vectors
   bit           model_mode;
@@ -772,6 +801,8 @@ module ssi_tb;
     first_word = ((line * 64 > st[s].f0) ? line * 64 : st[s].f0) >> 3;
     first_bank = bank_of(first_word - (st[s].f0 >> 3) + st[s].col0, st[s].skew);
     bank_seen[first_bank] = 1'b1;
+    if (latency > bank_latency[first_bank])
+      bank_latency[first_bank] = latency;
     if (check_bound && latency > 8)
       fail($sformatf("line %h of store %0d (first word in bank %0d) offered %0d cycles after its beat of cycle %0d",
                      line, s, first_bank, latency, t));
@@ -799,6 +830,20 @@ module ssi_tb;
     for (int k = 0; k < 64; k++)
       wide[8*k +: 8] = {8{be[k]}};
     return wide;
+  endfunction
+
+  // Bank and line word position of a checked line's first enabled word
+  function automatic void note_first_word(int s, longint line, logic [63:0] be);
+    int position;
+    int bank;
+    position = -1;
+    for (int k = 63; k >= 0; k--)
+      if (be[k])
+        position = k / 8;
+    if (position < 0)
+      return;
+    bank = bank_of(line * 8 + position - (st[s].f0 >> 3) + st[s].col0, st[s].skew);
+    bank_word_seen[bank * 8 + position] = 1'b1;
   endfunction
 
   function automatic void take_line();
@@ -859,6 +904,8 @@ module ssi_tb;
       fail($sformatf("line %h of store %0d: expected data %h, seen %h (be %h)", line, s, data, ln_data, be));
     else if (int'(ln_elem) != elem)
       fail($sformatf("line %h of store %0d: expected elem %0d, seen %0d", line, s, elem, ln_elem));
+    else
+      note_first_word(s, line, be);
     st_next_line[s] = line + 1;
     if (model_mode)
       check_model_line();
@@ -1048,8 +1095,14 @@ module ssi_tb;
 
     // ready and acknowledge around reset
     if (!rst_n) begin
-      if (rb_ready || desc_ready)
-        fail($sformatf("ready high in reset (rb %0d desc %0d)", rb_ready, desc_ready));
+      // Readies leave their registers, which the reset clears at the edge that first samples rst_n low. In the
+      // first reset cycle they still show the state before it, and a transfer then is taken and cleared.
+      if (reset_low == 1) begin
+        edge_beat = rb_valid && rb_ready;
+        edge_desc = desc_valid && desc_ready;
+      end
+      if (reset_low >= 2 && (rb_ready || desc_ready))
+        fail($sformatf("ready high in reset cycle %0d (rb %0d desc %0d)", reset_low, rb_ready, desc_ready));
       if (reg_ack && (reset_low >= 2 || reg_pending < 0))
         fail($sformatf("reg_ack high in reset cycle %0d with no request of the cycle before", reset_low));
       if (reset_low >= 3 && (ln_valid || cmp_valid))
@@ -1138,6 +1191,10 @@ module ssi_tb;
       desc_holding = 1;
     desc_valid = desc_holding;
     desc_data = desc_holding ? plan_desc[desc_next] : {$urandom, $urandom, $urandom, $urandom};
+    if (!desc_holding && desc_at == next) begin
+      desc_valid = 1'b1;
+      desc_data = make_desc(random_base(8), 3, 1, 8, 0, 0, int'(at_tag));
+    end
 
     // beats
     if (!beat_holding && beat_next < plan_beat_count && beat_next < beat_limit &&
@@ -1154,6 +1211,11 @@ module ssi_tb;
       rb_emask = {$urandom, $urandom};
       rb_field = 3'($urandom);
       rb_tag = 6'($urandom);
+    end
+    if (!beat_holding && beat_at == next) begin
+      rb_valid = 1'b1;
+      rb_field = 3'd0;
+      rb_tag = at_tag;
     end
 
     // credits and faults
@@ -1440,6 +1502,32 @@ module ssi_tb;
              latency_max);
     if (bank_seen != '1)
       fail($sformatf("no counted line started in some bank: %b", bank_seen));
+
+    // Read return from every bank at every line word position. With E = 8 and nf = 1, word w of a store sits
+    // in bank w mod 16, so F0 at line word w0 starts line 1 in bank 8 - w0 and line 2 in bank 16 - w0. Clearing
+    // the mask of the first p elements of lines 1 to 3 moves their first enabled word to position p.
+    bank_seen = '0;
+    bank_word_seen = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      bank_latency[bank] = 0;
+    for (int w0 = 0; w0 < 8; w0++)
+      for (int position = 0; position < 8; position++) begin
+        first = plan_beat_count;
+        s = add_store_at((random_base(64) & ~longint'(63)) + 8 * w0, 3, 1, 32, 0, 1, MASK_ONES);
+        plan_address_data(s, first);
+        for (int line = 1; line <= 3; line++)
+          for (int e = 8 * line - w0; e < 8 * line - w0 + position; e++)
+            plan_mask[first + e / 8][e % 8] = 1'b0;
+      end
+    wait_done(4000, "banks by bank and line word");
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      $display("banks: bank %2d, first enabled word at positions %b (7 to 0), worst counted latency %0d", bank,
+               bank_word_seen[bank * 8 +: 8], bank_latency[bank]);
+    if (bank_word_seen != '1)
+      fail($sformatf("read return: some bank and line word position never held a line's first word: %h",
+                     bank_word_seen));
+    if (bank_seen != '1)
+      fail($sformatf("read return: no counted line started in some bank: %b", bank_seen));
 
     // Every entry of the bank map table, one full register store at a time with its beats back to back
     check_bound = 0;
@@ -1769,9 +1857,79 @@ module ssi_tb;
     reg_expect(ADDR_ERROR, 32'h0, 32'h0000_000f, "ERROR after clearing walk and desc");
   endtask
 
+  // Short and unaligned stores of every element size and field count: F0 and F1 anywhere in a word, vstart
+  // above 0, a few elements or the top of the register. Every sixth store starts at the byte after the one
+  // before it, so the two share a word.
+  task automatic test_unaligned();
+    int s;
+    int first;
+    int vlmax;
+    int offset;
+    int vstart;
+    int vl;
+    bit vm;
+    longint base;
+    longint next_base;
+    store_t r;
+    set_credits(1, 3);
+    desc_gap_pct = 10;
+    beat_gap_pct = 10;
+    for (int esize_code = 0; esize_code < 4; esize_code++)
+      for (int nf = 1; nf <= 8; nf++) begin
+        vlmax = 256 >> esize_code;
+        for (int variant = 0; variant < 6; variant++) begin
+          offset = ((variant * 23 + nf * 11 + 5) << esize_code) % 64;
+          base = (random_base(64) & ~longint'(63)) + offset;
+          vm = 0;
+          case (variant)
+            0: begin
+              vstart = 0;
+              vl = 1;
+            end
+            1: begin
+              vstart = 1;
+              vl = 2;
+            end
+            2: begin
+              vstart = 2 + nf % 3;
+              vl = vstart + 3;
+            end
+            3: begin
+              vstart = 1 + (vlmax / 4 + 3 * nf) % (vlmax / 2);
+              vl = vlmax - nf % 3;
+              vm = 1;
+            end
+            4: begin
+              vstart = vlmax - 3;
+              vl = vlmax - 1;
+            end
+            default: begin
+              base = next_base;
+              vstart = 0;
+              vl = 2;
+            end
+          endcase
+          first = plan_beat_count;
+          s = add_store_at(base, esize_code, nf, vl, vstart, vm, vm ? MASK_RANDOM : MASK_ONES);
+          plan_address_data(s, first);
+          r = decode(plan_desc[s]);
+          next_base = r.base + longint'(r.vl) * r.nf * r.esize;
+
+          // a fault in the middle of the long store, before the unaligned end
+          if (variant == 3 && nf % 2 == 1 && r.l1 > r.l0 + 2)
+            plan_fault(s, r.l0 + 1, r.l0 + 1, 1, 0);
+        end
+      end
+    wait_done(8000, "unaligned stores");
+    check_idle("unaligned");
+  endtask
+
   task automatic test_ring();
     int s;
     int rows;
+    int first;
+    int esize_code;
+    int faulted [4];
     store_t r;
     set_credits(1, 3);
 
@@ -1807,6 +1965,77 @@ module ssi_tb;
     $display("ring: %0d stores, at least %0d rows allocated after the full-ring phase", plan_desc_count, rows);
     if (rows < 128)
       fail($sformatf("only %0d rows used, the ring did not wrap twice", rows));
+
+    // Faults in the middle of long stores while their later beats are still taken and written, each store
+    // followed at once by an unaligned one that would show a word staged before the fault
+    set_credits(1, 3);
+    for (int i = 0; i < 4; i++) begin
+      case (i)
+        0: s = add_store_at(random_base(64), 0, 8, 256, 0, 0, MASK_ONES);
+        1: s = add_store_at((random_base(64) & ~longint'(63)) + 6, 1, 5, 128, 0, 0, MASK_ONES);
+        2: s = add_store_at(random_base(64) + 12, 2, 3, 64, 3, 0, MASK_ONES);
+        default: s = add_store_at(random_base(64), 3, 8, 32, 0, 0, MASK_ONES);
+      endcase
+      r = decode(plan_desc[s]);
+      plan_fault(s, r.l0 + 2, r.l0 + 2, 0, 0);
+      faulted[i] = s;
+      first = plan_beat_count;
+      s = add_store_at((random_base(64) & ~longint'(63)) + (((37 + 16 * i) << (i % 4)) % 64), i % 4, 3 - i % 2, 20,
+                       1, 0, MASK_ONES);
+      plan_address_data(s, first);
+    end
+    wait_done(3000, "faults in mid store");
+    for (int i = 0; i < 4; i++) begin
+      s = faulted[i];
+      if (st_events[s] == 0) begin
+        fail($sformatf("mid-store fault: no fault taken for store %0d", s));
+        continue;
+      end
+      $display("ring: store %0d (E %0d nf %0d) fault in cycle %0d, its last beat taken in cycle %0d, %0d of %0d lines sent",
+               s, st[s].esize, st[s].nf, st_event_cycle[s][0], st_last_beat_cycle[s], st_sent[s],
+               st[s].l1 - st[s].l0 + 1);
+      if (st_last_beat_cycle[s] < st_event_cycle[s][0] - 3)
+        fail($sformatf("mid-store fault: every beat of store %0d was written before its fault", s));
+    end
+
+    // two more wraps of the ring, with faults
+    rows = 0;
+    for (int i = 0; rows < 136 && i < 200; i++) begin
+      esize_code = $urandom_range(3);
+      s = add_store(esize_code, $urandom_range(8, 1), $urandom_range(256 >> esize_code, 1), $urandom_range(5),
+                    i % 3 == 0, MASK_PATCHY);
+      r = decode(plan_desc[s]);
+      rows += plan_rows(s);
+      if (i % 4 == 1 && r.kind == KIND_LINES && r.l1 > r.l0 + 1)
+        plan_fault(s, r.l0 + 1, r.l0 + 1, $urandom_range(2), 0);
+    end
+    wait_done(8000, "two wraps after mid-store faults");
+    $display("ring: %0d rows allocated after the mid-store faults", rows);
+
+    // No row leaked: with credits withheld, stores of exactly 64 rows all start and a one-row store then waits
+    starve = 1;
+    credit_allow = 0;
+    rows = 0;
+    for (int i = 0; i < 4; i++) begin
+      s = add_store_at(random_base(64), 3, 8, 32, 0, 0, MASK_ONES);
+      rows += plan_rows(s);
+    end
+    if (rows != 64)
+      fail($sformatf("ring fill: the filling stores take %0d rows, not 64", rows));
+    first = plan_beat_count;
+    void'(add_store_at(random_base(64), 3, 8, 1, 0, 0, MASK_ONES));
+    wait_cycles(300);
+    $display("ring fill: %0d beats of the 64 rows left, %0d of 8 of the one-row store taken",
+             (beat_next < first) ? first - beat_next : 0, (beat_next > first) ? beat_next - first : 0);
+    if (beat_next < first)
+      fail($sformatf("ring fill: %0d beats of the stores of 64 rows not taken, so rows leaked", first - beat_next));
+    if (beat_next >= plan_beat_count)
+      fail("ring fill: a one-row store started with all 64 rows held");
+    starve = 0;
+    wait_done(3000, "ring fill released");
+    wait_cycles(4);
+    if (!rb_ready || !desc_ready)
+      fail("ring: rb_ready or desc_ready low with the block idle");
     check_idle("ring");
   endtask
 
@@ -1940,6 +2169,9 @@ module ssi_tb;
     int burst;
     int index [4];
     int start;
+    int waited;
+    int quiet;
+    int lines_before;
     set_credits(1, 3);
 
     // reset alone in mid traffic, two lines into a burst of eight
@@ -2020,6 +2252,77 @@ module ssi_tb;
       fail("register read in R+1 not answered in R+2");
     wait_done(3000, "traffic after the third reset");
     check_idle("after attempts in R+1");
+    credit_at = -10;
+    flt_at = -10;
+
+    // Transfers on every interface at the edge that first samples rst_n low. Eight lines of a store wait for
+    // their credits with every beat and descriptor taken, so both readies are high and steady. In the first
+    // reset cycle a beat and a one-line descriptor of a new tag are offered, the head line gets its credit and
+    // its fault, and a write sets CTRL.pause. The logic is still running at that edge and takes them all, and
+    // the reset must then leave no trace of them.
+    plan_clear();
+    starve = 1;
+    credit_allow = 0;
+    lines_before = sq_count;
+    void'(add_store(3, 2, 32, 0, 0, MASK_ONES));
+    waited = 0;
+    quiet = 0;
+    while ((sq_count < lines_before + CREDITS || beat_next < plan_beat_count || quiet < 4) && waited < 400) begin
+      @(sampled);
+      quiet = (rb_ready && desc_ready && !rb_valid && !desc_valid) ? quiet + 1 : 0;
+      waited++;
+    end
+    if (quiet < 4)
+      fail($sformatf("reset edge: %0d lines awaiting credits, readies not steady before the reset",
+                     sq_count - lines_before));
+    at_tag = 6'(plan_desc[0][77:72] + 6'd1);
+    rq_hold_until = cycle + 1;
+    index[0] = reg_push(0, ADDR_ID, 0);
+    index[1] = reg_push(1, ADDR_CTRL, 1);
+    @(sampled);
+    plan_clear();
+    start = cycle + 1;
+    reset_request = 2;
+    beat_at = start;
+    desc_at = start;
+    credit_at = start;
+    flt_at = start;
+    flt_force_tag = 6'(sq_tag[sq_head]);
+    flt_force_line = 6'(sq_addr[sq_head]);
+    edge_beat = 0;
+    edge_desc = 0;
+    wait_cycles(5);
+    starve = 0;
+    if (!edge_beat || !edge_desc)
+      fail($sformatf("reset edge: beat %0staken, descriptor %0staken in the first reset cycle with both readies high before it",
+                     edge_beat ? "" : "not ", edge_desc ? "" : "not "));
+    if (rq_ignored[index[0]] || rq_rdata[index[0]] != ID_VALUE)
+      fail($sformatf("reset edge: read of ID in the cycle before reset answered with %h", rq_rdata[index[0]]));
+    if (!rq_ignored[index[1]])
+      fail("reset edge: write to CTRL in the first reset cycle acknowledged");
+    index[0] = reg_push(0, ADDR_STATUS, 0);
+    index[1] = reg_push(0, ADDR_CTRL, 0);
+    index[2] = reg_push(0, ADDR_ERROR, 0);
+    index[3] = reg_push(0, ADDR_FAULTS, 0);
+    reg_wait(index[3]);
+    if (rq_rdata[index[0]][11:0] != STATUS_IDLE[11:0] || rq_rdata[index[1]][0] || rq_rdata[index[2]][3:0] != 0 ||
+        rq_rdata[index[3]] != 0)
+      fail($sformatf("reset edge: STATUS %h CTRL %h ERROR %h FAULTS %h after the reset", rq_rdata[index[0]],
+                     rq_rdata[index[1]], rq_rdata[index[2]], rq_rdata[index[3]]));
+    reg_expect(ADDR_BEATS, 0, '1, "BEATS after a beat at the reset edge");
+    reg_expect(ADDR_LINES, 0, '1, "LINES after a beat at the reset edge");
+
+    // A store of the edge descriptor's tag follows, so a beat or descriptor kept through the reset shows in its
+    // lines or completion.
+    set_credits(1, 3);
+    void'(plan_store(make_desc(random_base(8), 3, 1, 8, 0, 0, int'(at_tag)), MASK_RANDOM, CORRUPT_NONE, -1));
+    for (int i = 0; i < 3; i++)
+      void'(add_store($urandom_range(3), $urandom_range(8, 1), $urandom_range(64, 1), $urandom_range(3), 1,
+                      MASK_RANDOM));
+    wait_done(3000, "traffic after a reset with transfers at its edge");
+    check_idle("after transfers at the reset edge");
+    beat_at = -10;
+    desc_at = -10;
     credit_at = -10;
     flt_at = -10;
   endtask
@@ -2389,6 +2692,11 @@ module ssi_tb;
     credit_at = -10;
     flt_force = 0;
     flt_at = -10;
+    beat_at = -10;
+    desc_at = -10;
+    at_tag = '0;
+    edge_beat = 0;
+    edge_desc = 0;
     flt_force_tag = '0;
     flt_force_line = '0;
     rq_count = 0;
@@ -2407,6 +2715,9 @@ module ssi_tb;
     counted_lines = 0;
     check_bound = 0;
     bank_seen = '0;
+    bank_word_seen = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      bank_latency[bank] = 0;
     model_mode = 0;
     model_line_next = 0;
     model_cmp_next = 0;
@@ -2427,6 +2738,7 @@ module ssi_tb;
       "credits":  test_credits();
       "masks":    test_masks();
       "ring":     test_ring();
+      "unaligned": test_unaligned();
       "regs":     test_regs();
       "reset":    test_reset();
       "model":    test_model();
