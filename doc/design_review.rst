@@ -233,3 +233,43 @@ Second round
        from cycle R, and the store queue ignores them while it is in reset
        too.
      - ``test=reset``, the four-state reset simulation
+
+Revision after the first full pass
+----------------------------------
+
+The findings of this round and their fixes are in the plan's design review
+record. The table gives what covers each of them. The new testbench cases
+were run on the RTL before the revision, which has no staged words, so for C2
+they show that the cases are legal and checked, not that staging works.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 60
+
+   * - id
+     - finding
+     - covered by
+   * - C1
+     - throughput against the cell bound
+     - ``test=workload`` (``throughput_pct``, 85.3 on the RTL before the
+       revision) and ``test=banks`` (passes of every bank map entry against
+       the bench's map), ``model banks``
+   * - C2
+     - staged partial words after a fault or at an unaligned end
+     - ``test=unaligned`` (every E and nf, starts and ends anywhere in a
+       word, vl of 1, 2, a few and near VLMAX, faults before an unaligned
+       end, a store starting in the word where the one before it ends),
+       ``test=ring`` (faults while later beats of the store are still
+       written, each followed by an unaligned store, two more wraps of the
+       ring and a fill of exactly 64 rows)
+   * - C3
+     - scan chain count
+     - the scan shift simulation (``make scan-sim``) and the chain count of
+       ``make check-floorplan``, on a netlist of the revised RTL. Neither has
+       been run on it yet, and the testbench does not see scan.
+   * - C4
+     - one clock leaf per bank pair
+     - the ``clocks`` check of ``signoff`` on the final layout, which does not
+       exist for the revised RTL yet. ``test=banks`` reads lines from every
+       bank at every line word position, which covers the read return's
+       function but not its clocking.
