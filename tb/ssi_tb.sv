@@ -1119,8 +1119,8 @@ module ssi_tb;
       if (rb_ready || desc_ready || reg_ack || ln_valid || cmp_valid)
         fail("ready, acknowledge or valid high in the first cycle after reset");
     end else if (since_reset == 1) begin
-      if (rb_ready || desc_ready)
-        fail("rb_ready or desc_ready high in the second cycle after reset");
+      if (rb_ready || desc_ready || ln_valid || cmp_valid)
+        fail("ready or valid high in the second cycle after reset");
     end else if (since_reset == 2) begin
       if (!rb_ready || !desc_ready)
         fail("rb_ready or desc_ready still low in the third cycle after reset");
