@@ -239,8 +239,8 @@ Revision after the first full pass
 
 The findings of this round and their fixes are in the plan's design review
 record. The table gives what covers each of them. The new testbench cases
-were run on the RTL before the revision, which has no staged words, so for C2
-they show that the cases are legal and checked, not that staging works.
+were run on the RTL before the revision, which has no write combining, so for
+C2 they show that the cases are legal and checked, not that staging works.
 
 .. list-table::
    :header-rows: 1
