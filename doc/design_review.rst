@@ -265,11 +265,12 @@ C2 they show that the cases are legal and checked, not that staging works.
    * - C3
      - scan chain count
      - the scan shift simulation (``make scan-sim``) and the chain count of
-       ``make check-floorplan``, on a netlist of the revised RTL. Neither has
-       been run on it yet, and the testbench does not see scan.
+       ``make check-floorplan``, on a netlist of the revised RTL. No run of
+       either on the revised RTL is recorded yet, and the testbench does not
+       see scan.
    * - C4
      - one clock leaf per bank pair
-     - the ``clocks`` check of ``signoff`` on the final layout, which does not
-       exist for the revised RTL yet. ``test=banks`` reads lines from every
-       bank at every line word position, which covers the read return's
-       function but not its clocking.
+     - the ``clocks`` check of ``signoff`` on the final layout. No final
+       layout of the revised RTL is recorded yet. ``test=banks`` reads lines
+       from every bank at every line word position, which covers the read
+       return's function but not its clocking.
