@@ -1857,9 +1857,9 @@ module ssi_tb;
     reg_expect(ADDR_ERROR, 32'h0, 32'h0000_000f, "ERROR after clearing walk and desc");
   endtask
 
-  // Short and unaligned stores of every element size and field count: F0 and F1 anywhere in a word, vstart
-  // above 0, a few elements or the top of the register. Every sixth store starts at the byte after the one
-  // before it, so the two share a word.
+  // Short and unaligned stores of every element size and field count, with F0 and F1 anywhere in a word, vstart
+  // above 0, and a few elements or the top of the register. Every sixth store starts at the byte after the end
+  // of the one before it, which for E below 8 is mostly inside the same word.
   task automatic test_unaligned();
     int s;
     int first;
