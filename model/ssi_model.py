@@ -2,7 +2,6 @@
 """Reference model of the segment store interleaver, with the bank map search."""
 
 import argparse
-import multiprocessing
 import os
 import random
 import sys
@@ -352,118 +351,386 @@ def map_params(esize, nf, base_low, banks=NUM_BANKS):
 
 # Write mechanisms
 
-def combined_words(beats):
-    """Words written by each beat when a word is written once, by its last beat."""
-    last = {}
-    for index, words in enumerate(beats):
-        for g in words:
-            last[g] = index
-    written = [[] for _ in beats]
-    for g, index in last.items():
-        written[index].append(g)
-    return [sorted(w) for w in written]
-
-
-def staging_depth(beats, skew, col0, banks):
-    """Most words of one bank held open at once while combining."""
-    table = bank_table(banks, skew, max(max(w) for w in beats if w) + 2 * banks)
-    last = {}
-    for index, words in enumerate(beats):
-        for g in words:
-            last[g] = index
-    open_words = set()
-    depth = 0
-    for index, words in enumerate(beats):
-        open_words.update(g for g in words if last[g] != index)
-        open_words.difference_update(g for g in words if last[g] == index)
-        load = [0] * banks
-        for g in open_words:
-            load[table[g + col0]] += 1
-        depth = max(depth, max(load))
-    return depth
-
-
-def steady_rate(beats, skew, col0, banks, queue_depth=0, queue_inputs=None,
-                overlap=False, copies=3):
-    """Beats a cycle of a stream of copies of one store, between copy ends.
-
-    Without a queue each bank takes one word a cycle. With a queue a bank takes
-    up to queue_inputs words a cycle into queue_depth entries and the SRAM
-    drains one. With overlap the next beat fills banks the current one leaves
-    idle.
-    """
-    size = max([max(w) for w in beats if w] + [0]) + 2 * banks
-    table = bank_table(banks, skew, size)
-    loads = []
-    for words in beats:
-        load = [0] * banks
-        for g in words:
-            load[table[g + col0]] += 1
-        loads.append(load)
-    loads = loads * copies
-
-    if queue_inputs is None:
-        queue_inputs = queue_depth if queue_depth else 1
-    occupancy = [0] * banks
-    window = [list(x) for x in loads[:2 if overlap else 1]]
-    following = len(window)
-    cycles = 0
-    finished = []
-    while len(finished) < len(loads):
-        for bank in range(banks):
-            if queue_depth:
-                room = min(queue_inputs, queue_depth - occupancy[bank])
-            else:
-                room = 1
-            for load in window:
-                take = min(room, load[bank])
-                load[bank] -= take
-                room -= take
-                if queue_depth:
-                    occupancy[bank] += take
-            if queue_depth and occupancy[bank]:
-                occupancy[bank] -= 1
-        cycles += 1
-        if not any(window[0]):
-            window.pop(0)
-            finished.append(cycles)
-            if following < len(loads):
-                window.append(list(loads[following]))
-                following += 1
-
-    # Measure whole periods so that the first fill and the last drain drop out.
-    n = len(beats)
-    return Fraction(n * (copies - 1), finished[-1] - finished[n - 1])
-
-
+# Each mechanism is the number of delivery groups in a bank column (1: the
+# whole word takes one row a pass, 2: each 32-bit half takes its own row, 8:
+# each byte slot takes its own row), the number of beat registers that share
+# a pass, and what the bank column does with what arrives.
 MECHANISMS = [
-    ("a", dict(combine=True)),
-    ("b", dict(queue_depth=2)),
-    ("c", dict(overlap=True)),
-    ("a+c", dict(combine=True, overlap=True)),
-    ("a+b+c", dict(combine=True, queue_depth=2, overlap=True)),
+    ("none", 1, 1, "direct"),
+    ("combine", 1, 1, "combine"),
+    ("overlap", 1, 2, "direct"),
+    ("combine+overlap", 1, 2, "combine"),
+    ("half", 2, 1, "queue"),
+    ("combine+half", 2, 1, "combine"),
+    ("overlap+half", 2, 2, "queue"),
+    ("combine+overlap+half", 2, 2, "combine"),
+    ("combine+overlap3+half", 2, 3, "combine"),
+    ("combine+byte", 8, 1, "combine"),
+    ("combine+overlap+byte", 8, 2, "combine"),
 ]
+CHOSEN = "combine+overlap+half"
+
+# With as many entries as it needs, the staging never holds a delivery back,
+# so a mechanism that differs from another only in what the staging does has
+# the same deliveries and takes that one's map.
+TWINS = {"combine": "none", "combine+overlap": "overlap", "half": "combine+half",
+         "overlap+half": "combine+overlap+half"}
+STREAM_COPIES = 3
 
 
-def mechanism_rate(case, combine=False, **options):
-    """Best rate of a mechanism over every (d, c0), with its own map."""
-    beats = combined_words(case["beats"]) if combine else case["beats"]
+def write_beats(esize, nf, base_low, banks, skew, col0, groups):
+    """Per beat of a full register store: waiting words by (bank, group), and each lane's byte slot."""
+    per_beat = 64 // esize
+    first = base_low >> 3
+    beats = []
+    for b in range(REGISTER_BYTES // 64):
+        for f in range(nf):
+            waiting = {}
+            slots = []
+            for lane in range(LANES):
+                e = b * per_beat + lane // esize
+                address = base_low + (e * nf + f) * esize + lane % esize
+                word = (address >> 3) - first + col0
+                slot = address & 7
+                slots.append(slot)
+                key = (bank_of(word, banks, skew), slot * groups // 8)
+                words = waiting.setdefault(key, {})
+                words[word] = words.get(word, 0) | (1 << lane)
+            beats.append(({key: sorted(words.items()) for key, words in waiting.items()}, slots))
+    return beats
+
+
+def lane_bytes(lanes, slots):
+    result = 0
+    while lanes:
+        low = lanes & -lanes
+        result |= 1 << slots[low.bit_length() - 1]
+        lanes ^= low
+    return result
+
+
+def write_candidate(tag, data, policy, flushable):
+    """Rank of a staging entry for the SRAM write, None while it must wait."""
+    if policy == "queue" or data == 0xFF:
+        return 0
+    if tag[0] in flushable:
+        return 1
+    return None
+
+
+def staging_room(entries, arrivals, tag, capacity):
+    """Whether one more delivery leaves at most capacity entries after this cycle's write."""
+    fresh = {t for t in arrivals if t not in entries}
+    if tag not in entries:
+        fresh.add(tag)
+    return len(entries) + len(fresh) <= capacity + 1
+
+
+class Deadlock(Exception):
+    pass
+
+
+def write_stream(stores, banks, depth, policy, capacity=None, limit=None):
+    """Cycle-by-cycle passes of a stream of stores, each a list of beats.
+
+    A pass grants, in every (bank, group), the lowest waiting word of the
+    oldest beat that has one there. A later beat may only use lanes that no
+    older beat in the window still waits on, since each lane carries one byte.
+    One beat enters the window a cycle. With staging, every delivery merges
+    into the entry of its (store, word), and the SRAM writes one entry a
+    cycle: a full one first, then one of a store whose last beat is through.
+    Returns the cycle at the end of which each beat left the window, the most
+    entries one bank held and the partial writes forced by a full staging,
+    or None once the cycle count passes limit.
+    Raises Deadlock when no beat leaves for 1000 cycles.
+    """
+    stream = [(number, beat, index == len(beats) - 1)
+              for number, beats in enumerate(stores) for index, beat in enumerate(beats)]
+    window = []
+    loaded = 0
+    retired = []
+    entries = [dict() for _ in range(banks)]
+    flushable = set()
+    age = 0
+    most = 0
+    escapes = 0
+    cycle = 0
+    while len(retired) < len(stream):
+        arrivals = [dict() for _ in range(banks)]
+        taken = set()
+        busy = 0
+        for beat in window:
+            slots = beat["slots"]
+            for key, words in beat["waiting"].items():
+                if not words or key in taken:
+                    continue
+                taken.add(key)
+                position = None
+                for i, (word, lanes) in enumerate(words):
+                    if lanes & ~busy:
+                        position = i
+                        break
+                if position is None:
+                    continue
+                word, lanes = words[position]
+                deliver = lanes & ~busy
+                bank = key[0]
+                tag = (beat["store"], word)
+                data = lane_bytes(deliver, slots)
+                if policy == "direct":
+                    if any(t != tag for t in arrivals[bank]):
+                        raise ValueError("two rows into one bank without staging")
+                elif capacity is not None and not staging_room(
+                        entries[bank], arrivals[bank], tag, capacity):
+                    continue
+                arrivals[bank][tag] = arrivals[bank].get(tag, 0) | data
+                if deliver == lanes:
+                    words.pop(position)
+                else:
+                    words[position] = (word, lanes & ~deliver)
+            busy |= beat["lanes"]
+        for beat in window:
+            beat["lanes"] = 0
+            for words in beat["waiting"].values():
+                for _, lanes in words:
+                    beat["lanes"] |= lanes
+
+        # Bank columns
+        if policy != "direct":
+            for bank in range(banks):
+                table = entries[bank]
+                for tag, data in arrivals[bank].items():
+                    if tag in table:
+                        table[tag][0] |= data
+                    else:
+                        table[tag] = [data, age]
+                        age += 1
+                most = max(most, len(table))
+                best = None
+                for tag, (data, order) in table.items():
+                    rank = write_candidate(tag, data, policy, flushable)
+                    if rank is not None and (best is None or (rank, order) < best[0]):
+                        best = ((rank, order), tag)
+                if best is None and capacity is not None and len(table) > capacity:
+                    # Staging full of partial words: the oldest is written
+                    # with its byte mask, so that no bank can lock up.
+                    best = (None, min(table, key=lambda t: table[t][1]))
+                    escapes += 1
+                if best is not None:
+                    del table[best[1]]
+
+        # Beats leave in order, and one enters
+        cycle += 1
+        while window and not window[0]["lanes"]:
+            beat = window.pop(0)
+            retired.append(cycle)
+            if beat["last"]:
+                flushable.add(beat["store"])
+        if len(window) < depth and loaded < len(stream):
+            number, (waiting, slots), last = stream[loaded]
+            lanes = 0
+            for words in waiting.values():
+                for _, mask in words:
+                    lanes |= mask
+            window.append({"store": number, "waiting": {k: list(v) for k, v in waiting.items()},
+                           "slots": slots, "lanes": lanes, "last": last})
+            loaded += 1
+        if limit is not None and cycle > limit:
+            return None
+        if cycle - (retired[-1] if retired else 0) > 1000:
+            raise Deadlock("no beat left the window in 1000 cycles")
+    return retired, most, escapes
+
+
+def stream_rate(beats, banks, depth, policy, capacity=None, best=None):
+    """Beats a cycle between the ends of the first and last copy of a store."""
+    n = len(beats)
+    copies = STREAM_COPIES
+    limit = None
+    if best is not None:
+        # The oldest beat always gets its lowest word in every bank, so the
+        # first copy is through within 9 cycles a beat. Past this limit a map
+        # can't beat the best one so far.
+        limit = 9 * n + int(n * (copies - 1) / best) + 1
+    result = write_stream([beats] * copies, banks, depth, policy, capacity, limit)
+    if result is None:
+        return None
+    retired, most, escapes = result
+    rate = Fraction(n * (copies - 1), retired[-1] - retired[n - 1])
+    return rate, most, escapes
+
+
+def mechanism_case(case, mechanism, maps=None):
+    """Best rate of a mechanism over every (d, c0), then fewest staging entries."""
+    _, groups, depth, policy = mechanism
     banks = case["banks"]
-    bound = min(Fraction(1), Fraction(len(beats) * banks, sum(len(w) for w in beats)))
+    if maps is None:
+        maps = [(case["skew"], case["col0"])] + [
+            (d, c) for d in range(banks - 7) for c in range(banks)]
     best = None
-    for skew, col0 in [(case["skew"], case["col0"])] + [
-            (d, c) for d in range(banks - 7) for c in range(banks)]:
-        rate = steady_rate(beats, skew, col0, banks, **options)
-        if best is None or rate > best:
-            best = rate
-        if best >= bound:
+    for skew, col0 in maps:
+        beats = write_beats(case["esize"], case["nf"], case["base_low"], banks, skew, col0, groups)
+        result = stream_rate(beats, banks, depth, policy,
+                             best=None if best is None else best[0])
+        if result is None:
+            continue
+        rate, most, _ = result
+        if best is None or (rate, -most) > (best[0], -best[1]):
+            best = (rate, most, skew, col0)
+        if rate >= 1:
             break
-    return best
+    return {"rate": best[0], "entries": best[1], "skew": best[2], "col0": best[3],
+            "met": best[0] >= case["rule"]}
 
 
-def mechanism_row(case):
-    rates = [mechanism_rate(case, **options) for _, options in MECHANISMS]
-    return rates, mechanism_rate(case, queue_depth=2, queue_inputs=1)
+# Cost figures of the plan: a flop or a 2:1 mux bit is one cell, and a 64-input
+# AND-OR (a crossbar byte slot bit, or one waiting-row OR of D2) is 44,000 /
+# 1,024 cells. An equality compare takes two cells a bit.
+SELECT_CELLS = 44000 / 1024
+ENTRY_FLOPS = 64 + 8 + 6 + 3 + 1
+DECODE_FLOPS = 8 + 16 + 5 + 3 + 1
+TRACKS_LEFT = 2900 - 2300
+
+
+def mechanism_cost(mechanism, entries, banks=NUM_BANKS):
+    """Added cells and centre-cut wires of a mechanism, each with its terms."""
+    name, groups, depth, policy = mechanism
+    rows = (banks + 62) // banks + 1
+    cells = []
+    wires = []
+    if policy != "direct":
+        per_entry = ENTRY_FLOPS + 72 + 18 * groups + 78 + 16
+        cells.append(("staging, %d banks x %d entries x (%d flops + 72 merge + %d compare"
+                      " + 78 write select + 16 control)" % (banks, entries, ENTRY_FLOPS,
+                                                         18 * groups),
+                      banks * entries * per_entry))
+        cells.append(("store index in the pass register, %d x %d x 3" % (banks, groups),
+                      banks * groups * 3))
+        wires.append(("store index, %d banks x %d x 3, flush and drop 8" % (banks, groups),
+                      banks * groups * 3 + 8))
+    if groups > 1:
+        extra = banks * rows * (groups - 1)
+        cells.append(("waiting-row ORs, %d more x %.0f" % (extra, SELECT_CELLS),
+                      round(extra * SELECT_CELLS)))
+        cells.append(("group choice of each lane's lowest row, %d x %d x %d mux bits"
+                      % (LANES, banks, groups - 1), LANES * banks * (groups - 1)))
+        cells.append(("row and enable per group, %d x %d x 7" % (banks, groups - 1),
+                      banks * (groups - 1) * 7))
+        wires.append(("row and enable per group, %d x %d x 7" % (banks, groups - 1),
+                      banks * (groups - 1) * 7))
+    if depth > 1:
+        more = depth - 1
+        cells.append(("lane decode register, %d x %d x %d flops" % (more, LANES, DECODE_FLOPS),
+                      more * LANES * DECODE_FLOPS))
+        ors = more * banks * rows * groups
+        cells.append(("waiting-row ORs of the later beats, %d x %.0f" % (ors, SELECT_CELLS),
+                      round(ors * SELECT_CELLS)))
+        cells.append(("lane choice, %d x %d x 27 mux bits" % (more, LANES), more * LANES * 27))
+        cells.append(("later-beat grant, %d x %d x %d x 2" % (more, LANES, banks),
+                      more * LANES * banks * 2))
+        cells.append(("row and store choice, %d x %d x %d x 9 mux bits" % (more, banks, groups),
+                      more * banks * groups * 9))
+    return cells, wires
+
+
+def mechanism_results(banks=NUM_BANKS):
+    cases = map_cases(banks)
+    results = {}
+    for mechanism in sorted(MECHANISMS, key=lambda m: m[0] in TWINS):
+        name = mechanism[0]
+        rows = []
+        for number, case in enumerate(cases):
+            maps = None
+            if name in TWINS:
+                twin = results[TWINS[name]][number]
+                maps = [(twin["skew"], twin["col0"])]
+            rows.append(mechanism_case(case, mechanism, maps))
+        results[name] = rows
+    return cases, results
+
+
+def capacity_check(case, mechanism, result, capacity, banks=NUM_BANKS):
+    _, groups, depth, policy = mechanism
+    beats = write_beats(case["esize"], case["nf"], case["base_low"], banks,
+                        result["skew"], result["col0"], groups)
+    rate, _, escapes = stream_rate(beats, banks, depth, policy, capacity)
+    return rate, escapes
+
+
+def print_mechanisms(banks=NUM_BANKS):
+    cases, results = mechanism_results(banks)
+    print("Write mechanisms, NB %d, a stream of %d copies of each full register store"
+          % (banks, STREAM_COPIES))
+    print("rates in beats per cycle, each mechanism with its own best (d, c0), * where the rule is met")
+    print()
+    for number, mechanism in enumerate(MECHANISMS):
+        print("%2d  %s" % (number + 1, mechanism[0]))
+    print()
+    print("case          rule  " + " ".join("%6d" % (n + 1) for n in range(len(MECHANISMS))))
+    for number, case in enumerate(cases):
+        row = "%-12s %s " % (case_name(case), rate_text(case["rule"]))
+        for mechanism in MECHANISMS:
+            result = results[mechanism[0]][number]
+            row += " %s%s" % (rate_text(result["rate"]), "*" if result["met"] else " ")
+        print(row)
+    print()
+
+    print("mechanism              met  entries  short  cells   wires")
+    summary = {}
+    for mechanism in MECHANISMS:
+        name = mechanism[0]
+        rows = results[name]
+        met = sum(r["met"] for r in rows)
+        entries = max(r["entries"] for r in rows)
+        short = "-"
+        if mechanism[3] != "direct" and entries > 1:
+            # One entry less than the most held: cases that then miss the rule
+            short = 0
+            for case, result in zip(cases, rows):
+                rate, _ = capacity_check(case, mechanism, result, entries - 1)
+                short += result["met"] and rate < case["rule"]
+        cells, wires = mechanism_cost(mechanism, entries, banks)
+        total_cells = sum(value for _, value in cells)
+        total_wires = sum(value for _, value in wires)
+        summary[name] = (met, entries, total_cells, total_wires)
+        print("%-22s %3d  %7d  %5s  %6d  %5d" % (name, met, entries, short, total_cells, total_wires))
+    print("entries: the most one bank held; short: cases met that miss with one entry less")
+    print("wires: added across the centre cut, %d tracks left there" % TRACKS_LEFT)
+    print()
+
+    chosen = [m for m in MECHANISMS if m[0] == CHOSEN][0]
+    rows = results[CHOSEN]
+    print("%s by staging entries a bank" % CHOSEN)
+    print("entries  met  rates held  partial writes forced")
+    sized = summary[CHOSEN][1]
+    for entries in range(summary[CHOSEN][1], 1, -1):
+        met = held = escapes = 0
+        for case, result in zip(cases, rows):
+            rate, forced = capacity_check(case, chosen, result, entries)
+            met += rate >= case["rule"]
+            held += rate == result["rate"]
+            escapes += forced
+        if held == len(cases):
+            sized = entries
+        print("%7d  %3d  %10d  %d" % (entries, met, held, escapes))
+    summary[CHOSEN] = summary[CHOSEN][:1] + (sized,) + summary[CHOSEN][2:]
+    print()
+    for mechanism in MECHANISMS:
+        cells, wires = mechanism_cost(mechanism, summary[mechanism[0]][1], banks)
+        if not cells:
+            continue
+        print("%s, %d entries: %d cells, %d wires" % (
+            mechanism[0], summary[mechanism[0]][1], sum(v for _, v in cells),
+            sum(v for _, v in wires)))
+        for text, value in cells:
+            print("  cells %6d  %s" % (value, text))
+        for text, value in wires:
+            print("  wires %6d  %s" % (value, text))
+    print()
+    print("maps of %s (d, c0) that differ from the bank map table:" % CHOSEN)
+    for case, result in zip(cases, rows):
+        if (result["skew"], result["col0"]) != (case["skew"], case["col0"]):
+            print("  %-12s %d %2d" % (case_name(case), result["skew"], result["col0"]))
 
 
 # Reports
@@ -491,48 +758,12 @@ def print_banks(detail_banks):
 
     cases = map_cases(detail_banks)
     print("NB %d, rates in beats per cycle, * where the rule is met" % detail_banks)
-    print("a combining, b two-entry bank queues, c overlap, each with its own best map,")
-    print("steady rate over a stream of copies of the store")
-    print("case          d  c0  W   L  rule   design  "
-          + "  ".join("%-6s" % name for name, _ in MECHANISMS))
-    totals = {name: 0 for name, _ in MECHANISMS}
-    queue_single = 0
-    with multiprocessing.Pool(2) as pool:
-        results = pool.map(mechanism_row, cases)
-    for c, (rates, single) in zip(cases, results):
-        row = "%-12s %2d  %2d  %2d  %d  %s  %s%s " % (
+    print("case          d  c0  W   L  rule   design")
+    for c in cases:
+        print("%-12s %2d  %2d  %2d  %d  %s  %s%s" % (
             case_name(c), c["skew"], c["col0"], c["words"], c["worst"],
-            rate_text(c["rule"]), rate_text(c["rate"]), "*" if c["met"] else " ")
-        for (name, _), rate in zip(MECHANISMS, rates):
-            met = rate >= c["rule"]
-            totals[name] += met
-            row += " %s%s" % (rate_text(rate), "*" if met else " ")
-        queue_single += single == c["rate"]
-        print(row)
-    print("met: design %d, " % sum(c["met"] for c in cases)
-          + ", ".join("%s %d" % (n, totals[n]) for n, _ in MECHANISMS)
-          + " of %d" % len(cases))
-    print("queue with one input per bank: rate unchanged in %d of %d cases"
-          % (queue_single, len(cases)))
-    depth = max(staging_depth(c["beats"], c["skew"], c["col0"], detail_banks) for c in cases)
-    print("combining: at most %d open words in one bank" % depth)
-    print()
-    print_costs(detail_banks, depth)
-
-
-def print_costs(banks, depth):
-    crossbar = 44000
-    word_flops = 64 + 8 + 6
-    combine = banks * depth * (word_flops + 64 + 8)
-    queue = banks * 2 * (word_flops + word_flops) + crossbar
-    overlap = (512 + 64) + LANES * 16 + crossbar
-    print("Cost estimates in cells (flop or mux bit = 1 cell, crossbar %d)" % crossbar)
-    print("a  %6d  %d staging words per bank, each 78 flops and 72 merge mux bits"
-          % (combine, depth))
-    print("b  %6d  2 entries per bank of %d flops and input muxes, second crossbar slot"
-          % (queue, word_flops))
-    print("c  %6d  second beat and lane decode register, 128-input byte slots"
-          % overlap)
+            rate_text(c["rule"]), rate_text(c["rate"]), "*" if c["met"] else ""))
+    print("met: design %d of %d" % (sum(c["met"] for c in cases), len(cases)))
 
 
 def print_table(banks=NUM_BANKS):
@@ -750,12 +981,18 @@ def main():
     ring.add_argument("--stores", type=int, default=20000)
     ring.add_argument("--seed", type=int, default=1)
     sub.add_parser("vectors")
+    mechanisms = sub.add_parser("mechanisms")
+    mechanisms.add_argument("--banks", type=int, default=NUM_BANKS)
     args = parser.parse_args()
 
     if args.command == "banks":
         if args.banks not in BANK_RANGE:
             parser.error("--banks must be 14 to 20")
         print_banks(args.banks)
+    elif args.command == "mechanisms":
+        if args.banks not in BANK_RANGE:
+            parser.error("--banks must be 14 to 20")
+        print_mechanisms(args.banks)
     elif args.command == "table":
         print_table(args.banks)
     elif args.command == "ring":
