@@ -5,6 +5,7 @@ import random
 import sys
 import tempfile
 import unittest
+from fractions import Fraction
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -165,6 +166,60 @@ class Banks(unittest.TestCase):
             self.assertTrue(result["problems"])
         finally:
             model.Store.rows = original
+
+
+def full_case(esize, nf, base_low, banks=16):
+    beats = model.full_register_beats(esize, nf, base_low)
+    return {"esize": esize, "nf": nf, "base_low": base_low, "banks": banks, "beats": beats,
+            "skew": 0, "col0": 0,
+            "rule": len(beats) / model.required_cycles(beats, banks)}
+
+
+class Mechanisms(unittest.TestCase):
+
+    def setUp(self):
+        self.mechanisms = {m[0]: m for m in model.MECHANISMS}
+
+    def rate(self, name, case, skew=0, col0=0):
+        return model.mechanism_case(case, self.mechanisms[name], [(skew, col0)])
+
+    def test_plain_schedule_matches_bank_map(self):
+        for case in model.map_cases(16):
+            result = self.rate("none", case, case["skew"], case["col0"])
+            self.assertEqual(result["rate"], case["rate"], model.case_name(case))
+
+    def test_combining_alone_changes_no_rate(self):
+        for shape in ((1, 2, 4), (1, 3, 0), (2, 5, 0), (4, 3, 0), (4, 7, 0)):
+            case = full_case(*shape)
+            self.assertEqual(self.rate("combine", case)["rate"], self.rate("none", case)["rate"])
+
+    def test_pinned_rates(self):
+        expected = [
+            ((4, 3, 0), "none", Fraction(1, 2), 0),
+            ((4, 3, 0), "overlap", Fraction(3, 4), 0),
+            ((4, 3, 0), "combine+half", Fraction(1), 2),
+            ((4, 7, 0), "combine+overlap+half", Fraction(1), 3),
+            ((1, 2, 4), "half", Fraction(1), 3),
+            ((1, 3, 0), "combine+overlap+half", Fraction(3, 5), 2),
+            ((2, 5, 0), "combine+overlap+half", Fraction(20, 31), 3),
+        ]
+        for shape, name, rate, entries in expected:
+            result = self.rate(name, full_case(*shape))
+            self.assertEqual((result["rate"], result["entries"]), (rate, entries), (shape, name))
+
+    def test_full_staging_writes_partial_words(self):
+        case = full_case(1, 7, 0)
+        mechanism = self.mechanisms["combine+overlap+half"]
+        result = self.rate("combine+overlap+half", case)
+        self.assertEqual((result["rate"], result["entries"]), (Fraction(56, 123), 4))
+        self.assertEqual(model.capacity_check(case, mechanism, result, 4), (Fraction(56, 123), 0))
+        self.assertEqual(model.capacity_check(case, mechanism, result, 3), (Fraction(7, 16), 1181))
+
+    def test_chosen_cost(self):
+        mechanism = self.mechanisms[model.CHOSEN]
+        cells, wires = model.mechanism_cost(mechanism, 5)
+        self.assertEqual(sum(v for _, v in cells), 40441)
+        self.assertEqual(sum(v for _, v in wires), 216)
 
 
 class Vectors(unittest.TestCase):
