@@ -446,9 +446,10 @@ fail once on a bad input.
        SLVT
      - a database copy with every logic cell swapped to its SLVT twin
    * - ``tests/test_model.py`` (``make model-check``)
-     - the reference model against a separate byte-by-byte model, and the
-       committed vectors against the model
-     - out-of-date vectors
+     - the reference model against a separate byte-by-byte model, the
+       committed vectors against the model, and pinned rates, entries and
+       costs of the write mechanisms
+     - out-of-date vectors, and a wrong expected cell count
 
 Internal interfaces
 -------------------
@@ -556,8 +557,8 @@ written words in one bank. For every E, nf and legal ``base mod 8`` we take a
 full register store (``vstart = 0``, ``vl = VLMAX``), try every ``d`` from 0 to
 ``NB - 8`` and every ``c0`` from 0 to ``NB - 1``, and keep the pair with the
 fewest cycles, then the smallest worst beat. The pair ``d = 0``, ``c0 = 0`` is
-kept unless another is strictly better. Every figure in this section is printed
-by ``python3 model/ssi_model.py banks``.
+kept unless another is strictly better. Every figure in this section up to
+Write mechanisms is printed by ``python3 model/ssi_model.py banks``.
 
 As an example, E = 1, nf = 2 and ``base mod 8 = 4`` touches 17 words in every
 beat. The rule asks for 16/17 = 0.94 beats a cycle, but 17 words on 16 banks
@@ -680,44 +681,316 @@ NB  cases met of 120  E = 4 met of 16  E = 8 met of 8
 20  47                14               8
 ==  ================  ===============  ===============
 
-Other write mechanisms
-~~~~~~~~~~~~~~~~~~~~~~
+Write mechanisms
+~~~~~~~~~~~~~~~~
 
-We also estimated three mechanisms that the schedule leaves out, at 16 banks.
-Each is given its own best ``d`` and ``c0``, and its rate is taken over a
-stream of copies of the same store, so that a queue or an overlap can carry
-work from one store into the next.
+The schedule is limited by delivery, not by the SRAM write. A pass gives each
+bank column one row, so a beat that puts words of two rows into one bank takes
+two passes, and a buffer behind the crossbar can't change that. The crossbar's
+selects are per byte slot, though (``lane_hit`` AND ``lane_slot``), so one
+pass can carry bytes of two rows into a bank column wherever their slots
+differ, once the pass register names a row for each group of slots. The
+SRAM still writes one row a cycle, so such a pass needs staging beside the
+bank.
 
-* Combining (a) writes each word once, in the pass of the beat that brings its
-  last byte, and holds the partial words until then.
-* Bank queues (b) give each bank two entries that the SRAM drains at one word a
-  cycle.
-* Overlap (c) lets the next beat's first words use the banks that the current
-  beat leaves idle in its last pass.
+We compared the mechanisms below with a cycle model of the passes in the
+reference model. It grants lanes as D2 does, carries every byte through its
+slot, and keeps the staging entries of every bank column, tagged by store
+and word. Each mechanism runs a stream of three copies of every full register
+store with its own best ``d`` and ``c0``, and its rate is taken between the
+ends of the first and the last copy, so a flush or an overlap carries into
+the next store. The model's plain schedule gives exactly the rates of the
+table above in every case. Every figure in this subsection is printed by
+``python3 model/ssi_model.py mechanisms`` (24 minutes on one core).
 
-A bank queue fed by a single crossbar slot per bank changes no rate at all,
-because the bank still takes one word a cycle. The figures for (b) therefore
-assume two words into a bank per cycle, which needs a second crossbar slot.
-Costs count one cell per flop or mux bit and take the crossbar at about 44k
-cells. Combining needs up to four open words per bank (E = 1 with nf of 6 to 8,
-and E = 2 with nf of 7 and 8).
+.. list-table::
+   :header-rows: 1
 
-==========  ================  ===========  =================================================================
-mechanism   cases met of 120  added cells  assumption
-==========  ================  ===========  =================================================================
-none        49                0
-a           106               9.6k         4 staging words per bank, each 78 flops and 72 merge mux bits
-b           56                49k          2 entries of 78 flops per bank, input muxes, second crossbar slot
-c           65                46k          second beat and lane decode register, 128-input byte slots
-a and c     120               55k          a plus c
-a, b and c  120               104k         a plus b plus c
-==========  ================  ===========  =================================================================
+   * - mechanism
+     - what it adds
+   * - combine
+     - staging entries in each bank column, tagged by store index and row,
+       that merge the bytes of a word and write it once, when its last byte
+       has arrived, or at the flush of its store
+   * - overlap
+     - a second beat register and a choice in each lane, so that a pass
+       carries the last words of one beat from its high lanes with the first
+       words of the next from its low lanes, through the same select trees
+   * - overlap3
+     - as overlap, with three beat registers
+   * - half
+     - a row for each 32-bit half of a bank column in the pass register, with
+       the staging as a plain queue that writes each half as it arrives
+   * - byte
+     - a row for each byte slot of a bank column
 
-Combining and overlap together meet every case, at roughly the cell count
-estimated for the whole block. No mechanism alone meets every 32-bit case.
-Combining alone leaves E = 4 with nf = 3, 5 and 7 at 0.75 to 0.93. Queues alone
-leave E = 4 with nf = 4 at base 4 (0.94) and nf = 7 (0.82). Overlap alone
-leaves the same two at 0.94 and 0.85.
+Rates, staging and costs at 16 banks are below. Entries is the most that one
+bank held in any case. Cells count one per flop or 2:1 mux bit, 44,000 / 1,024
+= 43 per 64-input AND-OR (a crossbar slot bit or one waiting-row OR of D2),
+two per compared tag bit, and 16 per entry for its control. Wires are those
+added across the centre cut, where about 600 tracks are left (see Track
+budget).
+
+=====================  ================  =======  ===========  =====
+mechanism              cases met of 120  entries  added cells  wires
+=====================  ================  =======  ===========  =====
+none                   49                0        0            0
+combine                49                5        21,328       56
+overlap                52                0        9,470        0
+combine+overlap        52                6        35,054       56
+half                   89                5        27,390       216
+combine+half           89                5        27,390       216
+overlap+half           106               7        49,529       216
+combine+overlap+half   106               6        44,985       216
+combine+overlap3+half  106               6        58,036       216
+combine+byte           115               8        82,574       1,176
+combine+overlap+byte   120               8        117,114      1,176
+=====================  ================  =======  ===========  =====
+
+Combining alone changes no rate at all. The specification's earlier table gave
+it 106 of 120 cases at about 9,600 cells, but that estimate counted only the
+words that a beat completes. The partial words of a beat still reach their
+entries through the crossbar, one row a bank column a pass, so the beat takes
+as many passes as before. For the same reason, and because a staging with
+enough entries never holds a delivery back, a mechanism with combining has
+exactly the rates of the one without it. What combining does change is the
+number of SRAM writes. With E = 4 and nf = 3, for example, three beats write
+24 words where a plain queue writes up to 48 halves.
+
+Overlap alone helps little, because consecutive fields of one beat index
+touch the same words, so both beats of a pair put their two rows into the
+same bank column, and the lane that carries the odd byte in one beat carries
+it in the next as well. It raises E = 4 with nf = 3, 5 and 7 only to 0.78 to
+0.86.
+
+Half-word delivery is the mechanism for the 32-bit cases. With E = 4 and nf =
+3, a beat touches 16 words spread over 23 or 24, and each touched word gets
+only one half from the beat. The words that share a bank are 16 apart and
+take opposite halves, so one pass carries all 16 and every 32-bit case with
+odd nf runs at 1.00. Half-word delivery also meets every E = 1 case with nf
+of 4, 6 and 7 and every E = 2 case with nf of 2, 5 and 7. Adding overlap
+meets the remaining 32-bit map cases (E = 4, nf = 4 and 8 at base 4), E = 2
+with nf = 3 and 8, and E = 1 with nf = 5.
+
+Byte delivery meets every case, but the row and tag of eight groups in each
+of 16 bank columns add 1,176 wires across the centre cut where about 600 are
+left, and its waiting-row ORs alone (560 more) come to about 24,000 cells.
+A third beat register meets no further case and costs 13,000 cells more.
+
+Choice
+~~~~~~
+
+Half-word delivery with combining and overlap (``combine+overlap+half``) is
+taken. Byte delivery has the better rate but is out of the wire budget, which
+is the real bound. Of the rest, three meet 106 cases. Three beat registers
+run some 8- and 16-bit cases faster (E = 2 with nf = 7 at 0.85 against 0.78)
+but meet no further case, for 13,051 cells more. Combining adds no rate, but
+with overlap it holds one entry less than a plain queue (6 against 7), and it
+writes each word once, as the specification asks.
+
+The staging needs fewer entries than the most it holds, because a full bank
+writes its oldest partial word with its byte mask (see below). By entries per
+bank, for the chosen mechanism:
+
+=======  ================  =================  =====================
+entries  cases met of 120  rates held of 120  partial writes forced
+=======  ================  =================  =====================
+6        106               120                0
+5        106               120                2
+4        106               120                79
+3        106               106                48,995
+2        105               82                 94,340
+=======  ================  =================  =====================
+
+With four entries every rate of the table holds. The cost is then 35,897
+cells: 18,176 for 64 entries of 284 cells (82 flops, 72 merge mux bits, 36
+compare, 78 write select and 16 control), 4,574 for the half rows in D2 and
+the pass register (80 more waiting-row ORs, 1,024 mux bits for the lane's
+half, 112 flops), 96 for the store index in the pass register, and 13,051 for
+overlap (2,112 flops of the second lane decode register, 160 waiting-row ORs
+of 43 cells, 1,728 lane choice mux bits, 2,048 for the later beat's grant and
+288 for the row and store choice). The wires are 112 for the second row and
+enable of each bank and 104 for the store indices, flush and drop.
+
+Note that this brings the block to about 188,000 cells at synthesis (151,977
+in run ``route-5``), over the size check's 187,500. With three entries every
+case that is met stays met, at 31,353 cells, about 183,300 in all. A copy of
+the 80 waiting-row ORs of D2 cost about 14,000 cells in run ``place-4``, more
+than four times the 43-cell figure, so the 240 new ORs are the least certain
+term of the estimate.
+
+The rates of the chosen mechanism are below, in beats a cycle, with a star
+on each case below the rule. It takes its own ``d`` and ``c0`` in 13 cases
+(E = 1 with nf = 2 at every unaligned base but 4, E = 2 with nf = 3 at bases
+2 and 6, with nf = 5 at every base and with nf = 8 at base 2), which the
+command prints and ``ssi_pkg::map_params`` would have to take.
+
+=  ==  =====  =====  =====  =====  =====  =====  =====  =====
+E  nf  0      1      2      3      4      5      6      7
+=  ==  =====  =====  =====  =====  =====  =====  =====  =====
+1  1   1.00   1.00   1.00   1.00   1.00   1.00   1.00   1.00
+1  2   1.00   0.89*  0.67*  0.67*  1.00   0.67*  0.67*  0.89*
+1  3   0.60*  0.60*  0.60*  0.60*  0.60*  0.60*  0.60*  0.60*
+1  4   0.50   0.50   0.50   0.50   0.50   0.50   0.50   0.50
+1  5   0.47   0.46   0.47   0.46   0.47   0.46   0.47   0.46
+1  6   0.50   0.50   0.50   0.50   0.50   0.50   0.50   0.50
+1  7   0.46   0.46   0.46   0.46   0.46   0.46   0.46   0.46
+1  8   0.31   0.31   0.31   0.31   0.31   0.31   0.31   0.31
+2  1   1.00   -      1.00   -      1.00   -      1.00   -
+2  2   1.00   -      1.00   -      1.00   -      1.00   -
+2  3   0.80   -      0.80   -      0.80   -      0.77   -
+2  4   0.67   -      0.67   -      0.67   -      0.67   -
+2  5   0.87   -      0.83   -      0.83   -      0.83   -
+2  6   1.00   -      1.00   -      1.00   -      1.00   -
+2  7   0.78   -      0.78   -      0.78   -      0.78   -
+2  8   0.67   -      0.67   -      0.61   -      0.66   -
+4  1   1.00   -      -      -      1.00   -      -      -
+4  2   1.00   -      -      -      1.00   -      -      -
+4  3   1.00   -      -      -      1.00   -      -      -
+4  4   1.00   -      -      -      1.00   -      -      -
+4  5   1.00   -      -      -      1.00   -      -      -
+4  6   1.00   -      -      -      1.00   -      -      -
+4  7   1.00   -      -      -      1.00   -      -      -
+4  8   1.00   -      -      -      1.00   -      -      -
+8  1   1.00   -      -      -      -      -      -      -
+8  2   1.00   -      -      -      -      -      -      -
+8  3   1.00   -      -      -      -      -      -      -
+8  4   1.00   -      -      -      -      -      -      -
+8  5   1.00   -      -      -      -      -      -      -
+8  6   1.00   -      -      -      -      -      -      -
+8  7   1.00   -      -      -      -      -      -      -
+8  8   1.00   -      -      -      -      -      -      -
+=  ==  =====  =====  =====  =====  =====  =====  =====  =====
+
+Cases that still miss
+~~~~~~~~~~~~~~~~~~~~~
+
+Fourteen cases stay below the rule, all with 8-bit elements.
+
+=  ==  ==========================  ============  =============
+E  nf  base mod 8                  rule          chosen
+=  ==  ==========================  ============  =============
+1  2   1, 7                        0.97          0.89
+1  2   2, 3, 5, 6                  0.94          0.67
+1  3   0 to 7                      0.64 to 0.67  0.60
+=  ==  ==========================  ============  =============
+
+With nf = 2 and an unaligned base, a beat touches 17 words, so one bank column
+takes two rows in every beat. Both fields of a beat index touch the same 17
+words, and except at base 4 no map puts the two rows into different halves,
+so both beats of the pair take two passes in that column. Overlap can't hide
+the second pass, because the lanes that carry it are the same in both beats. With nf = 3 a beat
+touches 24 or 25 words and every word gets bytes in both halves, so half
+delivery does nothing and overlap reaches 0.60. Only byte delivery meets
+these. Note that a bank column runs above the rule in many other 8- and 16-bit
+cases (E = 1 with nf = 4 at 0.50, E = 2 with nf = 5 at 0.83 to 0.87), so the
+workload's figure can't be read from the count of cases met. It has not been
+estimated.
+
+The model covers full register stores only, with ``vstart = 0``,
+``vl = VLMAX`` and every element active, and its grant sees the staging of
+the same cycle, where the RTL's count of entries in use lags by the stages
+between D2 and the bank column.
+
+Staging in the bank column
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank column keeps ``STAGE`` entries (four) beside its bank write
+register. An entry holds a word on its way to the SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - meaning
+   * - ``valid``
+     - 1
+     - the entry holds a word
+   * - ``index``
+     - SI
+     - store table index of the word's store
+   * - ``row``
+     - 6
+     - the word's row in the bank
+   * - ``bytes``
+     - 8
+     - bytes that have arrived
+   * - ``data``
+     - 64
+     - the word
+   * - ``flush``
+     - 1
+     - the store's last beat is through, so the word is written as it is
+   * - ``age``
+     - log2(STAGE)
+     - order of allocation, for the write choice
+
+The pass register gives each bank two half-word deliveries in place of one
+word: ``bank_en``, ``bank_row`` and ``bank_index`` per half, where slots 0 to
+3 belong to half 0 and slots 4 to 7 to half 1. The crossbar is unchanged, as
+its selects are already per byte slot, and ``wr_bytes`` still tells which
+slots carry a byte. D2 finds the lowest waiting row of each bank and half
+instead of each bank, so its waiting-row ORs are kept per half.
+
+Every cycle each bank column does the following, in the stage of today's
+bank write register.
+
+1. Each enabled half compares ``(index, row)`` with every valid entry. On a
+   hit its bytes are loaded into that entry and their ``bytes`` bits set. On
+   a miss it takes the lowest free entry, and two halves with the same tag
+   take the same one.
+2. The SRAM write is chosen: the oldest entry whose ``bytes`` are all set,
+   else the oldest entry with ``flush`` set, else, when every entry is taken,
+   the oldest entry. The word goes to the bank write register with ``bytes``
+   as its byte mask, and the entry is freed. A word that arrives whole and
+   finds the write free passes straight through.
+3. When the sequencer sends the flush of a store index (with the last pass
+   of that store's last beat), every entry of the index sets ``flush``. When
+   the drain sends the drop of an index (in the cycle it records the store's
+   fault), every entry of the index is freed without a write.
+
+The third choice of step 2 writes a partial word with its byte mask when the
+staging is full of partial words. Without it a bank could lock up, because
+the bytes that would complete its entries may need an entry themselves. With
+four entries the full register stores take it 79 times over all 120 streams,
+and with six never. A later write of the rest of the word is harmless because
+the SRAM masks bytes.
+
+The sequencer's grant must leave room. A bank and half is granted only when
+its word hits an entry, a free entry is left, or the bank writes an entry in
+the same cycle. In the RTL this becomes a credit count per bank in D2, which
+spends a credit on every delivery that opens a word and gets one back for
+every entry the bank frees. D2 must therefore know which deliveries open a
+word, which the lane decode would have to give per lane, as it gives the word
+and row today. That is not worked out yet. Note that the credits return
+across the two stages between D2 and the bank column, while the model's
+grant sees the bank's state in the same cycle, so the RTL may need more than
+four entries for the same rates.
+
+Finished lines need care. A line may be read only when all eight of its words
+are in the SRAM, and with staging a finished word can wait behind older full
+entries of its bank. The finished count therefore waits in the sequencer
+until every bank column reports that it holds no full entry older than the
+pass that sent the count. Words that bypass the staging keep the line's
+bound of t+8, but a backed-up bank adds its wait to the line.
+
+A store's rows return to the ring only once its flush has been sent, its
+drop has been sent if it faulted, and no bank column holds an entry of its
+index. Each bank column raises one bit per store index while it holds such an
+entry, and these bits are ORed along the bank band to the drain. The store
+table index is reused only after the store completes, which is after its
+rows retire, so an old tag never matches a new store's word.
+
+The flush as specified holds the first word of an unaligned store until the
+store's last beat, so the store's first line can't be read before then, and
+the bound of t+8 is lost for that line. To avoid this, the entry of a store's
+first or last word can be allocated with the bytes outside the store
+(below ``F0`` or above ``F1``) already set, and the bytes of inactive
+elements can be delivered like active ones, since their byte enables are
+clear at the port. Every word of a store then fills, and the flush only
+catches what a fault or a short walk leaves. The model keeps the flush as
+specified, so its entry counts include these held words.
 
 Protocol models
 ---------------
