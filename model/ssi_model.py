@@ -583,6 +583,87 @@ def mechanism_case(case, mechanism, maps=None):
             "met": best[0] >= case["rule"]}
 
 
+
+def store_write_beats(store, banks, skew, col0, groups):
+    """Beats of any store as write_beats gives them, with only its active lanes, and their words."""
+    per_beat = 64 // store.esize
+    first = store.first_byte >> 3
+    beats = []
+    touched = []
+    for b, f in store.walk:
+        waiting = {}
+        slots = [0] * LANES
+        words_touched = set()
+        for lane in range(LANES):
+            e = b * per_beat + lane // store.esize
+            if not store.vstart <= e < store.walk_vl:
+                continue
+            address = store.base + (e * store.nf + f) * store.esize + lane % store.esize
+            word = (address >> 3) - first + col0
+            slot = address & 7
+            slots[lane] = slot
+            words_touched.add(word)
+            key = (bank_of(word, banks, skew), slot * groups // 8)
+            words = waiting.setdefault(key, {})
+            words[word] = words.get(word, 0) | (1 << lane)
+        beats.append(({key: sorted(words.items()) for key, words in waiting.items()}, slots))
+        touched.append(len(words_touched))
+    return beats, touched
+
+
+def workload_stores(seed):
+    """A mix of stores drawn as the testbench's workload test draws its own."""
+    rng = random.Random(seed)
+    descs = []
+
+    def add(code, nf, vl, vstart=0):
+        esize = 1 << code
+        base = rng.randrange(1 << 36) << 12 | rng.randrange(4096)
+        descs.append({"base": base & ~(esize - 1), "nf": nf, "esize": esize, "vl": vl,
+                      "vstart": vstart, "vm": 0, "tag": len(descs) % 64})
+
+    for _ in range(2):
+        order = list(range(32))
+        rng.shuffle(order)
+        for i, pick in enumerate(order):
+            code, nf = pick // 8, pick % 8 + 1
+            vlmax = 256 >> code
+            add(code, nf, rng.randint(vlmax // 4, vlmax),
+                rng.randint(0, vlmax // 8) if i % 5 == 0 else 0)
+            if i % 8 == 3:
+                for _ in range(4):
+                    add(rng.randint(0, 3), 1, 1 + rng.randint(0, 2))
+            if i % 8 == 7:
+                for _ in range(4):
+                    add(0, 2, rng.randint(33, 64))
+    return [Store(d) for d in descs]
+
+
+def workload_figure(mechanism, seed, capacity=None, banks=NUM_BANKS):
+    """Cycles the rule allows over cycles taken, in percent, for one mix."""
+    _, groups, depth, policy = mechanism
+    stores = []
+    allowed = Fraction(0)
+    for store in workload_stores(seed):
+        skew, col0 = map_params(store.esize, store.nf, store.base % 8, banks)
+        beats, touched = store_write_beats(store, banks, skew, col0, groups)
+        stores.append(beats)
+        allowed += sum(Fraction(max(banks, w), banks) for w in touched)
+    retired, _, escapes = write_stream(stores, banks, depth, policy, capacity)
+    return float(allowed * 100 / retired[-1]), sum(len(b) for b in stores), retired[-1], escapes
+
+
+def print_workload(seeds):
+    print("Workload figure of the model, bank map table for every mechanism,")
+    print("cycles the rule allows over cycles from the first beat to the last, in percent")
+    mechanisms = {m[0]: m for m in MECHANISMS}
+    for name, capacity in (("none", None), ("overlap", None), ("combine+half", 4),
+                           (CHOSEN, 4), (CHOSEN, 3)):
+        for seed in seeds:
+            figure, beats, cycles, escapes = workload_figure(mechanisms[name], seed, capacity)
+            print("%-22s entries %-4s seed %d: %d beats in %d cycles, %.1f%%, %d partial writes forced"
+                  % (name, capacity if capacity else "-", seed, beats, cycles, figure, escapes))
+
 # Cost figures of the plan: a flop or a 2:1 mux bit is one cell, and a 64-input
 # AND-OR (a crossbar byte slot bit, or one waiting-row OR of D2) is 44,000 /
 # 1,024 cells. An equality compare takes two cells a bit.
@@ -983,6 +1064,8 @@ def main():
     sub.add_parser("vectors")
     mechanisms = sub.add_parser("mechanisms")
     mechanisms.add_argument("--banks", type=int, default=NUM_BANKS)
+    workload = sub.add_parser("workload")
+    workload.add_argument("--seeds", type=int, default=5)
     args = parser.parse_args()
 
     if args.command == "banks":
@@ -993,6 +1076,8 @@ def main():
         if args.banks not in BANK_RANGE:
             parser.error("--banks must be 14 to 20")
         print_mechanisms(args.banks)
+    elif args.command == "workload":
+        print_workload(range(1, args.seeds + 1))
     elif args.command == "table":
         print_table(args.banks)
     elif args.command == "ring":

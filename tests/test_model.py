@@ -215,6 +215,12 @@ class Mechanisms(unittest.TestCase):
         self.assertEqual(model.capacity_check(case, mechanism, result, 4), (Fraction(56, 123), 0))
         self.assertEqual(model.capacity_check(case, mechanism, result, 3), (Fraction(7, 16), 1181))
 
+    def test_workload(self):
+        figure, beats, cycles, _ = model.workload_figure(self.mechanisms["none"], 1)
+        self.assertEqual((beats, cycles), (1022, 1735))
+        figure, beats, cycles, _ = model.workload_figure(self.mechanisms[model.CHOSEN], 1, 4)
+        self.assertEqual((beats, cycles), (1022, 1339))
+
     def test_chosen_cost(self):
         mechanism = self.mechanisms[model.CHOSEN]
         cells, wires = model.mechanism_cost(mechanism, 5)
