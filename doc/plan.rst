@@ -814,10 +814,33 @@ enable of each bank and 104 for the store indices, flush and drop.
 
 Note that this brings the block to about 188,000 cells at synthesis (151,977
 in run ``route-5``), over the size check's 187,500. With three entries every
-case that is met stays met, at 31,353 cells, about 183,300 in all. A copy of
+case that is met stays met, at 31,353 cells, about 183,300 in all, and the
+workload figure below barely moves, so three entries are the better start
+for the RTL. A copy of
 the 80 waiting-row ORs of D2 cost about 14,000 cells in run ``place-4``, more
 than four times the 43-cell figure, so the 240 new ORs are the least certain
 term of the estimate.
+
+The figure that counts is the testbench's workload, where cases above the
+rule make up for those below it. ``python3 model/ssi_model.py workload`` runs
+the cycle model on five mixes drawn as the testbench draws its workload (its
+own random numbers, so not the bench's stores), with the bank map table for
+every mechanism, and divides the cycles the rule allows by the cycles taken.
+The plain schedule gives 83.9 to 89.0% there, against 85.3% measured by the
+bench, so the model is close enough to rank the mechanisms.
+
+====================  =======  ===============
+mechanism             entries  workload figure
+====================  =======  ===============
+none                  0        83.9 to 89.0%
+overlap               0        91.4 to 93.6%
+combine+half          4        97.2 to 101.5%
+combine+overlap+half  4        111.0 to 115.4%
+combine+overlap+half  3        110.9 to 115.2%
+====================  =======  ===============
+
+Half-word delivery alone is therefore not enough for the bench, and overlap
+is what gives the margin.
 
 The rates of the chosen mechanism are below, in beats a cycle, with a star
 on each case below the rule. It takes its own ``d`` and ``c0`` in 13 cases
