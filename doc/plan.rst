@@ -906,9 +906,8 @@ the second pass, because the lanes that carry it are the same in both beats. Wit
 touches 24 or 25 words and every word gets bytes in both halves, so half
 delivery does nothing and overlap reaches 0.60. Only byte delivery meets
 these. Note that a bank column runs above the rule in many other 8- and 16-bit
-cases (E = 1 with nf = 4 at 0.50, E = 2 with nf = 5 at 0.83 to 0.87), so the
-workload's figure can't be read from the count of cases met. It has not been
-estimated.
+cases (E = 1 with nf = 4 at 0.50, E = 2 with nf = 5 at 0.83 to 0.87), which
+is why the workload figure of the model stays above 100% (see Choice).
 
 The model covers full register stores only, with ``vstart = 0``,
 ``vl = VLMAX`` and every element active, and its grant sees the staging of
@@ -918,8 +917,8 @@ between D2 and the bank column.
 Staging in the bank column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank column keeps ``STAGE`` entries (four) beside its bank write
-register. An entry holds a word on its way to the SRAM.
+Each bank column keeps ``STAGE`` entries (three, see Choice) beside its bank
+write register. An entry holds a word on its way to the SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -975,9 +974,9 @@ bank write register.
 
 The third choice of step 2 writes a partial word with its byte mask when the
 staging is full of partial words. Without it a bank could lock up, because
-the bytes that would complete its entries may need an entry themselves. With
-four entries the full register stores take it 79 times over all 120 streams,
-and with six never. A later write of the rest of the word is harmless because
+the bytes that would complete its entries may need an entry themselves. The
+full register streams of all 120 cases take it 48,995 times with three
+entries, 79 times with four and never with six. A later write of the rest of the word is harmless because
 the SRAM masks bytes.
 
 The sequencer's grant must leave room. A bank and half is granted only when
@@ -988,8 +987,8 @@ every entry the bank frees. D2 must therefore know which deliveries open a
 word, which the lane decode would have to give per lane, as it gives the word
 and row today. That is not worked out yet. Note that the credits return
 across the two stages between D2 and the bank column, while the model's
-grant sees the bank's state in the same cycle, so the RTL may need more than
-four entries for the same rates.
+grant sees the bank's state in the same cycle, so the RTL may need more
+entries for the same rates.
 
 Finished lines need care. A line may be read only when all eight of its words
 are in the SRAM, and with staging a finished word can wait behind older full
