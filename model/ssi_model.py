@@ -561,7 +561,10 @@ def stream_rate(beats, banks, depth, policy, capacity=None, best=None):
 
 
 def mechanism_case(case, mechanism, maps=None):
-    """Best rate of a mechanism over every (d, c0), then fewest staging entries."""
+    """Best rate of a mechanism over (d, c0), then fewest staging entries.
+
+    The search stops at the first map that reaches one beat a cycle.
+    """
     _, groups, depth, policy = mechanism
     banks = case["banks"]
     if maps is None:
@@ -581,7 +584,6 @@ def mechanism_case(case, mechanism, maps=None):
             break
     return {"rate": best[0], "entries": best[1], "skew": best[2], "col0": best[3],
             "met": best[0] >= case["rule"]}
-
 
 
 def store_write_beats(store, banks, skew, col0, groups):
