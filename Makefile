@@ -14,7 +14,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan place place-repair cts route final ci-place check-floorplan report-place picture congestion grid-drop
-.PHONY: ci model model-check bench reset-sim early signoff scan-sim
+.PHONY: ci model model-check bench reset-sim early signoff scan-sim views views-commit views-faults
 
 synth floorplan place:
 	$(ORFS) $@
@@ -97,3 +97,59 @@ grid-drop:
 NETLIST ?= $(RESULTS)/6_final.v
 scan-sim:
 	tests/scan/run.sh $(NETLIST) $(WORK_HOME)/scan
+
+# Hand-off views of a routed database: an abstract session, then one session
+# for each corner's timing model
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_RUN ?=
+VIEWS_THREADS ?= 2
+VIEWS = $(CURDIR)/build/views
+VIEWS_BASE = $(basename $(abspath $(VIEWS_ODB)))
+VIEWS_ENV = SSI_VIEWS_ODB=$(VIEWS_BASE).odb SSI_VIEWS_SDC=$(VIEWS_BASE).sdc SSI_VIEWS_OUT=$(VIEWS) \
+	SSI_VIEWS_PINS=$(CURDIR)/flow/pins.tcl \
+	SSI_VIEWS_NOTE="$(patsubst $(CURDIR)/%,%,$(VIEWS_BASE)).odb$(if $(VIEWS_RUN),$(comma) run $(VIEWS_RUN))$(comma) not signed off"
+VIEWS_TOOL = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(VIEWS_THREADS) DONT_USE_CELLS="$(DONT_USE)"
+VIEWS_ORFS = $(VIEWS_ENV) $(VIEWS_TOOL)
+comma = ,
+views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(VIEWS_BASE).gds $(VIEWS)/ssi.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	if [ -f $(VIEWS_BASE).spef ]; then cp $(VIEWS_BASE).spef $(VIEWS)/ssi.spef; fi
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+	for corner in ss tt ff; do \
+		ln -s ssi.spef $(VIEWS)/ssi_$$corner.spef; \
+		SSI_VIEWS_CORNER=$$corner $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/model.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	python3 scripts/views/check_model.py $(VIEWS) signoff/ssi.toml
+
+# Built views that are committed, for the signoff command to compare
+views-commit:
+	mkdir -p views
+	cp $(VIEWS)/ssi.lef $(VIEWS)/ssi_ss.lib $(VIEWS)/ssi_tt.lib $(VIEWS)/ssi_ff.lib $(VIEWS)/ssi_pins.csv views/
+
+# Each generator must stop on a bad copy of its input: a pin off the edge,
+# two pins swapped, a flop taken into another chain, an arc dropped from a model
+VIEWS_FAULTS = $(CURDIR)/build/views_faults
+views-faults:
+	rm -rf $(VIEWS_FAULTS)
+	mkdir -p $(VIEWS_FAULTS)/dropped_arc
+	SSI_VIEWS_FAULTS=$(VIEWS_FAULTS) $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/faults.tcl \
+		RUN_LOG_NAME_STEM=views_faults
+	for fault in moved_pin:off.the.south.edge swapped_pins:the.pin.script.puts broken_chain:chain.5.reaches.0.SI; do \
+		name=$${fault%%:*}; mkdir -p $(VIEWS_FAULTS)/$$name; \
+		if $(VIEWS_ENV) SSI_VIEWS_ODB=$(VIEWS_FAULTS)/$$name.odb SSI_VIEWS_OUT=$(VIEWS_FAULTS)/$$name \
+			$(VIEWS_TOOL) run RUN_SCRIPT=$(CURDIR)/scripts/views/abstract.tcl \
+			RUN_LOG_NAME_STEM=views_fault_$$name > $(VIEWS_FAULTS)/$$name.log 2>&1; then \
+			echo "FAIL: abstract.tcl passed $$name"; exit 1; fi; \
+		grep -E "$${fault#*:}" $(VIEWS_FAULTS)/$$name.log || { echo "FAIL: $$name stopped for another reason"; exit 1; }; \
+		test ! -e $(VIEWS_FAULTS)/$$name/ssi.lef || { echo "FAIL: $$name left an abstract"; exit 1; }; \
+	done
+	python3 scripts/views/drop_arc.py $(VIEWS) $(VIEWS_FAULTS)/dropped_arc rb_valid
+	if python3 scripts/views/check_model.py $(VIEWS_FAULTS)/dropped_arc signoff/ssi.toml \
+		> $(VIEWS_FAULTS)/dropped_arc.log 2>&1; then echo "FAIL: check_model.py passed dropped_arc"; exit 1; fi
+	grep "FAIL: tt: input rb_valid" $(VIEWS_FAULTS)/dropped_arc.log
+	@echo "Every view generator stopped on its bad input"
