@@ -56,3 +56,12 @@ names = ["desc_data[78]", "desc_data[79]", "desc_data[80]", "desc_data[81]",
   "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
   "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the interface ignores the reserved descriptor bits 127:78, the low two address bits, and write data above bit 3, which no register holds"
+
+# Hand-off views, committed from make views
+[[rebuilt]]
+committed = "views/ssi.lef"
+built = "build/views/ssi.lef"
+
+[[rebuilt]]
+committed = "views/ssi_*.lib"
+built = "build/views/ssi_*.lib"
