@@ -1,0 +1,476 @@
+Caracas-SSI integration
+=======================
+
+The segment store interleaver is delivered as one hard block, ``ssi``, of
+350.460 x 142.830 um in ASAP7, clocked by ``clk`` at 937.5 ps, with every
+signal pin on the south edge. This document is for the team that places the
+block in the store unit. It gives the views, the pins and supplies, the clock
+and port timing as the block's own timing model gives them, the reset and
+test rules, and what is not signed off yet.
+
+Every view and every figure below comes from run ``route-2``, whose final
+database is routed but not clean, so **none of it is signed off**. The views
+were built by ``make views VIEWS_ODB=<route-2 database> VIEWS_RUN=route-2``
+and will be built again from the first database that passes sign-off.
+
+Views
+-----
+
+``make views`` builds every view from the final database of the flow (or the
+database named by ``VIEWS_ODB``, with the ``.sdc``, ``.spef`` and ``.gds``
+beside it) into ``build/views``. It takes about 18 minutes on two threads: one
+OpenROAD session for the abstract and the tables, then one for each corner's
+timing model, since with several corners loaded in one session the fast model
+was seen to take the slow corner's clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - source
+     - kept in
+   * - layout
+     - ``ssi.gds``
+     - copy of the flow's final GDS
+     - build
+   * - abstract
+     - ``ssi.lef``
+     - ``write_abstract_lef`` on the database, with the M8 and M9 rework
+       described under Supplies
+     - ``views/``
+   * - timing models
+     - ``ssi_ss.lib``, ``ssi_tt.lib``, ``ssi_ff.lib``
+     - OpenSTA's ``write_timing_model`` with the routed parasitics, one
+       session a corner
+     - ``views/``
+   * - pin order
+     - ``ssi_pins.csv``
+     - the database's pins, checked against the order of ``flow/pins.tcl``
+     - ``views/``
+   * - scan chains
+     - ``ssi_scan.csv``
+     - chains traced in the database from ``scan_in[k]`` to ``scan_out[k]``
+     - build
+   * - netlist
+     - ``ssi.v``
+     - ``write_verilog`` of the database, without fill, taps and other cells
+       that have no timing view
+     - build
+   * - parasitics
+     - ``ssi.spef``, with ``ssi_ss.spef``, ``ssi_tt.spef`` and ``ssi_ff.spef``
+       linked to it
+     - the flow's extraction (``6_final.spef``), or the same OpenRCX
+       extraction run on the database when none is there
+     - build
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - copies of the block's two modes
+     - build
+
+The flow extracts once, with the first (and only) process corner of the kit's
+OpenRCX rules, so a single SPEF serves SS, TT and FF, and the per-corner names
+are links to it. Each committed view starts with a comment that names its
+generator and the database it came from. The signoff command's ``rebuilt``
+check compares the committed abstract and models with the ones last built
+(``signoff run signoff/ssi.toml --only rebuilt``, which passed 4 of 4 on the
+route-2 views). ``make views-commit`` copies a new build into ``views/``.
+
+Note that both SDC files source the signoff command's ``sdc.tcl`` for their
+port budgets, so a parent that reads them needs that file too. The timing
+models do not depend on it.
+
+Outline and pins
+----------------
+
+The die is 350.460 x 142.830 um, with a core margin of 2.16 um on every side.
+The 1,506 signal pins (798 inputs with ``clk``, 708 outputs) sit on the south
+edge and alternate between M5 (0.024 x 0.192 um) and M7 (0.032 x 0.256 um),
+about 0.23 um apart, so pins on one layer are 0.46 um apart. From the west they
+hold byte lanes 0 to 31, then the control segment from ``rb_valid`` at
+x = 134.652 um to ``scan_out[23]`` at x = 215.824 um, then lanes 32 to 63 up
+to ``ln_be[63]`` at x = 348.176 um. Each lane keeps ``rb_data[8k+7:8k]``,
+``rb_emask[k]``, ``ln_data[8k+7:8k]`` and ``ln_be[k]`` together.
+
+``views/ssi_pins.csv`` lists every signal pin in order from the west:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``order``
+     - position from the west, from 0
+   * - ``name``, ``direction``
+     - port and ``in`` or ``out``
+   * - ``interface``
+     - ``beats``, ``descriptors``, ``lines``, ``faults``, ``completions``,
+       ``registers``, ``clock``, ``reset`` or ``scan``
+   * - ``lane``
+     - byte lane of a lane bus, ``-`` in the control segment
+   * - ``layer``, ``x_um``, ``y_um``
+     - pin layer and the centre of its shape in block coordinates
+
+The generator stops unless every signal pin is one shape on M5 or M7 that
+touches the south edge, and the order from the west equals the order that
+``flow/pins.tcl`` builds from its lane and control lists. It also checks the
+written abstract for the die size, the pin layers and edge, and the
+obstructions.
+
+Supplies and keep-outs
+----------------------
+
+The block has one supply, ``VDD`` (0.7 V at TT) with ``VSS``. Its grid runs M1
+and M2 rails, M5 and M6 straps, and in the route-2 database M8 straps
+(horizontal) and M9 straps (vertical), each 1.6 um wide at a 21.6 um pitch a
+rail. The M9 straps are the supply pins, 16 a rail, each from y = 2.151 to
+140.679 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - strap centres (um, block coordinates)
+   * - ``VDD``
+     - M9
+     - x = 7.36 + 21.6 k, k = 0 to 15
+   * - ``VSS``
+     - M9
+     - x = 4.16 + 21.6 k, k = 0 to 15
+
+M9 is the kit's top routing layer, so the parent's M9 straps run over the
+block on these tracks and join the pins by overlap. The abstract obstructs M8
+only where the block's straps are (seven horizontal straps a rail), so the
+parent must keep its own M8 and any other M9 off the block. The current grid
+script of the flow puts M8 and M9 straps every 10.8 um (32 M9 pins a rail),
+and the next abstract will show that pitch.
+
+The abstract obstructs M1 to M7 whole, from x = 2.16 to 348.312 um and
+y = 0 to 142.643 um (``write_abstract_lef -bloat_occupied_layers``). The
+margin holds no cells and is on the site grid and the M4 and M5 tracks, so
+parent rows can abut the outline without a halo. The 1,506 signal wires leave
+southward on M5 and M7, so the parent must keep those layers free of straps
+and blockages south of the pin segment (x = 2.27 to 348.18 um) for as far as
+its own fan-out needs.
+
+The static drop limit is 3% per rail, with each SRAM at 1.2 mW. The signoff
+command found 7.61% on ``VDD`` and 8.08% on ``VSS`` for the route-2 grid fed
+at its 16 M9 pins a rail, worst at the register file of bank 15. The denser
+grid of the current flow gave 1.1% on ``VDD`` in our own analysis of the
+route-2 database (``make grid-drop``) and 1.44% on ``VDD`` in the final report
+of run ``route-5``, and neither figure has been judged by the signoff command.
+Both assume ideal sources at the M9 pins, so the parent's own drop to those
+pins comes on top.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 937.5 ps in mode ``func`` (``scan_en``
+low) and at 5 ns (200 MHz) in mode ``shift`` (``scan_en`` high). The block's
+constraints assume 28 ps of setup and 8 ps of hold uncertainty in both modes,
+5% early and late derates on cells and nets, and 10% on the SRAMs.
+
+The tree inside the block is built without insertion delay balancing below
+the clock gates. Its insertion delay from the ``clk`` pin to the rising clock
+pins is given below, without derates (``make views`` on route-2, each corner's
+session log). The model holds the least and greatest as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, so a
+parent tree can balance against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - least (ps)
+     - mean at the registers (ps)
+     - greatest (ps)
+   * - SS (0.63 V, 100 C)
+     - 275.7
+     - 389.5
+     - 610.9
+   * - TT (0.70 V, 25 C)
+     - 220.7
+     - 309.2
+     - 538.8
+   * - FF (0.77 V, 0 C)
+     - 188.0
+     - 262.2
+     - 496.9
+
+The greatest insertion delay is at the read clock of a register file, whose
+clock buffers hang from a tree net across the die in route-2 (0.72 ns of routed
+slew at SS). The mean is what the port budgets count from.
+
+Ports and budgets
+-----------------
+
+Each port's budget is the external delay that the block allows, counted from
+the mean clock arrival at its registers (the ``-reference_pin`` of the SDC).
+The model gives setup and hold constraints and clock-to-output delays against
+the edge at the ``clk`` pin, so the parent adds its own clock arrival at the
+pin. The margin below says how much of the budget the block leaves unused at
+the block's worst bit, from the model's figures and the mean arrival above,
+without derates:
+
+* input setup at SS: 937.5 - 28 - (389.5 + budget) - setup,
+* input hold at FF: 262.2 - hold - 8, for an external delay of 0,
+* output setup at SS: 389.5 + 937.5 - budget - 28 - delay, at 4 fF,
+* output hold at FF: delay - 262.2 - 8, at 4 fF.
+
+For example ``rb_valid`` has a setup of 105.6 ps at SS. Its driver launches
+at the mean arrival plus its budget, 389.5 + 375 = 764.5 ps after the edge at
+the ``clk`` pin, and the model needs it by 937.5 - 105.6 - 28 = 803.9 ps, so
+39.4 ps of the budget is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (ps)
+     - setup SS / hold FF (ps)
+     - clock to output SS / FF (ps)
+     - margin setup / hold (ps)
+   * - ``rb_data``, ``rb_emask``, ``rb_field``, ``rb_tag``
+     - 375
+     - -210.4 / 286.7
+     -
+     - 355.4 / -32.5
+   * - ``rb_valid``
+     - 375
+     - 105.6 / 167.3
+     -
+     - 39.4 / 86.9
+   * - ``rb_ready``
+     - 375
+     -
+     - 485.6 / 313.4
+     - 438.4 / 43.2
+   * - ``desc_data``
+     - 420
+     - -70.6 / 197.8
+     -
+     - 170.6 / 56.4
+   * - ``desc_valid``
+     - 420
+     - 101.5 / 127.1
+     -
+     - -1.5 / 127.1
+   * - ``desc_ready``
+     - 420
+     -
+     - 544.1 / 336.4
+     - 334.9 / 66.2
+   * - ``ln_data``, ``ln_be``, ``ln_addr``, ``ln_elem``, ``ln_tag``, ``ln_valid``
+     - 470
+     -
+     - 752.4 / 320.9
+     - 76.6 / 50.7
+   * - ``ln_credit``
+     - 470
+     - -123.2 / 139.3
+     -
+     - 173.2 / 114.9
+   * - ``flt_valid``, ``flt_tag``, ``flt_line``
+     - 420
+     - -162.3 / 191.9
+     -
+     - 262.3 / 62.3
+   * - ``cmp_valid``, ``cmp_tag``, ``cmp_fault``, ``cmp_elem``
+     - 420
+     -
+     - 550.5 / 295.1
+     - 328.5 / 24.9
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - 515
+     - 71.4 / 182.8
+     -
+     - -66.4 / 71.4
+   * - ``reg_ack``, ``reg_rdata``
+     - 515
+     -
+     - 579.4 / 289.0
+     - 204.6 / 18.8
+   * - ``rst_n``
+     - 469
+     - 119.0 / 189.1
+     -
+     - -68.0 / 65.1
+   * - ``scan_in``
+     - 469 (2,500 in shift)
+     - -233.1 / 282.0
+     -
+     - 284.1 / -27.8
+   * - ``scan_en``
+     - 2,500 in shift
+     - 2,198.4 / 283.2
+     -
+     - -115.9 / -29.0 in shift
+   * - ``scan_out``
+     - 469 (2,500 in shift)
+     -
+     - 637.6 / 319.9
+     - 192.4 / 49.7
+
+Each row gives the worst bit of its group, and ``python3
+scripts/views/check_model.py build/views signoff/ssi.toml`` prints every bus
+at every corner. Five things stand out:
+
+* ``rst_n`` reaches ``rb_ready`` and ``desc_ready`` through a gate in the
+  route-2 netlist. The model holds these as combinational arcs of 103.5 and
+  74.3 ps at SS, which leave -38.0 and -53.8 ps against the budgets. The reset
+  rule below removes that path.
+* ``rst_n``, ``reg_addr`` and ``desc_valid`` miss their setup budgets at SS.
+* The lane inputs and ``scan_in`` need about 30 ps more hold at FF than an
+  external delay of 0 gives, because the lane registers are clocked later than
+  the mean.
+* ``scan_en`` drives every scan flop and needs 2.2 ns at SS, which is 116 ps
+  more than its shift budget allows. Both modes hold ``scan_en`` constant, so
+  no sign-off check times it.
+* The 80 unread inputs (``desc_data[127:78]``, ``reg_addr[1:0]`` and
+  ``reg_wdata[31:4]``) have no arcs.
+
+Notes on the models
+~~~~~~~~~~~~~~~~~~~
+
+The models are written from the database's own SDC with three changes. The
+input drivers are dropped, because a driving cell on ``clk`` would be counted
+into every arc (about 25 ps). The derates are dropped, because
+``write_timing_model`` sets them aside anyway. The case analysis on
+``scan_en`` is dropped, so that one model a corner serves both modes. No arc
+depends on the clock period, so the 5 ns of ``shift`` changes nothing in the
+model. To show that the rest is unchanged, a TT model was also written with
+the case kept (``SSI_VIEWS_FUNC_ONLY=1`` in ``scripts/views/model.tcl``) and
+compared arc by arc with the committed one. Its 2,144 arcs had the same
+values, and it lacked only the setup and hold arcs of ``scan_en``.
+
+The models carry no derate, so the parent applies its own on-chip variation
+to the block as to its own cells, and 10% on whatever it reads from the SRAMs.
+The clock-to-output arcs hold only the late delay, also in the FF model, so a
+hold check at the parent on a path from a block output is optimistic by the
+spread between early and late at that output.
+
+The supply pins are written as ``pg_pin`` groups with a ``voltage_map``.
+``scripts/views/check_model.py`` fails when a model lacks a port of the pin
+table, has a port that is not one, has a supply that the abstract does not, or
+when a read input has neither a setup and hold pair to ``clk`` nor a path to an
+output, an output has no arc, or a value is not finite.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and the parent resets the block and
+its store queue together. The binding rule is in the Caracas-SSI architecture,
+section Clock, modes and reset. The block registers ``rst_n`` once and resets
+its control registers from that copy, so it enters reset at the edge after
+``rst_n`` is first sampled low and leaves it one edge after ``rst_n`` is
+sampled high. Datapath registers and the SRAMs are not reset.
+
+For the route-2 netlist the minimum reset is two rising edges of ``clk`` with
+``rst_n`` low: one loads the reset register, and one clears every control
+register and pipeline valid from it. ``ln_valid`` and ``cmp_valid`` may still
+pulse in those two cycles, which the store queue ignores because it is in
+reset too. In route-2 ``rb_ready`` and ``desc_ready`` are gated by ``rst_n``
+on their way to the pins. Under the rule now binding they come from registers
+cleared straight from ``rst_n``, so no combinational path runs from ``rst_n``
+to a pin, and the specification will give the minimum length for that reset
+path. Until then, two cycles is the figure for the route-2 views.
+
+Lines, credits and faults
+-------------------------
+
+The block offers a line on ``ln_valid`` only with a credit. It holds 8 credits
+after reset, and the store queue returns one with each cycle of ``ln_credit``,
+in the order the lines were sent, and takes every offered line. A fault on
+``flt_valid`` names a sent line by tag and ``ln_addr[5:0]``, no later than
+that line's credit. The block then offers no younger line of that store from
+the third cycle on, and the store queue drops the younger lines it holds or
+receives in the meantime and still returns their credits in place. A store
+completes on ``cmp_valid`` once every sent line has its credit back, with
+``cmp_fault`` and ``cmp_elem`` for a faulted store. The cases and their
+cycles are in the Caracas-SSI interface, section Lines, credits and faults,
+and section Completion.
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flop (SDFH, which has only a QN output), and the
+clock gates are opened by ``scan_en`` through their test enable. In mode
+``shift`` the tester holds ``scan_en`` high and clocks ``clk`` at 200 MHz. The
+route-2 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 592
+flops (even ``k``) and 593 flops (odd ``k``), 14,220 flops in all. Each flop
+inverts, so the even chains return what was shifted in and the odd chains its
+complement. ``build/views/ssi_scan.csv`` gives every chain's flops in shift
+order (instance, cell, and place), traced from the database through the SI
+pins and any buffers or inverters between them. The generator stops if a chain
+branches, breaks, loops or ends at another chain's ``scan_out``, or if a scan
+flop is on no chain. The route-2 final netlist passed the scan shift
+simulation of every chain (``make scan-sim``). Note that ``scan_en``
+needs its 2.2 ns at SS before the first capture edge, as given above.
+
+SRAM view
+---------
+
+The 16 register files (``fakeregfile_64x64``) have a typical Liberty view only,
+which all three models use. The figures that rest on it are the greatest
+insertion delay (at a register file read clock, with its 25 fF pin from the
+typical view), the block's internal paths through the SRAMs, which the block's
+sign-off derates by 10% and which the models do not show, and the drop
+figures, which take each SRAM at 1.2 mW. By the plan's pipeline every port
+path starts or ends at a flip-flop, so no port arc runs through an SRAM.
+
+What is not signed off
+----------------------
+
+The signoff command's whole run on route-2 ended ``SIGNOFF FAIL``, and the
+open items stand in ``signoff/pending``. For the parent they mean:
+
+* routing: the detailed route stopped after its first pass with 206,998
+  violations, so DRC and LVS fail (3,445 shorts) and the GDS is not
+  manufacturable,
+* timing: setup misses by up to 361.7 ps at SS inside the block, hold by up
+  to 292.4 ps at FF at the register file inputs, and no repair was made after
+  the clock tree, so the models describe a block that does not meet its own
+  clock,
+* clocks and slew: port registers up to 101.3 ps from the mean arrival, and
+  0.72 ns of slew at the register file clock buffers,
+* static drop of 7.61% and 8.08% on the route-2 grid,
+* the port margins above that are negative: ``rst_n`` to the ready outputs,
+  the setup of ``rst_n``, ``reg_addr`` and ``desc_valid``, the hold of the
+  lane inputs and ``scan_in``, and ``scan_en`` in shift.
+
+Besides these, the views themselves have open points. The abstract and the
+models were not read into a parent flow. The LEF's obstructions also name the
+threshold implant layers, as ``write_abstract_lef`` writes them. The SPEF
+extraction fallback of ``make views`` has not run, since every database so
+far came with its SPEF.
+
+Checks of the view generators
+-----------------------------
+
+``make views-faults`` builds bad copies of the database and of a model, and
+passes only when each generator stops on its copy with the expected message.
+On the route-2 database it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - generator
+     - message
+   * - ``rb_data[0]`` moved 1 um north of the edge
+     - ``abstract.tcl``
+     - ``port rb_data[0] at (2.256, 1.000) is off the south edge``
+   * - ``rb_data[0]`` and ``rb_data[1]`` swapped
+     - ``abstract.tcl``
+     - ``pin 0 from the west is rb_data[1], the pin script puts rb_data[0]
+       there``
+   * - the eleventh flop of chain 5 moved to ``scan_in[6]``
+     - ``abstract.tcl``
+     - ``chain 5 reaches 0 SI pins and 0 scan outputs after 10 flops``
+   * - the setup arc of ``rb_valid`` taken out of the TT model
+     - ``check_model.py``
+     - ``input rb_valid has neither a setup and hold pair to clk nor a path to
+       an output``
+
+No abstract was written in the three database cases.
