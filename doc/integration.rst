@@ -20,8 +20,8 @@ Views
 database named by ``VIEWS_ODB``, with the ``.sdc``, ``.spef`` and ``.gds``
 beside it) into ``build/views``. It takes about 18 minutes on two threads: one
 OpenROAD session for the abstract and the tables, then one for each corner's
-timing model, since with several corners loaded in one session the fast model
-was seen to take the slow corner's clock-to-output.
+timing model, because with several corners loaded ``write_timing_model``
+gives the fast model the slow corner's clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,8 @@ was seen to take the slow corner's clock-to-output.
      - build
    * - abstract
      - ``ssi.lef``
-     - ``write_abstract_lef`` on the database, with the M8 and M9 rework
-       described under Supplies
+     - ``write_abstract_lef`` on the database, with M8 and M9 reworked as
+       described under Supplies and keep-outs
      - ``views/``
    * - timing models
      - ``ssi_ss.lib``, ``ssi_tt.lib``, ``ssi_ff.lib``
@@ -160,8 +160,7 @@ at its 16 M9 pins a rail, worst at the register file of bank 15. The denser
 grid of the current flow gave 1.1% on ``VDD`` in our own analysis of the
 route-2 database (``make grid-drop``) and 1.44% on ``VDD`` in the final report
 of run ``route-5``, and neither figure has been judged by the signoff command.
-Both assume ideal sources at the M9 pins, so the parent's own drop to those
-pins comes on top.
+The parent's own drop to the block's M9 pins comes on top of these figures.
 
 Clock
 -----
@@ -218,10 +217,10 @@ without derates:
 * output setup at SS: 389.5 + 937.5 - budget - 28 - delay, at 4 fF,
 * output hold at FF: delay - 262.2 - 8, at 4 fF.
 
-For example ``rb_valid`` has a setup of 105.6 ps at SS. Its driver launches
-at the mean arrival plus its budget, 389.5 + 375 = 764.5 ps after the edge at
-the ``clk`` pin, and the model needs it by 937.5 - 105.6 - 28 = 803.9 ps, so
-39.4 ps of the budget is left.
+For example ``rb_valid`` has a setup of 105.6 ps at SS. Its budget lets it
+arrive 375 ps after the mean arrival, which is 389.5 + 375 = 764.5 ps after
+the edge at the ``clk`` pin, and the model needs it by
+937.5 - 105.6 - 28 = 803.9 ps, so 39.4 ps of the budget is left.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +334,7 @@ Notes on the models
 
 The models are written from the database's own SDC with three changes. The
 input drivers are dropped, because a driving cell on ``clk`` would be counted
-into every arc (about 25 ps). The derates are dropped, because
+into every arc. The derates are dropped, because
 ``write_timing_model`` sets them aside anyway. The case analysis on
 ``scan_en`` is dropped, so that one model a corner serves both modes. No arc
 depends on the clock period, so the 5 ns of ``shift`` changes nothing in the
@@ -439,14 +438,17 @@ open items stand in ``signoff/pending``. For the parent they mean:
   the setup of ``rst_n``, ``reg_addr`` and ``desc_valid``, the hold of the
   lane inputs and ``scan_in``, and ``scan_en`` in shift.
 
-Besides these, the views themselves have open points. The abstract and the
-models were not read into a parent flow. The LEF's obstructions also name the
-threshold implant layers, as ``write_abstract_lef`` writes them. The SPEF
-extraction fallback of ``make views`` has not run, since every database so
-far came with its SPEF.
+The views themselves have two open points. The abstract and the models have
+not been read into a parent flow yet. They were only read back on their own,
+the abstract and the three models by OpenROAD and the models by Yosys. The abstract's obstructions also name the threshold implant
+layers, as ``write_abstract_lef`` writes them.
 
 Checks of the view generators
 -----------------------------
+
+The extraction that ``make views`` runs when a database has no SPEF was tried
+once on the route-2 database (7 minutes), and its SPEF differed from the
+flow's only in the date line.
 
 ``make views-faults`` builds bad copies of the database and of a model, and
 passes only when each generator stops on its copy with the expected message.
