@@ -1,4 +1,4 @@
-# LEF abstract, pin order table, scan chain table and netlist of a routed ssi
+# LEF abstract, pin order and scan chain tables, netlist and parasitics of a routed ssi
 
 set odb_file $::env(SSI_VIEWS_ODB)
 set out $::env(SSI_VIEWS_OUT)
@@ -10,7 +10,6 @@ foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 }
 read_db $odb_file
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 
@@ -128,7 +127,6 @@ foreach name {VDD VSS} {
 proc chain_loads {net} {
   set flops {}
   set ports {}
-  set inversions {}
   set nets [list [list $net 0]]
   while {[llength $nets]} {
     set nets [lassign $nets entry]

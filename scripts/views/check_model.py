@@ -148,6 +148,8 @@ def main(folder, config):
                 related = timing.attrs.get("related_pin", [None])[0]
                 if related is not None and related not in ports:
                     failures.append(f"{corner}: {name} has an arc from {related}, which is no port")
+                if kind in ("setup_rising", "hold_rising", "rising_edge") and related != CLOCK:
+                    failures.append(f"{corner}: {name} has a {kind} arc from {related}, not {CLOCK}")
                 tables = {group.kind: group for group in timing.groups}
                 for table in tables.values():
                     if not all(math.isfinite(value) for row in numbers(table) for value in row):

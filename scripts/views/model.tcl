@@ -6,8 +6,8 @@ set odb_file $::env(SSI_VIEWS_ODB)
 set sdc_file $::env(SSI_VIEWS_SDC)
 set spef_file $out/ssi.spef
 
-# One corner a session, since with several loaded the fast model was seen to
-# take the slow corner's clock-to-output.
+# One corner a session. With several corners loaded, write_timing_model gives
+# the fast model the slow corner's clock-to-output.
 set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
 foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
