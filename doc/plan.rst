@@ -23,14 +23,14 @@ Units
      - descriptor queue (4), beat buffer (2), beat walk, row allocation, lane
        decode and the bank write schedule
    * - scatter crossbar
-     - ``ssi_crossbar``
-     - one 64-to-1 byte selection for each of the NUM_BANKS x 8 byte slots,
-       and the byte write mask
+     - ``ssi_crossbar``, one in each bank column
+     - the column's hit decode, one 64-to-1 byte selection for each of its 8
+       byte slots, and the byte write mask
    * - transpose buffer
      - ``ssi_transpose_buffer``, ``ssi_bank``, ``ssi_sram_2p64x64``
-     - NUM_BANKS banks, each a 64 x 64 two-port SRAM with bit write mask
-       (``fakeregfile_64x64``) behind a wrapper, with its write register and
-       read address register
+     - NUM_BANKS bank columns, each with its crossbar slice, its write register,
+       its read address register and a 64 x 64 two-port SRAM with bit write
+       mask (``fakeregfile_64x64``) behind a wrapper
    * - line drain
      - ``ssi_line_drain``
      - store table, line pick, read of the eight line words, byte enables and
@@ -88,6 +88,59 @@ finished. At the store's last beat every line is finished. The sequencer sends
 the finished count with that pass, and the drain sees it in the cycle of the
 SRAM write.
 
+Crossbar
+--------
+
+Every bank column picks its own bytes from the lanes. The pass register sits
+in the lane band and holds, for each lane, its byte (``lane_data``), a go bit
+that says the lane is granted in this pass (``lane_go``) and its bank as a
+binary index (``lane_bank``, 4 bits for 14 to 16 banks and 5 for 17 to 20).
+A lane's byte slot is its address mod 8, which repeats every eight lanes of a
+beat, so the register keeps one one-hot slot for each of the eight lane phases
+(``phase_slot``, used by lanes ``k`` with ``k mod 8`` equal to the phase). The
+13 bits of each lane run east and west on trunks through the crossbar band.
+
+Each bank column is one ``ssi_bank`` instance
+(``u_transpose_buffer.g_bank[b].u_bank``). Its ``ssi_crossbar`` compares every
+lane's index with its own bank and ANDs the hit with the slot of the lane's
+phase, then ORs the 64 lanes of each byte slot in a balanced tree of fours.
+The result goes to the column's write register (``write_data_q``,
+``write_bytes_q``, with ``write_q`` and ``write_row_q`` from ``bank_en`` and
+``bank_row``). The select logic and the write register of a column belong to
+it alone, so the flow can place them in a region under the pair's channel
+mouth, and only the trunks cross the die.
+
+We sized two ways of telling the columns where each byte goes against the
+one-hot form of run ``route-2``. Cells are from a synthesis of the crossbar
+and the sequencer alone (Yosys and ABC on the RVT cells at SS, no buffering).
+Wires are those that cross the vertical centre cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - wires
+     - cells
+   * - one-hot bank hit and byte slot of every lane (``route-2``)
+     - 1,536
+     - crossbar 51,262, sequencer 32,351 with 6,112 flops
+   * - bank index and go bit of every lane, slot of every lane phase (chosen)
+     - 896
+     - crossbar 51,977, sequencer 31,037 with 5,408 flops
+   * - selects derived in each column from the beat's parameters
+     - about 630
+     - about 50,000 more, estimated and not synthesized
+
+The encoded form saves 640 tracks at the centre cut and about 600 cells, of
+which 704 are flops, at the cost of a 4-bit compare for every lane in each
+column (about 1,000 cells in all). The third form would send only the bytes,
+their valid bits and about 50 bits of beat parameters. But every column would
+then have to find the lane behind each of its byte slots, which needs the
+slot's offset divided by the field count (by 3, 5 and 7 too), and keep its own
+waiting rows from the valid bits of all 64 lanes. That is a divider with its
+field-count select for each of the 128 slots and a copy of the lane decode in
+every column, more logic than the select trees themselves.
+
 Pipeline
 --------
 
@@ -114,7 +167,8 @@ A beat accepted in cycle ``t`` that takes one pass moves through these stages.
      - pass register
    * - t+3
      - crossbar
-     - byte selection for each bank slot, wire from the lanes to the bank
+     - wire from the lanes to every bank column, hit decode and byte
+       selection in the column
      - bank write register
    * - t+4
      - transpose buffer, line drain
@@ -272,19 +326,19 @@ router's adjustment leave roughly 2,900 of these.
      - tracks
    * - lane bytes to the far bank columns
      - 512
-   * - pass register: per lane the far banks' hits and the one-hot byte
-       slot
-     - 1,024
+   * - pass register: per lane the go bit and bank index, and the slots of
+       the eight lane phases
+     - 384
    * - eight line-word buses from the banks to their lanes
      - 512
    * - bank rows, enables, read rows and drain control
      - about 250
    * - total
-     - about 2,300, 79% of the tracks left
+     - about 1,660, 57% of the tracks left
 
-The one-hot pass register costs about 450 tracks more than encoded bank and
-slot codes would, and buys four levels of crossbar logic in place of eight. The
-read return may also run on M6 over the SRAMs, whose M5 to M7 are free.
+Run ``route-2`` had one-hot bank hits and slots in the pass register, 640
+tracks more than these codes. The read return may also run on M6 over the
+SRAMs, whose M5 to M7 are free.
 The global-route congestion map of each placement run checks this budget.
 The centre cut is not where the block is short, though. In runs ``place-3``
 and ``route-1`` the overflow sits over and under the innermost bank pair of
@@ -512,17 +566,13 @@ lines finished so far counted from ``L0``, never more than ``st_lines``),
 Rows, line drain to sequencer: ``row_free_valid`` and ``row_free_count`` (5),
 in store order.
 
-Bank writes, crossbar to transpose buffer (the crossbar's output is not
-registered, the bank write register is in ``ssi_bank``): per bank ``wr_en``,
-``wr_row`` (6), ``wr_data`` (64), ``wr_bytes`` (8).
-
-Pass register, sequencer to crossbar: per lane ``lane_data`` (8), ``lane_hit``
-(NB) and ``lane_slot`` (8), and per bank ``bank_en`` and ``bank_row`` (6).
-``lane_hit`` is the lane's bank as a one-hot, and is zero when the lane is not
-granted in the pass. ``lane_slot`` is the byte slot as a one-hot, and each
-crossbar select is the AND of two register bits. Both are loaded only while D2
-holds a beat and otherwise keep their value, which is harmless because every
-``bank_en`` is then low.
+Pass register, sequencer to every bank column: per lane ``lane_data`` (8),
+``lane_go`` and ``lane_bank`` (``$clog2(NB)``), per lane phase ``phase_slot``
+(8, one-hot), and per bank ``bank_en`` and ``bank_row`` (6). ``lane_go`` is high
+when the lane is granted in the pass. The lane and phase fields are loaded only
+while D2 holds a beat and otherwise keep their value, which is harmless because
+every ``bank_en`` is then low. Inside a column, ``ssi_crossbar`` gives the write
+data (64) and byte enables (8) to the bank write register, unregistered.
 
 Bank reads, line drain to transpose buffer: per bank ``rd_en`` and ``rd_row``
 (6), registered in ``ssi_bank`` at the end of the pick cycle. ``rd_data`` (64 per
