@@ -32,10 +32,14 @@ package ssi_pkg;
     logic [47:0] base;
   } desc_t;
 
-  // Bank map
+  // Bank map. The fields are as wide as the table's largest entries (d = 1,
+  // c0 = 15), because a register bit that no entry sets would be constant.
+  localparam int SKEW_BITS = 1;
+  localparam int COL_BITS = 4;
+
   typedef struct packed {
-    logic [BW-1:0] skew;
-    logic [BW-1:0] col0;
+    logic [SKEW_BITS-1:0] skew;
+    logic [COL_BITS-1:0] col0;
   } map_t;
 
   function automatic map_t map_params(input logic [1:0] esize, input logic [2:0] nf_m1, input logic [2:0] base_low);
@@ -44,21 +48,21 @@ package ssi_pkg;
     // NUM_BANKS - 8 keeps a line in eight banks, so other bank counts still work.
     casez ({esize, nf_m1, base_low})
       // E=2, nf 7 and 8
-      8'b01_110_000: map = {BW'(1), BW'(4)};
-      8'b01_110_010: map = {BW'(1), BW'(3)};
-      8'b01_110_1?0: map = {BW'(1), BW'(3)};
-      8'b01_111_0?0: map = {BW'(1), BW'(0)};
-      8'b01_111_100: map = {BW'(1), BW'(0)};
-      8'b01_111_110: map = {BW'(1), BW'(15)};
+      8'b01_110_000: map = {SKEW_BITS'(1), COL_BITS'(4)};
+      8'b01_110_010: map = {SKEW_BITS'(1), COL_BITS'(3)};
+      8'b01_110_1?0: map = {SKEW_BITS'(1), COL_BITS'(3)};
+      8'b01_111_0?0: map = {SKEW_BITS'(1), COL_BITS'(0)};
+      8'b01_111_100: map = {SKEW_BITS'(1), COL_BITS'(0)};
+      8'b01_111_110: map = {SKEW_BITS'(1), COL_BITS'(15)};
       // E=4, nf 4, 7 and 8
-      8'b10_011_?00: map = {BW'(1), BW'(0)};
-      8'b10_110_000: map = {BW'(1), BW'(3)};
-      8'b10_110_100: map = {BW'(1), BW'(2)};
-      8'b10_111_?00: map = {BW'(1), BW'(0)};
+      8'b10_011_?00: map = {SKEW_BITS'(1), COL_BITS'(0)};
+      8'b10_110_000: map = {SKEW_BITS'(1), COL_BITS'(3)};
+      8'b10_110_100: map = {SKEW_BITS'(1), COL_BITS'(2)};
+      8'b10_111_?00: map = {SKEW_BITS'(1), COL_BITS'(0)};
       // E=8, nf 4 and 8
-      8'b11_011_000: map = {BW'(1), BW'(0)};
-      8'b11_111_000: map = {BW'(1), BW'(0)};
-      default: map = {BW'(0), BW'(0)};
+      8'b11_011_000: map = {SKEW_BITS'(1), COL_BITS'(0)};
+      8'b11_111_000: map = {SKEW_BITS'(1), COL_BITS'(0)};
+      default: map = {SKEW_BITS'(0), COL_BITS'(0)};
     endcase
     return map;
   endfunction

@@ -103,9 +103,9 @@ module ssi_sequencer
 
   // Per-beat values of the walk
   typedef struct packed {
-    logic [7:0] position;
+    logic [BANK_BITS+2:0] position;
     logic [5:0] row;
-    logic [BW-1:0] skew;
+    logic [BANK_BITS-1:0] skew;
     logic [6:0] low;
     logic [6:0] high;
     logic [5:0] fin_lines;
@@ -113,8 +113,9 @@ module ssi_sequencer
     logic last;
   } beat_t;
 
+  // The drain takes the line address from line0, and the low bits of the base
+  // are the first beat's byte position.
   typedef struct packed {
-    logic [47:0] base;
     logic [2:0] nf_m1;
     logic [1:0] esize;
     logic [8:0] vl;
@@ -125,9 +126,8 @@ module ssi_sequencer
     logic [41:0] line0;
     logic [5:0] lines;
     logic [2:0] word0;
-    logic [BW-1:0] skew;
-    logic [BW-1:0] col0;
-    logic [5:0] row0;
+    logic [SKEW_BITS-1:0] skew;
+    logic [COL_BITS-1:0] col0;
     logic [4:0] rows;
     logic has_beats;
     logic [10:0] word_shift;
@@ -148,6 +148,24 @@ module ssi_sequencer
       default: offset = 9'((lane >> 3) << 3) * 9'(nf) + 9'(lane % 8);
     endcase
     return offset;
+  endfunction
+
+  // Rows that a lane's word can reach from the beat's first row. Lane 0 holds
+  // the beat's first byte, which is in row 0.
+  function automatic int lane_rows(input int lane);
+    int rows;
+    if (lane == 0) begin
+      return 1;
+    end
+    rows = 2;
+    for (int mode = 0; mode < 32; mode++) begin
+      int offset_row;
+      offset_row = int'(lane_offset(lane, 2'(mode / 8), 4'(mode % 8 + 1))) / 8 / NUM_BANKS;
+      if (offset_row + 2 > rows) begin
+        rows = offset_row + 2;
+      end
+    end
+    return rows > ROW_SPAN ? ROW_SPAN : rows;
   endfunction
 
   // Element of the beat held by a lane
@@ -194,10 +212,10 @@ module ssi_sequencer
     // First word and its bank step
     word = 11'({3'b000, 6'(beat) * 6'(nf), 3'b000}) + 11'(field_bytes[5:3]) + word_shift + WORD_BIAS;
     row_offset = 8'(word / NB11);
-    setup.position = 8'((word % NB11) << 3) | 8'(field_bytes[2:0]);
+    setup.position = {BANK_BITS'(word % NB11), field_bytes[2:0]};
     setup.row = 6'(row_offset - 8'd8);
     row_skew = (row_offset + NB8 - 8'd8) % NB8;
-    setup.skew = BW'((16'(skew) * 16'(row_skew)) % 16'(NUM_BANKS));
+    setup.skew = BANK_BITS'((16'(skew) * 16'(row_skew)) % 16'(NUM_BANKS));
 
     // Active element range within the beat
     element = 9'(beat) << (3'd6 - 3'(esize));
@@ -348,7 +366,6 @@ module ssi_sequencer
     word_span = 12'(first_byte[2:0]) + span_m1;
     vl_bytes = 10'(a_desc.vl) << a_desc.esize;
 
-    prepared.base = a_desc.base;
     prepared.nf_m1 = a_desc.nf_m1;
     prepared.esize = a_desc.esize;
     prepared.vl = a_desc.vl;
@@ -361,7 +378,6 @@ module ssi_sequencer
     prepared.word0 = first_byte[5:3];
     prepared.skew = a_map.skew;
     prepared.col0 = a_map.col0;
-    prepared.row0 = 6'd0;
     prepared.rows = lines_ok ? 5'((12'(a_map.col0) + (word_span >> 3)) / 12'(NUM_BANKS)) + 5'd1 : 5'd0;
     prepared.has_beats = !a_empty && a_desc.vstart < a_desc.vl;
     prepared.word_shift = 11'(a_map.col0) - 11'((15'(a_desc.base[2:0]) + a_first_offset) >> 3);
@@ -369,7 +385,7 @@ module ssi_sequencer
     prepared.beat_first = 2'(a_desc.vstart >> (3'd6 - 3'(a_desc.esize)));
     prepared.beat_last = 2'((vl_bytes + 10'd63) >> 6) - 2'd1;
     prepared.first = beat_setup(prepared.beat_first, 3'd0, a_desc.esize, a_desc.nf_m1, a_desc.base[2:0],
-                                prepared.word_shift, a_map.skew, a_desc.vstart, a_desc.vl, prepared.lines,
+                                prepared.word_shift, BW'(a_map.skew), a_desc.vstart, a_desc.vl, prepared.lines,
                                 prepared.line_skip, prepared.beat_last);
   end
 
@@ -396,6 +412,7 @@ module ssi_sequencer
   // registers rather than a memory, because synthesis drops the constant
   // fields of a memory and renumbers the bits that remain.
   store_t [1:0] st_entry;
+  logic [1:0][5:0] st_entry_row0;
   logic [1:0][SI-1:0] st_entry_index;
   logic [1:0] st_count;
   logic [1:0] st_started;
@@ -441,13 +458,13 @@ module ssi_sequencer
 
   always_comb begin
     placed = b_store;
-    placed.row0 = row_next;
     placed.first.row = row_next + b_store.first.row;
   end
 
   always_ff @(posedge clk) begin
     if (b_move) begin
       st_entry[st_head ^ st_count[0]] <= placed;
+      st_entry_row0[st_head ^ st_count[0]] <= row_next;
     end
     if (st_handshake) begin
       st_entry_index[st_offer] <= st_index;
@@ -457,7 +474,7 @@ module ssi_sequencer
   assign offered = st_entry[st_offer];
   assign started = st_entry[st_head];
 
-  assign st_base = offered.base;
+  assign st_base = 48'(offered.first.position[2:0]);
   assign st_nf_m1 = offered.nf_m1;
   assign st_esize = offered.esize;
   assign st_vl = offered.vl;
@@ -468,9 +485,9 @@ module ssi_sequencer
   assign st_line0 = offered.line0;
   assign st_lines = offered.lines;
   assign st_word0 = offered.word0;
-  assign st_skew = offered.skew;
-  assign st_col0 = offered.col0;
-  assign st_row0 = offered.row0;
+  assign st_skew = BW'(offered.skew);
+  assign st_col0 = BW'(offered.col0);
+  assign st_row0 = st_entry_row0[st_offer];
   assign st_rows = offered.rows;
 
   // Beat buffer
@@ -547,7 +564,7 @@ module ssi_sequencer
   logic walk_error;
   logic [8:0] walk_vstart;
   logic [8:0] walk_vl;
-  logic [BW-1:0] walk_skew;
+  logic [SKEW_BITS-1:0] walk_skew;
   logic [10:0] walk_word_shift;
   logic [2:0] walk_base_low;
   logic [5:0] walk_line_skip;
@@ -579,7 +596,7 @@ module ssi_sequencer
   always_comb begin
     next_b = walk_f == walk_nf_m1 ? walk_b + 2'd1 : walk_b;
     next_f = walk_f == walk_nf_m1 ? 3'd0 : walk_f + 3'd1;
-    next_beat = beat_setup(next_b, next_f, walk_esize, walk_nf_m1, walk_base_low, walk_word_shift, walk_skew,
+    next_beat = beat_setup(next_b, next_f, walk_esize, walk_nf_m1, walk_base_low, walk_word_shift, BW'(walk_skew),
                            walk_vstart, walk_vl, walk_lines, walk_line_skip, walk_beat_last);
     next_beat.row = walk_row0 + next_beat.row;
   end
@@ -618,11 +635,11 @@ module ssi_sequencer
       walk_vl <= started.vl;
       walk_skew <= started.skew;
       walk_word_shift <= started.word_shift;
-      walk_base_low <= started.base[2:0];
+      walk_base_low <= started.first.position[2:0];
       walk_line_skip <= started.line_skip;
       walk_lines <= started.lines;
       walk_beat_last <= started.beat_last;
-      walk_row0 <= started.row0;
+      walk_row0 <= st_entry_row0[st_head];
       walk_b <= started.beat_first;
       walk_f <= 3'd0;
       walk_beat <= started.first;
@@ -644,19 +661,23 @@ module ssi_sequencer
   logic [ROW_SPAN-1:0][NUM_BANKS-1:0] step_onehot;
   logic [LANES-1:0] decode_active;
   logic [LANES-1:0][NUM_BANKS-1:0] decode_bank;
-  logic [7:0][2:0] decode_slot;
-  logic [LANES-1:0][ROW_SPAN-1:0] decode_delta;
+  logic [7:0] decode_slot_high;
+  logic [3:0] decode_slot_middle;
+  logic [1:0] decode_slot_low;
 
   logic [LANES-1:0] lane_wait;
   logic [LANES-1:0] lane_done;
   logic [LANES-1:0] d1_active;
   logic [LANES-1:0][7:0] d1_data;
-  logic [7:0][2:0] d1_slot;
+  logic [7:0] d1_slot_high;
+  logic [3:0] d1_slot_middle;
+  logic [1:0] d1_slot_low;
 
   // Bank and row step of each lane, one-hot
   logic [LANES-1:0][NUM_BANKS-1:0] d1_bank;
   logic [LANES-1:0][ROW_SPAN-1:0] d1_delta;
   logic [5:0] d1_row;
+  logic [1:0] d1_beat;
   logic [SI-1:0] d1_index;
   logic d1_fin_send;
   logic [5:0] d1_fin_lines;
@@ -684,7 +705,12 @@ module ssi_sequencer
   // in row 0, so a lane's word lies in the row of its offset or the next one.
   // We pick both bank steps one-hot, let the column carry choose, and rotate
   // the choice by the column, so no add or decode follows the column sum.
+  // The row step register of a lane is only as wide as the rows it can reach.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_decode
+    localparam int LANE_ROWS = lane_rows(lane);
+
+    logic [LANE_ROWS-1:0] decode_delta;
+
     always_comb begin
       logic [5:0] element;
       logic [2:0] offset_byte;
@@ -694,8 +720,8 @@ module ssi_sequencer
       logic [5:0] column_sum;
       logic wrap;
       logic [BW-1:0] column;
-      logic [ROW_SPAN-1:0] row_low;
-      logic [ROW_SPAN-1:0] row_high;
+      logic [LANE_ROWS-1:0] row_low;
+      logic [LANE_ROWS-1:0] row_high;
       logic [NUM_BANKS-1:0] step_low;
       logic [NUM_BANKS-1:0] step_high;
       logic [NUM_BANKS-1:0] rotated;
@@ -717,26 +743,33 @@ module ssi_sequencer
         offset_column = offset_column | ({BW{walk_mode[mode]}} & BW'(offset[8:3] % 6'(NUM_BANKS)));
       end
 
-      // Byte and column sums. The byte slot repeats every eight lanes, so only
-      // the first eight lanes give it.
+      // Byte and column sums. The byte slot repeats every eight lanes, its
+      // low two bits every four and its low bit every two, so each bit is
+      // taken from the first lanes only.
       byte_sum = {1'b0, walk_beat.position[2:0]} + {1'b0, offset_byte};
       if (lane < 8) begin
-        decode_slot[lane % 8] = byte_sum[2:0];
+        decode_slot_high[lane % 8] = byte_sum[2];
       end
-      column_sum = 6'(walk_beat.position[7:3]) + 6'(offset_column) + 6'(byte_sum[3]);
+      if (lane < 4) begin
+        decode_slot_middle[lane % 4] = byte_sum[1];
+      end
+      if (lane < 2) begin
+        decode_slot_low[lane % 2] = byte_sum[0];
+      end
+      column_sum = 6'(walk_beat.position[BANK_BITS+2:3]) + 6'(offset_column) + 6'(byte_sum[3]);
       wrap = column_sum >= 6'(NUM_BANKS);
       column = BW'(wrap ? column_sum - 6'(NUM_BANKS) : column_sum);
 
       // Row and bank step candidates
       step_low = '0;
       step_high = '0;
-      for (int row = 0; row < ROW_SPAN; row++) begin
+      for (int row = 0; row < LANE_ROWS; row++) begin
         row_low[row] = offset_row == 3'(row);
         row_high[row] = offset_row + 3'd1 == 3'(row);
         step_low = step_low | ({NUM_BANKS{row_low[row]}} & step_onehot[row]);
         step_high = step_high | ({NUM_BANKS{row_high[row]}} & step_onehot[row]);
       end
-      decode_delta[lane] = wrap ? row_high : row_low;
+      decode_delta = wrap ? row_high : row_low;
 
       // Rotate the step by the column
       rotated = wrap ? step_high : step_low;
@@ -751,6 +784,20 @@ module ssi_sequencer
       in_range = 7'(element) >= walk_beat.low && 7'(element) < walk_beat.high;
       selected = !walk_vm || element_mask[element];
       decode_active[lane] = !walk_error && !walk_phantom && in_range && selected;
+    end
+
+    if (LANE_ROWS > 1) begin : g_delta
+      logic [LANE_ROWS-1:0] delta_q;
+
+      always_ff @(posedge d1_clk) begin
+        delta_q <= decode_delta;
+      end
+
+      assign d1_delta[lane] = ROW_SPAN'(delta_q);
+    end else begin : g_row0
+      logic unused_ok;
+      assign unused_ok = &{1'b0, decode_delta};
+      assign d1_delta[lane] = ROW_SPAN'(1);
     end
   end
 
@@ -786,16 +833,19 @@ module ssi_sequencer
     d1_active <= decode_active;
     d1_data <= head_data;
     d1_bank <= decode_bank;
-    d1_slot <= decode_slot;
-    d1_delta <= decode_delta;
+    d1_slot_high <= decode_slot_high;
+    d1_slot_middle <= decode_slot_middle;
+    d1_slot_low <= decode_slot_low;
     d1_row <= walk_beat.row;
     d1_index <= walk_index;
     d1_fin_send <= walk_phantom || walk_beat.fin_send;
     d1_fin_lines <= walk_phantom ? 6'd0 : walk_beat.fin_lines;
     d1_last <= walk_phantom || walk_beat.last;
-    mask_index <= walk_index;
-    mask_beat <= 6'(walk_b);
+    d1_beat <= walk_b;
   end
+
+  assign mask_index = d1_index;
+  assign mask_beat = 6'(d1_beat);
 
   // The mask register also keeps the field 0 mask for the later fields.
   assign mask_load = beat_pop && walk_f == 3'd0;
@@ -935,7 +985,7 @@ module ssi_sequencer
     lane_bank <= bank_code;
     for (int phase = 0; phase < 8; phase++) begin
       for (int slot = 0; slot < 8; slot++) begin
-        phase_slot[phase][slot] <= d1_slot[phase] == 3'(slot);
+        phase_slot[phase][slot] <= {d1_slot_high[phase], d1_slot_middle[phase % 4], d1_slot_low[phase % 2]} == 3'(slot);
       end
     end
   end
