@@ -168,6 +168,17 @@ module ssi_sequencer
     return rows > ROW_SPAN ? ROW_SPAN : rows;
   endfunction
 
+  // Words that hold an element of a full beat, counted from the beat's first
+  // word, when the elements are more than eight bytes apart
+  function automatic logic [63:0] sparse_words(input int esize, input int nf, input int first_byte);
+    logic [63:0] words;
+    words = '0;
+    for (int element = 0; element < (64 >> esize); element++) begin
+      words[(first_byte + element * (nf << esize)) / 8] = 1'b1;
+    end
+    return words;
+  endfunction
+
   // Element of the beat held by a lane
   function automatic logic [5:0] lane_element(input int lane, input logic [1:0] esize);
     logic [5:0] element;
@@ -576,8 +587,9 @@ module ssi_sequencer
   beat_t walk_beat;
 
   logic d1_valid;
-  logic last_pass;
   logic d1_free;
+  logic [ROW_SPAN-2:0] d1_more;
+  logic last_pass;
   logic d1_load;
   logic walk_done;
   logic walk_restart;
@@ -586,8 +598,10 @@ module ssi_sequencer
   logic [2:0] next_f;
   beat_t next_beat;
 
-  assign d1_free = !d1_valid || last_pass;
+  // d1_free is a register, so the load term and the gate enables behind it
+  // are a few gates from flops.
   assign d1_load = d1_free && walk_valid && (walk_phantom || buffer_count != 2'd0);
+  assign last_pass = d1_valid && d1_free;
   assign walk_done = d1_load && (walk_phantom || walk_beat.last);
   assign walk_take = (!walk_valid || walk_done) && (st_started != 2'd0 || st_handshake);
   assign beat_pop = d1_load && !walk_phantom;
@@ -801,18 +815,105 @@ module ssi_sequencer
     end
   end
 
+  // Passes of the beat, from its parameters alone. A bank takes one word a
+  // pass, so the beat needs as many passes as the most rows any bank holds.
+  // The count takes every element in the vl and vstart range, also masked
+  // ones, because the mask would need the lane ORs again. A masked beat may
+  // therefore end with passes that write nothing.
+  logic [63:0] beat_words;
+  logic [NUM_BANKS*ROW_SPAN-1:0] placed_words;
+  logic [NUM_BANKS-1:0][ROW_SPAN-1:0] bank_rows;
+  logic [ROW_SPAN-2:0] pass_more;
+
+  always_comb begin
+    logic [2:0] byte_low;
+    logic [3:0] nf;
+    logic [6:0] elements;
+    logic [6:0] element_end;
+    logic any;
+    logic dense;
+    logic [63:0] touched;
+    logic [5:0] word_low;
+    logic [5:0] word_high;
+
+    byte_low = walk_beat.position[2:0];
+    nf = {1'b0, walk_nf_m1} + 4'd1;
+    elements = 7'd64 >> walk_esize;
+    element_end = walk_beat.high < elements ? walk_beat.high : elements;
+    any = !walk_error && !walk_phantom && walk_beat.low < element_end;
+
+    // Words of the full beat. Elements at most eight bytes apart touch every
+    // word between the first and the last.
+    dense = 1'b1;
+    touched = '0;
+    for (int mode = 0; mode < 32; mode++) begin
+      if ((mode % 8 + 1) << (mode / 8) > 8) begin
+        dense = dense & !walk_mode[mode];
+        for (int first = 0; first < 8; first += 1 << (mode / 8)) begin
+          touched = touched | ({64{walk_mode[mode] && byte_low == 3'(first)}} &
+                               sparse_words(mode / 8, mode % 8 + 1, first));
+        end
+      end
+    end
+    touched = touched | {64{dense}};
+
+    // Words of the first and last element in range
+    word_low = 6'((9'(6'(walk_beat.low << walk_esize)) * 9'(nf) + 9'(byte_low)) >> 3);
+    word_high = 6'((9'(6'((element_end - 7'd1) << walk_esize)) * 9'(nf) + 9'(byte_low)) >> 3);
+    for (int word = 0; word < 64; word++) begin
+      beat_words[word] = any && touched[word] && 6'(word) >= word_low && 6'(word) <= word_high;
+    end
+
+    // Words by row and column, then by row and bank
+    placed_words = (NUM_BANKS * ROW_SPAN)'(beat_words) << walk_beat.position[BANK_BITS+2:3];
+    for (int row = 0; row < ROW_SPAN; row++) begin
+      logic [BW-1:0] step;
+      logic [NUM_BANKS-1:0] rotated;
+      logic [NUM_BANKS-1:0] shifted;
+      step = BW'((8'(walk_skew) * 8'(row)) % NB8);
+      rotated = placed_words[row * NUM_BANKS +: NUM_BANKS];
+      for (int index = 0; index < BW; index++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          shifted[bank] = rotated[(bank + NUM_BANKS - (1 << index) % NUM_BANKS) % NUM_BANKS];
+        end
+        rotated = step[index] ? shifted : rotated;
+      end
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        bank_rows[bank][row] = rotated[bank];
+      end
+    end
+
+    // More than k + 1 passes when some bank holds k + 2 rows
+    pass_more = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      logic [2:0] count;
+      count = '0;
+      for (int row = 0; row < ROW_SPAN; row++) begin
+        count = count + 3'(bank_rows[bank][row]);
+      end
+      for (int more = 0; more < ROW_SPAN - 1; more++) begin
+        pass_more[more] = pass_more[more] | (count >= 3'(more + 2));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       d1_valid <= 1'b0;
+      d1_free <= 1'b1;
+      d1_more <= '0;
       lane_done <= '1;
       ev_walk <= 1'b0;
       mask_valid <= 1'b0;
     end else begin
-      if (d1_free) begin
-        d1_valid <= d1_load;
-      end
-      // A lane waits while it is active and not yet granted. The active bits
-      // load with D1, so last_pass reaches the lane flops through one gate.
+      logic valid_next;
+      logic [ROW_SPAN-2:0] more_next;
+      valid_next = d1_load || (d1_valid && !d1_free);
+      more_next = d1_load ? pass_more : d1_more >> 1;
+      d1_valid <= valid_next;
+      d1_more <= more_next;
+      d1_free <= !valid_next || !more_next[0];
+      // A lane waits while it is active and not yet granted.
       lane_done <= (lane_done | grant) & ~{LANES{d1_load}};
       ev_walk <= beat_pop && (head_field != walk_f || head_tag != walk_tag);
       mask_valid <= mask_load;
@@ -865,14 +966,13 @@ module ssi_sequencer
 
   // Words of one bank in a beat always sit in different rows, the lower word
   // in the lower row. We track which rows of each bank still hold a waiting
-  // word, grant the lowest, and end the beat when no bank has two. This needs
-  // wide ORs only, so synthesis finds no prefix chain to ripple.
+  // word and grant the lowest. This needs wide ORs only, so synthesis finds
+  // no prefix chain to ripple. The pass count of D1 ends the beat.
   logic [LANES-1:0][NUM_BANKS-1:0] hit;
   logic [LANES-1:0][BANK_BITS-1:0] bank_code;
   logic [NUM_BANKS-1:0][ROW_SPAN-1:0] bank_waiting;
   logic [NUM_BANKS-1:0][ROW_SPAN-1:0] bank_lowest;
   logic [NUM_BANKS-1:0] bank_any;
-  logic [NUM_BANKS-1:0] bank_more;
   logic [ROW_SPAN-1:0][5:0] row_choice;
   logic [NUM_BANKS-1:0][5:0] bank_row_next;
   logic pass_clk;
@@ -893,20 +993,24 @@ module ssi_sequencer
     end
   end
 
-  // Lowest waiting row, and whether a second one waits
+  // Lowest waiting row of each bank
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       logic below;
       below = 1'b0;
-      bank_more[bank] = 1'b0;
       for (int row = 0; row < ROW_SPAN; row++) begin
         bank_lowest[bank][row] = bank_waiting[bank][row] & !below;
-        bank_more[bank] = bank_more[bank] | (bank_waiting[bank][row] & below);
         below = below | bank_waiting[bank][row];
       end
       bank_any[bank] = below;
     end
-    last_pass = d1_valid && bank_more == '0;
+  end
+
+  // The last counted pass leaves no word waiting.
+  always_ff @(posedge clk) begin
+    if (!reset && last_pass) begin
+      assert ((lane_wait & ~grant) == '0);
+    end
   end
 
   // A lane is granted when its row is the lowest waiting one of its bank.
