@@ -81,6 +81,15 @@ takes ``L`` cycles, where ``L`` is the largest number of its words in one bank,
 and the sequencer takes the next beat once the last pass of the current one is
 issued. There are no bank queues.
 
+``L`` is counted from the beat's parameters, not from the lanes. The count
+takes every element between ``vstart`` and ``vl``, so it is exact for an
+unmasked beat, and a masked beat can end with passes that write nothing. For
+example, E = 1, nf = 2 and ``base mod 8 = 4`` touches 17 words, so a bank
+holds two of them and the beat takes two passes, also when the mask clears the
+one element of the second word. In the bench's ``test=masks`` (Verilator with
+assertions, seed 1) 251 of 2,192 passes wrote nothing. The bench's throughput
+workload has no masks and keeps its figure.
+
 Lines finish by beat index. All fields of beat index ``b`` cover the bytes from
 ``base + b*64*nf`` up to ``base + (b+1)*64*nf``, so when the last pass of beat
 ``(b, nf-1)`` is written, every line below ``(base >> 6) + (b+1)*nf`` is
@@ -395,15 +404,31 @@ scan inputs between free and gated registers, more than a repair after the
 tree could fix in the time of run ``route-2``, so the gated subtrees must be
 balanced against the free registers by script, as the register files are. The enables of the sequencer's gates still miss setup by up to
 196 ps in run ``route-2``, since they follow most of a cycle of logic and then
-fan out to the copies. Taking those enables one stage earlier in the RTL is the
-fix that remains. Two forms were tried after route-2 and not kept. Registering
-the last-pass flag a cycle ahead copied the 64-lane ORs of D2 into the decode
-(14,000 more cells), and detailed placement failed (run ``place-4``). Holding
-the waiting rows of each bank in flops moved those ORs into the decode
-instead, but the enables still missed by 377 ps at placement, half of it in
-the fan-out to the gate copies across the die, and the global route
-overflowed on 44,486 edges against 3,487 (run ``route-3``). The enables must
-leave a flop directly, at less wiring than a second set of lane ORs.
+fan out to the copies. Two forms were tried after route-2 and not kept.
+Registering the last-pass flag a cycle ahead copied the 64-lane ORs of D2 into
+the decode (14,000 more cells), and detailed placement failed (run
+``place-4``). Holding the waiting rows of each bank in flops moved those ORs
+into the decode instead, but the enables still missed by 377 ps at placement,
+half of it in the fan-out to the gate copies across the die, and the global
+route overflowed on 44,486 edges against 3,487 (run ``route-3``).
+
+The current RTL counts the passes of each beat in D1 from about 40 bits of
+the walk registers, in the control column, with no lane wire. It marks the
+words of the beat in a 64-bit vector (from the element size, field count and
+first byte, cut to the words of the first and last element in range), places
+the vector at the beat's first column, rotates each row by its skew step, and
+counts the rows of each bank. The count loads with the beat as a thermometer
+(``d1_more``), which shifts down once a pass. ``d1_free`` is a flop that is
+set when the next cycle is the beat's last pass or D1 will be empty, so
+``d1_load`` is the AND of ``d1_free``, ``walk_valid`` and the beat buffer
+count, and the D1, walk and mask gate enables are two or three gates from
+flops. The wide ORs of D2 still choose the granted lanes, but they only feed
+data registers. The count adds about 3,000 cells (our estimate, not yet
+synthesized), against 10,000 to 14,000 for the two forms above. An assertion in
+the RTL checks that no lane still waits after the last counted pass, and
+all eleven bench tests pass with assertions on (Verilator ``--assert``, seed 1). Placement of this
+RTL has not been run, so the fan-out of the enables to the gate copies is not
+yet measured.
 
 The block is one flat level, so there is no timing across a hierarchy to
 compare.
@@ -438,6 +463,20 @@ RTL bits and found their next states different. With packed registers the
 check finds no such difference on the synthesized netlist (4,624 registers
 still unproved, all downstream of registers that synthesis merged or found
 constant, against 5,067 before). The bench, coverage and mutants pass on it.
+
+Three changes followed the congestion and setup misses of run ``route-5``. The
+crossbar is split into bank columns fed by encoded lane codes (see Crossbar).
+The sequencer counts the passes of each beat in D1, so the gate enables leave
+flops (see Clocking). And the sequencer no longer writes registers that
+synthesis merges or finds constant: the byte slot of each lane phase in place
+of every lane, a lane's row steps only as far as it can reach, the bank map at
+the table's widths, and no base bits that the drain ignores. A Yosys survey of
+the flattened RTL (``synth -flatten -noabc`` against the registers after
+``proc``) found 13 such bits left in the sequencer, all due to 16 banks being a
+power of two. The first beat's column repeats the low three bits of
+``word_shift`` in ``b_store`` and both ``st_entry`` (9 bits), and the top bit
+of ``word_shift`` is never read (4 bits). The line drain's own constant skew
+bits are outside these changes.
 
 Power grid
 ----------
@@ -529,7 +568,8 @@ with a descriptor error starts too.
      - drain to sequencer: the entry the next start takes (the table's tail)
    * - ``st_base``
      - 48
-     - ``base``
+     - ``base mod 8`` in bits 2:0 and zero above, since the drain takes the
+       line from ``st_line0``
    * - ``st_nf_m1``, ``st_esize``
      - 3, 2
      - nf - 1 and the element size code
