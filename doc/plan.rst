@@ -423,8 +423,9 @@ set when the next cycle is the beat's last pass or D1 will be empty, so
 ``d1_load`` is the AND of ``d1_free``, ``walk_valid`` and the beat buffer
 count, and the D1, walk and mask gate enables are two or three gates from
 flops. The wide ORs of D2 still choose the granted lanes, but they only feed
-data registers. The count adds about 3,000 cells (our estimate, not yet
-synthesized), against 10,000 to 14,000 for the two forms above. An assertion in
+data registers. In a synthesis of the sequencer alone (as in Crossbar) the
+count adds 1,603 cells and 167 um2 (31,903 cells against 30,300 without it),
+against 10,000 to 14,000 cells for the two forms above. An assertion in
 the RTL checks that no lane still waits after the last counted pass, and
 all eleven bench tests pass with assertions on (Verilator ``--assert``, seed 1). Placement of this
 RTL has not been run, so the fan-out of the enables to the gate copies is not
@@ -473,7 +474,9 @@ of every lane, a lane's row steps only as far as it can reach, the bank map at
 the table's widths, and no base bits that the drain ignores. A Yosys survey of
 the flattened RTL (``synth -flatten -noabc`` against the registers after
 ``proc``) found 13 such bits left in the sequencer, all due to 16 banks being a
-power of two. The first beat's column repeats the low three bits of
+power of two. Synthesized alone, the sequencer of these changes has 31,903
+cells and 5,261 flops against 32,351 cells and 6,112 flops for the RTL of
+``route-5``. The first beat's column repeats the low three bits of
 ``word_shift`` in ``b_store`` and both ``st_entry`` (9 bits), and the top bit
 of ``word_shift`` is never read (4 bits). The line drain's own constant skew
 bits are outside these changes.
