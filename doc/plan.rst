@@ -541,6 +541,11 @@ fail once on a bad input.
      - at most 35% of the logic cells (taps, fillers and decaps aside) are
        SLVT
      - a database copy with every logic cell swapped to its SLVT twin
+   * - pass count assertion in ``ssi_sequencer`` (the bench built with
+       Verilator ``--assert``)
+     - no lane still waits after the last counted pass of a beat
+     - a sequencer copy whose count is one pass short (fails in
+       ``test=banks`` at 16 ns)
    * - ``tests/test_model.py`` (``make model-check``)
      - the reference model against a separate byte-by-byte model, and the
        committed vectors against the model
