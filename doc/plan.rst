@@ -23,14 +23,14 @@ Units
      - descriptor queue (4), beat buffer (2), beat walk, row allocation, lane
        decode and the bank write schedule
    * - scatter crossbar
-     - ``ssi_crossbar``
-     - one 64-to-1 byte selection for each of the NUM_BANKS x 8 byte slots,
-       and the byte write mask
+     - ``ssi_crossbar``, one in each bank column
+     - the column's hit decode, one 64-to-1 byte selection for each of its 8
+       byte slots, and the byte write mask
    * - transpose buffer
      - ``ssi_transpose_buffer``, ``ssi_bank``, ``ssi_sram_2p64x64``
-     - NUM_BANKS banks, each a 64 x 64 two-port SRAM with bit write mask
-       (``fakeregfile_64x64``) behind a wrapper, with its write register and
-       read address register
+     - NUM_BANKS bank columns, each with its crossbar slice, its write register,
+       its read address register and a 64 x 64 two-port SRAM with bit write
+       mask (``fakeregfile_64x64``) behind a wrapper
    * - line drain
      - ``ssi_line_drain``
      - store table, line pick, read of the eight line words, byte enables and
@@ -81,12 +81,74 @@ takes ``L`` cycles, where ``L`` is the largest number of its words in one bank,
 and the sequencer takes the next beat once the last pass of the current one is
 issued. There are no bank queues.
 
+``L`` is counted from the beat's parameters, not from the lanes. The count
+takes every element between ``vstart`` and ``vl``, so it is exact for an
+unmasked beat, and a masked beat can end with passes that write nothing. For
+example, E = 1, nf = 2 and ``base mod 8 = 4`` touches 17 words, so a bank
+holds two of them and the beat takes two passes, also when the mask clears the
+one element of the second word. In the bench's ``test=masks`` (Verilator with
+assertions, seed 1) 251 of 2,192 passes wrote nothing. The bench's throughput
+workload has no masks and keeps its figure.
+
 Lines finish by beat index. All fields of beat index ``b`` cover the bytes from
 ``base + b*64*nf`` up to ``base + (b+1)*64*nf``, so when the last pass of beat
 ``(b, nf-1)`` is written, every line below ``(base >> 6) + (b+1)*nf`` is
 finished. At the store's last beat every line is finished. The sequencer sends
 the finished count with that pass, and the drain sees it in the cycle of the
 SRAM write.
+
+Crossbar
+--------
+
+Every bank column picks its own bytes from the lanes. The pass register sits
+in the lane band and holds, for each lane, its byte (``lane_data``), a go bit
+that says the lane is granted in this pass (``lane_go``) and its bank as a
+binary index (``lane_bank``, 4 bits for 14 to 16 banks and 5 for 17 to 20).
+A lane's byte slot is its address mod 8, which repeats every eight lanes of a
+beat, so the register keeps one one-hot slot for each of the eight lane phases
+(``phase_slot``, used by lanes ``k`` with ``k mod 8`` equal to the phase). The
+13 bits of each lane run east and west on trunks through the crossbar band.
+
+Each bank column is one ``ssi_bank`` instance
+(``u_transpose_buffer.g_bank[b].u_bank``). Its ``ssi_crossbar`` compares every
+lane's index with its own bank and ANDs the hit with the slot of the lane's
+phase, then ORs the 64 lanes of each byte slot in a balanced tree of fours.
+The result goes to the column's write register (``write_data_q``,
+``write_bytes_q``, with ``write_q`` and ``write_row_q`` from ``bank_en`` and
+``bank_row``). The select logic and the write register of a column belong to
+it alone, so the flow can place them in a region under the pair's channel
+mouth, and only the trunks cross the die.
+
+We sized two ways of telling the columns where each byte goes against the
+one-hot form of run ``route-2``. Cells are from a synthesis of the crossbar
+and the sequencer alone (Yosys and ABC on the RVT cells at SS, no buffering).
+Wires are those that cross the vertical centre cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - wires
+     - cells
+   * - one-hot bank hit and byte slot of every lane (``route-2``)
+     - 1,536
+     - crossbar 51,262, sequencer 32,351 with 6,112 flops
+   * - bank index and go bit of every lane, slot of every lane phase (chosen)
+     - 896
+     - crossbar 51,977, sequencer 31,037 with 5,408 flops
+   * - selects derived in each column from the beat's parameters
+     - about 630
+     - about 50,000 more, estimated and not synthesized
+
+The encoded form saves 640 tracks at the centre cut and about 600 cells, of
+which 704 are flops, at the cost of a 4-bit compare for every lane in each
+column (about 1,000 cells in all). The third form would send only the bytes,
+their valid bits and about 50 bits of beat parameters. But every column would
+then have to find the lane behind each of its byte slots, which needs the
+slot's offset divided by the field count (by 3, 5 and 7 too), and keep its own
+waiting rows from the valid bits of all 64 lanes. That is a divider with its
+field-count select for each of the 128 slots and a copy of the lane decode in
+every column, more logic than the select trees themselves.
 
 Pipeline
 --------
@@ -114,7 +176,8 @@ A beat accepted in cycle ``t`` that takes one pass moves through these stages.
      - pass register
    * - t+3
      - crossbar
-     - byte selection for each bank slot, wire from the lanes to the bank
+     - wire from the lanes to every bank column, hit decode and byte
+       selection in the column
      - bank write register
    * - t+4
      - transpose buffer, line drain
@@ -552,6 +615,11 @@ and selects the read data per line word in the lane band. Its RTL has not been
 placed yet, and its figures go beside these, from the same command on its
 placed database.
 
+In the revised RTL the pass register carries, per lane, a go bit and a 4-bit
+bank index, and for the beat the byte slots of the eight lane phases: 384 wires
+to the bank columns in place of the 1,536 one-hot bank hits and slots of run
+``route-2``.
+
 Clocking
 --------
 
@@ -594,15 +662,32 @@ scan inputs between free and gated registers, more than a repair after the
 tree could fix in the time of run ``route-2``, so the gated subtrees must be
 balanced against the free registers by script, as the register files are. The enables of the sequencer's gates still miss setup by up to
 196 ps in run ``route-2``, since they follow most of a cycle of logic and then
-fan out to the copies. Taking those enables one stage earlier in the RTL is the
-fix that remains. Two forms were tried after route-2 and not kept. Registering
-the last-pass flag a cycle ahead copied the 64-lane ORs of D2 into the decode
-(14,000 more cells), and detailed placement failed (run ``place-4``). Holding
-the waiting rows of each bank in flops moved those ORs into the decode
-instead, but the enables still missed by 377 ps at placement, half of it in
-the fan-out to the gate copies across the die, and the global route
-overflowed on 44,486 edges against 3,487 (run ``route-3``). The enables must
-leave a flop directly, at less wiring than a second set of lane ORs.
+fan out to the copies. Two forms were tried after route-2 and not kept.
+Registering the last-pass flag a cycle ahead copied the 64-lane ORs of D2 into
+the decode (14,000 more cells), and detailed placement failed (run
+``place-4``). Holding the waiting rows of each bank in flops moved those ORs
+into the decode instead, but the enables still missed by 377 ps at placement,
+half of it in the fan-out to the gate copies across the die, and the global
+route overflowed on 44,486 edges against 3,487 (run ``route-3``).
+
+The current RTL counts the passes of each beat in D1 from about 40 bits of
+the walk registers, in the control column, with no lane wire. It marks the
+words of the beat in a 64-bit vector (from the element size, field count and
+first byte, cut to the words of the first and last element in range), places
+the vector at the beat's first column, rotates each row by its skew step, and
+counts the rows of each bank. The count loads with the beat as a thermometer
+(``d1_more``), which shifts down once a pass. ``d1_free`` is a flop that is
+set when the next cycle is the beat's last pass or D1 will be empty, so
+``d1_load`` is the AND of ``d1_free``, ``walk_valid`` and the beat buffer
+count, and the D1, walk and mask gate enables are two or three gates from
+flops. The wide ORs of D2 still choose the granted lanes, but they only feed
+data registers. In a synthesis of the sequencer alone (as in Crossbar) the
+count adds 1,603 cells and 167 um2 (31,903 cells against 30,300 without it),
+against 10,000 to 14,000 cells for the two forms above. An assertion in
+the RTL checks that no lane still waits after the last counted pass, and
+all eleven bench tests pass with assertions on (Verilator ``--assert``, seed 1). Placement of this
+RTL has not been run, so the fan-out of the enables to the gate copies is not
+yet measured.
 
 The block is one flat level, so there is no timing across a hierarchy to
 compare.
@@ -637,6 +722,22 @@ RTL bits and found their next states different. With packed registers the
 check finds no such difference on the synthesized netlist (4,624 registers
 still unproved, all downstream of registers that synthesis merged or found
 constant, against 5,067 before). The bench, coverage and mutants pass on it.
+
+Three changes followed the congestion and setup misses of run ``route-5``. The
+crossbar is split into bank columns fed by encoded lane codes (see Crossbar).
+The sequencer counts the passes of each beat in D1, so the gate enables leave
+flops (see Clocking). And the sequencer no longer writes registers that
+synthesis merges or finds constant: the byte slot of each lane phase in place
+of every lane, a lane's row steps only as far as it can reach, the bank map at
+the table's widths, and no base bits that the drain ignores. A Yosys survey of
+the flattened RTL (``synth -flatten -noabc`` against the registers after
+``proc``) found 13 such bits left in the sequencer, all due to 16 banks being a
+power of two. Synthesized alone, the sequencer of these changes has 31,903
+cells and 5,261 flops against 32,351 cells and 6,112 flops for the RTL of
+``route-5``. The first beat's column repeats the low three bits of
+``word_shift`` in ``b_store`` and both ``st_entry`` (9 bits), and the top bit
+of ``word_shift`` is never read (4 bits). The line drain's own constant skew
+bits are outside these changes.
 
 Power grid
 ----------
@@ -698,6 +799,11 @@ fail once on a bad input.
      - at most 35% of the logic cells (taps, fillers and decaps aside) are
        SLVT
      - a database copy with every logic cell swapped to its SLVT twin
+   * - pass count assertion in ``ssi_sequencer`` (the bench built with
+       Verilator ``--assert``)
+     - no lane still waits after the last counted pass of a beat
+     - a sequencer copy whose count is one pass short (fails in
+       ``test=banks`` at 16 ns)
    * - ``tests/test_model.py`` (``make model-check``)
      - the reference model against a separate byte-by-byte model, the
        committed vectors against the model, and pinned rates, entries and
@@ -729,7 +835,8 @@ with a descriptor error starts too.
      - drain to sequencer: the entry the next start takes (the table's tail)
    * - ``st_base``
      - 48
-     - ``base``
+     - ``base mod 8`` in bits 2:0 and zero above, since the drain takes the
+       line from ``st_line0``
    * - ``st_nf_m1``, ``st_esize``
      - 3, 2
      - nf - 1 and the element size code
@@ -766,17 +873,13 @@ lines finished so far counted from ``L0``, never more than ``st_lines``),
 Rows, line drain to sequencer: ``row_free_valid`` and ``row_free_count`` (5),
 in store order.
 
-Bank writes, crossbar to transpose buffer (the crossbar's output is not
-registered, the bank write register is in ``ssi_bank``): per bank ``wr_en``,
-``wr_row`` (6), ``wr_data`` (64), ``wr_bytes`` (8).
-
-Pass register, sequencer to crossbar: per lane ``lane_data`` (8), ``lane_hit``
-(NB) and ``lane_slot`` (8), and per bank ``bank_en`` and ``bank_row`` (6).
-``lane_hit`` is the lane's bank as a one-hot, and is zero when the lane is not
-granted in the pass. ``lane_slot`` is the byte slot as a one-hot, and each
-crossbar select is the AND of two register bits. Both are loaded only while D2
-holds a beat and otherwise keep their value, which is harmless because every
-``bank_en`` is then low.
+Pass register, sequencer to every bank column: per lane ``lane_data`` (8),
+``lane_go`` and ``lane_bank`` (``$clog2(NB)``), per lane phase ``phase_slot``
+(8, one-hot), and per bank ``bank_en`` and ``bank_row`` (6). ``lane_go`` is high
+when the lane is granted in the pass. The lane and phase fields are loaded only
+while D2 holds a beat and otherwise keep their value, which is harmless because
+every ``bank_en`` is then low. Inside a column, ``ssi_crossbar`` gives the write
+data (64) and byte enables (8) to the bank write register, unregistered.
 
 Bank reads, line drain to transpose buffer: per bank ``rd_en`` and ``rd_row``
 (6), registered in ``ssi_bank`` at the end of the pick cycle. ``rd_data`` (64 per
