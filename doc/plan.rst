@@ -479,7 +479,11 @@ cells and 5,261 flops against 32,351 cells and 6,112 flops for the RTL of
 ``route-5``. The first beat's column repeats the low three bits of
 ``word_shift`` in ``b_store`` and both ``st_entry`` (9 bits), and the top bit
 of ``word_shift`` is never read (4 bits). The line drain's own constant skew
-bits are outside these changes.
+bits are outside these changes. The RTL is lint clean under Verilator
+``-Wall`` with 14, 16, 17 and 20 banks. A copy of the bench with its own bank
+count set to 14 (Verilator ``--assert``, seed 1) passes every test but
+``test=regs`` and ``test=reset``, which expect the ``ID`` value of 16 banks,
+with a workload throughput of 75.1%.
 
 Power grid
 ----------
