@@ -80,15 +80,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SSI_ROOT)/flow/post_cts.tcl
 # Register file clock buffers hang only from tree nets driven within this
-# distance (um) of the channel mouth, and aim to clock the register files this
-# much (ps) ahead of their read address registers
+# distance (um) of the channel mouth, aim to clock each register file this
+# much (ps) ahead of its address registers, and keep its clock slew (ps, SS)
+# within the limit
 export SSI_SRAM_CLOCK_REACH = 40
 export SSI_SRAM_CLOCK_LEAD = 25
-# Repair after the tree: 0 (none), hold, or 1 (setup and hold). In run route-2
-# the hold repair found 8,967 endpoints, mostly scan inputs between free and
-# gated registers and the register file address inputs, and had left 61 ns of
-# TNS after 25 minutes and 6,500 buffers, so the run went on without repair.
-export SSI_CTS_REPAIR ?= 0
+export SSI_SRAM_CLOCK_SLEW = 60
+# Repair after the tree: 0 (none), hold, or 1 (setup and hold). Hold repair may
+# add buffers up to this share of the cells and run this many iterations, and
+# endpoints it leaves get delay cells in up to this many passes. On route-5's
+# tree, 5,000 iterations took the hold TNS from -136.7 ns to -1.4 ns in about
+# 37 minutes at 4 threads (run place-5).
+export SSI_CTS_REPAIR ?= hold
+export SSI_HOLD_BUFFER_PERCENT = 10
+export SSI_HOLD_ITERATIONS = 5000
+export SSI_HOLD_MEND_PASSES = 4
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

@@ -1,7 +1,4 @@
-# Register file clocks go back on the register tree, one leaf buffer a bank pair.
-# Each buffer hangs from the parent net of the leaf that clocks the pair's
-# read address register and sits at the channel mouth, so the pair is clocked
-# with its address registers.
+# Register file clocks back on the register tree, then repair after the tree
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
@@ -72,28 +69,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# One leaf buffer per register file, in the channel beside its clock pins.
+# The pair shared one buffer up to run route-5, and the 109 fF of two register
+# files and the channel wire gave 73 to 92 ps of slew at SS even from BUFx24,
+# against 60 ps. The clock pins sit 25.6 um up the channel, and a buffer of
+# its own at the channel's foot still gave 108 to 115 ps on route-5's tree, so
+# the buffer goes up to the pins and the tree net takes the channel wire.
 set candidates {BUFx4_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t BUFx24_ASAP7_75t}
-set pair_report {}
-for {set index 0} {$index < [llength $banks]} {incr index 2} {
-  set west [lindex $banks $index]
-  set east [lindex $banks [expr {$index + 1}]]
+set slew_limit $::env(SSI_SRAM_CLOCK_SLEW)
+set reach [expr {round($::env(SSI_SRAM_CLOCK_REACH) * $micron)}]
+set bank_report {}
+foreach bank $banks {
+  set box [$bank getBBox]
+  set west [expr {[$bank getOrient] eq "MY"}]
+  set channel [expr {round($::env(SSI_CHANNEL) * $micron)}]
+  set centre [expr {$west ? [$box xMax] + $channel / 2 : [$box xMin] - $channel / 2}]
+  set pin_box [[$bank findITerm rclk] getBBox]
+  set x [expr {$centre - round(1.3 * $micron)}]
+  set y [expr {[$pin_box yMin] - round(($west ? 0.5 : 1.0) * $micron)}]
 
-  # Clock nets above the tree leaf nearest the channel mouth, leaf first. The
-  # read address registers sit at the top of the control column, far from most
-  # pairs, and in run route-2 seven pairs hung from one upper net above them
-  # that spans the die (0.72 ns of routed slew, register files 270 ps late).
-  # A net whose driver is farther from the mouth than the reach is left out.
-  set x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
-  set y [expr {[[$west getBBox] yMin] - round(3 * $micron)}]
-  set reach [expr {round($::env(SSI_SRAM_CLOCK_REACH) * $micron)}]
-  set register [register_behind [$west findITerm raddr_in[0]]]
-  if {$register eq "NULL"} { error "post_cts.tcl: no read address register found for [$west getName]" }
-  set register_clock [clock_iterm $register]
+  set read_register [register_behind [$bank findITerm raddr_in[0]]]
+  set write_register [register_behind [$bank findITerm waddr_in[0]]]
+  if {$read_register eq "NULL" || $write_register eq "NULL"} {
+    error "post_cts.tcl: no address registers found for [$bank getName]"
+  }
+  set read_pin [$read_register getName]/[[[clock_iterm $read_register] getMTerm] getName]
+  set write_pin [$write_register getName]/[[[clock_iterm $write_register] getMTerm] getName]
+
+  # Free tree leaf nearest the buffer, and up to two nets above it within reach
   set nearest NULL
   set nearest_distance 0
   foreach leaf $leaf_buffers {
-    set box [$leaf getBBox]
-    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    set leaf_box [$leaf getBBox]
+    set distance [expr {abs([$leaf_box xMin] - $x) + abs([$leaf_box yMin] - $y)}]
     if {$nearest eq "NULL" || $distance < $nearest_distance} {
       set nearest $leaf
       set nearest_distance $distance
@@ -118,43 +126,45 @@ for {set index 0} {$index < [llength $banks]} {incr index 2} {
     lappend tree_nets $net
   }
   if {$tree_nets eq {}} { error "post_cts.tcl: no tree buffer above [$nearest getName]" }
-  set parent [lindex $tree_nets 0]
   set vt [lindex [split [[$stage getMaster] getName] _] end]
 
-  # Buffer at the channel mouth
-  set name "ssi_sram_clock_buffer_$index"
-  set net_name "ssi_sram_clock_$index"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $candidates 4]_$vt] $name]
-  set net [odb::dbNet_create $block $net_name]
+  set name [string map {. _ \\ {} [ _ ] _} [$bank getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $candidates end]_$vt] ssi_sram_clock_buffer_$name]
+  set net [odb::dbNet_create $block ssi_sram_clock_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect [lindex $tree_nets 0]
   [$buffer findITerm Y] connect $net
-  foreach bank [list $west $east] {
-    foreach pin {wclk rclk} { [$bank findITerm $pin] connect $net }
-  }
+  foreach pin {wclk rclk} { [$bank findITerm $pin] connect $net }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-
-  set write_register [register_behind [$west findITerm waddr_in[0]]]
-  if {$write_register eq "NULL"} { error "post_cts.tcl: no write address register found for [$west getName]" }
-  set write_pin [$write_register getName]/[[[clock_iterm $write_register] getMTerm] getName]
-  lappend pair_report [list $west $east $buffer $vt [$register getName]/[[$register_clock getMTerm] getName] $write_pin $tree_nets]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} { continue }
+    foreach boundary [$region getBoundaries] {
+      if {[$boundary xMin] <= $x && $x < [$boundary xMax] && [$boundary yMin] <= $y && $y < [$boundary yMax]} {
+        $group addInst $buffer
+      }
+    }
+  }
+  lappend bank_report [list $bank $buffer $vt $read_pin $write_pin $tree_nets]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Tree level and buffer size that bring the register files nearest their read
-# and write address registers, a little ahead of their mean. An early register
-# file clock gives hold margin at its inputs and time to the read data, whose
-# path to the line word register is the longer one. Every pair moves to the same level before
-# one parasitic estimate, since an estimate takes half a minute at this size.
-foreach entry $pair_report {
-  dict set best [lindex $entry 2] [list {} 1e9]
+# Tree level and buffer size that bring each register file a little ahead of
+# the earlier of its own read and write address registers, within the clock
+# slew limit. The write registers sit behind the bank's write gate and came 50
+# to 180 ps after the free read address registers on route-5's tree, where a
+# clock at their mean left the read address inputs to hold repair. Every buffer
+# moves to the same level before one parasitic estimate, since an estimate
+# takes half a minute at this size.
+foreach entry $bank_report {
+  dict set best [lindex $entry 1] [list {} 1e9]
 }
 for {set level 0} {$level < 3} {incr level} {
   set moved 0
-  foreach entry $pair_report {
-    lassign $entry west east buffer vt register_pin write_pin tree_nets
+  foreach entry $bank_report {
+    lassign $entry bank buffer vt read_pin write_pin tree_nets
     if {$level < [llength $tree_nets]} {
       [$buffer findITerm A] connect [lindex $tree_nets $level]
       incr moved
@@ -162,12 +172,14 @@ for {set level 0} {$level < 3} {incr level} {
   }
   if {$moved == 0} { break }
   estimate_parasitics -placement
-  foreach entry $pair_report {
-    lassign $entry west east buffer vt register_pin write_pin tree_nets
+  foreach entry $bank_report {
+    lassign $entry bank buffer vt read_pin write_pin tree_nets
     if {$level >= [llength $tree_nets]} { continue }
     foreach candidate $candidates {
       $buffer swapMaster [[ord::get_db] findMaster ${candidate}_$vt]
-      set gap [expr {[pin_arrival [$west getName]/rclk] - ([pin_arrival $register_pin] + [pin_arrival $write_pin]) / 2}]
+      set clock_pin [get_pins [$bank getName]/rclk]
+      if {[get_property $clock_pin slew_max] > $slew_limit} { continue }
+      set gap [expr {[get_property $clock_pin arrival_max_rise] - min([pin_arrival $read_pin], [pin_arrival $write_pin])}]
       set error [expr {abs($gap + $::env(SSI_SRAM_CLOCK_LEAD))}]
       if {$error < abs([lindex [dict get $best $buffer] 1] + $::env(SSI_SRAM_CLOCK_LEAD))} {
         dict set best $buffer [list [list [lindex $tree_nets $level] $candidate] $gap]
@@ -175,27 +187,29 @@ for {set level 0} {$level < 3} {incr level} {
     }
   }
 }
-foreach entry $pair_report {
-  lassign $entry west east buffer vt register_pin write_pin tree_nets
+foreach entry $bank_report {
+  lassign $entry bank buffer vt read_pin write_pin tree_nets
   lassign [lindex [dict get $best $buffer] 0] net candidate
+  if {$candidate eq ""} {
+    puts "post_cts.tcl: no buffer keeps [$bank getName] within $slew_limit ps, so BUFx24 is kept"
+    set net [lindex $tree_nets 0]
+    set candidate [lindex $candidates end]
+  }
   [$buffer findITerm A] connect $net
   $buffer swapMaster [[ord::get_db] findMaster ${candidate}_$vt]
 }
 estimate_parasitics -placement
 
 puts "Register file clock arrival against its address registers (ps, placement parasitics)"
-foreach entry $pair_report {
-  lassign $entry west east buffer vt register_pin write_pin tree_nets
-  set register_arrival [pin_arrival $register_pin]
+foreach entry $bank_report {
+  lassign $entry bank buffer vt read_pin write_pin tree_nets
+  set read_arrival [pin_arrival $read_pin]
   set write_arrival [pin_arrival $write_pin]
-  foreach bank [list $west $east] {
-    foreach pin {wclk rclk} {
-      set arrival [pin_arrival [$bank getName]/$pin]
-      puts [format "  %-48s %-5s %-19s %6.1f  read row %6.1f (%+6.1f)  write row %6.1f (%+6.1f)" \
-        [$bank getName] $pin [[$buffer getMaster] getName] $arrival $register_arrival [expr {$arrival - $register_arrival}] \
-        $write_arrival [expr {$arrival - $write_arrival}]]
-    }
-  }
+  set clock_pin [get_pins [$bank getName]/rclk]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  puts [format "  %-48s %-19s %6.1f  slew %5.1f  read row %6.1f (%+6.1f)  write row %6.1f (%+6.1f)" \
+    [$bank getName] [[$buffer getMaster] getName] $arrival [get_property $clock_pin slew_max] \
+    $read_arrival [expr {$arrival - $read_arrival}] $write_arrival [expr {$arrival - $write_arrival}]]
 }
 detailed_placement
 
@@ -203,12 +217,59 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(SSI_SDC)
 estimate_parasitics -placement
+# Repair after the tree
 # The setup misses after the tree are at the clock gate enables, where a
 # repair gains about a picosecond a minute, so hold can be repaired alone.
-if {$::env(SSI_CTS_REPAIR) eq "hold"} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  detailed_placement
-} elseif {$::env(SSI_CTS_REPAIR)} {
-  repair_timing_helper
+# The HB delay cells fall under the platform's *xp* bar, and hold repair
+# needs far fewer of them than of buffers, so they are freed for this stage.
+# The resizer can stall on a few endpoints and pass over them again and again
+# (run place-5), so it is bounded by iterations, and the endpoints it leaves
+# get delay cells of their own below.
+if {$::env(SSI_CTS_REPAIR) ne "0"} {
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  if {$::env(SSI_CTS_REPAIR) eq "hold"} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -max_buffer_percent $::env(SSI_HOLD_BUFFER_PERCENT) \
+      -max_iterations $::env(SSI_HOLD_ITERATIONS) -verbose
+  } else {
+    repair_timing_helper -max_buffer_percent $::env(SSI_HOLD_BUFFER_PERCENT)
+  }
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+  # Endpoints that the repair leaves (RSZ-0064) get delay cells in front of
+  # their own pin, as long as their setup slack covers the cell.
+  set mend_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
+  set mended 0
+  for {set pass 0} {$pass < $::env(SSI_HOLD_MEND_PASSES)} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max [expr {$::env(HOLD_SLACK_MARGIN) * 0.5}]]
+    if {[llength $ends] == 0} { break }
+    # A timing query or an edit frees the path ends, so only their pins are kept
+    set pins [lmap path_end $ends {get_property $path_end endpoint}]
+    set inserted 0
+    foreach pin $pins {
+      if {[get_property $pin is_port]} { continue }
+      if {[get_property $pin slack_max] < 120} { continue }
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      insert_buffer -buffer_cell $mend_cell -load_pins $pin \
+        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+        -buffer_name ssi_hold_mend_$mended -net_name ssi_hold_mend_net_$mended
+      incr mended
+      incr inserted
+    }
+    puts "Hold mend pass $pass: [llength $pins] endpoints under half the margin, $inserted delay cells"
+    if {$inserted == 0} { break }
+    estimate_parasitics -placement
+  }
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  set_dont_use $delay_cells
   detailed_placement
 }
