@@ -66,6 +66,24 @@ export SSI_GATE_SINKS = 32
 export PLACE_DENSITY = 0.56
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# Placement regions for the last levels of each bank column's select logic
+# with the bank's write and read address registers, and for each line word's
+# last stage. With SSI_REGIONS = 0 the block places as in runs up to route-5.
+# Regions take this many levels of select logic, are sized at this density of
+# padded cell area (the placer adds about 28% for pin density, so 0.4 is about
+# 0.51 in its own measure, under its target of 0.56), leave a gap (um) under
+# each channel for the clock and repair buffers, start this far (um) below the
+# register files, and the line words this far (um) above the core's south edge.
+export SSI_REGIONS ?= 1
+export SSI_REGION_LEVELS = 4
+export SSI_REGION_DENSITY = 0.4
+export SSI_REGION_GAP = 2
+export SSI_REGION_MOUTH = 2
+export SSI_REGION_LANE_OFFSET = 5
+ifeq ($(SSI_REGIONS),1)
+export PRE_GLOBAL_PLACE_TCL = $(SSI_ROOT)/flow/regions.tcl
+endif
 export POST_DETAIL_PLACE_TCL = $(SSI_ROOT)/flow/supplies.tcl
 
 # Clock tree

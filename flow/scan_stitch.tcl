@@ -1,5 +1,14 @@
 # Clock gate copies, scan chains and the scan enable tree
 
+# Channel blockages lifted by flow/regions.tcl for global placement go back
+if {[info exists ::ssi_lifted_blockages]} {
+  foreach box $::ssi_lifted_blockages {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$box]
+    $blockage setSoft
+  }
+  puts "Regions: [llength $::ssi_lifted_blockages] soft blockages restored"
+}
+
 source [file join [file dirname [info script]] clock_gates.tcl]
 
 source [file join [file dirname [info script]] scan_chains.tcl]
