@@ -66,6 +66,24 @@ export SSI_GATE_SINKS = 32
 export PLACE_DENSITY = 0.56
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# Placement regions for the last levels of each bank column's select logic
+# with the bank's write and read address registers, and for each line word's
+# last stage. With SSI_REGIONS = 0 the block places as in runs up to route-5.
+# Regions take this many levels of select logic, are sized at this density of
+# padded cell area (the placer adds about 28% for pin density, so 0.4 is about
+# 0.51 in its own measure, under its target of 0.56), leave a gap (um) under
+# each channel for the clock and repair buffers, start this far (um) below the
+# register files, and the line words this far (um) above the core's south edge.
+export SSI_REGIONS ?= 1
+export SSI_REGION_LEVELS = 4
+export SSI_REGION_DENSITY = 0.4
+export SSI_REGION_GAP = 2
+export SSI_REGION_MOUTH = 2
+export SSI_REGION_LANE_OFFSET = 5
+ifeq ($(SSI_REGIONS),1)
+export PRE_GLOBAL_PLACE_TCL = $(SSI_ROOT)/flow/regions.tcl
+endif
 export POST_DETAIL_PLACE_TCL = $(SSI_ROOT)/flow/supplies.tcl
 
 # Clock tree
@@ -80,15 +98,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SSI_ROOT)/flow/post_cts.tcl
 # Register file clock buffers hang only from tree nets driven within this
-# distance (um) of the channel mouth, and aim to clock the register files this
-# much (ps) ahead of their read address registers
+# distance (um) of the channel mouth, aim to clock each register file this
+# much (ps) ahead of its address registers, and keep its clock slew (ps, SS)
+# within the limit
 export SSI_SRAM_CLOCK_REACH = 40
 export SSI_SRAM_CLOCK_LEAD = 25
-# Repair after the tree: 0 (none), hold, or 1 (setup and hold). In run route-2
-# the hold repair found 8,967 endpoints, mostly scan inputs between free and
-# gated registers and the register file address inputs, and had left 61 ns of
-# TNS after 25 minutes and 6,500 buffers, so the run went on without repair.
-export SSI_CTS_REPAIR ?= 0
+export SSI_SRAM_CLOCK_SLEW = 60
+# Repair after the tree: 0 (none), hold, or 1 (setup and hold). Hold repair may
+# add buffers up to this share of the cells and run this many iterations, and
+# endpoints it leaves get delay cells in up to this many passes. On route-5's
+# tree, 5,000 iterations took the hold TNS from -136.7 ns to -1.4 ns in about
+# 37 minutes at 4 threads (run place-5).
+export SSI_CTS_REPAIR ?= hold
+export SSI_HOLD_BUFFER_PERCENT = 10
+export SSI_HOLD_ITERATIONS = 5000
+export SSI_HOLD_MEND_PASSES = 4
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
