@@ -76,7 +76,10 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # each channel for the clock and repair buffers, start this far (um) below the
 # register files, and the line words this far (um) above the core's south edge.
 export SSI_REGIONS ?= 1
-export SSI_REGION_LEVELS = 4
+# With the crossbar decoded in each bank column, the last four levels of bank
+# 0's select logic are 2,926 cells (497.8 um2 padded), more than the 11.1 x
+# 108.3 um under its register file holds at this density, so three levels go in.
+export SSI_REGION_LEVELS = 3
 export SSI_REGION_DENSITY = 0.4
 export SSI_REGION_GAP = 2
 export SSI_REGION_MOUTH = 2
