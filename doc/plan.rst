@@ -245,6 +245,72 @@ The channel width of 8.002 um puts both macros of a pair on the site grid. A
 soft blockage covers each channel and 4 um below it, so logic stays out of the
 channel mouths where the SRAM pins on M4 escape.
 
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+With ``SSI_REGIONS = 1`` ``flow/regions.tcl`` puts the ends of
+the select trees into placement regions of their own before global placement,
+so that each tree closes where its result is used and only its trunks cross
+the bands. The cells are found by query, never by coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - members
+     - box
+   * - bank column (one a bank)
+     - the last four levels of the combinational fan-in of the bank's write
+       data and byte registers (stopping at registers and ports), the bank's
+       write registers (``write_q``, ``write_row_q``, ``write_data_q``,
+       ``write_bytes_q``) and its read address registers (``read_q``,
+       ``read_row_q``)
+     - under the bank's half of its pair, from 2 um below the register files
+       down
+   * - line word (one a word)
+     - the word's register (``word_data``, or ``lo_data`` where synthesis
+       names the flops after the drain's port) and the gate that drives each
+       of its bits
+     - in the lane band under the word's own ``ln_data`` pins, from 5 um above
+       the core's south edge
+
+A cell that feeds two banks stays out of every region, and so do buffers,
+because global placement removes them before it starts. Each box is sized from
+its members' area with the placer's padding of one site a side, at a density
+of 0.4 on the rows it covers after the taps, and grows a row at a time until
+they fit. The placer adds about 28% to that area for pin density, so 0.4 is
+about 0.51 in its own measure, under its target density of 0.56. A region
+that is fuller than the target can't spread, and its overflow stays near 1.
+The two bank columns of a pair leave a 2 um gap under the channel, since the
+clock tree's buffers and the repair's buffers join no region and need room at
+the mouth.
+
+On route-5's synthesis (run ``place-5``) a bank column has 1,611 to 1,874
+cells (249 to 294 um2 padded), and its box is 11.1 um wide and reaches from
+110.4 um down to 43.7 to 54.0 um. A line word has 128 cells in a box of
+30.6 x 3.0 um at 7.0 um. A first try put the whole select logic of a bank
+column (about 3,400 cells and 527 um2 padded) into a box of about 86 um at a
+density of 0.55, which the placer counted as 70% full, and the read address
+registers into a region in each channel. The bank columns' overflow stayed
+above 0.96, the channels' rose and fell between 0.11 and 0.23, and the placer
+stopped at iteration 190 on a divergence in two regions (GPL-0307), without
+naming them.
+
+The kept form converged, but its wirelength at global placement was 42% above
+route-5's (2,369,730 against 1,673,805 um) and the placer inflated the cells
+four times as much for routability. On the current RTL, with its wide lane
+hit broadcast, the regions therefore stay off by default (``SSI_REGIONS =
+0``), and the RTL with the short broadcast is to be placed with them and
+judged by a global route.
+
+Note that the global placer counts every placement blockage on the die as
+fixed area inside each region, so a small region diverges (GPL-0305 in run
+``route-4``, where a 2,031 um2 region was charged 2,068 um2 of fixed area,
+about the 2,049 um2 of the channel blockages). The hook therefore lifts the
+channel blockages for global placement, and ``flow/scan_stitch.tcl`` puts them
+back before detailed placement. During global placement nothing keeps other
+logic out of the channels.
+
 Pins
 ~~~~
 
@@ -306,25 +372,27 @@ There is one clock, ``clk``, at 937.5 ps in mode ``func`` and 5 ns in mode
 ``shift``. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF,
 each with 5% on-chip variation and 10% more on the SRAM, whose view is typical
 only. Every figure that rests on the SRAM view is an estimate. The 32 SRAM clock
-pins (25 fF each) are sinks of the register tree, each bank pair on a leaf of
-its own at the channel mouth, so that their arrival matches the write and read
-address registers. The flow measures that arrival against the registers after
-the tree is built. ``flow/cts_pre.tcl`` takes the SRAM clock pins off the
-clock net before the tree build, and ``flow/post_cts.tcl`` hangs each pair on a
-buffer at its channel mouth. The buffer takes its input from the free tree
-(no clock gate above it) at the leaf buffer nearest the mouth, or one or two
-levels above it where that driver is within 40 um. The level and the buffer
-size are chosen to bring the pair 25 ps ahead of the mean of its read and write
-address registers. Note that the read address registers sit at the top of the
-control column, where the drain's read logic is, so for most pairs they are
-far from the bank. Run ``route-2`` hung the buffers from the tree above those
-registers, and seven pairs ended on one net that spans the die, with 0.72 ns
-of routed slew and the SRAMs about 265 ps after their read address registers.
-Taken from the nearest free leaf on the route-2 tree, the pairs come 30 to
-139 ps after their read address registers and 72 ps before to 16 ps after
-their write address registers (SS, placement parasitics), so the read
-address inputs still need hold buffers. Clock gates
-are ICG cells behind ``ssi_clock_gate`` with the test enable on ``scan_en``,
+pins (25 fF each) are sinks of the register tree, each SRAM on a leaf buffer
+of its own in its channel, so that its arrival matches its own write and read
+address registers. ``flow/cts_pre.tcl`` takes the SRAM clock pins off the
+clock net before the tree build, and ``flow/post_cts.tcl`` hangs each SRAM on
+a buffer beside its clock pins, which sit 25.6 um up the channel. The buffer
+takes its input from the free tree (no clock gate above it) at the leaf buffer
+nearest the channel mouth, or one or two levels above it where that driver is
+within 40 um. The level and the buffer size are chosen to bring the SRAM 25 ps
+ahead of the earlier of its read and write address registers, within 60 ps of
+clock slew at SS. The earlier one is the read address register, which is free,
+while the write registers sit behind the bank's write gate and came 50 to
+180 ps later on route-5's tree. With the placement regions, both sit in the
+bank column just below the mouth.
+
+One buffer a pair (about 109 fF with the channel wire) gave 73 to 92 ps of
+slew at SS even as BUFx24, and one buffer a SRAM at the foot of the channel
+still gave 108 to 115 ps on route-5's tree, because the channel wire up to the
+pins is resistive. With the pair buffer at their mean, route-5's SRAMs came
+17 to 113 ps after their read address registers.
+
+Clock gates are ICG cells behind ``ssi_clock_gate`` with the test enable on ``scan_en``,
 and they gate only datapath registers without reset. A gate that clocks a thousand registers
 needs a subtree of four or five levels, and the tree builder then clocks the gate that much earlier
 than the registers that drive its enable (about 270 ps in run ``route-1``,
@@ -336,10 +404,11 @@ cells sharing the enable and test enable of the gate in the RTL. The tree
 builder would still treat every gate as a sink with insertion delay and clock
 it on a short tree of its own, so the tree is built without insertion delay
 and the gates are ordinary sinks of the one tree. The registers behind a gate
-then come about 100 ps after the free ones. That leaves hold misses on the
-scan inputs between free and gated registers, more than a repair after the
-tree could fix in the time of run ``route-2``, so the gated subtrees must be
-balanced against the free registers by script, as the register files are. The enables of the sequencer's gates still miss setup by up to
+then come about 100 ps after the free ones, and up to 224 ps on route-5's
+tree. That leaves hold misses on the scan inputs between free and gated
+registers and on data paths from free into gated registers, so the chains are
+stitched to avoid the first (see Scan) and the hold repair after the tree
+takes the rest. The enables of the sequencer's gates still miss setup by up to
 196 ps in run ``route-2``, since they follow most of a cycle of logic and then
 fan out to the copies. Taking those enables one stage earlier in the RTL is the
 fix that remains. Two forms were tried after route-2 and not kept. Registering
@@ -350,6 +419,16 @@ instead, but the enables still missed by 377 ps at placement, half of it in
 the fan-out to the gate copies across the die, and the global route
 overflowed on 44,486 edges against 3,487 (run ``route-3``). The enables must
 leave a flop directly, at less wiring than a second set of lane ORs.
+
+Hold is repaired after the tree, in ``flow/post_cts.tcl`` with
+``SSI_CTS_REPAIR = hold`` (the default). The HB delay cells, which the
+platform's bar on ``*xp*`` cells leaves out of every other stage, are freed for
+this stage. ``repair_timing -hold`` with a margin of 10 ps runs for at most
+5,000 iterations, since on route-5's tree it took the TNS from -136.7 ns to
+-1.4 ns in that many (about 37 minutes at 4 threads) and then stalled on one
+scan input at -32.0 ps (run ``place-5``). Every endpoint left under half the
+margin then gets an HB4xp67 in front of its own pin, in up to four passes,
+where the pin has more than 120 ps of setup slack.
 
 The block is one flat level, so there is no timing across a hierarchy to
 compare.
@@ -365,6 +444,16 @@ chains of at most 600 can't hold them, so the block has 24 chains
 the limit, and a 25th chain is needed once the count passes 14,400. ``flow/scan_stitch.tcl`` stitches them
 after global placement in stripes from west to east. Note that SDFH has only
 a QN output, so a chain inverts at every flop.
+
+The order within a stripe follows the clock, because a hop into a flop that
+is clocked later misses hold at its scan input. Of route-5's 14,220 flops,
+10,022 sit behind a clock gate copy and come up to 224 ps after the free ones.
+Each stripe therefore runs through the flops of one gate copy after another,
+south to north, and then up and down through its free flops, so that no hop
+goes from a free flop into a gated one. For this the gate copies are made
+before the stitch. On route-5's tree, stitching the gated flops first (without
+grouping them by copy) cut the scan inputs that miss hold from 2,784 to 2,330
+and the worst from -149.0 to -111.4 ps.
 
 RTL freeze
 ----------

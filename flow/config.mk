@@ -69,13 +69,15 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Placement regions for the last levels of each bank column's select logic
 # with the bank's write and read address registers, and for each line word's
-# last stage. With SSI_REGIONS = 0 the block places as in runs up to route-5.
+# last stage. With SSI_REGIONS = 0 the block places as in runs up to route-5,
+# which stays the default because on the current RTL the regions raised the
+# global placement's wirelength by 42% (run place-5).
 # Regions take this many levels of select logic, are sized at this density of
 # padded cell area (the placer adds about 28% for pin density, so 0.4 is about
 # 0.51 in its own measure, under its target of 0.56), leave a gap (um) under
 # each channel for the clock and repair buffers, start this far (um) below the
 # register files, and the line words this far (um) above the core's south edge.
-export SSI_REGIONS ?= 1
+export SSI_REGIONS ?= 0
 export SSI_REGION_LEVELS = 4
 export SSI_REGION_DENSITY = 0.4
 export SSI_REGION_GAP = 2

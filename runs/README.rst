@@ -102,3 +102,12 @@ by the whole run of route-2.
      - 199,484 after the first pass
      - synthesis: 151,977 cells, 21,942 um2
      - route-5.rst
+   * - place-5
+     - global placement with placement regions; hold repair after the tree on route-5's tree
+     - not timed
+     - hold after the tree: -136,681 before repair, -1,401 after 5,000 iterations
+     - -32.0 after repair (route-5's tree)
+     - 0.098 (HPWL 2,369,730 um, route-5 1,673,805 um)
+     - not routed
+     - synthesis as route-5
+     - place-5.rst
