@@ -378,16 +378,16 @@ address registers. ``flow/cts_pre.tcl`` takes the SRAM clock pins off the
 clock net before the tree build, and ``flow/post_cts.tcl`` hangs each SRAM on
 a buffer beside its clock pins, which sit 25.6 um up the channel. The buffer
 takes its input from the free tree (no clock gate above it) at the leaf buffer
-nearest the channel mouth, or one or two levels above it where that driver is
-within 40 um. The level and the buffer size are chosen to bring the SRAM 25 ps
+nearest to it, or one or two levels above that leaf where the driver is within
+40 um. The level and the buffer size are chosen to bring the SRAM 25 ps
 ahead of the earlier of its read and write address registers, within 60 ps of
 clock slew at SS. The earlier one is the read address register, which is free,
 while the write registers sit behind the bank's write gate and came 50 to
-180 ps later on route-5's tree. With the placement regions, both sit in the
-bank column just below the mouth.
+180 ps later on route-5's tree. With the placement regions on, both sit in
+the bank column just below the mouth.
 
 One buffer a pair (about 109 fF with the channel wire) gave 73 to 92 ps of
-slew at SS even as BUFx24, and one buffer a SRAM at the foot of the channel
+slew at SS even as BUFx24, and one buffer an SRAM at the foot of the channel
 still gave 108 to 115 ps on route-5's tree, because the channel wire up to the
 pins is resistive. With the pair buffer at their mean, route-5's SRAMs came
 17 to 113 ps after their read address registers.
@@ -404,8 +404,8 @@ cells sharing the enable and test enable of the gate in the RTL. The tree
 builder would still treat every gate as a sink with insertion delay and clock
 it on a short tree of its own, so the tree is built without insertion delay
 and the gates are ordinary sinks of the one tree. The registers behind a gate
-then come about 100 ps after the free ones, and up to 224 ps on route-5's
-tree. That leaves hold misses on the scan inputs between free and gated
+then come about 100 ps after the free ones, and 224 ps later on route-5's
+worst hold path. That leaves hold misses on the scan inputs between free and gated
 registers and on data paths from free into gated registers, so the chains are
 stitched to avoid the first (see Scan) and the hold repair after the tree
 takes the rest. The enables of the sequencer's gates still miss setup by up to
@@ -425,10 +425,11 @@ Hold is repaired after the tree, in ``flow/post_cts.tcl`` with
 platform's bar on ``*xp*`` cells leaves out of every other stage, are freed for
 this stage. ``repair_timing -hold`` with a margin of 10 ps runs for at most
 5,000 iterations, since on route-5's tree it took the TNS from -136.7 ns to
--1.4 ns in that many (about 37 minutes at 4 threads) and then stalled on one
-scan input at -32.0 ps (run ``place-5``). Every endpoint left under half the
-margin then gets an HB4xp67 in front of its own pin, in up to four passes,
-where the pin has more than 120 ps of setup slack.
+-1.4 ns in that many (about 37 minutes at 4 threads), while its worst
+endpoint stayed at one scan input (-32.0 ps) from iteration 3,000 on (run
+``place-5``). Every endpoint left under half the margin then gets an HB4xp67
+in front of its own pin, in up to four passes, where the pin has more than
+120 ps of setup slack.
 
 The block is one flat level, so there is no timing across a hierarchy to
 compare.
@@ -447,7 +448,8 @@ a QN output, so a chain inverts at every flop.
 
 The order within a stripe follows the clock, because a hop into a flop that
 is clocked later misses hold at its scan input. Of route-5's 14,220 flops,
-10,022 sit behind a clock gate copy and come up to 224 ps after the free ones.
+10,022 sit behind a clock gate copy, 224 ps after a free neighbour on the
+worst path.
 Each stripe therefore runs through the flops of one gate copy after another,
 south to north, and then up and down through its free flops, so that no hop
 goes from a free flop into a gated one. For this the gate copies are made
