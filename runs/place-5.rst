@@ -106,9 +106,10 @@ The wirelength rose by 42%, and the placer inflated the cells for routability
 four times as much, so on these figures the regions cost more wire than they
 save. Note that the current RTL still has the wide per-lane hit broadcast,
 whose upper select levels now spread between the lanes and the bank columns
-while the last four levels are held under the pairs. We read no global route
-of this placement, so whether the overflow over the inner pairs fell is not
-known.
+while the last four levels are held under the pairs. ``make congestion
+ODB=3_3_place_gp.odb`` was started, but its 11-minute time-out stopped it in
+the third of its five extra iterations, before any overflow figure, so
+whether the overflow over the inner pairs fell is not known.
 
 Not run
 -------
