@@ -70,6 +70,8 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Placement regions for the last levels of each bank column's select logic
 # with the bank's write and read address registers, and for each line word's
 # last stage. With SSI_REGIONS = 0 the block places as in runs up to route-5.
+# On the RTL of route-5 the regions raised the global placement's wirelength by
+# 42% (run place-5), but that RTL still broadcast one-hot bank hits.
 # Regions take this many levels of select logic, are sized at this density of
 # padded cell area (the placer adds about 28% for pin density, so 0.4 is about
 # 0.51 in its own measure, under its target of 0.56), leave a gap (um) under
