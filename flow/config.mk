@@ -46,6 +46,9 @@ export CORE_AREA = 2.160 2.160 348.300 140.670
 export PRE_FLOORPLAN_TCL = $(SSI_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL = $(SSI_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SSI_ROOT)/flow/macros.tcl
+# Pairs packed four a side of the control column (0), or spread evenly along
+# the north edge (1)
+export SSI_PAIR_SPREAD ?= 0
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(SSI_ROOT)/flow/pdn.tcl

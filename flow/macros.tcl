@@ -46,6 +46,19 @@ set slots {}
 foreach offset $west_offsets { lappend slots [expr {$west_start + $offset}] }
 foreach offset $east_offsets { lappend slots [expr {$east_start + $offset}] }
 
+# Spread pairs evenly along the edge instead, each centred in its share, so
+# that every bank column has room below its own register file
+if {$::env(SSI_PAIR_SPREAD)} {
+  set pair_width [expr {[lindex $west_offsets 1] + $width}]
+  set share [expr {([$core xMax] - [$core xMin]) / $pair_count}]
+  set slots {}
+  for {set pair 0} {$pair < $pair_count} {incr pair} {
+    set left [expr {[$core xMin] + $pair * $share + ($share - $pair_width) / 2}]
+    set left [site_up $left [$core xMin] $site_width]
+    lappend slots $left [expr {$left + [lindex $west_offsets 1]}]
+  }
+}
+
 # Flush with the core's top, lowered until the M4 pins sit on M4 tracks
 set tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
 lassign [$tracks getGridY] track_origin track_next

@@ -111,3 +111,12 @@ by the whole run of route-2.
      - not routed
      - synthesis as route-5
      - place-5.rst
+   * - place-6
+     - global route on the placed database (``make congestion``), no regions
+     - not timed
+     - not timed
+     - not timed
+     - 18,301 (route-5: 3,142)
+     - not routed
+     - 150,337, 22,160 um2
+     - place-6.rst
