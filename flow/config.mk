@@ -74,13 +74,17 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # with the bank's write and read address registers, and for each line word's
 # last stage. With SSI_REGIONS = 0 the block places as in runs up to route-5.
 # On the RTL of route-5 the regions raised the global placement's wirelength by
-# 42% (run place-5), but that RTL still broadcast one-hot bank hits.
+# 42% (run place-5), but that RTL still broadcast one-hot bank hits. On the
+# revised RTL, three levels under the packed pairs raised the wirelength to
+# 2.89 m and failed the detailed placement's padding check (run place-7), and
+# the whole cone under spread pairs made global placement diverge (GPL-0307,
+# run place-8), so regions stay off until a form of them places.
 # Regions take this many levels of select logic, are sized at this density of
 # padded cell area (the placer adds about 28% for pin density, so 0.4 is about
 # 0.51 in its own measure, under its target of 0.56), leave a gap (um) under
 # each channel for the clock and repair buffers, start this far (um) below the
 # register files, and the line words this far (um) above the core's south edge.
-export SSI_REGIONS ?= 1
+export SSI_REGIONS ?= 0
 # With the crossbar decoded in each bank column, the last four levels of bank
 # 0's select logic are 2,926 cells (497.8 um2 padded), more than the 11.1 x
 # 108.3 um under its register file holds at this density, so three levels go in.

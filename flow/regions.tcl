@@ -145,6 +145,11 @@ foreach inst [$block getInsts] {
   }
 }
 if {[dict size $srams] == 0} { error "regions.tcl: no register files" }
+set sram_boxes {}
+dict for {bank sram} $srams {
+  set box [$sram getBBox]
+  lappend sram_boxes [list [$box xMin] [$box xMax]]
+}
 
 # Owner of every cell in the last levels of the bank columns' select logic. A
 # cell that feeds more than one bank stays out of every region.
@@ -185,14 +190,27 @@ dict for {bank sram} $srams {
   }
   set members [concat [dict get $bank_registers $bank] [dict get $columns $bank]]
   set area [placed_area $members $pad]
+  # With the pairs spread apart, a column also takes the free width out to
+  # halfway to the next register file or to the core's edge
+  set left_edge [$box xMin]
+  set right_edge [$box xMax]
+  if {$::env(SSI_PAIR_SPREAD)} {
+    set left_edge [$core xMin]
+    set right_edge [$core xMax]
+    foreach other $sram_boxes {
+      lassign $other other_x0 other_x1
+      if {$other_x1 <= [$box xMin]} { set left_edge [expr {max($left_edge, ($other_x1 + [$box xMin]) / 2)}] }
+      if {$other_x0 >= [$box xMax]} { set right_edge [expr {min($right_edge, ($other_x0 + [$box xMax]) / 2)}] }
+    }
+  }
   if {[$sram getOrient] eq "MY"} {
     set centre [expr {[$box xMax] + $channel / 2}]
-    set x0 [expr {([$box xMin] + $margin - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
+    set x0 [expr {($left_edge + $margin - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
     set x1 [expr {($centre - $gap / 2 - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
   } else {
     set centre [expr {[$box xMin] - $channel / 2}]
     set x0 [expr {(($centre + $gap / 2) - [$core xMin] + $site_width - 1) / $site_width * $site_width + [$core xMin]}]
-    set x1 [expr {([$box xMax] - $margin - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
+    set x1 [expr {($right_edge - $margin - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
   }
   set top [expr {[$core yMin] + ([$box yMin] - $mouth - [$core yMin]) / $row_height * $row_height}]
   set region_box [grow_box $rows $fixed $x0 $x1 $top -1 $area $density $row_height $core]
