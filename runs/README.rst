@@ -120,3 +120,21 @@ by the whole run of route-2.
      - not routed
      - 150,337, 22,160 um2
      - place-6.rst
+   * - place-7
+     - detailed placement, stopped (DPL-0033, padding check); regions under packed pairs
+     - not timed
+     - not timed
+     - not timed
+     - routability congestion 1.78 (place-6: 1.24), HPWL 2.89 m
+     - not routed
+     - 151,606, 22,242 um2
+     - place-7.rst
+   * - place-8
+     - global placement, diverged (GPL-0307); whole column cones under spread pairs
+     - not timed
+     - not timed
+     - not timed
+     - overflow 0.634 at the divergence
+     - not routed
+     - as place-7
+     - place-8.rst
