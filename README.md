@@ -11,36 +11,35 @@ the south edge.
 
 ![Routed layout of run route-2 (signal wires, power grid hidden)](runs/route-2.png)
 
-The block is **not signed off**. Run `route-2` (`runs/route-2.rst`) took the
-RTL frozen with the outline of 350.460 x 142.830 um to a final database and
-GDS, and the whole `signoff run signoff/ssi.toml --record` ran on it in both
-modes at SS, TT and FF, and ended `SIGNOFF FAIL`. Its only failure was the
-pending row that said `runs/signoff.csv` had not been written, which the run
-itself wrote, and that row is removed. 19 checks pass and 9 are open, each
-listed by class in `signoff/pending` and below. The
-route is a survey, not a candidate: the global route overflows at the inner
-bank pairs and the detailed route was stopped after its first pass with
-206,998 violations, so routing, DRC and LVS fail, and no timing repair was made
-after the clock tree.
+The block is **not signed off**. The last whole `signoff run signoff/ssi.toml
+--record` ran on run `route-2` (`runs/route-2.rst`), the RTL frozen with the
+outline of 350.460 x 142.830 um taken to a final database and GDS, and ended
+`SIGNOFF FAIL` with 19 checks passing and 9 open, each listed in
+`signoff/pending` and below. That route is a survey, not a candidate: its
+global route overflows at the inner bank pairs and its detailed route was
+stopped after the first pass. Run `route-5` (`runs/route-5.rst`) built the RTL
+of that time with the current power grid and register file clocks up to the
+detailed route's first pass (3,142 overflowing edges at global route).
 
-The flow has moved on since route-2, and run `route-4` (`runs/route-4.rst`)
-took it to global route on the same RTL. The power grid now has M8 and M9
-straps every 10.8 um and narrow M7 straps every 5.4 um, which brings the worst drop
-from 7.5% to 1.1% in our own analysis of route-2's
-database (`make grid-drop`; not yet judged by `signoff`). The register file
-clocks now come from the nearest leaf of the free tree, which brings the worst
-hold after the tree from -268.5 to -156.0 ps. The congestion is unchanged. The
-RTL has changed since route-2 in one place, which packs the sequencer's two
-started-store entries into registers so that the `rtl` check pairs them (plan,
-RTL freeze). Run `route-5` (`runs/route-5.rst`) built the current RTL and flow
-from synthesis through the detailed route's first pass (3,142 overflowing
-edges at global route, 199,484 violations after the first pass), with no GDS or
-sign-off yet.
+The RTL has since been revised where the plan's data flow and the runs asked
+for it (plan, RTL freeze). The crossbar is decoded in each bank column from a
+go bit and a 4-bit bank index a lane, in place of 1,536 wires of one-hot hits
+broadcast across the die. The read data are selected per line word from a west
+and an east half and registered by themselves. The sequencer counts the passes
+of each beat a cycle ahead, so every clock gate enable leaves a flop. Registers
+that synthesis merged or found constant are no longer written. The ready and
+acknowledge outputs leave registers cleared from `rst_n` itself, with no path
+from `rst_n` to a pin. Bench, coverage and mutants pass on it, and it
+synthesizes to 151,606 cells (run `place-7`).
 
-Runs `place-4` and `route-3` tried two RTL forms that take the sequencer's
-clock gate enables out of the lane ORs. Both made the block bigger and more
-congested (place-4 did not legalize, and route-3 overflowed on 44,486 edges at
-global route against 3,487), so the enables are still the main setup miss.
+The layout of the revised RTL is not solved. Placed as before (run `place-6`),
+the column select logic spreads over the whole crossbar band and the global
+route overflows on 18,301 edges, against 3,142 for route-5. Placement regions
+under each register file failed in two forms: under the packed pairs they
+leave 2.89 m of wirelength and fail detailed placement (`place-7`), and with
+the pairs spread along the edge and whole column cones in the regions the
+global placement diverged (`place-8`). So the block has no routed database of
+the revised RTL, and every figure of a routed layout below comes from route-2.
 
 ## Targets and results
 
@@ -48,11 +47,11 @@ global route against 3,487), so the enables are still the main setup miss.
 |---|---|---|---|
 | clock, SS setup | 937.5 ps, WNS >= 0 | -361.7 ps at a sequencer clock gate enable, 2,592 of 31,140 endpoints, extracted, no repair | route-2, `signoff` slack |
 | hold, SS and FF | WNS >= 0 | -265.7 ps (SS) and -292.4 ps (FF) at the register file address inputs | route-2, `signoff` slack |
-| port budgets | locked budgets | `rst_n` to `desc_ready` -61.9 ps (SS), `rst_n` to `rb_ready` -149.2 ps in shift | route-2, `signoff` slack |
+| port budgets | locked budgets | `rst_n` to `desc_ready` -61.9 ps (SS), `rst_n` to `rb_ready` -149.2 ps in shift; the revised RTL has no path from `rst_n` to a pin, not yet timed | route-2, `signoff` slack |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
 | line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
 | line wait with port queueing | reported | 18 | bench `test=workload` |
-| cells | about 50,000 (ceiling 100,000) | 151,742 at synthesis, within the size check's 1.5 times | route-2, `signoff` size |
+| cells | planned 125,000 (size check 187,500) | 151,606 at synthesis, 127,893 without synthesis buffers | place-7 (revised RTL) |
 | utilization at RTL freeze | 46% | 45.9% at the floorplan | place-1 |
 | SLVT share | <= 35% of cells | 10.3% of logic cells on the final database | route-2, `make check-floorplan` |
 | scan | chains of at most 600 flops | 24 chains of 592 or 593 flops, each flushed in simulation of the final netlist | route-2, `make scan-sim` |
@@ -69,60 +68,48 @@ lines not held by a credit, a bank conflict or an older line.
 
 Known misses, with figures in `signoff/pending` and the plan:
 
-* Routing: the global route ends with 3,487 overflowing edges on the
-  horizontal layers at the inner bank pairs (4,027 in route-4). The drain's
-  word select sits at the top of the control column, level with the banks, so
-  the read data of every bank runs through the bank band to it. Moving the
-  select 40 um lower made the overflow twenty times worse, since the crossbar
-  band has no room either, and more capacity over the register files did not
-  help (`runs/route-4.rst`). The detailed route's first pass takes about 75
-  minutes and 48 GB at this congestion, so routing to a clean database needs
-  the congestion removed first.
-* Setup at the sequencer's gate enables: they follow the 64-lane ORs of D2 and
-  then fan out to the gate copies across the die. The two RTL fixes tried are
-  in `runs/place-4.rst` and `runs/route-3.rst`.
-* Hold at the register files and clock slew: in route-2 seven register file
-  clock buffers hung from one tree net across the die (0.72 ns of routed
-  slew). Route-4 takes them from the nearest free leaf, and the register files
-  then come 31 to 130 ps after their read address registers, which sit at the
-  top of the control column. Those inputs still need hold buffers, and the
-  hold repair after the tree reached -2.8 ns of TNS in 35 minutes on route-4
-  before it stalled at one scan input.
-* Static IR drop 7.6% and 8.1% against 3% on route-2. The denser grid of the
-  current flow gives 1.1% in our own analysis of route-2's database and 1.44%
-  on VDD in the flow's final report of route-5, which `signoff` has not judged
-  yet.
+* Routing: route-2 ends global route with 3,487 overflowing edges at the inner
+  bank pairs, where the read data of every bank ran to one word select at the
+  top of the control column. The revised RTL takes that select and the one-hot
+  hit broadcast out, but its column select logic has no place of its own yet
+  (runs `place-6` to `place-8` above), and `make wire-budget` on its global
+  placement gives 2,563 mm of Steiner length against 2,086 mm for route-5
+  (`runs/wire-budget.rst`, `runs/place-6.rst`).
+* Setup at the sequencer's gate enables (-361.7 ps extracted on route-2). The
+  revised sequencer drives them from flops, which no placed run has timed yet.
+* Hold at the register files and scan inputs, and clock slew. The flow now
+  gives every register file a clock buffer of its own beside its clock pins,
+  stitches scan through each gate copy's flops in turn, and repairs hold after
+  the tree as a bounded stage. On route-5's tree the repair took the hold TNS
+  from -136.7 ns to -1.4 ns in 5,000 iterations, with a scan input left at
+  -32.0 ps (`runs/place-5.rst`). None of this has run on the revised RTL.
+* Static IR drop 7.6% and 8.1% against 3% on route-2. The current grid gives
+  1.1% in our own analysis of route-2's database and 1.44% on VDD in the flow's
+  final report of route-5, which `signoff` has not judged yet.
 * Port skew: gated registers come up to 100 ps after the free ones, because
-  the tree builder balances nothing below a gate. Moving the gates up the tree
-  by script cut the average lateness only from 31.8 to 27.4 ps (route-4).
+  the tree builder balances nothing below a gate (route-2).
 * RTL against the final netlist (`signoff` rtl): on route-2, 5,067 of 14,962
-  registers not proved equal and 672 RTL registers without a partner. Synthesis
-  merges registers that are always equal (432 bits of `lane_slot` and 178 of
-  `d1_slot`, whose values repeat every eight lanes), removes constant ones
-  (skew bits that the bank map table never sets) and folds two address
-  registers into a table's read port. The check pairs none of these, and in
-  route-2 it also compared 465 renumbered bits of the sequencer's store
-  entries with the wrong RTL bits. The current RTL packs those entries, and on
-  its synthesis the check finds no differing register, with 4,624 unproved, all
-  behind merged or constant registers.
-* Throughput: 71 of 120 element-size, field-count and alignment cases miss the
-  rule with 16 banks (`python3 model/ssi_model.py banks`), so the workload gives
-  85.3% against 100%. The cause is the write schedule without write combining
-  or overlap of beats, whose cost the plan estimates.
-* Size: about 126,000 logic cells against the 50,000 estimate, because the
-  crossbar alone is about a third of them and the one-hot lane registers and
-  precomputed drain values add flops for timing.
-* `desc_ready` gated by `rst_n` has 20.5 ps between the locked budgets, less
-  than a port buffer and a gate need.
-* Mutants survive the bench (the mutants check passes). On route-2's RTL two
-  survived, both in the line drain: a case item of the mask write that, once
-  synthesized, sets one bit of a 64-bit store's own entry (99), and an element0
-  write on every cycle (110). On the current RTL the draw leaves only the first
-  (numbered 100). By our reading of the RTL each of them writes an entry that
-  is always rewritten before it is read, so no legal input can show them. That
-  is reasoning, not a proof. The masks run checks 32- and 64-bit stores whose
-  element masks differ group by group, which catches the plain form of the
-  first mutation.
+  registers not proved equal, because synthesis merged or dropped registers the
+  check can't pair. The revised RTL no longer writes them (a Yosys survey
+  leaves 13 sequencer bits, all from 16 being a power of two), but the check
+  needs a final database and has not run on it.
+* Throughput: 85.3% against 100% in the workload. The model now evaluates the
+  write mechanisms cycle by cycle (`python3 model/ssi_model.py mechanisms`,
+  plan, Throughput and bank map). Write combining alone meets no more cases
+  (49 of 120) than today, because partial words still need a crossbar slot to
+  reach their staging entry. Combining with beat overlap and half-word
+  delivery meets 106 of 120 at about 31,000 to 45,000 cells, and only byte
+  delivery meets all 120 (1,176 wires at the centre cut, where about 600
+  tracks are left). None of them is in the RTL yet, and the plan lists what
+  the chosen one still leaves open (the flush rule against the t+8 bound).
+* Size: 127,893 logic cells against the planned 125,000, within the size
+  check's 187,500.
+* Mutants survive the bench (the mutants check passes). On the revised RTL the
+  draw leaves three: one bit of the sequencer's bank waiting term (14) and two
+  forms of the mask write case item (102 and 109) in the line drain. By our
+  reading the mask write mutants change an entry that is always rewritten
+  before it is read, which is reasoning, not a proof. Survivor 14 needs a beat
+  in which lane 50 writes bank 4 in a row of its own.
 
 ## Layout of the repository
 
@@ -136,8 +123,9 @@ Known misses, with figures in `signoff/pending` and the plan:
 | `flow/` | ORFS configuration and our own floorplan, macro, pin, grid and scan scripts |
 | `scripts/` | CI script, placement checks and reports |
 | `signoff/` | sign-off configuration; `ssi.limits.toml` holds the specification's limits |
-| `doc/` | the plan, the interface and the design review |
+| `doc/` | the plan, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `views/` | generated hand-off views: LEF abstract, Liberty models at SS, TT and FF, pin order table |
 
 ## Tools and commands
 
@@ -161,7 +149,9 @@ Icarus Verilog, KLayout, Python 3.11 and, for `make model`, the Debian package
 | `make scan-sim` | scan shift simulation of every chain (`NETLIST=`, default the final netlist) |
 | `make congestion` | short global route of a placed database with its congestion report (`ODB=`, `PNG=`) |
 | `make grid-drop` | static drop at VDD of a grid script (`GRID=`) rebuilt on a database (`GRID_ODB=`) |
-| `make signoff` | everything from the RTL to GDS, then the whole `signoff run` and the scan, reset and layout checks |
+| `make wire-budget` | length and wires at the centre cut and the inner bank pairs by class of net (`WIRE_ODB=`) |
+| `make views` | hand-off views from the final database (`VIEWS_ODB=`) into `build/views/`; `make views-faults` shows each generator stopping on a bad input |
+| `make signoff` | everything from the RTL to GDS and the hand-off views, then the whole `signoff run` and the scan, reset and layout checks |
 
 `build/` is a scratch folder, and every result in it is rebuilt by `make` from
 the committed files.
