@@ -237,40 +237,55 @@ Second round
 Revision after the first full pass
 ----------------------------------
 
-The findings of this round and their fixes are in the plan's design review
-record. The table gives what covers each of them. The new testbench cases
-were run on the RTL before the revision, which has no write combining, so for
-C2 they show that the cases are legal and checked, not that staging works.
+The revision (crossbar by bank column, read return per line word, gate enables
+from registers, reset readies from registers, write combining and the wire
+budget) was reviewed against the requirements in the same way. The review found
+the read return from the farthest bank (about 700 of 937.5 ps), the centre cut,
+the channel mouths and the reset arithmetic sound, and four faults.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 60
+   :widths: 5 30 8 30 27
 
    * - id
-     - finding
+     - failing case
+     - severity
+     - fix
      - covered by
    * - C1
-     - throughput against the cell bound
-     - ``test=workload`` (``throughput_pct``, 85.3 on the RTL before the
-       revision) and ``test=banks`` (passes of every bank map entry against
-       the bench's map), ``model banks``
+     - at about 152,000 cells, combining and the hold buffers at the mouth
+       registers already reach the old size check, and combining still
+       leaves 14 cases below the throughput rule
+     - high
+     - mechanisms chosen by rate first, then cells and wires; planned size
+       corrected to 125,000 cells; the model rates each mechanism
+     - ``model mechanisms`` (plan, Throughput and bank map) and
+       ``test=workload`` (85.3 on the revised RTL, which has no mechanism
+       yet)
    * - C2
-     - staged partial words after a fault or at an unaligned end
+     - E = 4, nf = 7 with a fault on line 0 after three beats leaves 16
+       staged half-words that nothing writes or frees, and E = 4, nf = 2,
+       vl = 16 at a base of 4 mod 64 leaves word 16 never written
+     - high
+     - staging entries carry their store, entries no later beat completes
+       are written with their byte mask when the store's last beat is
+       decoded, a fault drops them, and a row retires after both
      - ``test=unaligned`` (every E and nf, starts and ends anywhere in a
-       word, vl of 1, 2, a few and near VLMAX, faults before an unaligned
-       end, a store starting in the word where the one before it ends),
-       ``test=ring`` (faults while later beats of the store are still
-       written, each followed by an unaligned store, two more wraps of the
-       ring and a fill of exactly 64 rows)
+       word, short vl, faults before an unaligned end) and ``test=ring``
+       (faults while later beats are still written, then two wraps of the
+       ring). The revised RTL has no staging yet, so they show the cases
+       legal and checked, not that staging works.
    * - C3
-     - scan chain count
-     - the scan shift simulation (``make scan-sim``) and the chain count of
-       ``make check-floorplan``, on a netlist of the revised RTL. No run of
-       either on the revised RTL is recorded yet, and the testbench does not
-       see scan.
+     - 16 chains of 600 hold 9,600 flops against 14,220
+     - medium
+     - the chain count follows the flop count (24 as built)
+     - the scan shift simulation and the chain count of
+       ``make check-floorplan``; no run of either on the revised RTL yet
    * - C4
-     - one clock leaf per bank pair
-     - the ``clocks`` check of ``signoff`` on the final layout. No final
-       layout of the revised RTL is recorded yet. ``test=banks`` reads lines
-       from every bank at every line word position, which covers the read
-       return's function but not its clocking.
+     - one clock leaf per bank pair is about 109 fF, 73 to 92 ps of slew at
+       SS against 60 ps
+     - medium
+     - a leaf buffer of its own for each register file beside its clock
+       pins, balanced to its address registers (``flow/post_cts.tcl``)
+     - the ``clocks`` check and the clock-path slew on the final layout;
+       no final layout of the revised RTL yet
