@@ -1446,6 +1446,8 @@ module ssi_tb;
     int s;
     int skew;
     int col0;
+    int base_low;
+    int vstart;
     set_credits(1, 1);
 
     // One byte a word, so lane k reaches bank (k - vstart) mod 16 and slot f in beat 1. Each store is
@@ -1529,9 +1531,26 @@ module ssi_tb;
     if (bank_seen != '1)
       fail($sformatf("read return: no counted line started in some bank: %b", bank_seen));
 
-    // Every entry of the bank map table, one full register store at a time with its beats back to back
+    // Lane 50 in the fifth row of bank 4
+    // With E = 2 and nf = 8, these bases and vstart values put element 25 of some fields in bank 4 four rows
+    // past the row of the beat's first word, while bank 4 also takes a word of a lower row in that beat. Each
+    // store is repeated with inverted data.
     check_bound = 0;
     beat_gap_pct = 0;
+    for (int pick = 0; pick < 8; pick++) begin
+      base_low = 2 * (pick / 2);
+      vstart = (pick % 2 == 0) ? 1 : (pick < 6) ? 25 : 9;
+      first = plan_beat_count;
+      s = add_store_at((random_base(64) & ~longint'(63)) + base_low, 1, 8, vstart + 40, vstart, 0, MASK_ONES);
+      plan_address_data(s, first);
+      second = plan_beat_count;
+      void'(add_store_at((random_base(64) & ~longint'(63)) + base_low, 1, 8, vstart + 40, vstart, 0, MASK_ONES));
+      for (int n = second; n < plan_beat_count; n++)
+        plan_data[n] = ~plan_data[first + n - second];
+    end
+    wait_done(2000, "banks with lane 50 in the fifth row");
+
+    // Every entry of the bank map table, one full register store at a time with its beats back to back
     for (int esize_code = 1; esize_code < 4; esize_code++)
       for (int nf = 1; nf <= 8; nf++)
         for (int base_low = 0; base_low < 8; base_low += 1 << esize_code) begin
