@@ -96,6 +96,15 @@ export SSI_REGION_LANE_OFFSET = 5
 ifeq ($(SSI_REGIONS),1)
 export PRE_GLOBAL_PLACE_TCL = $(SSI_ROOT)/flow/regions.tcl
 endif
+# Or, in place of regions, the bank registers held this far (um) below their
+# register file and the line word registers this far (um) above the core's
+# south edge during global placement
+export SSI_ANCHORS ?= 0
+export SSI_ANCHOR_MOUTH = 6
+export SSI_ANCHOR_LANE = 6
+ifeq ($(SSI_ANCHORS),1)
+export PRE_GLOBAL_PLACE_TCL = $(SSI_ROOT)/flow/anchors.tcl
+endif
 export POST_DETAIL_PLACE_TCL = $(SSI_ROOT)/flow/supplies.tcl
 
 # Clock tree

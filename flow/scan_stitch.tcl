@@ -9,6 +9,12 @@ if {[info exists ::ssi_lifted_blockages]} {
   puts "Regions: [llength $::ssi_lifted_blockages] soft blockages restored"
 }
 
+# Registers held by flow/anchors.tcl move freely again
+if {[info exists ::ssi_anchored]} {
+  foreach inst $::ssi_anchored { $inst setPlacementStatus PLACED }
+  puts "Anchors: [llength $::ssi_anchored] registers freed"
+}
+
 source [file join [file dirname [info script]] clock_gates.tcl]
 
 source [file join [file dirname [info script]] scan_chains.tcl]

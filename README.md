@@ -108,8 +108,11 @@ Known misses, with figures in `signoff/pending` and the plan:
   draw leaves three: one bit of the sequencer's bank waiting term (14) and two
   forms of the mask write case item (102 and 109) in the line drain. By our
   reading the mask write mutants change an entry that is always rewritten
-  before it is read, which is reasoning, not a proof. Survivor 14 needs a beat
-  in which lane 50 writes bank 4 in a row of its own.
+  before it is read. Survivor 14 sits in the row 4 term of bank 4 for lane
+  50, which by a search over the bank map is reached only with 16-bit
+  elements and eight fields, where lane 51 holds the other byte of the same
+  element in the same word and keeps the term right. The `banks` run now
+  drives that case. Both arguments are reasoning, not a proof.
 
 ## Layout of the repository
 
