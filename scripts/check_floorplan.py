@@ -79,10 +79,19 @@ core = block.getCoreArea()
 die = block.getDieArea()
 core_area = core.dx() * core.dy()
 
-# Core sizing against the synthesized netlist
+# Core sizing against the synthesized netlist. Once the outline is frozen
+# (DIE_AREA in the flow's configuration) the database must have exactly that
+# outline, and the netlist's fill of it is reported, since the target holds at
+# RTL freeze and later RTL changes move the fill.
 target = float(config["SSI_UTILIZATION"])
 sized = 100.0 * area(synth) / core_area
-if abs(sized - target) > UTILIZATION_TOLERANCE:
+if "DIE_AREA" in config:
+    frozen = [round(float(value) * micron) for value in config["DIE_AREA"].split()]
+    if frozen != [die.xMin(), die.yMin(), die.xMax(), die.yMax()]:
+        fail(f"die {die.xMin() / micron} {die.yMin() / micron} {die.xMax() / micron} {die.yMax() / micron} "
+             f"is not the frozen outline {config['DIE_AREA']}")
+    print(f"netlist fills {sized:.2f}% of the frozen core ({target}% at RTL freeze)")
+elif abs(sized - target) > UTILIZATION_TOLERANCE:
     fail(f"netlist fills {sized:.2f}% of the core, target {target}%")
 aspect = core.dx() / core.dy()
 if abs(aspect / float(config["SSI_ASPECT"]) - 1) > ASPECT_TOLERANCE:

@@ -52,7 +52,7 @@ the revised RTL, and every figure of a routed layout below comes from route-2.
 | line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
 | line wait with port queueing | reported | 18 | bench `test=workload` |
 | cells | planned 125,000 (size check 187,500) | 151,606 at synthesis, 127,893 without synthesis buffers | place-7 (revised RTL) |
-| utilization at RTL freeze | 46% | 45.9% at the floorplan | place-1 |
+| utilization at RTL freeze | 46% | 45.9% at the floorplan at RTL freeze; the revised RTL fills 46.55% of the frozen core | place-1; CI on the revised RTL |
 | SLVT share | <= 35% of cells | 10.3% of logic cells on the final database | route-2, `make check-floorplan` |
 | scan | chains of at most 600 flops | 24 chains of 592 or 593 flops, each flushed in simulation of the final netlist | route-2, `make scan-sim` |
 | static IR drop | <= 3% per rail | 7.61% (VDD) and 8.08% (VSS) at the east register file, fed over the 16 M9 supply pins | route-2, `signoff` ir |
