@@ -98,7 +98,8 @@ export PRE_GLOBAL_PLACE_TCL = $(SSI_ROOT)/flow/regions.tcl
 endif
 # Or, in place of regions, the bank registers held this far (um) below their
 # register file and the line word registers this far (um) above the core's
-# south edge during global placement
+# south edge during global placement. Off by default, since with the pairs
+# spread it failed detailed placement in the lane band (run place-9).
 export SSI_ANCHORS ?= 0
 export SSI_ANCHOR_MOUTH = 6
 export SSI_ANCHOR_LANE = 6

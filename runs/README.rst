@@ -138,3 +138,12 @@ by the whole run of route-2.
      - not routed
      - as place-7
      - place-8.rst
+   * - place-9
+     - detailed placement, failed (DPL-0036, 42 cells); registers anchored, spread pairs
+     - not timed
+     - not timed
+     - not timed
+     - 84,924 on the unlegalized database (``make congestion``)
+     - not routed
+     - as place-7
+     - place-9.rst
