@@ -408,6 +408,16 @@ configuration hold it fixed.
      - pins, beat buffer and line output register of each lane
      - along the south edge
 
+The revised RTL decodes the crossbar in each bank column, so each column's
+select logic should sit under its own register file. Three placement forms were
+tried and none placed: regions of the last three select levels under the packed
+pairs (run ``place-7``, detailed placement failed), regions of whole column
+cones with the pairs spread along the edge (``place-8``, global placement
+diverged), and the bank and line word registers held in place during global
+placement (``place-9``, detailed placement failed in the lane band). The flow
+keeps all three behind switches (``SSI_REGIONS``, ``SSI_PAIR_SPREAD``,
+``SSI_ANCHORS``), off by default, and places as before.
+
 The channel width of 8.002 um puts both macros of a pair on the site grid. A
 soft blockage covers each channel and 4 um below it, so logic stays out of the
 channel mouths where the SRAM pins on M4 escape.

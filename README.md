@@ -38,8 +38,12 @@ route overflows on 18,301 edges, against 3,142 for route-5. Placement regions
 under each register file failed in two forms: under the packed pairs they
 leave 2.89 m of wirelength and fail detailed placement (`place-7`), and with
 the pairs spread along the edge and whole column cones in the regions the
-global placement diverged (`place-8`). So the block has no routed database of
-the revised RTL, and every figure of a routed layout below comes from route-2.
+global placement diverged (`place-8`). Holding the bank and line word registers
+in place during global placement instead failed detailed placement in the lane
+band (`place-9`). So the block has no routed database of the revised RTL, and
+every figure of a routed layout below comes from route-2. The record of
+place-9 names the next form to try: each column's lane selects registered
+beside its bank.
 
 ## Targets and results
 
@@ -158,3 +162,10 @@ Icarus Verilog, KLayout, Python 3.11 and, for `make model`, the Debian package
 
 `build/` is a scratch folder, and every result in it is rebuilt by `make` from
 the committed files.
+
+CI (`.ci/run`, which calls `make ci`) runs the model checks, synthesis and
+global placement without the routability-driven passes, the four-state reset
+simulation, `signoff run --early`, the floorplan check, and beside them
+`signoff run --only lock,design,bench,coverage,mutants`. On the revised RTL it
+took 41 minutes at 6 threads, against about 58 minutes before, most of it
+synthesis (11 minutes), global placement and the mutants (12 minutes).
