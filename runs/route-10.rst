@@ -206,3 +206,78 @@ sessions ran on this run's filled route as ``make eco`` runs them: the same
 timing as above, 316 cells to swap, ``eco_apply.tcl: 316 cells swapped``, in
 about seven minutes. The final stage and the routing, DRC and LVS checks have
 not run again on a database from the new stage.
+
+Final stage again, from the split ECO stage
+-------------------------------------------
+
+The swaps of the split stage (316 cells, made by ``flow/eco_apply.tcl`` on the
+routed database without extraction) went into ``5_route.odb``, and the final
+stage and the GDS ran again from it (ORFS ``finish`` and ``gds`` targets, 8
+threads). ``signoff run --only`` then ran the three layout checks on that final
+database, each with its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - routing
+     - pass; the only failing item is the pending row, which the check asks
+       to remove (wire length 1.435 m)
+   * - drc
+     - pass on the 108 sampled windows; 66,788 markers lie in the 14 rules
+       that stock blocks break too, and are not judged; the only failing item
+       is the pending row
+   * - lvs
+     - pass (traced metal; the kit has no LVS deck); the only failing item is
+       the pending row
+
+The routing, DRC and LVS rows are removed from signoff/pending.
+
+The ECO stage was blind to wires
+--------------------------------
+
+The stage's timing (+75.7 ps setup) and signoff's (-155.3 ps) on the same
+database differed by 231 ps. Reading signoff's own SS parasitics into an
+OpenROAD session on the same database gave -155.3 ps, and the stage's
+extraction gave +75.7 ps with 0.000 fF of wire on every net:
+``report_parasitic_annotation`` counted 105,918 unannotated drivers. With the
+slow and fast corners loaded, ``extract_parasitics`` annotates no corner of the
+timer, so every swap so far was judged on pin loads alone. The stage now writes
+its extraction to SPEF, reads it back (``read_spef`` serves every corner) and
+stops when a driver with a load is left without parasitics; the 963 drivers
+that stay unannotated have no load (the tree's dummy loads and unused input
+ports). On a SPEF cut after 100,000 nets the stage stopped with 4,955 drivers
+listed.
+
+The corrected stage on this run's filled route, as ``make eco`` runs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (SS)
+     - setup TNS
+     - hold (FF)
+     - hold TNS
+   * - routed, before ECO
+     - -155.3 ps
+     - -10,365.8 ps
+     - -29.0 ps
+     - -432.6 ps
+   * - after six setup passes (893, 132, 75, 67, 34, 28 swaps)
+     - -105.3 ps
+     - -257.8 ps
+     - -29.0 ps
+     - -432.6 ps
+   * - after the hold passes (2, 0 swaps)
+     - -105.3 ps
+     - -257.8 ps
+     - -25.0 ps
+     - -392.9 ps
+
+The stage's figures before ECO now match signoff's slack check (-155.3 ps).
+Threshold-voltage swaps alone take the read return 50 ps nearer and the setup
+TNS from -10.4 ns to -0.26 ns; the rest of the read return and the hold misses
+need buffers and sizes, which the route stage now repairs on global route
+parasitics (route-11).
