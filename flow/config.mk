@@ -60,6 +60,8 @@ export POST_FLOORPLAN_TCL = $(SSI_ROOT)/flow/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(SSI_ROOT)/flow/scan_stitch.tcl
 export SSI_GATE_SINKS = 32
 export SSI_GATE_SPAN = 60
+# Buffer for the ports still unbuffered after the tree (flow/port_buffers.tcl)
+export SSI_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 
 # Placement
 # A target density near the cells' share of the free core spreads them evenly.
@@ -195,9 +197,15 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # to stop it early again.
 export DETAILED_ROUTE_END_ITERATION ?=
 
-# Timing is repaired after the tree and by ECO on the routed database, since
-# repair at global route takes longer than the rest of the stage at this size.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired after the tree, at global route and by ECO on the routed
+# database. Up to route-10 the global route stage did no repair, since it took
+# longer than the rest of the stage at this size; route-10 then left 267 setup
+# endpoints at SS and 710 slew pins to signoff on the long read return nets,
+# which only buffering and sizing on routed wire lengths reach. The repair's
+# iterations and setup margin are set in flow/route_pre.tcl.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SSI_GRT_REPAIR_ITERATIONS ?= 2000
+export SSI_GRT_SETUP_MARGIN ?= 60
 
 # Timing ECO on the routed database (flow/eco.tcl): threshold-voltage swaps in
 # up to this many passes over this many worst endpoints each, the SL share of

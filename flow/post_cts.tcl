@@ -216,6 +216,9 @@ foreach entry $bank_report {
     [$bank getName] [[$buffer getMaster] getName] $arrival [get_property $clock_pin slew_max] \
     $read_arrival [expr {$arrival - $read_arrival}] $write_arrival [expr {$arrival - $write_arrival}]]
 }
+
+# Port buffers for the ports that the scan stitching connected after the flow's own
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again before repair

@@ -31,3 +31,25 @@ if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
     uplevel 1 [list ::global_route_stock {*}$args]
   }
 }
+
+# Repair at global route, bounded and with a setup margin
+# The flow's repair after global route (SKIP_INCREMENTAL_REPAIR = 0) gives
+# repair_timing no bound on its iterations, so each call of the stage gets
+# SSI_GRT_REPAIR_ITERATIONS and no last-gasp pass. On route-10 the worst
+# setup slack with global route parasitics was -83.5 ps, and signoff's
+# extraction of the routed design gave -155.3 ps (the read return), 71.8 ps
+# less, so the setup repair of this stage aims SSI_GRT_SETUP_MARGIN ps above
+# zero.
+if {[info exists ::env(SSI_GRT_REPAIR_ITERATIONS)] && [info commands ::repair_timing_stock] eq ""} {
+  rename ::repair_timing ::repair_timing_stock
+  proc ::repair_timing {args} {
+    if {[lsearch -exact $args -max_iterations] < 0} { lappend args -max_iterations $::env(SSI_GRT_REPAIR_ITERATIONS) }
+    # The flow passes its own -setup_margin (0), which this one replaces
+    set at [lsearch -exact $args -setup_margin]
+    if {$at >= 0} { set args [lreplace $args $at [expr {$at + 1}]] }
+    lappend args -setup_margin $::env(SSI_GRT_SETUP_MARGIN)
+    if {[lsearch -exact $args -skip_last_gasp] < 0} { lappend args -skip_last_gasp }
+    puts "route_pre.tcl: repair_timing $args"
+    uplevel 1 [list ::repair_timing_stock {*}$args]
+  }
+}
