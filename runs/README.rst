@@ -203,10 +203,19 @@ by the whole run of route-2.
      - route-9.rst
    * - route-10
      - final database; route-9 plus the D2 grant from the walk stage, no gate trim, ECO stage
-     - +0.5 after placement repair; +1.0 after the tree and setup repair; -83.5 at the global route; +75.7 extracted after the ECO (own STA)
-     - 0 after the tree; -3,766 at the global route; 0 extracted
-     - +10.0 after hold repair (4,033 buffers); -54.8 extracted at FF (register file write inputs)
+     - +0.5 after placement repair; +1.0 after the tree and setup repair; -83.5 at the global route; signoff at SS -155.3 with the first ECO stage, -105.3 with the corrected one (1,189 swaps)
+     - 0 after the tree; -3,766 at the global route; signoff -9,976 with the first ECO stage, -258 with the corrected one
+     - +10.0 after hold repair (4,033 buffers); signoff -26.8 at FF (37 endpoints)
      - 0 after eleven iterations, 35.8% of the capacity
-     - 0 after eight passes of the detailed route
+     - 0 after eight passes of the detailed route; signoff routing, DRC and LVS pass on the final database of the split ECO stage
      - 94,913, 16,034 um2; HPWL 1.14 m
      - route-10.rst
+   * - route-11
+     - detailed route (running); route-10's placement, port buffers after the tree, bounded repair at global route
+     - +1.0 after the tree and setup repair; +21.1 at the global route after its repair (60 ps margin)
+     - 0 at the global route
+     - +10.0 after hold repair after the tree; 659 hold buffers at the global route
+     - 0, 35.8% of the capacity
+     - running
+     - route-10's netlist plus repair buffers
+     - route-11.rst

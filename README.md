@@ -13,13 +13,11 @@ the south edge.
 
 The block is **not signed off**. The last whole `signoff run signoff/ssi.toml
 --record` ran on run `route-2` (`runs/route-2.rst`), the RTL frozen with the
-outline of 350.460 x 142.830 um taken to a final database and GDS, and ended
-`SIGNOFF FAIL` with 19 checks passing and 9 open. `signoff/pending` now
-carries route-10's figures where its checks ran. That route is a survey, not a candidate: its
-global route overflows at the inner bank pairs and its detailed route was
-stopped after the first pass. Run `route-5` (`runs/route-5.rst`) built the RTL
-of that time with the current power grid and register file clocks up to the
-detailed route's first pass (3,142 overflowing edges at global route).
+outline of 350.460 x 142.830 um, and ended `SIGNOFF FAIL` with 19 checks
+passing and 9 open. The current RTL has since been taken to final databases
+(runs `route-10` and `route-11`) and `signoff` has run on them in check groups
+(`signoff run --only`), not as one whole run; `signoff/pending` carries the
+figures of those groups.
 
 The RTL has since been revised where the plan's data flow and the runs asked
 for it (plan, RTL freeze). The crossbar is decoded in each bank column from a
@@ -46,36 +44,33 @@ the walk stage, so a lane's grant is local to it (plan, Reset, Clocking and
 Write schedule). Bench, coverage and mutants pass on it, with the same bench
 figures, and it synthesizes to 94,913 cells (run `route-10`).
 
-The layout of the revised RTL is not closed. Before the phase factoring, no
-placement form of the column crossbar fitted the outline (runs `place-6` to
-`place-9`). With it, run `route-7` (`runs/route-7.rst`) placed route-6's
-netlist at a target density of 0.45: its global route ends with no overflow,
-its detailed route converged to no violation in six passes (3 h 9 min), and
-the `signoff` routing check passes every item on its final database (no
-violation, open or short, 1,564 s). Run `route-10` (`runs/route-10.rst`) took
-the current RTL (commit `671df55`) through placement, the tree, setup and hold
-repair after it and a global route with no overflow at 35.8% of the capacity.
-Setup closes after the tree at placement parasitics (+1.0 ps, hold +10.0 ps).
-Its detailed route converged to no violation in eight passes (2 h 25 min at
-10 threads), and on the routed database, with parasitics extracted by the
-flow's RCX rules, setup is met by 75.7 ps after the ECO stage while hold
-misses by 54.8 ps at the register file write inputs at FF (TNS -9.8 ns),
-because the register file clocks come after their write data registers there.
-These timing figures are our own. `signoff` on this database (run in check
-groups, not as one whole run) passes placement, grid, macros, size, structure,
-equiv, crossings, rtl, power, ir, parasitics, corners, sdc, constrained and
-exceptions. It finds setup 155.3 ps short at SS at the read return, hold
-26.8 ps short at FF, one port register 0.2 ps outside the clocks window and
-slew misses, and routing, DRC and LVS open because the ECO stage dropped the
-router's patches (`runs/route-10.rst`). gatesim, rebuilt, goals, faults and
-record were not run on it.
+The layout of the current RTL is nearly closed. Run `route-10`
+(`runs/route-10.rst`) took the RTL of commit `671df55` through placement, the
+tree and a global route with no overflow (35.8% of the capacity), and its
+detailed route converged to no violation in eight passes (2 h 25 min at 10
+threads). On its final database, with the ECO stage's swaps made without
+extraction, `signoff` passes routing, DRC (sampled windows) and LVS (traced
+metal), and, in earlier groups on the same route, placement, grid, macros,
+size, structure, equiv, crossings, rtl, power, ir, parasitics, corners, sdc,
+constrained and exceptions. The ECO stage had judged its swaps with no wire
+parasitics at all (with two corners loaded, `extract_parasitics` annotates no
+corner; the stage now reads its extraction back from SPEF and checks that every
+driver with a load is annotated). With that fixed, its threshold-voltage swaps
+(1,189 cells) took setup at SS from -155.3 ps on 267 endpoints to -105.3 ps on
+6 (`signoff` slack), worst at the read return from the farthest register file
+to `lo_data`; hold still misses by 26.8 ps at FF on 37 endpoints. Run
+`route-11` (`runs/route-11.rst`) routes route-10's placement again with a
+buffer on every port and a bounded timing repair at global route aiming 60 ps
+above zero: setup at global route parasitics +21.1 ps where route-10 had
+-83.5 ps, no overflow. gatesim, rebuilt, goals, faults and record were not run
+on these databases.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS setup | 937.5 ps, WNS >= 0 | -155.3 ps on 267 of 30,738 endpoints (TNS -9.98 ns), worst at the read return from a register file to `lo_data`; -25.8 ps at TT (route-2: -361.7 ps) | route-10, `signoff` slack |
-| hold, SS and FF | WNS >= 0 | -26.8 ps at FF on 31 endpoints (`bank_row` to a bank's `write_row_q`), -17.1 ps at TT, -8.7 ps at SS on one scan input (route-2: -292.4 ps at FF) | route-10, `signoff` slack |
+| clock, SS setup | 937.5 ps, WNS >= 0 | -105.3 ps on 6 of 30,738 endpoints (TNS -0.26 ns), worst at the read return from a register file to `lo_data`; met at TT and FF (route-10 before its corrected ECO stage: -155.3 ps on 267; route-2: -361.7 ps) | route-10, `signoff` slack on the final database of the corrected ECO stage |
+| hold, SS and FF | WNS >= 0 | -26.8 ps at FF on 37 endpoints (`bank_row` to a bank's `write_row_q`), -17.1 ps at TT on 16, -8.7 ps at SS on 3 (scan inputs of bank write registers) (route-2: -292.4 ps at FF) | route-10, `signoff` slack |
 | port budgets | locked budgets | `rst_n` to `desc_ready` -61.9 ps (SS), `rst_n` to `rb_ready` -149.2 ps in shift; the revised RTL has no path from `rst_n` to a pin, not yet timed by `signoff` | route-2, `signoff` slack |
 | clocks window | port registers within 46.9 ps of the mean arrival | one of 2,246 port registers at 47.09 ps, the rest within (route-2: 413 over, up to 101.3 ps) | route-10, `signoff` clocks |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
@@ -87,8 +82,9 @@ record were not run on it.
 | scan | chains of at most 600 flops | 24 chains of 592 or 593 flops, each flushed in simulation of the final netlist (route-2); 24 chains of 581 or 582 flops on the current RTL | route-2, `make scan-sim`; route-10 |
 | static IR drop | <= 3% per rail | 1.13% (VDD) and 2.22% (VSS) at 173.6 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-10, `signoff` ir and power |
 | global route | no overflow | none after eleven iterations, 35.8% of the capacity, 1.66 m (route-2: 3,487 edges after five) | route-10 |
-| detailed route | no violation | current RTL: none by the router after eight passes (2 h 25 min at 10 threads, 45.7 GB peak), 1.435 m of wire, but the `signoff` routing check finds 60,287 markers on its final database, which lost the router's patches in the ECO stage; route-6's netlist: the check passes on its final database (route-2: 206,998 after the first pass) | route-10, route-7, `signoff` routing |
-| clock slew | 60 ps at TT; Liberty and SDC limits | one register clock pin at 125.1 ps at TT (bank 0's `read_row_q[0]`) of 13,957; 710 data pins over the 0.32 ns slew limit at SS, worst 0.570 ns; 14 scan ports without a buffer (route-2: 1,647 pins over) | route-10, `signoff` clocks and electrical |
+| DRC, LVS | kit deck clean; LVS clean | DRC: no judged marker in the 108 sampled windows; LVS: traced metal matches (the kit has no LVS deck) | route-10, `signoff` drc and lvs |
+| detailed route | no violation | none by the router after eight passes (2 h 25 min at 10 threads, 45.7 GB peak), 1.435 m of wire; the `signoff` routing check passes on the final database (route-2: 206,998 after the first pass) | route-10, `signoff` routing |
+| clock slew | 60 ps at TT; Liberty and SDC limits | one register clock pin at 125.1 ps at TT (bank 0's `read_row_q[0]`, 86 um from its leaf buffer) of 13,957; 685 data pins over the 0.32 ns slew limit at SS after the corrected ECO stage, worst 0.570 ns; 14 scan ports without a buffer (route-2: 1,647 pins over) | route-10, `signoff` clocks and electrical |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
 reading of the t+8 target (every line of a beat by t+8) can't be met by any
@@ -98,37 +94,28 @@ lines not held by a credit, a bank conflict or an older line.
 
 Known misses, with figures in `signoff/pending` and the plan:
 
-* Routing, DRC and LVS: route-2 ends global route with 3,487 overflowing edges
-  at the inner bank pairs, where the read data of every bank ran to one word
-  select at the top of the control column. The revised RTL at a target density
-  of 0.45 routes: route-7 (route-6's netlist) ended its detailed route with no
-  violation after six passes (3 h 9 min at 8 threads, 44.7 GB at its peak),
-  and the `signoff` routing check passes on its final database. The current
-  RTL (route-10) ends global route with no overflow and its detailed route
-  with no violation after eight passes, but its final database was written by
-  the ECO stage after extracting parasitics, which drops the router's
-  minimum-area and enclosure patches, so `signoff` finds 60,287 routing
-  markers, DRC markers in the sampled windows and 20 wires missing from the
-  GDS. The stage now makes its swaps in a session without extraction; the
-  checks have not run again on a database from it (`runs/route-10.rst`).
-* Setup and hold: the current RTL closes setup after the tree at placement
-  parasitics (route-10, +1.0 ps after 187 iterations of setup repair; route-8
-  missed by 216.6 ps). On the routed database our own STA with the flow's RCX
-  extraction gives setup +75.7 ps and hold -54.8 ps at the register file write
-  inputs at FF, while `signoff` slack, which extracts at the slow and fast RC
-  corners, gives setup -155.3 ps at SS on 267 endpoints, worst at the read
-  return from the farthest register file to `lo_data` (the plan's read-cycle
-  sum), and hold -26.8 ps at FF on 31 endpoints. The routed database's ECO
-  stage (`flow/eco.tcl`, threshold-voltage swaps only, since the kit's R, L
-  and SL cells share outline and pins) found no setup swap on its own timing
-  and cannot add the hold delay; the read return needs its register or
-  preselection moved (plan, Read return), and hold needs repair against the
-  routed register file clocks.
+* Setup: on route-10's final database `signoff` slack misses by 105.3 ps at
+  SS on 6 endpoints (TNS -0.26 ns), all at the read return from the farthest
+  register files to `lo_data` (the plan's read-cycle sum); TT and FF are met.
+  The routed database's ECO stage makes threshold-voltage swaps only (the
+  kit's R, L and SL cells share outline and pins), which took the miss from
+  -155.3 ps once it saw the extracted wires. The remaining delay is wire on
+  the read return nets, which the repair at global route now buffers and
+  sizes (route-11); if that is not enough, the read return needs its
+  preselection or register moved (plan, Read return).
+* Hold: -26.8 ps at FF on 37 endpoints, from the sequencer's `bank_row`
+  registers to a bank's `write_row_q`, whose clock comes through the bank's
+  write gate later than the sequencer's; -17.1 ps at TT and -8.7 ps at SS on
+  scan inputs of bank write registers. The repair after the tree holds these
+  paths at placement parasitics, and the routed wires take the margin away.
 * Clocks and slew: on route-10 one port register of 2,246 sits 47.09 ps from
-  the mean arrival (limit 46.875 ps), one register clock pin has 125.1 ps of
-  slew at TT (limit 60 ps), 710 data pins exceed the 0.32 ns slew limit at SS
-  and 14 scan ports meet logic without a buffer (`signoff` clocks and
-  electrical). The flow has no slew repair after the route.
+  the mean arrival (limit 46.875 ps); one register clock pin has 125.1 ps of
+  slew at TT (limit 60 ps), because the tree builder hung bank 0's
+  `read_row_q[0]` on a leaf buffer 86 um away among banks 5 to 7 (route-11's
+  tree, from the same placement, does the same); 685 data pins exceed the
+  0.32 ns slew limit at SS, and 14 scan ports meet logic without a buffer
+  (`signoff` clocks and electrical). Route-11 buffers every port after the
+  tree and repairs slew at global route.
 * RTL against the final netlist (`signoff` rtl): route-2 left 5,067 of 14,962
   registers not proved equal, because synthesis merged or dropped registers the
   check can't pair. On route-10's final database the check passes: every
