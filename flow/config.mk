@@ -152,6 +152,9 @@ export SSI_CTS_BALANCE_SLEW = 60
 export SSI_CTS_BALANCE_PORT_WINDOW = 46.9
 export SSI_CTS_BALANCE_CELL = BUFx2_ASAP7_75t_R
 export SSI_CTS_BALANCE_STEP = 25
+# A register clock pin this far (um) from its leaf buffer moves to the nearest
+# leaf of its tree (flow/clock_reach.tcl)
+export SSI_CLOCK_SINK_REACH = 40
 # Register file clock buffers hang only from tree nets driven within this
 # distance (um) of the channel mouth, aim to clock each register file this
 # much (ps) ahead of its address registers, and keep its clock slew (ps, SS)

@@ -3,6 +3,9 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
+# Registers hung on a far leaf move to a near one
+source [file join [file dirname [info script]] clock_reach.tcl]
+
 # Gated registers balanced against the free ones, ahead of the register file clocks
 if {$::env(SSI_CTS_BALANCE)} {
   source [file join [file dirname [info script]] cts_balance.tcl]
