@@ -264,35 +264,13 @@ if {$::env(SSI_CTS_REPAIR) ne "0"} {
   report_tns -min -digits 1
   report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
-  # Endpoints that the repair leaves (RSZ-0064) get delay cells in front of
-  # their own pin, as long as their setup slack covers the cell.
-  set mend_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
-  set mended 0
-  for {set pass 0} {$pass < $::env(SSI_HOLD_MEND_PASSES)} {incr pass} {
-    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max [expr {$::env(HOLD_SLACK_MARGIN) * 0.5}]]
-    if {[llength $ends] == 0} { break }
-    # A timing query or an edit frees the path ends, so only their pins are kept
-    set pins [lmap path_end $ends {get_property $path_end endpoint}]
-    set inserted 0
-    foreach pin $pins {
-      if {[get_property $pin is_port]} { continue }
-      if {[get_property $pin slack_max] < 120} { continue }
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-      insert_buffer -buffer_cell $mend_cell -load_pins $pin \
-        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-        -buffer_name ssi_hold_mend_$mended -net_name ssi_hold_mend_net_$mended
-      incr mended
-      incr inserted
-    }
-    puts "Hold mend pass $pass: [llength $pins] endpoints under half the margin, $inserted delay cells"
-    if {$inserted == 0} { break }
-    estimate_parasitics -placement
-  }
+  # Endpoints that the repair leaves (RSZ-0064) get delay cells of their own
+  set_dont_use $delay_cells
+  source [file join [file dirname [info script]] hold_mend.tcl]
+  ssi_hold_mend -placement ssi_hold_mend
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
-  set_dont_use $delay_cells
   detailed_placement
 }

@@ -40,6 +40,7 @@ if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
 # extraction of the routed design gave -155.3 ps (the read return), 71.8 ps
 # less, so the setup repair of this stage aims SSI_GRT_SETUP_MARGIN ps above
 # zero.
+source [file join [file dirname [info script]] hold_mend.tcl]
 if {[info exists ::env(SSI_GRT_REPAIR_ITERATIONS)] && [info commands ::repair_timing_stock] eq ""} {
   rename ::repair_timing ::repair_timing_stock
   proc ::repair_timing {args} {
@@ -51,5 +52,12 @@ if {[info exists ::env(SSI_GRT_REPAIR_ITERATIONS)] && [info commands ::repair_ti
     if {[lsearch -exact $args -skip_last_gasp] < 0} { lappend args -skip_last_gasp }
     puts "route_pre.tcl: repair_timing $args"
     uplevel 1 [list ::repair_timing_stock {*}$args]
+    # Hold endpoints that the repair leaves get delay cells of their own
+    if {[lsearch -exact $args -setup] < 0} {
+      report_worst_slack -min -digits 1
+      puts "route_pre.tcl: [ssi_hold_mend -global_routing ssi_grt_hold_mend] delay cells in front of hold endpoints"
+      report_worst_slack -min -digits 1
+      report_worst_slack -max -digits 1
+    }
   }
 }
