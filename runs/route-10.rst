@@ -281,3 +281,39 @@ Threshold-voltage swaps alone take the read return 50 ps nearer and the setup
 TNS from -10.4 ns to -0.26 ns; the rest of the read return and the hold misses
 need buffers and sizes, which the route stage now repairs on global route
 parasitics (route-11).
+
+The swaps of the corrected stage (1,189 cells, ``eco_apply.tcl: 1189 cells
+swapped``) went into ``5_route.odb``, and the final stage and the GDS ran again
+from it (4 threads). ``signoff run --only slack,clocks,electrical`` on that
+final database reported slack and electrical; it was stopped during its clocks
+check to free memory for route-11's detailed route, so it wrote no report file,
+and the figures below are from its log. The swaps leave the clock tree alone,
+so the clocks figures above stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first ECO stage
+     - corrected ECO stage
+   * - setup at SS
+     - -155.3 ps, 267 endpoints, TNS -9.98 ns
+     - -105.3 ps, 6 endpoints, TNS -0.258 ns (the read return, bank 14 to
+       ``lo_data[451]``); met at TT and FF
+   * - hold at FF
+     - -26.8 ps, 31 endpoints
+     - -26.8 ps, 37 endpoints (``bank_row`` to bank 7's ``write_row_q[4]``)
+   * - hold at TT, SS
+     - -17.1 ps (13), -8.7 ps (1)
+     - -17.1 ps (16), -8.7 ps (3), scan inputs of bank 3's ``write_data_q``
+   * - slew pins over 0.32 ns at SS, TT, FF
+     - 710, 223, 182
+     - 685, 220, 182 (worst 0.570 ns)
+   * - scan ports without a buffer
+     - 14
+     - 14
+
+The hold miss at FF is a short path (``bank_row[46]`` QN through one inverter
+to ``write_row_q[4]``, 74 ps) whose capture clock comes through bank 7's write
+gate 91 ps after the launch clock: the gate's leaf buffer drives a long net
+(82 ps). The repair after the tree saw +10 ps there at placement parasitics.
