@@ -471,6 +471,39 @@ figures of a placed design. Detours around the SRAM channels, a fourth select
 level or a register file clocked after the word register would come out of the
 115.5 ps.
 
+Run route-10 measured the sum on its final database (``signoff`` slack at SS,
+before any ECO swap). The worst path runs from bank 14 to ``lo_data[451]``
+(word 7) and misses by 155.3 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - estimate (ps)
+     - route-10 (ps)
+   * - register file clock after the word register clock
+     - 0
+     - 86.0 (register file at 433.9 ps, word register at 347.9 ps)
+   * - SRAM clock to ``rdata_out``
+     - 239.8
+     - 239.8
+   * - wire and select
+     - 521.0
+     - 690.0: a BUFx5 after the pin driving eight selects over 52 fF
+       (188.5), the AO22 at the end of that net (196.1), two OR4 (121.0), a
+       BUFx3 (123.3) and the wire into the register (61.1)
+   * - setup of the word register
+     - 33.2
+     - 48.9 (229 ps of data slew)
+
+The register file clock is aimed 25 ps ahead of its own address registers,
+which sit behind the bank's gates and come late, and each read data bit leaves
+its register file on one buffer for all eight words. Threshold-voltage swaps
+on the routed database took the miss to 105.3 ps on 6 endpoints. The flow now
+repairs timing at global route with a 60 ps margin, which buffers and sizes
+these nets (route-11); the read return's RTL stays as it is until a route with
+that repair has been measured.
+
 Store-queue port
 ----------------
 
