@@ -159,7 +159,15 @@ export SSI_CLOCK_SINK_REACH = 40
 # distance (um) of the channel mouth, aim to clock each register file this
 # much (ps) ahead of its address registers, and keep its clock slew (ps, SS)
 # within the limit
-export SSI_SRAM_CLOCK_REACH = 40
+# Run route-11's tree (route-10's placement) left 14 of 16 register files 2.5
+# to 72.9 ps after the earlier of their address registers (placement
+# parasitics) with three levels in 40 um: the nets within reach arrive too
+# late. Signoff found the register file clock 86 ps after the line word
+# register at the worst read return path of route-10 and hold at the register
+# file inputs depends on the same lead, so the buffer may now hang up to six
+# levels up within 100 um.
+export SSI_SRAM_CLOCK_REACH = 100
+export SSI_SRAM_CLOCK_LEVELS = 6
 export SSI_SRAM_CLOCK_LEAD = 25
 export SSI_SRAM_CLOCK_SLEW = 60
 # Repair after the tree: 0 (none), hold, or 1 (setup and hold). Hold repair may

@@ -104,7 +104,7 @@ foreach bank $banks {
   set read_pin [$read_register getName]/[[[clock_iterm $read_register] getMTerm] getName]
   set write_pin [$write_register getName]/[[[clock_iterm $write_register] getMTerm] getName]
 
-  # Free tree leaf nearest the buffer, and up to two nets above it within reach
+  # Free tree leaf nearest the buffer, and up to SSI_SRAM_CLOCK_LEVELS - 1 nets above it within reach
   set nearest NULL
   set nearest_distance 0
   foreach leaf $leaf_buffers {
@@ -118,7 +118,7 @@ foreach bank $banks {
   if {$nearest eq "NULL"} { error "post_cts.tcl: no leaf buffer of the register tree" }
   set tree_nets {}
   set net [[$nearest findITerm Y] getNet]
-  while {[llength $tree_nets] < 3} {
+  while {[llength $tree_nets] < $::env(SSI_SRAM_CLOCK_LEVELS)} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { break }
     set stage [$driver getInst]
@@ -169,7 +169,7 @@ estimate_parasitics -placement
 foreach entry $bank_report {
   dict set best [lindex $entry 1] [list {} 1e9]
 }
-for {set level 0} {$level < 3} {incr level} {
+for {set level 0} {$level < $::env(SSI_SRAM_CLOCK_LEVELS)} {incr level} {
   set moved 0
   foreach entry $bank_report {
     lassign $entry bank buffer vt read_pin write_pin tree_nets
