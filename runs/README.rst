@@ -219,3 +219,12 @@ by the whole run of route-2.
      - running
      - route-10's netlist plus repair buffers
      - route-11.rst
+   * - route-12
+     - global route; route-11 plus far clock sinks moved, register file clocks up to six levels up, hold mend at global route
+     - +0.4 after the tree and setup repair; +38.8 at the global route after its repair (60 ps margin)
+     - 0 at the global route
+     - +10.0 after the tree (3,912 buffers); +10.0 at the global route (2 delay cells after the repair)
+     - 0, 35.85% of the capacity
+     - not routed
+     - route-10's netlist plus repair buffers
+     - route-12.rst
