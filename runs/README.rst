@@ -211,12 +211,12 @@ by the whole run of route-2.
      - 94,913, 16,034 um2; HPWL 1.14 m
      - route-10.rst
    * - route-11
-     - detailed route (running); route-10's placement, port buffers after the tree, bounded repair at global route
-     - +1.0 after the tree and setup repair; +21.1 at the global route after its repair (60 ps margin)
-     - 0 at the global route
-     - +10.0 after hold repair after the tree; 659 hold buffers at the global route
+     - final database; route-10's placement, port buffers after the tree, bounded repair at global route, corrected ECO stage
+     - +1.0 after the tree and setup repair; +21.1 at the global route after its repair (60 ps margin); -38.0 extracted before the ECO stage, -24.2 after it (23 swaps)
+     - 0 at the global route; -75.0 extracted before the ECO stage, -24.2 after it
+     - +10.0 after hold repair after the tree; 659 hold buffers at the global route; -6.5 extracted at FF before the ECO stage, -0.6 after it
      - 0, 35.8% of the capacity
-     - running
+     - 0 after seven passes of the detailed route (2 h 18 min at 10 threads)
      - route-10's netlist plus repair buffers
      - route-11.rst
    * - route-12

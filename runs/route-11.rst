@@ -62,7 +62,44 @@ bank's write registers are clocked through its write gate later than the
 sequencer's registers, and a delay on the data path would cost the setup of
 the same path across the die.
 
-Detailed route
---------------
+Detailed route and ECO stage
+----------------------------
 
-Started at 16:28 at 10 threads; figures follow when it ends.
+The detailed route ran at 10 threads (2 h 18 min, 45.3 GB peak; route-12's
+tree and global route ran beside it at 4 threads) and converged to no
+violation after seven passes (40,112, 10,417, 8,286, 468, 39, 2, 0), with
+1.436 m of wire and no antenna violation. The ECO stage then ran as ``make
+eco`` runs it, on the filled route with its extraction read back from SPEF
+(every driver with a load annotated, 963 without loads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (SS)
+     - setup TNS
+     - hold (FF)
+     - hold TNS
+   * - routed, before ECO
+     - -38.0 ps
+     - -75.0 ps
+     - -6.5 ps
+     - -6.5 ps
+   * - after the setup passes (22, 0 swaps)
+     - -24.2 ps
+     - -24.2 ps
+     - -6.5 ps
+     - -6.5 ps
+   * - after the hold passes (1, 0 swaps)
+     - -24.2 ps
+     - -24.2 ps
+     - -0.6 ps
+     - -0.6 ps
+
+Route-10 had -155.3 ps of setup on 267 endpoints and -29.0 ps of hold at the
+same point. The one setup endpoint left is the read return from bank 12 to
+``lo_data[451]``, whose cells are all SL already: the register file clock
+arrives at 416.7 ps and the word register at 339.8 ps (SS), and the net from
+the read data pin's buffer to the eight word selects still takes 177 ps into
+its last select. Route-12's tree clocks bank 12's register file 24 ps earlier
+at placement parasitics. 11.35% of the standard cells are SL after the stage.
