@@ -8,13 +8,14 @@ block in the store unit. It gives the views, the pins and supplies, the clock
 and port timing as the block's own timing model gives them, the reset and
 test rules, and what is not signed off yet.
 
-The committed views (``views/``) come from run ``route-10``, the current
-RTL's final database, whose route is clean but whose hold at the register
-file write inputs is not, and were built by ``make views VIEWS_ODB=<route-10
-database> VIEWS_RUN=route-10`` (about 8 minutes on two threads). The figures
-in the text below still come from run ``route-2``'s views and have not been
-read again from route-10's. **None of it is signed off**, and the views will
-be built again from the first database that passes sign-off.
+The committed views (``views/``) come from run ``route-11``, the current
+RTL's final database: its detailed route is clean, and its own extracted
+timing misses setup by 24.2 ps on one internal endpoint and hold by 0.6 ps
+(``runs/route-11.rst``). They were built by ``make views VIEWS_RUN=route-11``
+in a clone whose ``build/flow`` held that run, and the figures below are read
+from them (``scripts/views/budgets.py`` and ``scripts/views/check_model.py``)
+unless a section names another run. **None of it is signed off**, and the
+views will be built again from the first database that passes sign-off.
 
 Views
 -----
@@ -77,7 +78,7 @@ are links to it. Each committed view starts with a comment that names its
 generator and the database it came from. The signoff command's ``rebuilt``
 check compares the committed abstract and models with the ones last built
 (``signoff run signoff/ssi.toml --only rebuilt``, which passed 4 of 4 on the
-route-2 views). ``make views-commit`` copies a new build into ``views/``.
+route-11 views). ``make views-commit`` copies a new build into ``views/``.
 
 Note that both SDC files source the signoff command's ``sdc.tcl`` for their
 port budgets, so a parent that reads them needs that file too. The timing
@@ -124,10 +125,9 @@ Supplies and keep-outs
 ----------------------
 
 The block has one supply, ``VDD`` (0.7 V at TT) with ``VSS``. Its grid runs M1
-and M2 rails, M5 and M6 straps, and in the route-2 database M8 straps
-(horizontal) and M9 straps (vertical), each 1.6 um wide at a 21.6 um pitch a
-rail. The M9 straps are the supply pins, 16 a rail, each from y = 2.151 to
-140.679 um:
+and M2 rails, M5 and M6 straps, M8 straps (horizontal) and M9 straps
+(vertical), each 1.6 um wide. The M9 straps are the supply pins, 32 a rail at
+a 10.8 um pitch, each from y = 2.151 to 140.679 um:
 
 .. list-table::
    :header-rows: 1
@@ -137,20 +137,18 @@ rail. The M9 straps are the supply pins, 16 a rail, each from y = 2.151 to
      - strap centres (um, block coordinates)
    * - ``VDD``
      - M9
-     - x = 7.36 + 21.6 k, k = 0 to 15
+     - x = 7.36 + 10.8 k, k = 0 to 31
    * - ``VSS``
      - M9
-     - x = 4.16 + 21.6 k, k = 0 to 15
+     - x = 4.16 + 10.8 k, k = 0 to 31
 
 M9 is the kit's top routing layer, so the parent's M9 straps run over the
 block on these tracks and join the pins by overlap. The abstract obstructs M8
-only where the block's straps are (seven horizontal straps a rail), so the
-parent must keep its own M8 and any other M9 off the block. The current grid
-script of the flow puts M8 and M9 straps every 10.8 um (32 M9 pins a rail),
-and the next abstract will show that pitch.
+only where the block's straps are (14 horizontal straps a rail), so the
+parent must keep its own M8 and any other M9 off the block.
 
 The abstract obstructs M1 to M7 whole, from x = 2.16 to 348.312 um and
-y = 0 to 142.643 um (``write_abstract_lef -bloat_occupied_layers``). The
+y = 0 to 142.574 um (``write_abstract_lef -bloat_occupied_layers``). The
 margin holds no cells and is on the site grid and the M4 and M5 tracks, so
 parent rows can abut the outline without a halo. The 1,506 signal wires leave
 southward on M5 and M7, so the parent must keep those layers free of straps
@@ -158,12 +156,11 @@ and blockages south of the pin segment (x = 2.27 to 348.18 um) for as far as
 its own fan-out needs.
 
 The static drop limit is 3% per rail, with each SRAM at 1.2 mW. The signoff
-command found 7.61% on ``VDD`` and 8.08% on ``VSS`` for the route-2 grid fed
-at its 16 M9 pins a rail, worst at the register file of bank 15. The denser
-grid of the current flow gave 1.1% on ``VDD`` in our own analysis of the
-route-2 database (``make grid-drop``) and 1.44% on ``VDD`` in the final report
-of run ``route-5``, and neither figure has been judged by the signoff command.
-The parent's own drop to the block's M9 pins comes on top of these figures.
+command's ``ir`` check found 1.13% on ``VDD`` and 2.22% on ``VSS`` on run
+``route-10``'s final database (the grid of the current flow fed at its 32 M9
+pins a rail, 173.6 mW on the workload), within the limit; route-2's sparser
+grid had 7.61% and 8.08%. The parent's own drop to the block's M9 pins comes
+on top of these figures.
 
 Clock
 -----
@@ -173,17 +170,13 @@ low) and at 5 ns (200 MHz) in mode ``shift`` (``scan_en`` high). The block's
 constraints assume 28 ps of setup and 8 ps of hold uncertainty in both modes,
 5% early and late derates on cells and nets, and 10% on the SRAMs.
 
-The figures below come from route-2, whose tree was built without insertion
-delay, so its gated registers were clocked up to about 100 ps after the free
-ones. The flow now builds the tree with insertion delay, with every clock
-gate copy clocking at most 32 registers within 60 um, and the mean arrival at
-SS is then about 411 ps at placement parasitics, every port register within
-23.1 ps of it (route-10, plan, Clocking); the views will be regenerated from
-the first final database of that tree. Its insertion delay from the ``clk`` pin to the rising clock pins is
-given below, without derates (``make views`` on route-2, each corner's session
-log). The model holds the least and greatest as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, so a
-parent tree can balance against them.
+The tree is built with insertion delay, every clock gate copy clocking at
+most 32 registers within 60 um, so the gated registers are balanced against
+the free ones (plan, Clocking). Its insertion delay from the ``clk`` pin to the
+rising clock pins is given below, without derates (route-11's views; the mean
+is printed by each corner's model session). The model holds the least and
+greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+``clk``, so a parent tree can balance against them.
 
 .. list-table::
    :header-rows: 1
@@ -193,21 +186,22 @@ parent tree can balance against them.
      - mean at the registers (ps)
      - greatest (ps)
    * - SS (0.63 V, 100 C)
-     - 275.7
-     - 389.5
-     - 610.9
+     - 299.5
+     - 342.1
+     - 499.1
    * - TT (0.70 V, 25 C)
-     - 220.7
-     - 309.2
-     - 538.8
+     - 234.9
+     - 269.5
+     - 403.7
    * - FF (0.77 V, 0 C)
-     - 188.0
-     - 262.2
-     - 496.9
+     - 197.5
+     - 227.9
+     - 352.4
 
-The greatest insertion delay is at the read clock of a register file, whose
-clock buffers hang from a tree net across the die in route-2 (0.72 ns of routed
-slew at SS). The mean is what the port budgets count from.
+The greatest insertion delay is at a register file clock pin, whose buffer
+hangs from a tree net near its channel. The mean is what the port budgets
+count from. On route-11 signoff's ``clocks`` check measures the port registers
+against it at SS (see What is not signed off).
 
 Ports and budgets
 -----------------
@@ -220,15 +214,18 @@ pin. The margin below says how much of the budget the block leaves unused at
 the block's worst bit, from the model's figures and the mean arrival above,
 without derates:
 
-* input setup at SS: 937.5 - 28 - (389.5 + budget) - setup,
-* input hold at FF: 262.2 - hold - 8, for an external delay of 0,
-* output setup at SS: 389.5 + 937.5 - budget - 28 - delay, at 4 fF,
-* output hold at FF: delay - 262.2 - 8, at 4 fF.
+* input setup at SS: 937.5 - 28 - (342.1 + budget) - setup,
+* input hold at FF: 227.9 - hold - 8, for an external delay of 0,
+* output setup at SS: 342.1 + 937.5 - budget - 28 - delay, at 4 fF,
+* output hold at FF: delay - 227.9 - 8, at 4 fF.
 
-For example ``rb_valid`` has a setup of 105.6 ps at SS. Its budget lets it
-arrive 375 ps after the mean arrival, which is 389.5 + 375 = 764.5 ps after
-the edge at the ``clk`` pin, and the model needs it by
-937.5 - 105.6 - 28 = 803.9 ps, so 39.4 ps of the budget is left.
+For example ``rb_data`` has a setup of 70.9 ps at SS at its worst bit. Its
+budget lets it arrive 375 ps after the mean arrival, which is 342.1 + 375 =
+717.1 ps after the edge at the ``clk`` pin, and the model needs it by
+937.5 - 70.9 - 28 = 838.6 ps, so 121.5 ps of the budget is left. In shift the
+period is 5 ns and every port's budget 2,500 ps (``python3
+scripts/views/budgets.py views constraints/shift.sdc LOGS`` with the model
+sessions' logs).
 
 .. list-table::
    :header-rows: 1
@@ -240,100 +237,101 @@ the edge at the ``clk`` pin, and the model needs it by
      - margin setup / hold (ps)
    * - ``rb_data``, ``rb_emask``, ``rb_field``, ``rb_tag``
      - 375
-     - -210.4 / 286.7
+     - 70.9 / 186.3
      -
-     - 355.4 / -32.5
+     - 121.5 / 33.6
    * - ``rb_valid``
      - 375
-     - 105.6 / 167.3
+     - -128.5 / 182.0
      -
-     - 39.4 / 86.9
+     - 320.9 / 37.9
    * - ``rb_ready``
      - 375
      -
-     - 485.6 / 313.4
-     - 438.4 / 43.2
+     - 495.6 / 309.9
+     - 381.0 / 74.0
    * - ``desc_data``
      - 420
-     - -70.6 / 197.8
+     - -46.9 / 192.8
      -
-     - 170.6 / 56.4
+     - 194.3 / 27.1
    * - ``desc_valid``
      - 420
-     - 101.5 / 127.1
+     - -13.2 / 163.3
      -
-     - -1.5 / 127.1
+     - 160.6 / 56.6
    * - ``desc_ready``
      - 420
      -
-     - 544.1 / 336.4
-     - 334.9 / 66.2
+     - 503.3 / 315.4
+     - 328.3 / 79.5
    * - ``ln_data``, ``ln_be``, ``ln_addr``, ``ln_elem``, ``ln_tag``, ``ln_valid``
      - 470
      -
-     - 752.4 / 320.9
-     - 76.6 / 50.7
+     - 673.1 / 270.1
+     - 108.5 / 34.2
    * - ``ln_credit``
      - 470
-     - -123.2 / 139.3
+     - -183.2 / 157.8
      -
-     - 173.2 / 114.9
+     - 280.6 / 62.1
    * - ``flt_valid``, ``flt_tag``, ``flt_line``
      - 420
-     - -162.3 / 191.9
+     - -151.2 / 191.0
      -
-     - 262.3 / 62.3
+     - 298.6 / 28.9
    * - ``cmp_valid``, ``cmp_tag``, ``cmp_fault``, ``cmp_elem``
      - 420
      -
-     - 550.5 / 295.1
-     - 328.5 / 24.9
+     - 710.1 / 349.3
+     - 121.5 / 113.4
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - 515
-     - 71.4 / 182.8
+     - -60.0 / 173.2
      -
-     - -66.4 / 71.4
+     - 112.4 / 46.7
    * - ``reg_ack``, ``reg_rdata``
      - 515
      -
-     - 579.4 / 289.0
-     - 204.6 / 18.8
+     - 598.3 / 320.9
+     - 138.3 / 85.0
    * - ``rst_n``
-     - 469
-     - 119.0 / 189.1
+     - 469 (2,500 in shift)
+     - -41.7 / 170.1
      -
-     - -68.0 / 65.1
+     - 140.1 / 49.8
    * - ``scan_in``
      - 469 (2,500 in shift)
-     - -233.1 / 282.0
+     - -111.9 / 170.8
      -
-     - 284.1 / -27.8
+     - 210.3 / 49.1
    * - ``scan_en``
      - 2,500 in shift
-     - 2,198.4 / 283.2
+     - 1,930.4 / 213.2
      -
-     - -115.9 / -29.0 in shift
+     - 199.5 / 6.7 in shift
    * - ``scan_out``
      - 469 (2,500 in shift)
      -
-     - 637.6 / 319.9
-     - 192.4 / 49.7
+     - 646.4 / 305.9
+     - 136.2 / 70.0
 
-Each row gives the worst bit of its group, and ``python3
-scripts/views/check_model.py build/views signoff/ssi.toml`` prints every bus
-at every corner. Five things stand out:
+Each row gives the worst bit of its group, ``python3
+scripts/views/budgets.py views constraints/func.sdc LOGS`` prints each bus,
+and ``python3 scripts/views/check_model.py build/views signoff/ssi.toml``
+prints every bus at every corner. What stands out:
 
-* ``rst_n`` reaches ``rb_ready`` and ``desc_ready`` through a gate in the
-  route-2 netlist. The model holds these as combinational arcs of 103.5 and
-  74.3 ps at SS, which leave -38.0 and -53.8 ps against the budgets. The reset
-  rule below removes that path.
-* ``rst_n``, ``reg_addr`` and ``desc_valid`` miss their setup budgets at SS.
-* The lane inputs and ``scan_in`` need about 30 ps more hold at FF than an
-  external delay of 0 gives, because the lane registers are clocked later than
-  the mean.
-* ``scan_en`` drives every scan flop and needs 2.2 ns at SS, which is 116 ps
-  more than its shift budget allows. Both modes hold ``scan_en`` constant, so
-  no sign-off check times it.
+* Every margin in ``func`` is positive. The tightest are the hold margins of
+  ``desc_data`` (27.1 ps), ``flt_tag`` (28.9 ps), ``rb_data`` (33.6 ps) and
+  ``ln_be`` (34.2 ps) at FF for an external delay of 0, and the setup margin
+  of ``ln_be`` (108.5 ps) at SS.
+* ``rst_n`` has only setup and hold arcs: no combinational path runs from it
+  to a pin (the route-2 model had arcs of 103.5 and 74.3 ps to ``rb_ready``
+  and ``desc_ready``).
+* ``scan_en`` drives every scan flop and needs 1.93 ns at SS, which its
+  ``shift`` budget covers with 199.5 ps to spare; its hold margin at FF is
+  6.7 ps. Both modes hold ``scan_en`` constant in sign-off, so the block's own
+  checks do not time it.
 * The 80 unread inputs (``desc_data[127:78]``, ``reg_addr[1:0]`` and
   ``reg_wdata[31:4]``) have no arcs.
 
@@ -378,10 +376,8 @@ register and the next clears every control register and pipeline valid.
 ``ln_valid`` and ``cmp_valid`` may still pulse in those two cycles, which the
 store queue ignores because it is in reset too. In the current RTL ``rb_ready``,
 ``desc_ready`` and ``reg_ack`` leave registers that clear straight from
-``rst_n``, so no combinational path runs from ``rst_n`` to a pin. The route-2
-netlist behind the views in this release still gates ``rb_ready`` and
-``desc_ready`` with ``rst_n``, which is why the timing model shows the two
-negative ``rst_n`` margins above.
+``rst_n``, so no combinational path runs from ``rst_n`` to a pin, and the
+route-11 model has none.
 
 Lines, credits and faults
 -------------------------
@@ -404,16 +400,17 @@ Scan and test
 Every flip-flop is a scan flop (SDFH, which has only a QN output), and the
 clock gates are opened by ``scan_en`` through their test enable. In mode
 ``shift`` the tester holds ``scan_en`` high and clocks ``clk`` at 200 MHz. The
-route-2 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 592
-flops (even ``k``) and 593 flops (odd ``k``), 14,220 flops in all. Each flop
-inverts, so the even chains return what was shifted in and the odd chains its
-complement. ``build/views/ssi_scan.csv`` gives every chain's flops in shift
-order (instance, cell, and place), traced from the database through the SI
-pins and any buffers or inverters between them. The generator stops if a chain
-branches, breaks, loops or ends at another chain's ``scan_out``, or if a scan
-flop is on no chain. The route-2 final netlist passed the scan shift
-simulation of every chain (``make scan-sim``). Note that ``scan_en``
-needs its 2.2 ns at SS before the first capture edge, as given above.
+route-11 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 581 or
+582 flops, 13,957 flops in all. Each flop inverts, so a chain of 582 flops
+returns what was shifted in and a chain of 581 its complement (chains 0, 2, 4,
+6, 8, 10, 13, 15, 17, 19 and 21 invert). ``build/views/ssi_scan.csv`` gives
+every chain's flops in shift order (instance, cell, and place), traced from
+the database through the SI pins and any buffers or inverters between them.
+The generator stops if a chain branches, breaks, loops or ends at another
+chain's ``scan_out``, or if a scan flop is on no chain. The route-11 final
+netlist passed the scan shift simulation of every chain (``make scan-sim``).
+Note that ``scan_en`` needs its 1.93 ns at SS before the first capture edge,
+as given above.
 
 SRAM view
 ---------
