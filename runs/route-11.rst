@@ -103,3 +103,63 @@ arrives at 416.7 ps and the word register at 339.8 ps (SS), and the net from
 the read data pin's buffer to the eight word selects still takes 177 ps into
 its last select. Route-12's tree clocks bank 12's register file 24 ps earlier
 at placement parasitics. 11.35% of the standard cells are SL after the stage.
+
+Final database and signoff
+--------------------------
+
+The swaps (23 cells) went into ``5_route.odb``; the final stage and the GDS
+followed (8 threads). In a clone of commit ``f15e869`` whose ``build/flow``
+held this run, ``signoff run --only`` ran in eight groups side by side, each
+with its own ``--out``, and ``make views VIEWS_RUN=route-11``, ``make
+scan-sim``, ``make check-floorplan CHECK_ODB=6_final.odb`` and the layout
+picture ran beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, grid, macros
+     - pass (4, 7 and 7 items)
+   * - size, structure, equiv, crossings
+     - pass
+   * - rtl
+     - pass, 7 of 7 items (1,024 s)
+   * - gatesim
+     - pass, 24 of 24 items (1,107 s); first run on the current RTL
+   * - routing
+     - pass, 5 of 5 items (2,182 s): no violation, 1.436 m of wire,
+       1,479,433 vias
+   * - drc
+     - pass, 3 of 3 items on the 108 sampled windows
+   * - lvs
+     - pass, 7 of 7 items (traced metal; the kit has no LVS deck)
+   * - antenna
+     - not applicable
+   * - power, ir
+     - pass: 173.9 mW on the workload (114.1 mW of it the register files at
+       their stated figure); static drop 1.13% on VDD (bank 4) and 2.22% on
+       VSS (bank 15)
+   * - parasitics, corners
+     - pass
+   * - slack
+     - open, 33 of 36 items: setup -24.2 ps at SS on 1 of 30,738 endpoints
+       (bank 12's register file to ``lo_data[451]``), TT and FF met; hold
+       -2.3 ps at FF on 2 endpoints (``flt_tag[4]`` to the store-queue port's
+       ``fault_tag[4]``), SS and TT met; the same in ``shift``
+   * - electrical
+     - open, 7 of 13 items: 413 pins over the 0.32 ns slew limit at SS (143
+       at TT, 103 at FF), worst 0.408 ns; every port has a buffer
+   * - clocks, sdc, constrained, exceptions
+     - still running when this record was written (route-10: sdc, constrained
+       and exceptions pass; clocks open on one port register and one clock pin)
+   * - rebuilt
+     - pass, 4 of 4 items, on the views built from this database
+   * - own checks
+     - ``make scan-sim``: 24 chains of 581 or 582 flops pass;
+       ``make check-floorplan``: pass, SL 11.3% of logic cells
+
+goals, faults and record were not run. Against route-10 (same placement, no
+repair at global route), setup went from -105.3 ps on 6 endpoints to
+-24.2 ps on one, hold at FF from -26.8 ps on 37 to -2.3 ps on 2, and slew
+pins at SS from 685 to 413.

@@ -9,15 +9,17 @@ element order, with byte enables, fault squash and completions. It is one flat
 ASAP7 block, top module `ssi`, at 937.5 ps (1.0667 GHz), with every port on
 the south edge.
 
-![Routed layout of run route-10, the current RTL, whose detailed route ends with no violation](runs/route-10-routed.png)
+![Routed layout of run route-11, the current RTL, whose detailed route ends with no violation](runs/route-11-routed.png)
 
 The block is **not signed off**. The last whole `signoff run signoff/ssi.toml
 --record` ran on run `route-2` (`runs/route-2.rst`), the RTL frozen with the
 outline of 350.460 x 142.830 um, and ended `SIGNOFF FAIL` with 19 checks
-passing and 9 open. The current RTL has since been taken to final databases
-(runs `route-10` and `route-11`) and `signoff` has run on them in check groups
-(`signoff run --only`), not as one whole run; `signoff/pending` carries the
-figures of those groups.
+passing and 9 open. The current RTL (commit `671df55`) has since been taken to
+final databases (runs `route-10` and `route-11`) and `signoff` has run on them
+in check groups (`signoff run --only`), not as one whole run and not from a
+clean checkout; `signoff/pending` carries the figures of those groups. The
+figures below come from run `route-11` (flow of commit `f6023c0` with the ECO
+stage of `1ed07b3`) unless a row names another run.
 
 The RTL has since been revised where the plan's data flow and the runs asked
 for it (plan, RTL freeze). The crossbar is decoded in each bank column from a
@@ -44,47 +46,48 @@ the walk stage, so a lane's grant is local to it (plan, Reset, Clocking and
 Write schedule). Bench, coverage and mutants pass on it, with the same bench
 figures, and it synthesizes to 94,913 cells (run `route-10`).
 
-The layout of the current RTL is nearly closed. Run `route-10`
-(`runs/route-10.rst`) took the RTL of commit `671df55` through placement, the
-tree and a global route with no overflow (35.8% of the capacity), and its
-detailed route converged to no violation in eight passes (2 h 25 min at 10
-threads). On its final database, with the ECO stage's swaps made without
-extraction, `signoff` passes routing, DRC (sampled windows) and LVS (traced
-metal), and, in earlier groups on the same route, placement, grid, macros,
-size, structure, equiv, crossings, rtl, power, ir, parasitics, corners, sdc,
-constrained and exceptions. The ECO stage had judged its swaps with no wire
-parasitics at all (with two corners loaded, `extract_parasitics` annotates no
-corner; the stage now reads its extraction back from SPEF and checks that every
-driver with a load is annotated). With that fixed, its threshold-voltage swaps
-(1,189 cells) took setup at SS from -155.3 ps on 267 endpoints to -105.3 ps on
-6 (`signoff` slack), worst at the read return from the farthest register file
-to `lo_data`; hold still misses by 26.8 ps at FF on 37 endpoints. Run
-`route-11` (`runs/route-11.rst`) routes route-10's placement again with a
-buffer on every port and a bounded timing repair at global route aiming 60 ps
-above zero: setup at global route parasitics +21.1 ps where route-10 had
--83.5 ps, no overflow. gatesim, rebuilt, goals, faults and record were not run
-on these databases.
+The layout of the current RTL is nearly closed. Run `route-11`
+(`runs/route-11.rst`) took route-10's placement through the tree, a global
+route with a bounded timing repair aiming 60 ps above zero (no overflow,
+35.8% of the capacity) and a detailed route that converged to no violation in
+seven passes (2 h 18 min at 10 threads, 45.3 GB peak). The ECO stage, which
+now reads its extraction back from SPEF (before, with two corners loaded,
+`extract_parasitics` had annotated no corner and every swap was judged on pin
+loads alone), took setup from -38.0 ps to -24.2 ps and hold from -6.5 ps to
+-0.6 ps. On its final database `signoff` passes placement, grid, macros,
+size, structure, equiv, crossings, rtl, gatesim (first time), DRC, LVS,
+power, parasitics, corners and rebuilt (on its views), and misses setup by
+24.2 ps at SS on one endpoint (the read return from bank 12 to `lo_data`),
+hold by 2.3 ps at FF on two input ports, and the slew limit on 413 pins at SS
+(its clocks, sdc, constrained and exceptions checks were still running when this was written). Route-10 (`runs/route-10.rst`), the same placement without
+the repair at global route, ended at -105.3 ps of setup on 6 endpoints and
+-26.8 ps of hold on 37. Run `route-12` (`runs/route-12.rst`) adds the fixes
+for what route-11 left (far clock sinks, register file clocks up to six tree
+levels up, delay cells for the hold endpoints the repair leaves) and reaches
+the detailed route with setup +38.8 ps and hold +10.0 ps at global route
+parasitics; it has not been routed. goals, faults and record were not run on
+these databases.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS setup | 937.5 ps, WNS >= 0 | -105.3 ps on 6 of 30,738 endpoints (TNS -0.26 ns), worst at the read return from a register file to `lo_data`; met at TT and FF (route-10 before its corrected ECO stage: -155.3 ps on 267; route-2: -361.7 ps) | route-10, `signoff` slack on the final database of the corrected ECO stage |
-| hold, SS and FF | WNS >= 0 | -26.8 ps at FF on 37 endpoints (`bank_row` to a bank's `write_row_q`), -17.1 ps at TT on 16, -8.7 ps at SS on 3 (scan inputs of bank write registers) (route-2: -292.4 ps at FF) | route-10, `signoff` slack |
-| port budgets | locked budgets | `rst_n` to `desc_ready` -61.9 ps (SS), `rst_n` to `rb_ready` -149.2 ps in shift; the revised RTL has no path from `rst_n` to a pin, not yet timed by `signoff` | route-2, `signoff` slack |
+| clock, SS setup | 937.5 ps, WNS >= 0 | -24.2 ps on 1 of 30,738 endpoints, the read return from bank 12 to `lo_data[451]`; met at TT and FF (route-10: -105.3 ps on 6; route-2: -361.7 ps) | route-11, `signoff` slack |
+| hold, SS and FF | WNS >= 0 | -2.3 ps at FF on 2 endpoints (`flt_tag[4]` to `fault_tag[4]`, from a port); met at SS and TT (route-10: -26.8 ps at FF on 37; route-2: -292.4 ps) | route-11, `signoff` slack |
+| port budgets | locked budgets | every `func` margin of the timing model positive, the tightest 27.1 ps of hold on `desc_data` at FF; no arc from `rst_n` to a pin; `scan_en` 199.5 ps of setup and 6.7 ps of hold margin in `shift` | route-11 views, `scripts/views/budgets.py` |
 | clocks window | port registers within 46.9 ps of the mean arrival | one of 2,246 port registers at 47.09 ps, the rest within (route-2: 413 over, up to 101.3 ps) | route-10, `signoff` clocks |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
 | line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
 | line wait with port queueing | reported | 18 | bench `test=workload` |
 | cells | planned 125,000 (size check 187,500) | 94,913 at synthesis | route-10 (current RTL) |
 | utilization at RTL freeze | 46% | 45.9% at the floorplan at RTL freeze; the current RTL fills 33.60% of the frozen core | place-1; route-10, `make check-floorplan` |
-| SLVT share | <= 35% of cells | 10.3% of logic cells on the final database (route-2); 9.9% after the global route of the current RTL | route-2, route-10, `make check-floorplan` |
-| scan | chains of at most 600 flops | 24 chains of 592 or 593 flops, each flushed in simulation of the final netlist (route-2); 24 chains of 581 or 582 flops on the current RTL | route-2, `make scan-sim`; route-10 |
-| static IR drop | <= 3% per rail | 1.13% (VDD) and 2.22% (VSS) at 173.6 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-10, `signoff` ir and power |
-| global route | no overflow | none after eleven iterations, 35.8% of the capacity, 1.66 m (route-2: 3,487 edges after five) | route-10 |
-| DRC, LVS | kit deck clean; LVS clean | DRC: no judged marker in the 108 sampled windows; LVS: traced metal matches (the kit has no LVS deck) | route-10, `signoff` drc and lvs |
-| detailed route | no violation | none by the router after eight passes (2 h 25 min at 10 threads, 45.7 GB peak), 1.435 m of wire; the `signoff` routing check passes on the final database (route-2: 206,998 after the first pass) | route-10, `signoff` routing |
-| clock slew | 60 ps at TT; Liberty and SDC limits | one register clock pin at 125.1 ps at TT (bank 0's `read_row_q[0]`, 86 um from its leaf buffer) of 13,957; 685 data pins over the 0.32 ns slew limit at SS after the corrected ECO stage, worst 0.570 ns; 14 scan ports without a buffer (route-2: 1,647 pins over) | route-10, `signoff` clocks and electrical |
+| SLVT share | <= 35% of cells | 11.3% of logic cells on the final database (11,937 of 105,208) | route-11, `make check-floorplan` |
+| scan | chains of at most 600 flops | 24 chains of 581 or 582 flops (13,957 flops), each flushed in simulation of the final netlist | route-11, `make scan-sim` |
+| static IR drop | <= 3% per rail | 1.13% (VDD) and 2.22% (VSS) at 173.9 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-11, `signoff` ir and power |
+| global route | no overflow | none after twelve iterations and the repair, 35.8% of the capacity, 1.66 m (route-2: 3,487 edges after five) | route-11 |
+| DRC, LVS | kit deck clean; LVS clean | DRC: no judged marker in the 108 sampled windows (3 of 3 items); LVS: traced metal matches (7 of 7; the kit has no LVS deck) | route-11, `signoff` drc and lvs |
+| detailed route | no violation | none by the router after seven passes (2 h 18 min at 10 threads, 45.3 GB peak), 1.436 m of wire; the `signoff` routing check passes (5 of 5 items, 2,182 s) (route-2: 206,998 after the first pass) | route-11, `signoff` routing |
+| clock slew | 60 ps at TT; Liberty and SDC limits | route-10: one register clock pin at 125.1 ps at TT (bank 0's `read_row_q[0]`, 86 um from its leaf buffer) of 13,957; route-11's clocks check had not ended; 413 data pins over the 0.32 ns slew limit at SS (143 at TT, 103 at FF), worst 0.408 ns; every port buffered (route-10: 685 pins, 14 scan ports without a buffer) | route-11, `signoff` clocks and electrical |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
 reading of the t+8 target (every line of a beat by t+8) can't be met by any
@@ -94,28 +97,26 @@ lines not held by a credit, a bank conflict or an older line.
 
 Known misses, with figures in `signoff/pending` and the plan:
 
-* Setup: on route-10's final database `signoff` slack misses by 105.3 ps at
-  SS on 6 endpoints (TNS -0.26 ns), all at the read return from the farthest
-  register files to `lo_data` (the plan's read-cycle sum); TT and FF are met.
-  The routed database's ECO stage makes threshold-voltage swaps only (the
-  kit's R, L and SL cells share outline and pins), which took the miss from
-  -155.3 ps once it saw the extracted wires. The remaining delay is wire on
-  the read return nets, which the repair at global route now buffers and
-  sizes (route-11); if that is not enough, the read return needs its
-  preselection or register moved (plan, Read return).
-* Hold: -26.8 ps at FF on 37 endpoints, from the sequencer's `bank_row`
-  registers to a bank's `write_row_q`, whose clock comes through the bank's
-  write gate later than the sequencer's; -17.1 ps at TT and -8.7 ps at SS on
-  scan inputs of bank write registers. The repair after the tree holds these
-  paths at placement parasitics, and the routed wires take the margin away.
-* Clocks and slew: on route-10 one port register of 2,246 sits 47.09 ps from
-  the mean arrival (limit 46.875 ps); one register clock pin has 125.1 ps of
-  slew at TT (limit 60 ps), because the tree builder hung bank 0's
-  `read_row_q[0]` on a leaf buffer 86 um away among banks 5 to 7 (route-11's
-  tree, from the same placement, does the same); 685 data pins exceed the
-  0.32 ns slew limit at SS, and 14 scan ports meet logic without a buffer
-  (`signoff` clocks and electrical). Route-11 buffers every port after the
-  tree and repairs slew at global route.
+* Setup: on route-11's final database `signoff` slack misses by 24.2 ps at
+  SS on one endpoint, the read return from bank 12's register file to
+  `lo_data[451]` (the plan's read-cycle sum); TT and FF are met. Every cell on
+  the path is SL already, so the ECO stage (threshold-voltage swaps only,
+  since the kit's R, L and SL cells share outline and pins) can take no more.
+  The register file clock arrives 77 ps after the word register's, and
+  route-12's tree clocks bank 12's register file 24 ps earlier (placement
+  parasitics). Route-10, without the repair at global route, missed by
+  105.3 ps on 6 endpoints.
+* Hold: -2.3 ps at FF on two endpoints, from the `flt_tag` input port to the
+  store-queue port's `fault_tag` register. Route-10 missed by 26.8 ps on 37
+  (bank write registers clocked through their gate after the sequencer's);
+  the repair at global route of route-11 took those out.
+* Clocks and slew: on route-10 one port register of 2,246 sat 47.09 ps from
+  the mean arrival (limit 46.875 ps) and one register clock pin had 125.1 ps
+  of slew at TT (limit 60 ps), hung on a leaf buffer 86 um away (route-11's
+  tree, from the same placement, does the same; route-12's moves it);
+  route-11's clocks check had not ended; 413 data pins exceed the 0.32 ns slew limit at SS
+  (143 at TT, 103 at FF), worst 0.408 ns (route-10: 685). The flow has no
+  slew repair after the route. Every port now has a buffer.
 * RTL against the final netlist (`signoff` rtl): route-2 left 5,067 of 14,962
   registers not proved equal, because synthesis merged or dropped registers the
   check can't pair. On route-10's final database the check passes: every
@@ -210,9 +211,12 @@ Beside all of them, bench, coverage and mutants run as three `signoff run
 --only lock,design,<check>` runs of their own, since one run takes them one
 after another (24 minutes on commit `f32ed7a`). The model checks include the
 D2 grant term search. Each step prints its seconds. On a clean clone of
-commit `504ace4` `.ci/run` passed 9 of 9 in 28 minutes at 4 threads, on a
-machine that was also running route-10's final stage and `signoff` checks:
-model 23 s, synthesis 382 s, placement 1,089 s, early 209 s, floorplan 6 s,
-and beside them bench 361 s, coverage 446 s and mutants 662 s. The placement
-is the longest step; on an idle machine earlier runs took 26 minutes in all
-(commit `f32ed7a`, 8 threads).
+commit `f15e869` `.ci/run` passed 9 of 9 in 38 minutes at 4 threads, on a
+machine that was also running route-11's `signoff` groups and views: model
+27 s, synthesis 434 s, placement 1,574 s, early 285 s, floorplan 7 s, and
+beside them bench 404 s, coverage 516 s and mutants 690 s. On commit
+`504ace4`, with less beside it, it took 28 minutes (placement 1,089 s), and
+on an idle machine earlier runs took 26 minutes in all (commit `f32ed7a`, 8
+threads). The placement is the longest step, so CI stays above its 20-minute
+aim; later commits change flow scripts that CI does not run, documents and
+records.
