@@ -156,10 +156,11 @@ and blockages south of the pin segment (x = 2.27 to 348.18 um) for as far as
 its own fan-out needs.
 
 The static drop limit is 3% per rail, with each SRAM at 1.2 mW. The signoff
-command's ``ir`` check found 1.13% on ``VDD`` and 2.22% on ``VSS`` on run
-``route-10``'s final database (the grid of the current flow fed at its 32 M9
-pins a rail, 173.6 mW on the workload), within the limit; route-2's sparser
-grid had 7.61% and 8.08%. The parent's own drop to the block's M9 pins comes
+command's ``ir`` check found 1.13% on ``VDD`` (at bank 4's register file) and
+2.22% on ``VSS`` (at bank 15's) on run ``route-11``'s final database, the
+grid of the current flow fed at its 32 M9 pins a rail with 173.9 mW on the
+workload, within the limit; route-2's sparser grid had 7.61% and 8.08%.
+The parent's own drop to the block's M9 pins comes
 on top of these figures.
 
 Clock
@@ -426,22 +427,24 @@ path starts or ends at a flip-flop, so no port arc runs through an SRAM.
 What is not signed off
 ----------------------
 
-The signoff command's whole run on route-2 ended ``SIGNOFF FAIL``, and the
-open items stand in ``signoff/pending``. For the parent they mean:
+The signoff command has not run whole on the current RTL. Its checks ran in
+groups on route-11's final database (``runs/route-11.rst``), and the open
+items stand in ``signoff/pending``. For the parent they mean:
 
-* routing: the detailed route stopped after its first pass with 206,998
-  violations, so DRC and LVS fail (3,445 shorts) and the GDS is not
-  manufacturable,
-* timing: setup misses by up to 361.7 ps at SS inside the block, hold by up
-  to 292.4 ps at FF at the register file inputs, and no repair was made after
-  the clock tree, so the models describe a block that does not meet its own
-  clock,
-* clocks and slew: port registers up to 101.3 ps from the mean arrival, and
-  0.72 ns of slew at the register file clock buffers,
-* static drop of 7.61% and 8.08% on the route-2 grid,
-* the port margins above that are negative: ``rst_n`` to the ready outputs,
-  the setup of ``rst_n``, ``reg_addr`` and ``desc_valid``, the hold of the
-  lane inputs and ``scan_in``, and ``scan_en`` in shift.
+* timing: setup misses by 24.2 ps at SS on one internal endpoint (the read
+  return from a register file to a line word register) and hold by 2.3 ps at
+  FF on two endpoints behind the ``flt_tag`` input; TT is met. The models
+  describe a block that misses its own clock by that much at SS;
+* slew: 413 internal pins exceed the 0.32 ns slew limit at SS (worst
+  0.408 ns);
+* clocks: route-10 had one port register 0.2 ps outside the 46.875 ps window
+  of the mean arrival and one register clock pin at 125.1 ps of slew at TT;
+  route-11's check had not ended when these notes were written;
+* throughput: the bench's rate is 85.3% against the rule's 100%.
+
+Routing, DRC (sampled windows), LVS (traced metal), static drop, power,
+gatesim and the RTL and netlist equivalence checks pass on route-11's final
+database.
 
 The views themselves have two open points. The abstract and the models have
 not been read into a parent flow yet. They were only read back on their own,
@@ -453,11 +456,11 @@ Checks of the view generators
 
 The extraction that ``make views`` runs when a database has no SPEF was tried
 once on the route-2 database (7 minutes), and its SPEF differed from the
-flow's only in the date line.
+flow's only in the date line. It has not been tried on a later database.
 
 ``make views-faults`` builds bad copies of the database and of a model, and
 passes only when each generator stops on its copy with the expected message.
-On the route-2 database it gave:
+On the route-2 database it gave (it has not run on route-11's):
 
 .. list-table::
    :header-rows: 1
