@@ -55,10 +55,10 @@ now reads its extraction back from SPEF (before, with two corners loaded,
 `extract_parasitics` had annotated no corner and every swap was judged on pin
 loads alone), took setup from -38.0 ps to -24.2 ps and hold from -6.5 ps to
 -0.6 ps. On its final database `signoff` passes placement, grid, macros,
-size, structure, equiv, crossings, rtl, gatesim (first time), DRC, LVS,
-power, parasitics, corners and rebuilt (on its views), and misses setup by
+size, structure, equiv, crossings, rtl, gatesim (first time), routing, DRC,
+LVS, power, ir, parasitics, corners and rebuilt (on its views), and misses setup by
 24.2 ps at SS on one endpoint (the read return from bank 12 to `lo_data`),
-hold by 2.3 ps at FF on two input ports, and the slew limit on 413 pins at SS
+hold by 2.3 ps at FF on two endpoints behind the `flt_tag` input, and the slew limit on 413 pins at SS
 (its clocks, sdc, constrained and exceptions checks were still running when this was written). Route-10 (`runs/route-10.rst`), the same placement without
 the repair at global route, ended at -105.3 ps of setup on 6 endpoints and
 -26.8 ps of hold on 37. Run `route-12` (`runs/route-12.rst`) adds the fixes
