@@ -437,9 +437,9 @@ items stand in ``signoff/pending``. For the parent they mean:
   describe a block that misses its own clock by that much at SS;
 * slew: 413 internal pins exceed the 0.32 ns slew limit at SS (worst
   0.408 ns);
-* clocks: route-10 had one port register 0.2 ps outside the 46.875 ps window
-  of the mean arrival and one register clock pin at 125.1 ps of slew at TT;
-  route-11's check had not ended when these notes were written;
+* clocks: 20 port registers sit outside the 46.875 ps window of the mean
+  arrival at SS (up to 62.0 ps), so the port budgets of their ports are short
+  by up to 15 ps, and 4 internal clock pins exceed 60 ps of slew at TT;
 * throughput: the bench's rate is 85.3% against the rule's 100%.
 
 Routing, DRC (sampled windows), LVS (traced metal), static drop, power,

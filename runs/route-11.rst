@@ -151,8 +151,12 @@ picture ran beside them:
      - open, 7 of 13 items: 413 pins over the 0.32 ns slew limit at SS (143
        at TT, 103 at FF), worst 0.408 ns; every port has a buffer
    * - clocks, sdc, constrained, exceptions
-     - still running when this record was written (route-10: sdc, constrained
-       and exceptions pass; clocks open on one port register and one clock pin)
+     - sdc, constrained and exceptions pass; clocks open, 5 of 10 items: 20
+       of 2,246 port registers outside the 46.875 ps window of the mean
+       arrival at SS (worst ``bank_row[55]``, 62.0 ps; 7 at TT, 2 at FF), and
+       4 register clock pins over 60 ps of slew at TT (worst 216.3 ps, bank
+       0's ``read_row_q[0]``); route-10 had one register at 47.09 ps and one
+       pin at 125.1 ps. The timing group took 3,434 s.
    * - rebuilt
      - pass, 4 of 4 items, on the views built from this database
    * - own checks

@@ -59,7 +59,7 @@ size, structure, equiv, crossings, rtl, gatesim (first time), routing, DRC,
 LVS, power, ir, parasitics, corners and rebuilt (on its views), and misses setup by
 24.2 ps at SS on one endpoint (the read return from bank 12 to `lo_data`),
 hold by 2.3 ps at FF on two endpoints behind the `flt_tag` input, and the slew limit on 413 pins at SS
-(its clocks, sdc, constrained and exceptions checks were still running when this was written). Route-10 (`runs/route-10.rst`), the same placement without
+and the clocks window and clock slew (20 port registers up to 62.0 ps from the mean arrival at SS; 4 clock pins over 60 ps at TT, worst 216.3 ps); sdc, constrained and exceptions pass. Route-10 (`runs/route-10.rst`), the same placement without
 the repair at global route, ended at -105.3 ps of setup on 6 endpoints and
 -26.8 ps of hold on 37. Run `route-12` (`runs/route-12.rst`) adds the fixes
 for what route-11 left (far clock sinks, register file clocks up to six tree
@@ -75,7 +75,7 @@ these databases.
 | clock, SS setup | 937.5 ps, WNS >= 0 | -24.2 ps on 1 of 30,738 endpoints, the read return from bank 12 to `lo_data[451]`; met at TT and FF (route-10: -105.3 ps on 6; route-2: -361.7 ps) | route-11, `signoff` slack |
 | hold, SS and FF | WNS >= 0 | -2.3 ps at FF on 2 endpoints (`flt_tag[4]` to `fault_tag[4]`, from a port); met at SS and TT (route-10: -26.8 ps at FF on 37; route-2: -292.4 ps) | route-11, `signoff` slack |
 | port budgets | locked budgets | every `func` margin of the timing model positive, the tightest 27.1 ps of hold on `desc_data` at FF; no arc from `rst_n` to a pin; `scan_en` 199.5 ps of setup and 6.7 ps of hold margin in `shift` | route-11 views, `scripts/views/budgets.py` |
-| clocks window | port registers within 46.9 ps of the mean arrival | one of 2,246 port registers at 47.09 ps, the rest within (route-2: 413 over, up to 101.3 ps) | route-10, `signoff` clocks |
+| clocks window | port registers within 46.9 ps of the mean arrival | 20 of 2,246 port registers over at SS, worst 62.0 ps (`bank_row[55]`); 7 at TT, 2 at FF (route-10: 1 at 47.09 ps; route-2: 413 over, up to 101.3 ps) | route-11, `signoff` clocks |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
 | line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
 | line wait with port queueing | reported | 18 | bench `test=workload` |
@@ -87,7 +87,7 @@ these databases.
 | global route | no overflow | none after twelve iterations and the repair, 35.8% of the capacity, 1.66 m (route-2: 3,487 edges after five) | route-11 |
 | DRC, LVS | kit deck clean; LVS clean | DRC: no judged marker in the 108 sampled windows (3 of 3 items); LVS: traced metal matches (7 of 7; the kit has no LVS deck) | route-11, `signoff` drc and lvs |
 | detailed route | no violation | none by the router after seven passes (2 h 18 min at 10 threads, 45.3 GB peak), 1.436 m of wire; the `signoff` routing check passes (5 of 5 items, 2,182 s) (route-2: 206,998 after the first pass) | route-11, `signoff` routing |
-| clock slew | 60 ps at TT; Liberty and SDC limits | route-10: one register clock pin at 125.1 ps at TT (bank 0's `read_row_q[0]`, 86 um from its leaf buffer) of 13,957; route-11's clocks check had not ended; 413 data pins over the 0.32 ns slew limit at SS (143 at TT, 103 at FF), worst 0.408 ns; every port buffered (route-10: 685 pins, 14 scan ports without a buffer) | route-11, `signoff` clocks and electrical |
+| clock slew | 60 ps at TT; Liberty and SDC limits | 4 of 13,957 register clock pins over at TT, worst 216.3 ps (bank 0's `read_row_q[0]`, hung on a leaf buffer 106.7 um away; route-10: 1 pin at 125.1 ps); 413 data pins over the 0.32 ns slew limit at SS (143 at TT, 103 at FF), worst 0.408 ns; every port buffered (route-10: 685 pins, 14 scan ports without a buffer) | route-11, `signoff` clocks and electrical |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
 reading of the t+8 target (every line of a beat by t+8) can't be met by any
@@ -110,11 +110,12 @@ Known misses, with figures in `signoff/pending` and the plan:
   store-queue port's `fault_tag` register. Route-10 missed by 26.8 ps on 37
   (bank write registers clocked through their gate after the sequencer's);
   the repair at global route of route-11 took those out.
-* Clocks and slew: on route-10 one port register of 2,246 sat 47.09 ps from
-  the mean arrival (limit 46.875 ps) and one register clock pin had 125.1 ps
-  of slew at TT (limit 60 ps), hung on a leaf buffer 86 um away (route-11's
-  tree, from the same placement, does the same; route-12's moves it);
-  route-11's clocks check had not ended; 413 data pins exceed the 0.32 ns slew limit at SS
+* Clocks and slew: on route-11 20 of 2,246 port registers sit outside the
+  46.875 ps window of the mean arrival at SS (worst `bank_row[55]`, 62.0 ps;
+  route-10 had one at 47.09 ps), and 4 register clock pins exceed 60 ps of
+  slew at TT, worst 216.3 ps at bank 0's `read_row_q[0]`, which the tree
+  builder hung on a leaf buffer 106.7 um away (route-12's tree moves it to one
+  5 um away; route-10 had 125.1 ps there). 413 data pins exceed the 0.32 ns slew limit at SS
   (143 at TT, 103 at FF), worst 0.408 ns (route-10: 685). The flow has no
   slew repair after the route. Every port now has a buffer.
 * RTL against the final netlist (`signoff` rtl): route-2 left 5,067 of 14,962
