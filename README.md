@@ -58,8 +58,10 @@ loads alone), took setup from -38.0 ps to -24.2 ps and hold from -6.5 ps to
 size, structure, equiv, crossings, rtl, gatesim (first time), routing, DRC,
 LVS, power, ir, parasitics, corners and rebuilt (on its views), and misses setup by
 24.2 ps at SS on one endpoint (the read return from bank 12 to `lo_data`),
-hold by 2.3 ps at FF on two endpoints behind the `flt_tag` input, and the slew limit on 413 pins at SS
-and the clocks window and clock slew (20 port registers up to 62.0 ps from the mean arrival at SS; 4 clock pins over 60 ps at TT, worst 216.3 ps); sdc, constrained and exceptions pass. Route-10 (`runs/route-10.rst`), the same placement without
+hold by 2.3 ps at FF on two endpoints behind the `flt_tag` input, the slew
+limit on 413 pins at SS, the clocks window (20 port registers up to 62.0 ps
+from the mean arrival at SS) and the clock slew limit (4 clock pins over
+60 ps at TT, worst 216.3 ps); sdc, constrained and exceptions pass. Route-10 (`runs/route-10.rst`), the same placement without
 the repair at global route, ended at -105.3 ps of setup on 6 endpoints and
 -26.8 ps of hold on 37. Run `route-12` (`runs/route-12.rst`) adds the fixes
 for what route-11 left (far clock sinks, register file clocks up to six tree
