@@ -31,15 +31,20 @@ cts: place-repair
 route: cts
 	$(ORFS) route
 
-# Timing ECO on the routed database (threshold-voltage swaps, flow/eco.tcl)
-# from the filled route to the database that the final stage takes
+# ECO on the routed database, from the filled route to the database that the
+# final stage takes: threshold-voltage swaps (flow/eco.tcl, made by
+# flow/eco_apply.tcl), then buffers for slew and hold with the changed nets
+# routed again (flow/eco_repair.tcl)
+ECO_REPORTS = $(WORK_HOME)/reports/asap7/ssi/base
 ECO_ENV = SSI_ECO_IN=5_3_fillcell.odb SSI_ECO_SDC=5_route.sdc SSI_ECO_OUT=$(RESULTS)/5_4_eco.odb \
-	SSI_ECO_SWAPS=$(WORK_HOME)/reports/asap7/ssi/base/5_4_eco_swaps.txt \
-	SSI_ECO_REPORT=$(WORK_HOME)/reports/asap7/ssi/base/5_4_eco.rpt
+	SSI_ECO_SWAPS=$(ECO_REPORTS)/5_4_eco_swaps.txt SSI_ECO_REPORT=$(ECO_REPORTS)/5_4_eco.rpt \
+	SSI_ECO_REPAIR_IN=5_4_eco.odb SSI_ECO_REPAIR_OUT=$(RESULTS)/5_5_eco_repair.odb \
+	SSI_ECO_REPAIR_REPORT=$(ECO_REPORTS)/5_5_eco_repair.rpt
 eco: route
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
-	cp -p $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair
+	cp -p $(RESULTS)/5_5_eco_repair.odb $(RESULTS)/5_route.odb
 
 final: eco
 	$(ORFS) finish

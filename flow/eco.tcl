@@ -49,60 +49,15 @@ if {$signal_nets == 0 || $routed < $signal_nets} {
 puts "eco.tcl: $routed of $signal_nets signal nets routed"
 
 # With two corners loaded, extract_parasitics annotates no corner of the timer
-# (105,918 unannotated drivers on route-10's final database, where the first
-# form of this stage judged every swap with pin loads alone). The extracted
-# network goes through a SPEF file, which read_spef gives to every corner, and
-# the stage stops unless every driver with a load is annotated.
-# SSI_ECO_SPEF_IN, where given, is read in place of a new extraction of the
-# same database (the stage writes its extraction beside its report).
+# (flow/eco_parasitics.tcl). SSI_ECO_SPEF_IN, where given, is read in place of
+# a new extraction of the same database (the stage writes its extraction
+# beside its report).
+source [file join [file dirname [info script]] eco_parasitics.tcl]
 if {[info exists ::env(SSI_ECO_SPEF_IN)] && $::env(SSI_ECO_SPEF_IN) ne ""} {
-  set spef_file $::env(SSI_ECO_SPEF_IN)
+  ssi_eco_parasitics $::env(SSI_ECO_SPEF_IN) 0
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef_file [file rootname $::env(SSI_ECO_REPORT)].spef
-  write_spef $spef_file
+  ssi_eco_parasitics [file rootname $::env(SSI_ECO_REPORT)].spef 1
 }
-read_spef $spef_file
-# Drivers whose net reaches no load (the tree's dummy loads, unused inputs)
-# have no wire to extract and are not counted.
-sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
-  error "eco.tcl: no count of unannotated drivers in the annotation report: $text"
-}
-set unannotated {}
-set loadless 0
-set in_list 0
-foreach line [split $text \n] {
-  if {[regexp {^Found \d+ unannotated drivers} $line]} { set in_list 1; continue }
-  if {[regexp {^Found} $line]} { set in_list 0; continue }
-  set name [string trim $line]
-  if {!$in_list || $name eq ""} { continue }
-  set slash [string last / $name]
-  if {$slash < 0} {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { error "eco.tcl: unannotated driver $name is neither a pin nor a port" }
-    set net [$bterm getNet]
-  } else {
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} { error "eco.tcl: unannotated driver $name is neither a pin nor a port" }
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL"} { error "eco.tcl: unannotated driver $name is neither a pin nor a port" }
-    set net [$iterm getNet]
-  }
-  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    incr loadless
-  } else {
-    lappend unannotated $name
-  }
-}
-if {$listed != $loadless + [llength $unannotated]} {
-  error "eco.tcl: $listed unannotated drivers counted, [expr {$loadless + [llength $unannotated]}] read from the list"
-}
-if {[llength $unannotated] > 0} {
-  error "eco.tcl: [llength $unannotated] drivers with loads have no parasitics after read_spef $spef_file: [lrange $unannotated 0 9]"
-}
-puts "eco.tcl: $loadless drivers without loads have no parasitics"
-puts "eco.tcl: every driver annotated from $spef_file"
 
 set report [open $::env(SSI_ECO_REPORT) w]
 proc say {text} {

@@ -1,0 +1,282 @@
+# Repair ECO on the routed database: buffers and sizing for slew, hold and setup
+#
+# The threshold-voltage swaps before this stage keep every route but can't
+# mend a slew limit. Route-11's final database had 413 pins over 0.32 ns at SS,
+# on long nets that the repair at global route had judged with estimated wires,
+# so we repair here against the extraction and route the changed nets again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(SSI_ECO_REPAIR_IN) $::env(SSI_ECO_SDC)
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(SSI_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_parasitics.tcl]
+
+set block [ord::get_db_block]
+set report [open $::env(SSI_ECO_REPAIR_REPORT) w]
+proc say {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+proc figures {label} {
+  sta::find_timing
+  # No fanout count: the design sets no fanout limit, and the count crashed
+  # the timer on route-11's database
+  say [format "%-28s setup %8.1f ps  hold %8.1f ps  slew %5d  cap %5d" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# SSI_ECO_REPAIR_SPEF_IN, where given, is read in place of a new extraction of
+# the same database
+if {[env_var_exists_and_non_empty SSI_ECO_REPAIR_SPEF_IN]} {
+  ssi_eco_parasitics $::env(SSI_ECO_REPAIR_SPEF_IN) 0
+} else {
+  ssi_eco_parasitics [file rootname $::env(SSI_ECO_REPAIR_REPORT)]_in.spef 1
+}
+figures "routed, before repair"
+
+# Snapshot of every instance (master and place) and every net (its pins)
+proc inst_key {inst} {
+  lassign [$inst getLocation] x y
+  return "[[$inst getMaster] getName] $x $y [$inst getOrient]"
+}
+proc net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+set inst_before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} { continue }
+  dict set inst_before [$inst getName] [inst_key $inst]
+}
+set net_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  dict set net_before [$net getName] [net_key $net]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+repair_design -slew_margin $::env(SSI_ECO_REPAIR_SLEW_MARGIN) -cap_margin $::env(SSI_ECO_REPAIR_CAP_MARGIN)
+figures "after repair_design"
+
+# Pins still over the slew limit. repair_design judges the nets that it
+# changes with wire load models here (EST-0027), and on route-11's database
+# it left 65 pins on long select nets (a BUFx5 into eight AO22 gates across
+# the bank columns) that it saw as within the limit. Their drivers step up in
+# drive strength, each to the first equivalent cell of the same threshold
+# voltage, outside DONT_USE_CELLS, that takes the net's loads under the limit
+# with the extracted wires, or else to the one that leaves fewest pins over.
+proc slew_violators {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators -digits 3 }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+    error "eco_repair.tcl: [sta::max_slew_violation_count] slew violations counted, none read from the report"
+  }
+  return [lsort -unique $pins]
+}
+proc drive_of {name} {
+  if {![regexp {x(\d+)(p(\d+))?f?_ASAP7} $name -> whole - part]} { return 0 }
+  return [expr {$whole + ($part eq "" ? 0 : "0.$part")}]
+}
+proc usable {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 0 }
+  }
+  return 1
+}
+set drivers {}
+foreach pin_name [slew_violators] {
+  set pin [get_pins $pin_name]
+  if {$pin eq ""} { continue }
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK"} { continue }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set upsized 0
+foreach name [dict keys $drivers] {
+  set cell [get_cells $name]
+  set from [get_full_name [get_lib_cells -of_objects $cell]]
+  set from_name [lindex [split $from /] end]
+  regexp {_ASAP7_75t_(R|L|SL)$} $from_name -> vt
+  set candidates {}
+  foreach equiv [sta::find_equiv_cells [lindex [get_lib_cells $from] 0]] {
+    set equiv_name [get_name $equiv]
+    if {![string match *_ASAP7_75t_$vt $equiv_name] || ![usable $equiv_name]} { continue }
+    if {[drive_of $equiv_name] <= [drive_of $from_name]} { continue }
+    lappend candidates [list [drive_of $equiv_name] $equiv_name]
+  }
+  set best_count [sta::max_slew_violation_count]
+  set best $from_name
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set target [lindex $candidate 1]
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    set count [sta::max_slew_violation_count]
+    if {$count < $best_count} { set best_count $count; set best $target }
+    set over [slew_violators]
+    set left 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]] {
+      if {[lsearch -exact $over [get_full_name $pin]] >= 0} { incr left }
+    }
+    if {$left == 0} { break }
+  }
+  replace_cell $cell [lindex [get_lib_cells */$best] 0]
+  if {$best ne $from_name} {
+    puts $::report "  slew: $name $from_name -> $best"
+    incr upsized
+  }
+}
+say "eco_repair.tcl: [dict size $drivers] drivers of nets over the slew limit, $upsized stepped up"
+figures "after driver step-up"
+
+# A net still over the limit at the strongest driver is split: the half of its
+# loads farther from the driver gets a buffer of its own at their centre. One
+# round only: the split net keeps its extracted wire to the far loads until it
+# is routed again, so the timer still sees its near loads over the limit (on
+# route-11's database, 4 of the 8 pins of the one net split); the extraction
+# after the route (step 7) gives the true figure.
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set split_cell [lindex [get_lib_cells */$::env(SSI_ECO_REPAIR_SPLIT_CELL)] 0]
+if {$split_cell eq ""} { error "eco_repair.tcl: no cell $::env(SSI_ECO_REPAIR_SPLIT_CELL)" }
+# Centre of the cell of a pin (a port's pin has no cell and is not split)
+proc pin_xy {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set split 0
+set split_nets {}
+foreach pin_name [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { continue }
+  dict set split_nets [get_full_name $net] 1
+}
+foreach net_name [dict keys $split_nets] {
+  set net [get_nets $net_name]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {[llength $drivers] != 1 || [llength $loads] < 2} { continue }
+  lassign [pin_xy [lindex $drivers 0]] dx dy
+  set ranked {}
+  foreach pin $loads {
+    lassign [pin_xy $pin] x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $pin]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+  set sx 0; set sy 0; set pins {}
+  foreach entry $far {
+    lassign $entry - x y pin
+    set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+    lappend pins $pin
+  }
+  set index [incr split]
+  insert_buffer -buffer_cell $split_cell -load_pins $pins \
+    -location [list [expr {$sx / [llength $far] / double($micron)}] [expr {$sy / [llength $far] / double($micron)}]] \
+    -buffer_name ssi_eco_split_$index -net_name ssi_eco_split_net_$index
+  puts $::report "  split: $net_name, [llength $far] of [llength $loads] loads behind ssi_eco_split_$index"
+}
+say "eco_repair.tcl: $split nets split"
+figures "after net split"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(SSI_ECO_REPAIR_ITERATIONS) \
+  -skip_last_gasp
+figures "after hold repair"
+if {$::env(SSI_ECO_REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin $::env(SSI_ECO_REPAIR_SETUP_MARGIN) -max_iterations $::env(SSI_ECO_REPAIR_ITERATIONS) -skip_last_gasp
+  figures "after setup repair"
+}
+
+# Cells that the repair added or resized are placed; the others stay
+set free {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $inst_before $name] || [lindex [dict get $inst_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend free $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+say "eco_repair.tcl: [llength $free] cells added or resized"
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne [inst_key $inst]} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set name [$net getName]
+  set changed [expr {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_key $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} { set changed 1; break }
+    }
+  }
+  if {!$changed} { continue }
+  # A register that the setup repair resized changes its clock leaf net too
+  if {[$net getSigType] eq "CLOCK"} { say "eco_repair.tcl: clock net $name to route again" }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+say "eco_repair.tcl: [dict size $moved] cells added, resized or moved; $rerouted nets to route again"
+
+global_route -end_incremental -allow_congestion
+# SSI_ECO_REPAIR_STOP = grt writes the database here, unrouted, for a look at
+# the repair without the detailed route
+if {[env_var_exists_and_non_empty SSI_ECO_REPAIR_STOP] && $::env(SSI_ECO_REPAIR_STOP) eq "grt"} {
+  orfs_write_db $::env(SSI_ECO_REPAIR_OUT)
+  close $report
+  exit
+}
+set drc_report [file rootname $::env(SSI_ECO_REPAIR_REPORT)]_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} { error "eco_repair.tcl: unrouted nets after the detailed route" }
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*violation type:} $line]} { incr violations }
+  }
+  close $file
+}
+if {$violations > 0} { error "eco_repair.tcl: $violations routing violations left (see $drc_report)" }
+say "eco_repair.tcl: detailed route left no violation"
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(SSI_ECO_REPAIR_OUT)
+
+if {$::env(SSI_ECO_REPAIR_CHECK)} {
+  ssi_eco_parasitics [file rootname $::env(SSI_ECO_REPAIR_REPORT)]_out.spef 1
+  figures "routed, after repair"
+}
+close $report
