@@ -33,18 +33,21 @@ route: cts
 
 # ECO on the routed database, from the filled route to the database that the
 # final stage takes: threshold-voltage swaps (flow/eco.tcl, made by
-# flow/eco_apply.tcl), then buffers for slew and hold with the changed nets
-# routed again (flow/eco_repair.tcl)
+# flow/eco_apply.tcl), then buffers for slew, hold and setup (flow/eco_repair.tcl)
+# and a detailed route of the nets they changed (flow/eco_route.tcl)
 ECO_REPORTS = $(WORK_HOME)/reports/asap7/ssi/base
 ECO_ENV = SSI_ECO_IN=5_3_fillcell.odb SSI_ECO_SDC=5_route.sdc SSI_ECO_OUT=$(RESULTS)/5_4_eco.odb \
 	SSI_ECO_SWAPS=$(ECO_REPORTS)/5_4_eco_swaps.txt SSI_ECO_REPORT=$(ECO_REPORTS)/5_4_eco.rpt \
 	SSI_ECO_REPAIR_IN=5_4_eco.odb SSI_ECO_REPAIR_OUT=$(RESULTS)/5_5_eco_repair.odb \
-	SSI_ECO_REPAIR_REPORT=$(ECO_REPORTS)/5_5_eco_repair.rpt
+	SSI_ECO_REPAIR_REPORT=$(ECO_REPORTS)/5_5_eco_repair.rpt \
+	SSI_ECO_ROUTE_IN=5_5_eco_repair.odb SSI_ECO_ROUTE_OUT=$(RESULTS)/5_6_eco_route.odb \
+	SSI_ECO_ROUTE_DRC=$(ECO_REPORTS)/5_6_eco_route_drc.rpt
 eco: route
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair
-	cp -p $(RESULTS)/5_5_eco_repair.odb $(RESULTS)/5_route.odb
+	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
+	cp -p $(RESULTS)/5_6_eco_route.odb $(RESULTS)/5_route.odb
 
 final: eco
 	$(ORFS) finish

@@ -232,15 +232,17 @@ export SSI_ECO_SETUP_KEEP ?= 40
 # the nets it makes are routed only after its estimate; hold and setup repair
 # bounded to this many iterations, setup aiming this many ps above zero (on
 # route-11's database it ended at +3.0 ps with the new nets on wire load
-# models); nets still over the slew limit split by this buffer; the result
-# extracted and reported again
+# models); nets still over the slew limit split by this buffer; port
+# registers further than the window (ps) from the mean clock arrival moved to
+# a leaf within reach (um), the limit being 46.875 ps
 export SSI_ECO_REPAIR_SLEW_MARGIN ?= 10
 export SSI_ECO_REPAIR_CAP_MARGIN ?= 10
 export SSI_ECO_REPAIR_ITERATIONS ?= 300
 export SSI_ECO_REPAIR_SETUP ?= 1
 export SSI_ECO_REPAIR_SETUP_MARGIN ?= 15
 export SSI_ECO_REPAIR_SPLIT_CELL ?= BUFx12f_ASAP7_75t_L
-export SSI_ECO_REPAIR_CHECK ?= 1
+export SSI_ECO_CLOCK_WINDOW ?= 40
+export SSI_ECO_CLOCK_REACH ?= 40
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(SSI_ROOT)/flow/final_pre.tcl

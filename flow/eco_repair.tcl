@@ -3,7 +3,8 @@
 # The threshold-voltage swaps before this stage keep every route but can't
 # mend a slew limit. Route-11's final database had 413 pins over 0.32 ns at SS,
 # on long nets that the repair at global route had judged with estimated wires,
-# so we repair here against the extraction and route the changed nets again.
+# so we repair here against the extraction. The changed nets lose their wires
+# and get new guides, and flow/eco_route.tcl routes them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SSI_ECO_REPAIR_IN) $::env(SSI_ECO_SDC)
@@ -200,6 +201,98 @@ if {$::env(SSI_ECO_REPAIR_SETUP)} {
   figures "after setup repair"
 }
 
+# Port registers outside the clock window
+# Port budgets count from the mean clock arrival at the registers, and every
+# register on a port path must arrive within 5% of the period of it at each
+# corner. A register outside SSI_ECO_CLOCK_WINDOW ps of the mean at the slow
+# corner moves its clock pin to a leaf net of the same branch (below the same
+# clock gate, or free) whose registers arrive nearest the mean, within
+# SSI_ECO_CLOCK_REACH um of the register. The register itself stays in place.
+set mean [mean_clock_arrival clk slow]
+set clock_window $::env(SSI_ECO_CLOCK_WINDOW)
+set clock_reach [expr {$::env(SSI_ECO_CLOCK_REACH) * $micron}]
+
+proc clock_branch {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return root }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "eco_repair.tcl: more than 32 levels above [$net getName]"
+}
+
+# Clock pin arrival of every register, and the registers on port paths
+set clock_arrival {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set clock_arrival [[$iterm getInst] getName] [list $iterm [get_property $pin arrival_max_rise]]
+}
+set port_registers {}
+foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
+  [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
+  set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+  if {[dict exists $clock_arrival $name]} { dict set port_registers $name 1 }
+}
+say "eco_repair.tcl: [dict size $port_registers] port registers, mean clock arrival [format %.1f $mean] ps at the slow corner"
+
+# Leaf nets by branch, with their registers' mean arrival and their driver's
+# place. A register file's own leaf is left to it.
+set leaf_arrivals {}
+dict for {name entry} $clock_arrival {
+  lassign $entry iterm arrival
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { continue }
+  dict lappend leaf_arrivals [$net getName] $arrival
+}
+set leaves {}
+dict for {net_name arrivals} $leaf_arrivals {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { continue }
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+  }
+  if {$macro} { continue }
+  lassign [[$driver getInst] getLocation] x y
+  dict lappend leaves [clock_branch $net] [list $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $x $y]
+}
+
+set rehung 0
+set outside 0
+foreach name [dict keys $port_registers] {
+  lassign [dict get $clock_arrival $name] clock_pin arrival
+  if {abs($arrival - $mean) <= $clock_window} { continue }
+  incr outside
+  set branch [clock_branch [$clock_pin getNet]]
+  lassign [[$clock_pin getInst] getLocation] rx ry
+  set best ""
+  set best_offset [expr {abs($arrival - $mean)}]
+  if {[dict exists $leaves $branch]} {
+    foreach leaf [dict get $leaves $branch] {
+      lassign $leaf net leaf_arrival x y
+      if {abs($x - $rx) + abs($y - $ry) > $clock_reach} { continue }
+      if {abs($leaf_arrival - $mean) < $best_offset} {
+        set best $net
+        set best_offset [expr {abs($leaf_arrival - $mean)}]
+      }
+    }
+  }
+  if {$best eq "" || $best_offset > $clock_window} {
+    say [format "  clock: %s at %+.1f ps from the mean, no leaf within reach" $name [expr {$arrival - $mean}]]
+    continue
+  }
+  set from [[$clock_pin getNet] getName]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr rehung
+  say [format "  clock: %s at %+.1f ps from the mean, from %s to %s (its registers at %.1f ps from it)" $name \
+    [expr {$arrival - $mean}] $from [$best getName] $best_offset]
+}
+say "eco_repair.tcl: $outside port registers outside $clock_window ps of the mean, $rehung moved to another leaf"
+
 # Cells that the repair added or resized are placed; the others stay
 set free {}
 set locked {}
@@ -245,38 +338,5 @@ foreach net [$block getNets] {
 say "eco_repair.tcl: [dict size $moved] cells added, resized or moved; $rerouted nets to route again"
 
 global_route -end_incremental -allow_congestion
-# SSI_ECO_REPAIR_STOP = grt writes the database here, unrouted, for a look at
-# the repair without the detailed route
-if {[env_var_exists_and_non_empty SSI_ECO_REPAIR_STOP] && $::env(SSI_ECO_REPAIR_STOP) eq "grt"} {
-  orfs_write_db $::env(SSI_ECO_REPAIR_OUT)
-  close $report
-  exit
-}
-set drc_report [file rootname $::env(SSI_ECO_REPAIR_REPORT)]_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-if {![design_is_routed]} { error "eco_repair.tcl: unrouted nets after the detailed route" }
-set violations 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*violation type:} $line]} { incr violations }
-  }
-  close $file
-}
-if {$violations > 0} { error "eco_repair.tcl: $violations routing violations left (see $drc_report)" }
-say "eco_repair.tcl: detailed route left no violation"
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 orfs_write_db $::env(SSI_ECO_REPAIR_OUT)
-
-if {$::env(SSI_ECO_REPAIR_CHECK)} {
-  ssi_eco_parasitics [file rootname $::env(SSI_ECO_REPAIR_REPORT)]_out.spef 1
-  figures "routed, after repair"
-}
 close $report
