@@ -7,6 +7,49 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SSI_ECO_ROUTE_IN) $::env(SSI_ECO_SDC)
 
+# Neighbours of the repaired cells route again
+# On route-12 the router stopped 12 minutes in with DRT-1231 (no access point)
+# at a scan input of a register that the repair had not touched, beside a
+# cell that it had placed. A cell whose signal nets all lack wires is one the
+# repair added, resized or moved; the cells that abut it in its row lose the
+# wires of their signal nets too.
+set block [ord::get_db_block]
+proc unrouted {net} {
+  return [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
+}
+set rows {}
+set changed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isFiller]} { continue }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  set nets 0
+  set bare 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    incr nets
+    if {[unrouted $net]} { incr bare }
+  }
+  if {$nets > 0 && $bare == $nets} { lappend changed $inst }
+}
+set neighbour_nets 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$other eq $inst || $x1 < [$box xMin] || $x0 > [$box xMax]} { continue }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} { continue }
+      odb::dbWire_destroy [$net getWire]
+      incr neighbour_nets
+    }
+  }
+}
+puts "eco_route.tcl: [llength $changed] repaired cells, $neighbour_nets nets of their neighbours to route again"
+
 set drc_report $::env(SSI_ECO_ROUTE_DRC)
 set route_args [list -output_drc $drc_report -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
