@@ -227,7 +227,8 @@ export SSI_ECO_PATHS ?= 3000
 export SSI_ECO_SLVT_MAX ?= 30
 export SSI_ECO_SETUP_KEEP ?= 40
 
-# Repair ECO on the routed database after the swaps (flow/eco_repair.tcl):
+# Repair ECO on the routed database after the swaps (flow/eco_repair.tcl, off
+# unless SSI_ECO_REPAIR = 1, see the Makefile):
 # repair_design this many percent under the slew and capacitance limits, since
 # the nets it makes are routed only after its estimate; hold and setup repair
 # bounded to this many iterations, setup aiming this many ps above zero (on
@@ -243,6 +244,8 @@ export SSI_ECO_REPAIR_SETUP_MARGIN ?= 15
 export SSI_ECO_REPAIR_SPLIT_CELL ?= BUFx12f_ASAP7_75t_L
 export SSI_ECO_CLOCK_WINDOW ?= 40
 export SSI_ECO_CLOCK_REACH ?= 40
+# Cells this close (um) to a repaired cell in its row route again with it
+export SSI_ECO_ROUTE_NEAR ?= 0.5
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(SSI_ROOT)/flow/final_pre.tcl

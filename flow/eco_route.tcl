@@ -9,10 +9,10 @@ load_design $::env(SSI_ECO_ROUTE_IN) $::env(SSI_ECO_SDC)
 
 # Neighbours of the repaired cells route again
 # On route-12 the router stopped 12 minutes in with DRT-1231 (no access point)
-# at a scan input of a register that the repair had not touched, beside a
-# cell that it had placed. A cell whose signal nets all lack wires is one the
-# repair added, resized or moved; the cells that abut it in its row lose the
-# wires of their signal nets too.
+# at a scan input of a register that the repair had not touched, two sites
+# from a buffer that it had placed. A cell whose signal nets all lack wires is
+# one the repair added, resized or moved; the cells within SSI_ECO_ROUTE_NEAR
+# um of it in its row lose the wires of their signal nets too.
 set block [ord::get_db_block]
 proc unrouted {net} {
   return [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
@@ -34,12 +34,13 @@ foreach inst [$block getInsts] {
   }
   if {$nets > 0 && $bare == $nets} { lappend changed $inst }
 }
+set near [expr {round($::env(SSI_ECO_ROUTE_NEAR) * [$block getDbUnitsPerMicron])}]
 set neighbour_nets 0
 foreach inst $changed {
   set box [$inst getBBox]
   foreach entry [dict get $rows [$box yMin]] {
     lassign $entry x0 x1 other
-    if {$other eq $inst || $x1 < [$box xMin] || $x0 > [$box xMax]} { continue }
+    if {$other eq $inst || $x1 < [$box xMin] - $near || $x0 > [$box xMax] + $near} { continue }
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} { continue }
