@@ -13,7 +13,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place place-repair cts route eco final ci-place check-floorplan report-place picture congestion grid-drop
+.PHONY: synth floorplan place place-repair cts route eco final ci-place check-floorplan report-place picture congestion grid-drop clock-spread
 .PHONY: wire-budget logic-depth
 .PHONY: ci model model-check bench reset-sim early signoff scan-sim views views-commit views-faults
 
@@ -140,6 +140,15 @@ grid-drop:
 	SSI_GRID_ODB=$(GRID_ODB).odb SSI_GRID_SDC=$(GRID_ODB).sdc SSI_GRID_PDN=$(GRID) \
 		SSI_GRID_ACTIVITY=$(GRID_ACTIVITY) SSI_GRID_OUT=$(WORK_HOME)/grid_drop.csv \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/grid_drop.tcl RUN_LOG_NAME_STEM=grid_drop
+
+# Port register clock arrivals from the mean, extracted against estimated
+SPREAD_ODB ?= 5_4_eco.odb
+SPREAD_SDC ?= 5_route.sdc
+SPREAD_SPEF ?= $(WORK_HOME)/reports/asap7/ssi/base/5_4_eco.spef
+clock-spread:
+	SSI_SPREAD_ODB=$(SPREAD_ODB) SSI_SPREAD_SDC=$(SPREAD_SDC) SSI_SPREAD_SPEF=$(SPREAD_SPEF) \
+		SSI_SPREAD_OUT=$(WORK_HOME)/clock_spread.tsv \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread
 
 NETLIST ?= $(RESULTS)/6_final.v
 scan-sim:

@@ -11,7 +11,7 @@ run takes route-10's placement (``3_place.odb`` of the RTL of commit
 ``671df55``) through the tree and the global route with the flow of commit
 ``5781a11`` (the fixes of commits ``4b8ef99``, ``0be43a9`` and ``0c4028f``,
 and the procedure fix below), at 4 threads beside route-11's detailed route.
-It stops at the global route in this record.
+
 
 The first tree stage stopped in the post-tree step with ``missing value to go
 with key``: ``flow/clock_reach.tcl`` ran at the top level and left its
@@ -67,6 +67,124 @@ the stage ran again.
      - 51 min at 4 threads beside a detailed route, 4.2 GB peak
 
 With global route parasitics this run reaches the detailed route with setup
-and hold met and no overflow. Its detailed route has not run: at about two and
-a half hours at 10 threads and 45 GB it could not share the machine with
-route-11's, and would not end within this record.
+and hold met and no overflow.
+
+Detailed route and ECO
+----------------------
+
+The detailed route (flow of commit ``5781a11``, 10 threads, nothing else
+running) ended clean after eight passes in 2 h 8 min, 44.8 GB peak, with
+1.437 m of wire and 1,480,907 vias. Violations by pass: 51,682, 10,662, 8,674,
+400, 31, 1, 1, 0.
+
+The ECO stage then ran in its new form (commits ``65b9faf``, ``f882e3a`` and
+``4571f4e``). The threshold-voltage swaps judged the extraction of the routed
+database, and the repair session read the same extraction back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (ps)
+     - hold (ps)
+     - slew pins
+   * - routed, extracted
+     - -24.5
+     - -2.1
+     - 485
+   * - swaps (13 cells, ``flow/eco.tcl``)
+     - +0.5
+     - -2.1
+     - 485
+   * - repair_design (``flow/eco_repair.tcl``)
+     - +0.5
+     - -5.0
+     - 87
+   * - drivers stepped up (10)
+     - +0.5
+     - -5.0
+     - 15
+   * - one net split (16 of 33 loads)
+     - +0.5
+     - -5.0
+     - 0
+   * - hold repair
+     - +0.5
+     - +10.0
+     - 0
+   * - setup repair (15 ps margin)
+     - +15.1
+     - +10.0
+     - 0
+
+These are the timer's figures with the slow and fast corners loaded, and the
+repair's new nets on wire load models until they are routed. The clock step
+of the repair measured 432 of 2,246 port registers more than 40 ps from the
+mean clock arrival of 389.0 ps at the slow corner, up to +99.1 ps
+(``bank_row[55]``), with the line port's ``ln_data[128]`` to ``ln_data[199]``
+at +58 to +85 ps. After the tree, with placement parasitics, every port
+register had been within 23.1 ps of the mean. The step moved 15 registers to
+a leaf of their own branch nearer the mean (six write-gate reset registers of
+banks 8 to 15 among them); for the others no leaf of their branch within
+40 um was nearer. 530 cells were added or resized and 1,085 nets lost their
+wires, 19 of them clock leaf nets (registers resized or moved to another leaf).
+
+The first form of the repair routed in the same session as its extraction
+and timer: the router's process reached 48 GB resident and the machine
+swapped at 100 MB/s, so it was stopped and the route moved to a session of
+its own (``flow/eco_route.tcl``). Its first run stopped after 12 minutes with
+DRT-1231, no access point at the scan input of
+``u_sequencer.g_decode[29].g_delta.delta_q[0]``, a register that the repair
+had not touched, beside one of its cells. The route session now also removes
+the wires of the cells that abut a repaired cell in its row (536 cells, 738
+nets) and ran again. It stopped at the same pin, and so did a third run
+that took the cells within 0.5 um (1,759 nets). The pin's net and its
+register were unchanged; the nearest new cells stand two sites away in its
+row. The cause is not found, so the repair is off by default
+(``SSI_ECO_REPAIR=1`` turns it on) and this run's final database was built
+from the swapped database (``5_4_eco.odb``): setup +0.5 ps, hold -2.1 ps and
+485 slew pins at the ECO stage's timer.
+
+Port register clocks
+--------------------
+
+``make clock-spread`` (``scripts/clock_spread.tcl``) on the swapped
+database, which reads the ECO stage's extraction and then estimates placement
+parasitics in the same session, put 120 of 2,246 port registers more than
+46.875 ps from the mean arrival at the slow corner with extraction (681 with
+the estimate, whose mean is 430.2 ps against 389.0 ps), where the tree stage
+had reported none outside and the worst at 23.1 ps. The late ones sit
+below a few copies of the line port's clock gate and on one free leaf:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - port registers
+     - extracted, mean from the mean arrival (ps)
+     - placement parasitics (ps)
+   * - ``u_sq_port.line_gate.u_icg_11``
+     - 20
+     - +82.6
+     - +31.2
+   * - ``u_icg_24``, ``u_icg_23``, ``u_icg_10``, ``u_icg_9``
+     - 14
+     - +59.1 to +85.2
+     - +22.1 to +28.8
+   * - ``u_sq_port.line_gate.u_icg_18``
+     - 20
+     - +49.4
+     - +29.0
+   * - ``g_buffer[0]`` and ``g_buffer[1]``, ``u_icg_34``
+     - 36
+     - +50.4, +49.9
+     - +60.1
+   * - free leaf ``clknet_leaf_71_clk_regs`` (``bank_row[55]``)
+     - 2
+     - up to +99.1
+     -
+
+Each line gate copy is an ICGx1 that drives one BUFx24 root buffer of its
+copy's tree, and its registers come about 50 ps later with extracted wires
+than with the estimate. ``bank_row[55]`` hangs on a leaf whose registers
+spread over 23 um by 38 um. Neither is traced further in this record.

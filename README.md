@@ -196,10 +196,11 @@ Icarus Verilog, KLayout, Python 3.11 and, for `make model`, the Debian package
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make cts`, `make route`, `make final` | clock tree, routing, final database and GDS |
-| `make eco` | timing ECO on the routed database by threshold-voltage swaps (`flow/eco.tcl`), run by `make final` |
+| `make eco` | ECO on the routed database by threshold-voltage swaps (`flow/eco.tcl`), run by `make final`; with `SSI_ECO_REPAIR=1` also buffers for slew, hold and setup and a route of the nets they change (`flow/eco_repair.tcl`, `flow/eco_route.tcl`), which stopped with DRT-1231 on route-12 and is off by default |
 | `make scan-sim` | scan shift simulation of every chain (`NETLIST=`, default the final netlist) |
 | `make congestion` | short global route of a placed database with its congestion report (`ODB=`, `PNG=`) |
 | `make grid-drop` | static drop at VDD of a grid script (`GRID=`) rebuilt on a database (`GRID_ODB=`) |
+| `make clock-spread` | port register clock arrivals from the mean, extracted and estimated, by clock branch (`SPREAD_ODB=`, `SPREAD_SPEF=`) |
 | `make wire-budget` | length and wires at the centre cut and the inner bank pairs by class of net (`WIRE_ODB=`) |
 | `make views` | hand-off views from the final database (`VIEWS_ODB=`) into `build/views/`; `make views-faults` shows each generator stopping on a bad input |
 | `make signoff` | everything from the RTL to GDS and the hand-off views, then the whole `signoff run` and the scan, reset and layout checks |
