@@ -8,10 +8,11 @@ block in the store unit. It gives the views, the pins and supplies, the clock
 and port timing as the block's own timing model gives them, the reset and
 test rules, and what is not signed off yet.
 
-The committed views (``views/``) come from run ``route-11``, the current
+The committed views (``views/``) come from run ``route-12``, the current
 RTL's final database: its detailed route is clean, and its own extracted
-timing misses setup by 24.2 ps on one internal endpoint and hold by 0.6 ps
-(``runs/route-11.rst``). They were built by ``make views VIEWS_RUN=route-11``
+timing, after the ECO stage's swaps, met setup by 0.5 ps and missed hold by
+2.1 ps with both corners loaded (``runs/route-12.rst``). They were built by
+``make views VIEWS_RUN=route-12``
 in a clone whose ``build/flow`` held that run, and the figures below are read
 from them (``scripts/views/budgets.py`` and ``scripts/views/check_model.py``)
 unless a section names another run. **None of it is signed off**, and the
@@ -78,7 +79,7 @@ are links to it. Each committed view starts with a comment that names its
 generator and the database it came from. The signoff command's ``rebuilt``
 check compares the committed abstract and models with the ones last built
 (``signoff run signoff/ssi.toml --only rebuilt``, which passed 4 of 4 on the
-route-11 views). ``make views-commit`` copies a new build into ``views/``.
+route-12 views). ``make views-commit`` copies a new build into ``views/``.
 
 Note that both SDC files source the signoff command's ``sdc.tcl`` for their
 port budgets, so a parent that reads them needs that file too. The timing
@@ -157,8 +158,8 @@ its own fan-out needs.
 
 The static drop limit is 3% per rail, with each SRAM at 1.2 mW. The signoff
 command's ``ir`` check found 1.13% on ``VDD`` (at bank 4's register file) and
-2.22% on ``VSS`` (at bank 15's) on run ``route-11``'s final database, the
-grid of the current flow fed at its 32 M9 pins a rail with 173.9 mW on the
+2.21% on ``VSS`` (at bank 15's) on run ``route-12``'s final database, the
+grid of the current flow fed at its 32 M9 pins a rail with 173.8 mW on the
 workload, within the limit; route-2's sparser grid had 7.61% and 8.08%.
 The parent's own drop to the block's M9 pins comes
 on top of these figures.
@@ -174,7 +175,7 @@ constraints assume 28 ps of setup and 8 ps of hold uncertainty in both modes,
 The tree is built with insertion delay, every clock gate copy clocking at
 most 32 registers within 60 um, so the gated registers are balanced against
 the free ones (plan, Clocking). Its insertion delay from the ``clk`` pin to the
-rising clock pins is given below, without derates (route-11's views; the mean
+rising clock pins is given below, without derates (route-12's views; the mean
 is printed by each corner's model session). The model holds the least and
 greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, so a parent tree can balance against them.
@@ -187,21 +188,21 @@ greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
      - mean at the registers (ps)
      - greatest (ps)
    * - SS (0.63 V, 100 C)
-     - 299.5
-     - 342.1
-     - 499.1
+     - 308.4
+     - 350.9
+     - 516.2
    * - TT (0.70 V, 25 C)
-     - 234.9
-     - 269.5
-     - 403.7
+     - 242.2
+     - 277.1
+     - 413.7
    * - FF (0.77 V, 0 C)
-     - 197.5
-     - 227.9
-     - 352.4
+     - 203.9
+     - 234.6
+     - 355.0
 
 The greatest insertion delay is at a register file clock pin, whose buffer
 hangs from a tree net near its channel. The mean is what the port budgets
-count from. On route-11 signoff's ``clocks`` check measures the port registers
+count from. On route-12 signoff's ``clocks`` check measures the port registers
 against it at SS (see What is not signed off).
 
 Ports and budgets
@@ -215,15 +216,15 @@ pin. The margin below says how much of the budget the block leaves unused at
 the block's worst bit, from the model's figures and the mean arrival above,
 without derates:
 
-* input setup at SS: 937.5 - 28 - (342.1 + budget) - setup,
-* input hold at FF: 227.9 - hold - 8, for an external delay of 0,
-* output setup at SS: 342.1 + 937.5 - budget - 28 - delay, at 4 fF,
-* output hold at FF: delay - 227.9 - 8, at 4 fF.
+* input setup at SS: 937.5 - 28 - (350.9 + budget) - setup,
+* input hold at FF: 234.6 - hold - 8, for an external delay of 0,
+* output setup at SS: 350.9 + 937.5 - budget - 28 - delay, at 4 fF,
+* output hold at FF: delay - 234.6 - 8, at 4 fF.
 
-For example ``rb_data`` has a setup of 70.9 ps at SS at its worst bit. Its
-budget lets it arrive 375 ps after the mean arrival, which is 342.1 + 375 =
-717.1 ps after the edge at the ``clk`` pin, and the model needs it by
-937.5 - 70.9 - 28 = 838.6 ps, so 121.5 ps of the budget is left. In shift the
+For example ``rb_data`` has a setup of 37.7 ps at SS at its worst bit. Its
+budget lets it arrive 375 ps after the mean arrival, which is 350.9 + 375 =
+725.9 ps after the edge at the ``clk`` pin, and the model needs it by
+937.5 - 37.7 - 28 = 871.8 ps, so 145.9 ps of the budget is left. In shift the
 period is 5 ns and every port's budget 2,500 ps (``python3
 scripts/views/budgets.py views constraints/shift.sdc LOGS`` with the model
 sessions' logs).
@@ -238,84 +239,84 @@ sessions' logs).
      - margin setup / hold (ps)
    * - ``rb_data``, ``rb_emask``, ``rb_field``, ``rb_tag``
      - 375
-     - 70.9 / 186.3
+     - 37.7 / 198.6
      -
-     - 121.5 / 33.6
+     - 145.9 / 28.0
    * - ``rb_valid``
      - 375
-     - -128.5 / 182.0
+     - -106.0 / 182.4
      -
-     - 320.9 / 37.9
+     - 289.6 / 44.2
    * - ``rb_ready``
      - 375
      -
-     - 495.6 / 309.9
-     - 381.0 / 74.0
+     - 496.3 / 310.0
+     - 389.1 / 67.4
    * - ``desc_data``
      - 420
-     - -46.9 / 192.8
+     - -47.2 / 197.1
      -
-     - 194.3 / 27.1
+     - 185.8 / 29.5
    * - ``desc_valid``
      - 420
-     - -13.2 / 163.3
+     - -7.0 / 163.9
      -
-     - 160.6 / 56.6
+     - 145.6 / 62.7
    * - ``desc_ready``
      - 420
      -
-     - 503.3 / 315.4
-     - 328.3 / 79.5
+     - 506.7 / 319.3
+     - 333.7 / 76.7
    * - ``ln_data``, ``ln_be``, ``ln_addr``, ``ln_elem``, ``ln_tag``, ``ln_valid``
      - 470
      -
-     - 673.1 / 270.1
-     - 108.5 / 34.2
+     - 678.5 / 277.0
+     - 111.9 / 34.4
    * - ``ln_credit``
      - 470
-     - -183.2 / 157.8
+     - -154.7 / 130.8
      -
-     - 280.6 / 62.1
+     - 243.3 / 95.8
    * - ``flt_valid``, ``flt_tag``, ``flt_line``
      - 420
-     - -151.2 / 191.0
+     - -145.2 / 177.2
      -
-     - 298.6 / 28.9
+     - 283.8 / 49.4
    * - ``cmp_valid``, ``cmp_tag``, ``cmp_fault``, ``cmp_elem``
      - 420
      -
-     - 710.1 / 349.3
-     - 121.5 / 113.4
+     - 666.4 / 353.9
+     - 174.0 / 111.3
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - 515
-     - -60.0 / 173.2
+     - -59.1 / 176.3
      -
-     - 112.4 / 46.7
+     - 102.7 / 50.3
    * - ``reg_ack``, ``reg_rdata``
      - 515
      -
-     - 598.3 / 320.9
-     - 138.3 / 85.0
+     - 598.9 / 329.5
+     - 146.5 / 86.9
    * - ``rst_n``
      - 469 (2,500 in shift)
-     - -41.7 / 170.1
+     - -54.9 / 183.0
      -
-     - 140.1 / 49.8
+     - 144.5 / 43.6
    * - ``scan_in``
      - 469 (2,500 in shift)
-     - -111.9 / 170.8
+     - -118.9 / 183.1
      -
-     - 210.3 / 49.1
+     - 208.5 / 43.5
    * - ``scan_en``
      - 2,500 in shift
-     - 1,930.4 / 213.2
+     - 1,914.1 / 219.7
      -
-     - 199.5 / 6.7 in shift
+     - 207.0 / 6.9 in shift
    * - ``scan_out``
      - 469 (2,500 in shift)
      -
-     - 646.4 / 305.9
-     - 136.2 / 70.0
+     - 652.2 / 306.1
+     - 139.2 / 63.5
 
 Each row gives the worst bit of its group, ``python3
 scripts/views/budgets.py views constraints/func.sdc LOGS`` prints each bus,
@@ -323,15 +324,15 @@ and ``python3 scripts/views/check_model.py build/views signoff/ssi.toml``
 prints every bus at every corner. What stands out:
 
 * Every margin in ``func`` is positive. The tightest are the hold margins of
-  ``desc_data`` (27.1 ps), ``flt_tag`` (28.9 ps), ``rb_data`` (33.6 ps) and
-  ``ln_be`` (34.2 ps) at FF for an external delay of 0, and the setup margin
-  of ``ln_be`` (108.5 ps) at SS.
+  ``rb_data`` (28.0 ps), ``desc_data`` (29.5 ps) and ``ln_be`` (34.4 ps) at FF
+  for an external delay of 0, and the setup margins of ``reg_addr``
+  (102.7 ps) and ``ln_be`` (111.9 ps) at SS.
 * ``rst_n`` has only setup and hold arcs: no combinational path runs from it
   to a pin (the route-2 model had arcs of 103.5 and 74.3 ps to ``rb_ready``
   and ``desc_ready``).
-* ``scan_en`` drives every scan flop and needs 1.93 ns at SS, which its
-  ``shift`` budget covers with 199.5 ps to spare; its hold margin at FF is
-  6.7 ps. Both modes hold ``scan_en`` constant in sign-off, so the block's own
+* ``scan_en`` drives every scan flop and needs 1.91 ns at SS, which its
+  ``shift`` budget covers with 207.0 ps to spare; its hold margin at FF is
+  6.9 ps. Both modes hold ``scan_en`` constant in sign-off, so the block's own
   checks do not time it.
 * The 80 unread inputs (``desc_data[127:78]``, ``reg_addr[1:0]`` and
   ``reg_wdata[31:4]``) have no arcs.
@@ -378,7 +379,7 @@ register and the next clears every control register and pipeline valid.
 store queue ignores because it is in reset too. In the current RTL ``rb_ready``,
 ``desc_ready`` and ``reg_ack`` leave registers that clear straight from
 ``rst_n``, so no combinational path runs from ``rst_n`` to a pin, and the
-route-11 model has none.
+route-12 model has none.
 
 Lines, credits and faults
 -------------------------
@@ -401,16 +402,16 @@ Scan and test
 Every flip-flop is a scan flop (SDFH, which has only a QN output), and the
 clock gates are opened by ``scan_en`` through their test enable. In mode
 ``shift`` the tester holds ``scan_en`` high and clocks ``clk`` at 200 MHz. The
-route-11 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 581 or
+route-12 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 581 or
 582 flops, 13,957 flops in all. Each flop inverts, so a chain of 582 flops
 returns what was shifted in and a chain of 581 its complement (chains 0, 2, 4,
 6, 8, 10, 13, 15, 17, 19 and 21 invert). ``build/views/ssi_scan.csv`` gives
 every chain's flops in shift order (instance, cell, and place), traced from
 the database through the SI pins and any buffers or inverters between them.
 The generator stops if a chain branches, breaks, loops or ends at another
-chain's ``scan_out``, or if a scan flop is on no chain. The route-11 final
+chain's ``scan_out``, or if a scan flop is on no chain. The route-12 final
 netlist passed the scan shift simulation of every chain (``make scan-sim``).
-Note that ``scan_en`` needs its 1.93 ns at SS before the first capture edge,
+Note that ``scan_en`` needs its 1.91 ns at SS before the first capture edge,
 as given above.
 
 SRAM view
@@ -428,22 +429,21 @@ What is not signed off
 ----------------------
 
 The signoff command has not run whole on the current RTL. Its checks ran in
-groups on route-11's final database (``runs/route-11.rst``), and the open
+groups on route-12's final database (``runs/route-12.rst``), and the open
 items stand in ``signoff/pending``. For the parent they mean:
 
-* timing: setup misses by 24.2 ps at SS on one internal endpoint (the read
-  return from a register file to a line word register) and hold by 2.3 ps at
-  FF on two endpoints behind the ``flt_tag`` input; TT is met. The models
-  describe a block that misses its own clock by that much at SS;
-* slew: 413 internal pins exceed the 0.32 ns slew limit at SS (worst
-  0.408 ns);
-* clocks: 20 port registers sit outside the 46.875 ps window of the mean
-  arrival at SS (up to 62.0 ps), so the port budgets of their ports are short
-  by up to 15 ps, and 4 internal clock pins exceed 60 ps of slew at TT;
+* timing: setup is met at SS, TT and FF; hold misses by 0.8 ps at FF on four
+  internal endpoints (bank write registers). The models describe a block that
+  misses its own hold by that much at FF;
+* slew: 485 internal pins exceed the 0.32 ns slew limit at SS (worst
+  0.417 ns);
+* clocks: 28 port registers sit outside the 46.875 ps window of the mean
+  arrival at SS (up to 67.4 ps), so the port budgets of their ports are short
+  by up to 21 ps; clock slew passes;
 * throughput: the bench's rate is 85.3% against the rule's 100%.
 
-Routing, DRC (sampled windows), LVS (traced metal), static drop, power,
-gatesim and the RTL and netlist equivalence checks pass on route-11's final
+Routing, DRC (the kit's deck), LVS (traced metal), static drop, power,
+gatesim and the RTL and netlist equivalence checks pass on route-12's final
 database.
 
 The views themselves have two open points. The abstract and the models have
@@ -460,7 +460,7 @@ flow's only in the date line. It has not been tried on a later database.
 
 ``make views-faults`` builds bad copies of the database and of a model, and
 passes only when each generator stops on its copy with the expected message.
-On the route-2 database it gave (it has not run on route-11's):
+On the route-2 database it gave (it has not run on a later one):
 
 .. list-table::
    :header-rows: 1

@@ -220,11 +220,11 @@ by the whole run of route-2.
      - route-10's netlist plus repair buffers
      - route-11.rst
    * - route-12
-     - global route; route-11 plus far clock sinks moved, register file clocks up to six levels up, hold mend at global route
-     - +0.4 after the tree and setup repair; +38.8 at the global route after its repair (60 ps margin)
-     - 0 at the global route
-     - +10.0 after the tree (3,912 buffers); +10.0 at the global route (2 delay cells after the repair)
+     - final database; route-11 plus far clock sinks moved, register file clocks up to six levels up, hold mend at global route
+     - +0.4 after the tree and setup repair; +38.8 at the global route after its repair (60 ps margin); -24.5 extracted before the ECO stage, +0.5 after it (13 swaps), met at every corner in signoff
+     - 0 after the ECO stage
+     - +10.0 after the tree (3,912 buffers); +10.0 at the global route (2 delay cells after the repair); -0.8 extracted at FF on 4 endpoints in signoff
      - 0, 35.85% of the capacity
-     - not routed
+     - 0 after eight passes of the detailed route (2 h 8 min at 10 threads); signoff routing, DRC and LVS pass
      - route-10's netlist plus repair buffers
      - route-12.rst

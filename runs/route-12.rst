@@ -188,3 +188,61 @@ Each line gate copy is an ICGx1 that drives one BUFx24 root buffer of its
 copy's tree, and its registers come about 50 ps later with extracted wires
 than with the estimate. ``bank_row[55]`` hangs on a leaf whose registers
 spread over 23 um by 38 um. Neither is traced further in this record.
+
+These figures are the flow's, not signoff's. Signoff's ``clocks`` check
+(below) finds the same mean of 389.0 ps at SS but 28 port registers outside
+the window, with ``bank_row[55]`` at +67.4 ps where the script reads
++99.1 ps. The script reads ``arrival_max_rise`` with the slow and fast
+corners loaded and the ECO stage's extraction; why its offsets come out
+larger is not traced, so it serves to rank branches, not to judge the window.
+
+Final database and signoff
+--------------------------
+
+The final stage and the GDS took 12 minutes. ``signoff run --only`` ran in
+groups on the final database in a clone of commit ``6eacedc`` whose
+``build/flow`` held this run, beside CI:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-11
+     - route-12
+   * - slack, setup
+     - -24.2 ps at SS on 1 endpoint
+     - met at SS, TT and FF, worst +0.5 ps at SS
+   * - slack, hold
+     - -2.3 ps at FF on 2 endpoints
+     - -0.8 ps at FF on 4 endpoints (-1.5 ps in all)
+   * - electrical (slew at SS, TT, FF)
+     - 413, 143, 103 pins, worst 0.408 ns
+     - 485, 269, 231 pins, worst 0.417 ns
+   * - clocks
+     - 20 of 2,246 port registers outside the window at SS, worst 62.0 ps; 4 clock pins over 60 ps at TT, worst 216.3 ps
+     - 28 of 2,246 port registers outside the window at SS, worst 67.4 ps (``bank_row[55]``); 3 at TT, 2 at FF; clock slew passes (worst 38.5 ps at TT, 0 pins over)
+   * - routing
+     - pass, 1.436 m
+     - pass (5 of 5, 2,419 s), 1.4375 m
+   * - drc, lvs
+     - pass
+     - pass (3 of 3, 1,795 s; 7 of 7, 744 s)
+   * - power, ir
+     - 173.9 mW; 1.13% and 2.22%
+     - 173.8 mW; 1.13% (VDD) and 2.21% (VSS)
+   * - gatesim, rtl
+     - pass
+     - pass (24 of 24, 1,300 s; 7 of 7, 1,250 s)
+
+placement, grid, macros, size, structure, equiv, crossings, parasitics,
+corners and rebuilt (on this run's views) pass too, and antenna has nothing
+to judge. ``make check-floorplan`` passes (SL 11.2%, 24 chains of 581 or
+582 flops) and ``make scan-sim`` passes every chain. goals, faults and record
+were not run.
+
+The hold misses run from the sequencer's ``bank_row`` registers to bank 0's
+and bank 1's ``write_row_q``, through two hold buffers and an inverter, all
+R, into registers whose clock comes through the bank's write gate 48.4 ps
+after the launch clock at FF. The ECO stage's hold pass found no swap for
+them, also when run again on a copy with a setup keep of 10 ps in place of
+40 (stopped in its final stage; not kept).

@@ -9,17 +9,18 @@ element order, with byte enables, fault squash and completions. It is one flat
 ASAP7 block, top module `ssi`, at 937.5 ps (1.0667 GHz), with every port on
 the south edge.
 
-![Routed layout of run route-11, the current RTL, whose detailed route ends with no violation](runs/route-11-routed.png)
+![Routed layout of run route-12, the current RTL, whose detailed route ends with no violation](runs/route-12-routed.png)
 
 The block is **not signed off**. The last whole `signoff run signoff/ssi.toml
 --record` ran on run `route-2` (`runs/route-2.rst`), the RTL frozen with the
 outline of 350.460 x 142.830 um, and ended `SIGNOFF FAIL` with 19 checks
 passing and 9 open. The current RTL (commit `671df55`) has since been taken to
-final databases (runs `route-10` and `route-11`) and `signoff` has run on them
-in check groups (`signoff run --only`), not as one whole run and not from a
-clean checkout; `signoff/pending` carries the figures of those groups. The
-figures below come from run `route-11` (flow of commit `f6023c0` with the ECO
-stage of `1ed07b3`) unless a row names another run.
+final databases (runs `route-10`, `route-11` and `route-12`) and `signoff`
+has run on them in check groups (`signoff run --only`), not as one whole run
+and not from a clean checkout; `signoff/pending` carries the figures of those
+groups. The figures below come from run `route-12` (flow of commit `5781a11`
+with the ECO stage of commit `6eacedc`, threshold-voltage swaps only) unless a
+row names another run.
 
 The RTL has since been revised where the plan's data flow and the runs asked
 for it (plan, RTL freeze). The crossbar is decoded in each bank column from a
@@ -46,50 +47,48 @@ the walk stage, so a lane's grant is local to it (plan, Reset, Clocking and
 Write schedule). Bench, coverage and mutants pass on it, with the same bench
 figures, and it synthesizes to 94,913 cells (run `route-10`).
 
-The layout of the current RTL is nearly closed. Run `route-11`
-(`runs/route-11.rst`) took route-10's placement through the tree, a global
-route with a bounded timing repair aiming 60 ps above zero (no overflow,
-35.8% of the capacity) and a detailed route that converged to no violation in
-seven passes (2 h 18 min at 10 threads, 45.3 GB peak). The ECO stage, which
-now reads its extraction back from SPEF (before, with two corners loaded,
-`extract_parasitics` had annotated no corner and every swap was judged on pin
-loads alone), took setup from -38.0 ps to -24.2 ps and hold from -6.5 ps to
--0.6 ps. On its final database `signoff` passes placement, grid, macros,
-size, structure, equiv, crossings, rtl, gatesim (first time), routing, DRC,
-LVS, power, ir, parasitics, corners and rebuilt (on its views), and misses setup by
-24.2 ps at SS on one endpoint (the read return from bank 12 to `lo_data`),
-hold by 2.3 ps at FF on two endpoints behind the `flt_tag` input, the slew
-limit on 413 pins at SS, the clocks window (20 port registers up to 62.0 ps
-from the mean arrival at SS) and the clock slew limit (4 clock pins over
-60 ps at TT, worst 216.3 ps); sdc, constrained and exceptions pass. Route-10 (`runs/route-10.rst`), the same placement without
-the repair at global route, ended at -105.3 ps of setup on 6 endpoints and
--26.8 ps of hold on 37. Run `route-12` (`runs/route-12.rst`) adds the fixes
-for what route-11 left (far clock sinks, register file clocks up to six tree
-levels up, delay cells for the hold endpoints the repair leaves) and reaches
-the detailed route with setup +38.8 ps and hold +10.0 ps at global route
-parasitics; it has not been routed. goals, faults and record were not run on
-these databases.
+The layout of the current RTL is nearly closed. Run `route-12`
+(`runs/route-12.rst`) took route-10's placement through the tree, with far
+clock sinks moved to a near leaf and the register file clocks hung up to six
+tree levels up, a global route with a bounded timing repair aiming 60 ps
+above zero and delay cells for the hold endpoints it leaves (no overflow,
+35.85% of the capacity), and a detailed route that converged to no violation
+in eight passes (2 h 8 min at 10 threads, 44.8 GB peak). The ECO stage's
+threshold-voltage swaps took setup from -24.5 ps to +0.5 ps. On its final
+database `signoff` passes placement, grid, macros, size, structure, equiv,
+crossings, rtl, gatesim, routing, DRC, LVS, power, ir, parasitics, corners,
+sdc, constrained, exceptions and rebuilt (on its views). Setup is met at
+every corner and the clock slew limit now holds. It misses hold by 0.8 ps at
+FF on four endpoints (bank 0's and bank 1's `write_row_q`), the slew limit on
+485 pins at SS and the clocks window (28 port registers up to 67.4 ps from the
+mean arrival at SS). A repair ECO after the swaps (`flow/eco_repair.tcl`)
+took the slew pins to none and hold to +10.0 ps at its timer, but its detailed
+route stopped with DRT-1231 at a register next to one of its buffers, so it is
+off by default and not in the final database. Run `route-11`
+(`runs/route-11.rst`) without those tree fixes ended at -24.2 ps of setup on
+one endpoint and -2.3 ps of hold on two. goals, faults and record were not run
+on these databases.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS setup | 937.5 ps, WNS >= 0 | -24.2 ps on 1 of 30,738 endpoints, the read return from bank 12 to `lo_data[451]`; met at TT and FF (route-10: -105.3 ps on 6; route-2: -361.7 ps) | route-11, `signoff` slack |
-| hold, SS and FF | WNS >= 0 | -2.3 ps at FF on 2 endpoints (`flt_tag[4]` to `fault_tag[4]`, from a port); met at SS and TT (route-10: -26.8 ps at FF on 37; route-2: -292.4 ps) | route-11, `signoff` slack |
-| port budgets | locked budgets | every `func` margin of the timing model positive, the tightest 27.1 ps of hold on `desc_data` at FF; no arc from `rst_n` to a pin; `scan_en` 199.5 ps of setup and 6.7 ps of hold margin in `shift` | route-11 views, `scripts/views/budgets.py` |
-| clocks window | port registers within 46.9 ps of the mean arrival | 20 of 2,246 port registers over at SS, worst 62.0 ps (`bank_row[55]`); 7 at TT, 2 at FF (route-10: 1 at 47.09 ps; route-2: 413 over, up to 101.3 ps) | route-11, `signoff` clocks |
+| clock, SS setup | 937.5 ps, WNS >= 0 | met at SS, TT and FF in `func` and `shift`, worst +0.5 ps at SS (route-11: -24.2 ps on 1 endpoint; route-10: -105.3 ps on 6; route-2: -361.7 ps) | route-12, `signoff` slack |
+| hold, SS and FF | WNS >= 0 | -0.8 ps at FF on 4 of 30,738 endpoints (`bank_row` to bank 0's and bank 1's `write_row_q`); met at SS and TT (route-11: -2.3 ps on 2; route-10: -26.8 ps on 37; route-2: -292.4 ps) | route-12, `signoff` slack |
+| port budgets | locked budgets | every `func` margin of the timing model positive, the tightest 28.0 ps of hold on `rb_data` at FF; no arc from `rst_n` to a pin; `scan_en` 207.0 ps of setup and 6.9 ps of hold margin in `shift` | route-12 views, `scripts/views/budgets.py` |
+| clocks window | port registers within 46.9 ps of the mean arrival | 28 of 2,246 port registers over at SS, worst 67.4 ps (`bank_row[55]`); 3 at TT, 2 at FF (route-11: 20 at SS up to 62.0 ps; route-10: 1 at 47.09 ps; route-2: 413 over, up to 101.3 ps) | route-12, `signoff` clocks |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
 | line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
 | line wait with port queueing | reported | 18 | bench `test=workload` |
 | cells | planned 125,000 (size check 187,500) | 94,913 at synthesis | route-10 (current RTL) |
 | utilization at RTL freeze | 46% | 45.9% at the floorplan at RTL freeze; the current RTL fills 33.60% of the frozen core | place-1; route-10, `make check-floorplan` |
-| SLVT share | <= 35% of cells | 11.3% of logic cells on the final database (11,937 of 105,208) | route-11, `make check-floorplan` |
-| scan | chains of at most 600 flops | 24 chains of 581 or 582 flops (13,957 flops), each flushed in simulation of the final netlist | route-11, `make scan-sim` |
-| static IR drop | <= 3% per rail | 1.13% (VDD) and 2.22% (VSS) at 173.9 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-11, `signoff` ir and power |
-| global route | no overflow | none after twelve iterations and the repair, 35.8% of the capacity, 1.66 m (route-2: 3,487 edges after five) | route-11 |
-| DRC, LVS | kit deck clean; LVS clean | DRC: no judged marker in the 108 sampled windows (3 of 3 items); LVS: traced metal matches (7 of 7; the kit has no LVS deck) | route-11, `signoff` drc and lvs |
-| detailed route | no violation | none by the router after seven passes (2 h 18 min at 10 threads, 45.3 GB peak), 1.436 m of wire; the `signoff` routing check passes (5 of 5 items, 2,182 s) (route-2: 206,998 after the first pass) | route-11, `signoff` routing |
-| clock slew | 60 ps at TT; Liberty and SDC limits | 4 of 13,957 register clock pins over at TT, worst 216.3 ps (bank 0's `read_row_q[0]`, hung on a leaf buffer 106.7 um away; route-10: 1 pin at 125.1 ps); 413 data pins over the 0.32 ns slew limit at SS (143 at TT, 103 at FF), worst 0.408 ns; every port buffered (route-10: 685 pins, 14 scan ports without a buffer) | route-11, `signoff` clocks and electrical |
+| SLVT share | <= 35% of cells | 11.2% of logic cells on the final database (11,773 of 105,157) | route-12, `make check-floorplan` |
+| scan | chains of at most 600 flops | 24 chains of 581 or 582 flops (13,957 flops), each flushed in simulation of the final netlist | route-12, `make scan-sim` |
+| static IR drop | <= 3% per rail | 1.13% (VDD) and 2.21% (VSS) at 173.8 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-12, `signoff` ir and power |
+| global route | no overflow | none after twelve iterations and the repair, 35.85% of the capacity (route-2: 3,487 edges after five) | route-12 |
+| DRC, LVS | kit deck clean; LVS clean | DRC: the kit's 258 rules ran, no judged marker (3 of 3 items); LVS: traced metal matches, no short or open (7 of 7; the kit has no LVS deck) | route-12, `signoff` drc and lvs |
+| detailed route | no violation | none by the router after eight passes (2 h 8 min at 10 threads, 44.8 GB peak), 1.437 m of wire; the `signoff` routing check passes (5 of 5 items, 2,419 s) (route-2: 206,998 after the first pass) | route-12, `signoff` routing |
+| clock slew | 60 ps at TT; Liberty and SDC limits | clock pins pass, worst 38.5 ps at TT (route-11: 4 over, worst 216.3 ps at bank 0's `read_row_q[0]`, which route-12's tree hangs on a leaf 5 um away); 485 data pins over the 0.32 ns slew limit at SS (269 at TT, 231 at FF), worst 0.417 ns; every port buffered (route-11: 413 pins) | route-12, `signoff` clocks and electrical |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
 reading of the t+8 target (every line of a beat by t+8) can't be met by any
@@ -99,27 +98,24 @@ lines not held by a credit, a bank conflict or an older line.
 
 Known misses, with figures in `signoff/pending` and the plan:
 
-* Setup: on route-11's final database `signoff` slack misses by 24.2 ps at
-  SS on one endpoint, the read return from bank 12's register file to
-  `lo_data[451]` (the plan's read-cycle sum); TT and FF are met. Every cell on
-  the path is SL already, so the ECO stage (threshold-voltage swaps only,
-  since the kit's R, L and SL cells share outline and pins) can take no more.
-  The register file clock arrives 77 ps after the word register's, and
-  route-12's tree clocks bank 12's register file 24 ps earlier (placement
-  parasitics). Route-10, without the repair at global route, missed by
-  105.3 ps on 6 endpoints.
-* Hold: -2.3 ps at FF on two endpoints, from the `flt_tag` input port to the
-  store-queue port's `fault_tag` register. Route-10 missed by 26.8 ps on 37
-  (bank write registers clocked through their gate after the sequencer's);
-  the repair at global route of route-11 took those out.
-* Clocks and slew: on route-11 20 of 2,246 port registers sit outside the
-  46.875 ps window of the mean arrival at SS (worst `bank_row[55]`, 62.0 ps;
-  route-10 had one at 47.09 ps), and 4 register clock pins exceed 60 ps of
-  slew at TT, worst 216.3 ps at bank 0's `read_row_q[0]`, which the tree
-  builder hung on a leaf buffer 106.7 um away (route-12's tree moves it to one
-  5 um away; route-10 had 125.1 ps there). 413 data pins exceed the 0.32 ns slew limit at SS
-  (143 at TT, 103 at FF), worst 0.408 ns (route-10: 685). The flow has no
-  slew repair after the route. Every port now has a buffer.
+* Hold: -0.8 ps at FF on four endpoints of route-12, from the sequencer's
+  `bank_row` registers to bank 0's and bank 1's `write_row_q`, whose clock
+  comes through the bank's write gate 48.4 ps after the launch clock. The
+  path's two hold buffers and inverter are R already, and the ECO stage's
+  hold pass found no swap. Setup is met at every corner; route-11 missed it by
+  24.2 ps at the read return from bank 12, and route-12, whose tree clocks
+  the register files earlier, meets it.
+* Slew: 485 data pins exceed the 0.32 ns limit at SS (269 at TT, 231 at FF),
+  worst 0.417 ns, on long select nets that the repair at global route judged
+  with estimated wires. The repair ECO (`make eco SSI_ECO_REPAIR=1`) mends them
+  at its timer, but its detailed route stops with DRT-1231 at the scan input
+  of a register next to one of its buffers, with the cause not found.
+* Clocks: 28 of 2,246 port registers sit outside the 46.875 ps window of the
+  mean arrival at SS (worst `bank_row[55]`, 67.4 ps), where the tree stage's
+  estimate had every one within 23.1 ps. `make clock-spread` ranks the line
+  port's clock gate copies (an ICGx1 into a BUFx24 root) as the branches that
+  grow latest with extracted wires. Clock slew passes (route-11: 216.3 ps at
+  bank 0's `read_row_q[0]`).
 * RTL against the final netlist (`signoff` rtl): route-2 left 5,067 of 14,962
   registers not proved equal, because synthesis merged or dropped registers the
   check can't pair. On route-10's final database the check passes: every
@@ -215,12 +211,11 @@ Beside all of them, bench, coverage and mutants run as three `signoff run
 --only lock,design,<check>` runs of their own, since one run takes them one
 after another (24 minutes on commit `f32ed7a`). The model checks include the
 D2 grant term search. Each step prints its seconds. On a clean clone of
-commit `f15e869` `.ci/run` passed 9 of 9 in 38 minutes at 4 threads, on a
-machine that was also running route-11's `signoff` groups and views: model
-27 s, synthesis 434 s, placement 1,574 s, early 285 s, floorplan 7 s, and
-beside them bench 404 s, coverage 516 s and mutants 690 s. On commit
-`504ace4`, with less beside it, it took 28 minutes (placement 1,089 s), and
-on an idle machine earlier runs took 26 minutes in all (commit `f32ed7a`, 8
+commit `6eacedc` `.ci/run` passed 9 of 9 in 32 minutes at 4 threads, with an
+empty HOME, on a machine that was also running route-12's `signoff` groups
+and views: model 32 s, synthesis 527 s, placement 1,181 s, early 180 s,
+floorplan 5 s, and beside them bench 557 s, coverage 648 s and mutants 811 s.
+On an idle machine earlier runs took 26 minutes in all (commit `f32ed7a`, 8
 threads). The placement is the longest step, so CI stays above its 20-minute
 aim; later commits change flow scripts that CI does not run, documents and
 records.
