@@ -212,16 +212,7 @@ set mean [mean_clock_arrival clk slow]
 set clock_window $::env(SSI_ECO_CLOCK_WINDOW)
 set clock_reach [expr {$::env(SSI_ECO_CLOCK_REACH) * $micron}]
 
-proc clock_branch {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return root }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
-    set net [[$inst findITerm A] getNet]
-  }
-  error "eco_repair.tcl: more than 32 levels above [$net getName]"
-}
+source [file join [file dirname [info script]] clock_branches.tcl]
 
 # Clock pin arrival of every register, and the registers on port paths
 set clock_arrival {}
@@ -230,9 +221,7 @@ foreach pin [all_registers -clock_pins] {
   dict set clock_arrival [[$iterm getInst] getName] [list $iterm [get_property $pin arrival_max_rise]]
 }
 set port_registers {}
-foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
-  [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
-  set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+foreach name [dict keys [ssi_port_registers]] {
   if {[dict exists $clock_arrival $name]} { dict set port_registers $name 1 }
 }
 say "eco_repair.tcl: [dict size $port_registers] port registers, mean clock arrival [format %.1f $mean] ps at the slow corner"
@@ -257,7 +246,7 @@ dict for {net_name arrivals} $leaf_arrivals {
   }
   if {$macro} { continue }
   lassign [[$driver getInst] getLocation] x y
-  dict lappend leaves [clock_branch $net] [list $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $x $y]
+  dict lappend leaves [ssi_clock_branch $net] [list $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $x $y]
 }
 
 set rehung 0
@@ -266,7 +255,7 @@ foreach name [dict keys $port_registers] {
   lassign [dict get $clock_arrival $name] clock_pin arrival
   if {abs($arrival - $mean) <= $clock_window} { continue }
   incr outside
-  set branch [clock_branch [$clock_pin getNet]]
+  set branch [ssi_clock_branch [$clock_pin getNet]]
   lassign [[$clock_pin getInst] getLocation] rx ry
   set best ""
   set best_offset [expr {abs($arrival - $mean)}]

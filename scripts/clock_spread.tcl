@@ -9,25 +9,12 @@ source $::env(SSI_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc clock_branch {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return root }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
-    set net [[$inst findITerm A] getNet]
-  }
-  error "clock_spread.tcl: more than 32 levels above [$net getName]"
-}
+source [file join [file dirname [info script]] .. flow clock_branches.tcl]
 
 # Offset of each port register's clock arrival from the mean at the slow corner
 proc port_offsets {} {
   set mean [mean_clock_arrival clk slow]
-  set ports {}
-  foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
-    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
-    dict set ports [[[sta::sta_to_db_pin $pin] getInst] getName] 1
-  }
+  set ports [ssi_port_registers]
   set offsets {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -50,6 +37,6 @@ puts $out "register\textracted_ps\tplacement_ps\tleaf\tbranch"
 dict for {name entry} $extracted {
   lassign $entry offset net
   puts $out [format "%s\t%.1f\t%.1f\t%s\t%s" $name $offset [lindex [dict get $estimated $name] 0] \
-    [$net getName] [clock_branch $net]]
+    [$net getName] [ssi_clock_branch $net]]
 }
 close $out
