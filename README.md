@@ -215,7 +215,9 @@ commit `6eacedc` `.ci/run` passed 9 of 9 in 32 minutes at 4 threads, with an
 empty HOME, on a machine that was also running route-12's `signoff` groups
 and views: model 32 s, synthesis 527 s, placement 1,181 s, early 180 s,
 floorplan 5 s, and beside them bench 557 s, coverage 648 s and mutants 811 s.
-On an idle machine earlier runs took 26 minutes in all (commit `f32ed7a`, 8
-threads). The placement is the longest step, so CI stays above its 20-minute
+On a clean clone of commit `b6a6b73` at 8 threads, beside only two short
+OpenROAD sessions, it passed 9 of 9 in 26 minutes: model 18 s, synthesis
+405 s, placement 1,035 s, early 140 s, floorplan 4 s, bench 362 s, coverage
+460 s and mutants 610 s. The placement is the longest step, so CI stays above its 20-minute
 aim; later commits change flow scripts that CI does not run, documents and
 records.
