@@ -34,23 +34,32 @@ route: cts
 # ECO on the routed database, from the filled route to the database that the
 # final stage takes: threshold-voltage swaps (flow/eco.tcl, made by
 # flow/eco_apply.tcl), then, with SSI_ECO_REPAIR = 1, buffers for slew, hold
-# and setup (flow/eco_repair.tcl) and a detailed route of the nets they changed
-# (flow/eco_route.tcl). The repair is off by default: on route-12 its route
-# stopped three times with DRT-1231 at a register beside one of its buffers.
+# and setup (flow/eco_repair.tcl), a detailed route of the whole repaired
+# database from its global route guides (flow/eco_route.tcl with
+# SSI_ECO_ROUTE_ALL = 1) and a second pass of swaps on the new wires. The
+# clock window step of flow/eco.tcl runs in the last pass of swaps only. The
+# route's incremental mode (SSI_ECO_ROUTE_ALL = 0) stopped three times with
+# DRT-1231 on route-12.
 ECO_REPORTS = $(WORK_HOME)/reports/asap7/ssi/base
+SSI_ECO_ROUTE_ALL ?= 1
 ECO_ENV = SSI_ECO_IN=5_3_fillcell.odb SSI_ECO_SDC=5_route.sdc SSI_ECO_OUT=$(RESULTS)/5_4_eco.odb \
 	SSI_ECO_SWAPS=$(ECO_REPORTS)/5_4_eco_swaps.txt SSI_ECO_REPORT=$(ECO_REPORTS)/5_4_eco.rpt \
 	SSI_ECO_REPAIR_IN=5_4_eco.odb SSI_ECO_REPAIR_OUT=$(RESULTS)/5_5_eco_repair.odb \
 	SSI_ECO_REPAIR_REPORT=$(ECO_REPORTS)/5_5_eco_repair.rpt \
 	SSI_ECO_ROUTE_IN=5_5_eco_repair.odb SSI_ECO_ROUTE_OUT=$(RESULTS)/5_6_eco_route.odb \
-	SSI_ECO_ROUTE_DRC=$(ECO_REPORTS)/5_6_eco_route_drc.rpt
+	SSI_ECO_ROUTE_DRC=$(ECO_REPORTS)/5_6_eco_route_drc.rpt SSI_ECO_ROUTE_ALL=$(SSI_ECO_ROUTE_ALL) \
+	SSI_ECO_CLOCK=$(if $(filter 1,$(SSI_ECO_REPAIR)),0,1)
+ECO2_ENV = SSI_ECO_IN=5_6_eco_route.odb SSI_ECO_SDC=5_route.sdc SSI_ECO_OUT=$(RESULTS)/5_7_eco.odb \
+	SSI_ECO_SWAPS=$(ECO_REPORTS)/5_7_eco_swaps.txt SSI_ECO_REPORT=$(ECO_REPORTS)/5_7_eco.rpt SSI_ECO_CLOCK=1
 eco: route
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 ifeq ($(SSI_ECO_REPAIR),1)
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
-	cp -p $(RESULTS)/5_6_eco_route.odb $(RESULTS)/5_route.odb
+	$(ECO2_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco
+	$(ECO2_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_apply
+	cp -p $(RESULTS)/5_7_eco.odb $(RESULTS)/5_route.odb
 else
 	cp -p $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 endif

@@ -208,6 +208,11 @@ if {$::env(SSI_ECO_REPAIR_SETUP)} {
 # corner moves its clock pin to a leaf net of the same branch (below the same
 # clock gate, or free) whose registers arrive nearest the mean, within
 # SSI_ECO_CLOCK_REACH um of the register. The register itself stays in place.
+# The arrivals here carry the SDC's 5% late derate while the mean is
+# mean_clock_arrival's (389.0 ps on route-12, the mean signoff reports), so on
+# route-12 this step counted 432 port registers outside 40 ps where signoff
+# counted 28 outside 46.875 ps; the window step of flow/eco.tcl takes its mean
+# over the same arrivals.
 set mean [mean_clock_arrival clk slow]
 set clock_window $::env(SSI_ECO_CLOCK_WINDOW)
 set clock_reach [expr {$::env(SSI_ECO_CLOCK_REACH) * $micron}]

@@ -7,13 +7,32 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SSI_ECO_ROUTE_IN) $::env(SSI_ECO_SDC)
 
+# SSI_ECO_ROUTE_ALL = 1: every signal and clock net loses its wires and the
+# router starts from the global route guides, as the first detailed route did.
+# The incremental route (SSI_ECO_ROUTE_ALL = 0, below) stopped three times on
+# route-12 with DRT-1231 in its first pass, at a scan input whose M2 shape
+# crosses the edge of a seven-gcell worker (x = 159.6 um) while its access
+# points lie left of it. In a public copy of the router's source, the worker
+# set-up (FlexDRWorker::initNet_term) raises DRT-1231 when a pin it takes in has
+# no access point inside the worker's box. A full route never stopped there.
+set block [ord::get_db_block]
+if {[env_var_equals SSI_ECO_ROUTE_ALL 1]} {
+  set stripped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+  puts "eco_route.tcl: the wires of all $stripped routed nets removed; full detailed route"
+  set ::env(SSI_ECO_ROUTE_NEAR) -1
+}
+
 # Neighbours of the repaired cells route again
 # On route-12 the router stopped 12 minutes in with DRT-1231 (no access point)
 # at a scan input of a register that the repair had not touched, two sites
 # from a buffer that it had placed. A cell whose signal nets all lack wires is
 # one the repair added, resized or moved; the cells within SSI_ECO_ROUTE_NEAR
 # um of it in its row lose the wires of their signal nets too.
-set block [ord::get_db_block]
 proc unrouted {net} {
   return [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
 }
@@ -34,6 +53,7 @@ foreach inst [$block getInsts] {
   }
   if {$nets > 0 && $bare == $nets} { lappend changed $inst }
 }
+if {$::env(SSI_ECO_ROUTE_NEAR) < 0} { set changed {} }
 set near [expr {round($::env(SSI_ECO_ROUTE_NEAR) * [$block getDbUnitsPerMicron])}]
 set neighbour_nets 0
 foreach inst $changed {
