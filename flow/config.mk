@@ -226,6 +226,13 @@ export SSI_ECO_PASSES ?= 6
 export SSI_ECO_PATHS ?= 3000
 export SSI_ECO_SLVT_MAX ?= 30
 export SSI_ECO_SETUP_KEEP ?= 40
+# Clock window step of flow/eco.tcl: port registers later than this (ps) after
+# the mean arrival of the port registers get faster clock cells above them,
+# where every port register below a cell arrives at least the floor (ps) after
+# that mean; the limit is 46.875 ps either side
+export SSI_ECO_CLOCK ?= 1
+export SSI_ECO_CLOCK_TARGET ?= 40
+export SSI_ECO_CLOCK_FLOOR ?= 0
 
 # Repair ECO on the routed database after the swaps (flow/eco_repair.tcl, off
 # unless SSI_ECO_REPAIR = 1, see the Makefile):

@@ -12,8 +12,15 @@
 # (SL to L, L to R), each swap alone, where every path through the cell and
 # through its drivers keeps SSI_ECO_SETUP_KEEP ps of setup slack. A setup swap
 # is taken back where it takes a path through the cell under zero hold slack.
-# Clock tree cells are never swapped, since a swap there moves the clock
-# arrival of every register below them.
+# Clock tree cells are never swapped by these passes, since a swap there moves
+# the clock arrival of every register below them.
+# Clock window (SSI_ECO_CLOCK = 1): before them, a port register whose clock
+# arrives more than SSI_ECO_CLOCK_TARGET ps after the mean arrival of the port
+# registers (slow corner, SDC derates included; the limit is 5% of the period,
+# 46.875 ps) has the clock cells above it (buffers, clock gates) moved one step
+# faster, nearest the register first, where every port register below the
+# cell arrives at least SSI_ECO_CLOCK_FLOOR ps after that mean, so that none of
+# them leaves the window on the early side.
 #
 # Extraction drops the detailed router's patches from the wires (route-10's
 # final database lost them, and the signoff routing check found 35,933 M2
@@ -176,6 +183,100 @@ proc cell_hold_slack {name} {
 set before [timing_summary "routed, before ECO"]
 lassign [count_slvt] slvt total
 say [format "eco.tcl: SL cells %d of %d (%.2f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
+
+# Clock window passes
+source [file join [file dirname [info script]] clock_branches.tcl]
+set port_registers [ssi_port_registers]
+# Clock pin of each port register, and the clock cells above it, nearest first
+set port_clock_pins {}
+set clock_path {}
+set below {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set name [[$iterm getInst] getName]
+  if {![dict exists $port_registers $name]} { continue }
+  dict set port_clock_pins $name $pin
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set cell [$driver getInst]
+    lappend path [$cell getName]
+    dict lappend below [$cell getName] $name
+    set next "NULL"
+    foreach input [$cell getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+      if {[[$input getMTerm] getName] in {CLK A}} { set next [$input getNet]; break }
+    }
+    set net $next
+  }
+  dict set clock_path $name $path
+}
+if {[dict size $port_clock_pins] == 0} { error "eco.tcl: no port registers found" }
+proc port_offsets {} {
+  set arrivals {}
+  dict for {name pin} $::port_clock_pins { dict set arrivals $name [get_property $pin arrival_max_rise] }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  # get_property gives the arrival in the libraries' unit, ps here
+  set offsets {}
+  dict for {name arrival} $arrivals { dict set offsets $name [expr {$arrival - $mean}] }
+  return $offsets
+}
+proc window_summary {label offsets} {
+  set late 0
+  set early 0
+  set worst -1e9
+  set first 1e9
+  dict for {name offset} $offsets {
+    if {$offset > 46.875} { incr late }
+    if {$offset < -46.875} { incr early }
+    if {$offset > $worst} { set worst $offset }
+    if {$offset < $first} { set first $offset }
+  }
+  say [format "%-22s port registers %d: %d late and %d early of the 46.875 ps window, offsets %+.1f to %+.1f ps" \
+    $label [dict size $offsets] $late $early $first $worst]
+}
+set target $::env(SSI_ECO_CLOCK_TARGET)
+set floor $::env(SSI_ECO_CLOCK_FLOOR)
+set offsets [port_offsets]
+window_summary "clock, before ECO" $offsets
+set clock_passes [expr {[env_var_equals SSI_ECO_CLOCK 1] ? $::env(SSI_ECO_PASSES) : 0}]
+for {set pass 1} {$pass <= $clock_passes} {incr pass} {
+  set swapped 0
+  set seen {}
+  foreach name [lsort -command {apply {{a b} {
+      expr {[dict get $::offsets $b] < [dict get $::offsets $a] ? -1 : 1}}}} [dict keys $offsets]] {
+    if {[dict get $offsets $name] <= $target} { break }
+    foreach cell [dict get $clock_path $name] {
+      if {[dict exists $seen $cell]} { break }
+      set earliest 1e9
+      foreach other [dict get $below $cell] {
+        set offset [dict get $offsets $other]
+        if {$offset < $earliest} { set earliest $offset }
+      }
+      # A cell higher up has these registers below it too
+      if {$earliest < $floor} { break }
+      set inst [$block findInst $cell]
+      set from [[$inst getMaster] getName]
+      set to [vt_step $from 1]
+      if {$to eq ""} { continue }
+      dict set seen $cell 1
+      remember $cell $from
+      replace_cell [get_cells $cell] [lindex [get_lib_cells */$to] 0]
+      if {[vt_of $to] eq "SL"} { incr slvt }
+      puts $::report [format "  clock pass %d: %s %s -> %s (%s at %+.1f ps, %d port registers below)" \
+        $pass $cell $from $to $name [dict get $offsets $name] [llength [dict get $below $cell]]]
+      incr swapped
+      break
+    }
+  }
+  sta::find_timing
+  set offsets [port_offsets]
+  window_summary "clock pass $pass ($swapped)" $offsets
+  if {$swapped == 0} { break }
+}
+timing_summary "after the clock window"
 
 # Setup passes
 set slvt_max [expr {int($::env(SSI_ECO_SLVT_MAX) / 100.0 * $total)}]
