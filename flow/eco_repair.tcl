@@ -13,6 +13,13 @@ set ::clock_tree_built 1
 source $::env(SSI_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_parasitics.tcl]
+# load_design sets no dont-use list. Without it, on route-12's database
+# repair_design buffered 97 long wires with HB1xp67 delay cells, which
+# DONT_USE_CELLS bars, judging them with wire load models, and after route-13's
+# full route the worst setup path ran through two of them at 370 and 629 ps of
+# slew (-491.1 ps). As in the tree stage (flow/post_cts.tcl), the HB delay
+# cells are freed for the hold repair only.
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set report [open $::env(SSI_ECO_REPAIR_REPORT) w]
@@ -193,8 +200,11 @@ foreach net_name [dict keys $split_nets] {
 }
 say "eco_repair.tcl: $split nets split"
 figures "after net split"
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(SSI_ECO_REPAIR_ITERATIONS) \
   -skip_last_gasp
+set_dont_use $delay_cells
 figures "after hold repair"
 if {$::env(SSI_ECO_REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SSI_ECO_REPAIR_SETUP_MARGIN) -max_iterations $::env(SSI_ECO_REPAIR_ITERATIONS) -skip_last_gasp
