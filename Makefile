@@ -67,12 +67,15 @@ endif
 final: eco
 	$(ORFS) finish
 
-# CI places without the routability-driven passes, which take most of global
-# placement here (twelve rounds of congestion estimates in run route-5) and which
-# none of the placement checks need. The timing-driven mode stays, since it also
-# takes out the synthesis buffers that the utilization check counts.
+# CI places without the routability-driven passes (twelve rounds of congestion
+# estimates in run route-5) and without the timing-driven ones (578 of the 762 s
+# of the global placement step in CI on a clean clone of b6a6b73), which none of
+# the placement checks need: they judge constraints, macros, supplies, taps and
+# the placed utilization (at most 60%). With the 10,356 synthesis buffers that
+# only the timing-driven mode takes out, a clone of commit 8f9d6e0 placed at
+# 38.05% in 495 s at 4 threads, and its checks passed.
 ci-place:
-	$(ORFS) GPL_ROUTABILITY_DRIVEN=0 $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) GPL_ROUTABILITY_DRIVEN=0 GPL_TIMING_DRIVEN=0 $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place
 
 CHECK_ODB ?= 3_place.odb
