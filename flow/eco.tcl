@@ -20,7 +20,13 @@
 # 46.875 ps) has the clock cells above it (buffers, clock gates) moved one step
 # faster, nearest the register first, where every port register below the
 # cell arrives at least SSI_ECO_CLOCK_FLOOR ps after that mean, so that none of
-# them leaves the window on the early side.
+# them leaves the window on the early side. On route-12 a hold guard here kept
+# two port registers out of the window (a swap above bank_row[55] also
+# launches bank_row[1] earlier, hold -2.1 to -3.8 ps), so hold is left to:
+# Hold by the capture clock (SSI_ECO_CLOCK = 1): after the hold passes, the
+# clock cells above a register that still misses hold move one step faster
+# where that lowers the total negative hold slack, keeps setup and keeps the
+# port registers in the window.
 #
 # Extraction drops the detailed router's patches from the wires (route-10's
 # final database lost them, and the signoff routing check found 35,933 M2
@@ -237,7 +243,39 @@ proc window_summary {label offsets} {
   say [format "%-22s port registers %d: %d late and %d early of the 46.875 ps window, offsets %+.1f to %+.1f ps" \
     $label [dict size $offsets] $late $early $first $worst]
 }
-set target $::env(SSI_ECO_CLOCK_TARGET)
+# Worst hold slack and total negative hold slack (s)
+proc hold_state {} {
+  sta::find_timing
+  return [list [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+}
+# Largest distance (ps) of a port register's clock from the mean
+proc max_offset {offsets} {
+  set worst 0
+  dict for {name offset} $offsets {
+    if {abs($offset) > $worst} { set worst [expr {abs($offset)}] }
+  }
+  return $worst
+}
+# Clock cells above a clock pin, nearest first
+proc clock_cells_above {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set cell [$driver getInst]
+    lappend path [$cell getName]
+    set next "NULL"
+    foreach input [$cell getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+      if {[[$input getMTerm] getName] in {CLK A}} { set next [$input getNet]; break }
+    }
+    set net $next
+  }
+  return $path
+}
+set clock_rejected {}
+set clock_target $::env(SSI_ECO_CLOCK_TARGET)
 set floor $::env(SSI_ECO_CLOCK_FLOOR)
 set offsets [port_offsets]
 window_summary "clock, before ECO" $offsets
@@ -247,9 +285,10 @@ for {set pass 1} {$pass <= $clock_passes} {incr pass} {
   set seen {}
   foreach name [lsort -command {apply {{a b} {
       expr {[dict get $::offsets $b] < [dict get $::offsets $a] ? -1 : 1}}}} [dict keys $offsets]] {
-    if {[dict get $offsets $name] <= $target} { break }
+    if {[dict get $offsets $name] <= $clock_target} { break }
     foreach cell [dict get $clock_path $name] {
       if {[dict exists $seen $cell]} { break }
+      if {[dict exists $clock_rejected $cell]} { continue }
       set earliest 1e9
       foreach other [dict get $below $cell] {
         set offset [dict get $offsets $other]
@@ -261,9 +300,9 @@ for {set pass 1} {$pass <= $clock_passes} {incr pass} {
       set from [[$inst getMaster] getName]
       set to [vt_step $from 1]
       if {$to eq ""} { continue }
-      dict set seen $cell 1
       remember $cell $from
       replace_cell [get_cells $cell] [lindex [get_lib_cells */$to] 0]
+      dict set seen $cell 1
       if {[vt_of $to] eq "SL"} { incr slvt }
       puts $::report [format "  clock pass %d: %s %s -> %s (%s at %+.1f ps, %d port registers below)" \
         $pass $cell $from $to $name [dict get $offsets $name] [llength [dict get $below $cell]]]
@@ -349,6 +388,58 @@ for {set pass 1} {$pass <= $::env(SSI_ECO_PASSES)} {incr pass} {
   timing_summary "hold pass $pass ($swapped)"
   if {$swapped == 0} { break }
 }
+
+# Hold by the capture clock: a hold endpoint that the hold passes leave gets
+# the clock cells above its register moved one step faster, nearest first,
+# where the swap lowers the total negative hold slack, keeps the worst setup
+# slack at or above min(its value before, 0) and takes no port register
+# further from the mean than SSI_ECO_CLOCK_TARGET ps or than the farthest one
+# before.
+set hold_clock_passes [expr {[env_var_equals SSI_ECO_CLOCK 1] ? $::env(SSI_ECO_PASSES) : 0}]
+for {set pass 1} {$pass <= $hold_clock_passes} {incr pass} {
+  set ends [find_timing_paths -path_delay min -slack_max 0 -sort_by_slack -group_path_count 200 -endpoint_path_count 1]
+  if {[llength $ends] == 0} { break }
+  set pins [lmap path_end $ends {get_property $path_end endpoint}]
+  set swapped 0
+  set seen {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} { continue }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
+    foreach cell [clock_cells_above $clock_pin] {
+      if {[dict exists $seen $cell]} { break }
+      if {[dict exists $clock_rejected $cell]} { continue }
+      set from [[[$block findInst $cell] getMaster] getName]
+      set to [vt_step $from 1]
+      if {$to eq ""} { continue }
+      set hold_before [hold_state]
+      set setup_before [sta::worst_slack_cmd max]
+      set window_before [max_offset [port_offsets]]
+      remember $cell $from
+      replace_cell [get_cells $cell] [lindex [get_lib_cells */$to] 0]
+      set hold_after [hold_state]
+      set setup_after [sta::worst_slack_cmd max]
+      set window_after [max_offset [port_offsets]]
+      if {[lindex $hold_after 1] <= [lindex $hold_before 1] + 1e-14
+          || $setup_after < min($setup_before, 0) - 1e-14
+          || $window_after > max($clock_target, $window_before) + 0.01} {
+        replace_cell [get_cells $cell] [lindex [get_lib_cells */$from] 0]
+        dict set clock_rejected $cell 1
+        continue
+      }
+      dict set seen $cell 1
+      if {[vt_of $to] eq "SL"} { incr slvt }
+      puts $::report [format "  hold clock pass %d: %s %s -> %s (capture clock of %s)" \
+        $pass $cell $from $to [get_full_name $pin]]
+      incr swapped
+      break
+    }
+  }
+  timing_summary "hold clock pass $pass ($swapped)"
+  if {$swapped == 0} { break }
+}
+if {$hold_clock_passes > 0} { window_summary "clock, after ECO" [port_offsets] }
 
 set after [timing_summary "routed, after ECO"]
 lassign [count_slvt] slvt total
