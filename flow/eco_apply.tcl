@@ -11,8 +11,11 @@ set swaps [open $::env(SSI_ECO_SWAPS)]
 set count 0
 foreach line [split [read $swaps] \n] {
   if {[string trim $line] eq ""} { continue }
-  if {[llength $line] != 2} { error "eco_apply.tcl: unreadable line '$line'" }
-  lassign $line name target
+  # Split on blanks, not as a Tcl list, which would take the backslashes out
+  # of escaped names such as g_bank\[0\] (route-14's first apply stopped here)
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 2} { error "eco_apply.tcl: unreadable line '$line'" }
+  lassign $fields name target
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "eco_apply.tcl: no instance $name" }
   set master [$db findMaster $target]
