@@ -8,11 +8,12 @@ block in the store unit. It gives the views, the pins and supplies, the clock
 and port timing as the block's own timing model gives them, the reset and
 test rules, and what is not signed off yet.
 
-The committed views (``views/``) come from run ``route-12``, the current
-RTL's final database: its detailed route is clean, and its own extracted
-timing, after the ECO stage's swaps, met setup by 0.5 ps and missed hold by
-2.1 ps with both corners loaded (``runs/route-12.rst``). They were built by
-``make views VIEWS_RUN=route-12``
+The committed views (``views/``) come from run ``route-14``, the current
+RTL's final database: route-12's clean detailed route with the ECO stage's
+swaps, whose own extracted timing met setup by 0.8 ps and hold by 0.3 ps
+with both corners loaded, and signoff's by 0.8 and 1.4 ps
+(``runs/route-14.rst``). They were built by
+``make views VIEWS_RUN=route-14``
 in a clone whose ``build/flow`` held that run, and the figures below are read
 from them (``scripts/views/budgets.py`` and ``scripts/views/check_model.py``)
 unless a section names another run. **None of it is signed off**, and the
@@ -79,7 +80,7 @@ are links to it. Each committed view starts with a comment that names its
 generator and the database it came from. The signoff command's ``rebuilt``
 check compares the committed abstract and models with the ones last built
 (``signoff run signoff/ssi.toml --only rebuilt``, which passed 4 of 4 on the
-route-12 views). ``make views-commit`` copies a new build into ``views/``.
+route-14 views). ``make views-commit`` copies a new build into ``views/``.
 
 Note that both SDC files source the signoff command's ``sdc.tcl`` for their
 port budgets, so a parent that reads them needs that file too. The timing
@@ -158,8 +159,8 @@ its own fan-out needs.
 
 The static drop limit is 3% per rail, with each SRAM at 1.2 mW. The signoff
 command's ``ir`` check found 1.13% on ``VDD`` (at bank 4's register file) and
-2.21% on ``VSS`` (at bank 15's) on run ``route-12``'s final database, the
-grid of the current flow fed at its 32 M9 pins a rail with 173.8 mW on the
+2.21% on ``VSS`` (at bank 15's) on run ``route-14``'s final database, the
+grid of the current flow fed at its 32 M9 pins a rail with 174.0 mW on the
 workload, within the limit; route-2's sparser grid had 7.61% and 8.08%.
 The parent's own drop to the block's M9 pins comes
 on top of these figures.
@@ -175,7 +176,7 @@ constraints assume 28 ps of setup and 8 ps of hold uncertainty in both modes,
 The tree is built with insertion delay, every clock gate copy clocking at
 most 32 registers within 60 um, so the gated registers are balanced against
 the free ones (plan, Clocking). Its insertion delay from the ``clk`` pin to the
-rising clock pins is given below, without derates (route-12's views; the mean
+rising clock pins is given below, without derates (route-14's views; the mean
 is printed by each corner's model session). The model holds the least and
 greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, so a parent tree can balance against them.
@@ -189,11 +190,11 @@ greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
      - greatest (ps)
    * - SS (0.63 V, 100 C)
      - 308.4
-     - 350.9
+     - 350.7
      - 516.2
    * - TT (0.70 V, 25 C)
      - 242.2
-     - 277.1
+     - 277.0
      - 413.7
    * - FF (0.77 V, 0 C)
      - 203.9
@@ -202,8 +203,8 @@ greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 
 The greatest insertion delay is at a register file clock pin, whose buffer
 hangs from a tree net near its channel. The mean is what the port budgets
-count from. On route-12 signoff's ``clocks`` check measures the port registers
-against it at SS (see What is not signed off).
+count from. Signoff's ``clocks`` check measures the port registers against
+it at SS, TT and FF (see What is not signed off).
 
 Ports and budgets
 -----------------
@@ -216,15 +217,15 @@ pin. The margin below says how much of the budget the block leaves unused at
 the block's worst bit, from the model's figures and the mean arrival above,
 without derates:
 
-* input setup at SS: 937.5 - 28 - (350.9 + budget) - setup,
+* input setup at SS: 937.5 - 28 - (350.7 + budget) - setup,
 * input hold at FF: 234.6 - hold - 8, for an external delay of 0,
-* output setup at SS: 350.9 + 937.5 - budget - 28 - delay, at 4 fF,
+* output setup at SS: 350.7 + 937.5 - budget - 28 - delay, at 4 fF,
 * output hold at FF: delay - 234.6 - 8, at 4 fF.
 
 For example ``rb_data`` has a setup of 37.7 ps at SS at its worst bit. Its
-budget lets it arrive 375 ps after the mean arrival, which is 350.9 + 375 =
-725.9 ps after the edge at the ``clk`` pin, and the model needs it by
-937.5 - 37.7 - 28 = 871.8 ps, so 145.9 ps of the budget is left. In shift the
+budget lets it arrive 375 ps after the mean arrival, which is 350.7 + 375 =
+725.7 ps after the edge at the ``clk`` pin, and the model needs it by
+937.5 - 37.7 - 28 = 871.8 ps, so 146.1 ps of the budget is left. In shift the
 period is 5 ns and every port's budget 2,500 ps (``python3
 scripts/views/budgets.py views constraints/shift.sdc LOGS`` with the model
 sessions' logs).
@@ -241,82 +242,82 @@ sessions' logs).
      - 375
      - 37.7 / 198.6
      -
-     - 145.9 / 28.0
+     - 146.1 / 28.0
    * - ``rb_valid``
      - 375
      - -106.0 / 182.4
      -
-     - 289.6 / 44.2
+     - 289.8 / 44.2
    * - ``rb_ready``
      - 375
      -
      - 496.3 / 310.0
-     - 389.1 / 67.4
+     - 388.9 / 67.4
    * - ``desc_data``
      - 420
      - -47.2 / 197.1
      -
-     - 185.8 / 29.5
+     - 186.0 / 29.5
    * - ``desc_valid``
      - 420
      - -7.0 / 163.9
      -
-     - 145.6 / 62.7
+     - 145.8 / 62.7
    * - ``desc_ready``
      - 420
      -
      - 506.7 / 319.3
-     - 333.7 / 76.7
+     - 333.5 / 76.7
    * - ``ln_data``, ``ln_be``, ``ln_addr``, ``ln_elem``, ``ln_tag``, ``ln_valid``
      - 470
      -
      - 678.5 / 277.0
-     - 111.9 / 34.4
+     - 111.7 / 34.4
    * - ``ln_credit``
      - 470
      - -154.7 / 130.8
      -
-     - 243.3 / 95.8
+     - 243.5 / 95.8
    * - ``flt_valid``, ``flt_tag``, ``flt_line``
      - 420
      - -145.2 / 177.2
      -
-     - 283.8 / 49.4
+     - 284.0 / 49.4
    * - ``cmp_valid``, ``cmp_tag``, ``cmp_fault``, ``cmp_elem``
      - 420
      -
      - 666.4 / 353.9
-     - 174.0 / 111.3
+     - 173.8 / 111.3
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - 515
      - -59.1 / 176.3
      -
-     - 102.7 / 50.3
+     - 102.9 / 50.3
    * - ``reg_ack``, ``reg_rdata``
      - 515
      -
      - 598.9 / 329.5
-     - 146.5 / 86.9
+     - 146.3 / 86.9
    * - ``rst_n``
      - 469 (2,500 in shift)
      - -54.9 / 183.0
      -
-     - 144.5 / 43.6
+     - 144.7 / 43.6
    * - ``scan_in``
      - 469 (2,500 in shift)
      - -118.9 / 183.1
      -
-     - 208.5 / 43.5
+     - 208.7 / 43.5
    * - ``scan_en``
      - 2,500 in shift
      - 1,914.1 / 219.7
      -
-     - 207.0 / 6.9 in shift
+     - 207.2 / 6.9 in shift
    * - ``scan_out``
      - 469 (2,500 in shift)
      -
-     - 652.2 / 306.1
-     - 139.2 / 63.5
+     - 633.2 / 306.1
+     - 158.0 / 63.5
 
 Each row gives the worst bit of its group, ``python3
 scripts/views/budgets.py views constraints/func.sdc LOGS`` prints each bus,
@@ -326,12 +327,12 @@ prints every bus at every corner. What stands out:
 * Every margin in ``func`` is positive. The tightest are the hold margins of
   ``rb_data`` (28.0 ps), ``desc_data`` (29.5 ps) and ``ln_be`` (34.4 ps) at FF
   for an external delay of 0, and the setup margins of ``reg_addr``
-  (102.7 ps) and ``ln_be`` (111.9 ps) at SS.
+  (102.9 ps) and ``ln_be`` (111.7 ps) at SS.
 * ``rst_n`` has only setup and hold arcs: no combinational path runs from it
   to a pin (the route-2 model had arcs of 103.5 and 74.3 ps to ``rb_ready``
   and ``desc_ready``).
 * ``scan_en`` drives every scan flop and needs 1.91 ns at SS, which its
-  ``shift`` budget covers with 207.0 ps to spare; its hold margin at FF is
+  ``shift`` budget covers with 207.2 ps to spare; its hold margin at FF is
   6.9 ps. Both modes hold ``scan_en`` constant in sign-off, so the block's own
   checks do not time it.
 * The 80 unread inputs (``desc_data[127:78]``, ``reg_addr[1:0]`` and
@@ -379,7 +380,7 @@ register and the next clears every control register and pipeline valid.
 store queue ignores because it is in reset too. In the current RTL ``rb_ready``,
 ``desc_ready`` and ``reg_ack`` leave registers that clear straight from
 ``rst_n``, so no combinational path runs from ``rst_n`` to a pin, and the
-route-12 model has none.
+route-14 model has none.
 
 Lines, credits and faults
 -------------------------
@@ -402,14 +403,14 @@ Scan and test
 Every flip-flop is a scan flop (SDFH, which has only a QN output), and the
 clock gates are opened by ``scan_en`` through their test enable. In mode
 ``shift`` the tester holds ``scan_en`` high and clocks ``clk`` at 200 MHz. The
-route-12 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 581 or
+route-14 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 581 or
 582 flops, 13,957 flops in all. Each flop inverts, so a chain of 582 flops
 returns what was shifted in and a chain of 581 its complement (chains 0, 2, 4,
 6, 8, 10, 13, 15, 17, 19 and 21 invert). ``build/views/ssi_scan.csv`` gives
 every chain's flops in shift order (instance, cell, and place), traced from
 the database through the SI pins and any buffers or inverters between them.
 The generator stops if a chain branches, breaks, loops or ends at another
-chain's ``scan_out``, or if a scan flop is on no chain. The route-12 final
+chain's ``scan_out``, or if a scan flop is on no chain. The route-14 final
 netlist passed the scan shift simulation of every chain (``make scan-sim``).
 Note that ``scan_en`` needs its 1.91 ns at SS before the first capture edge,
 as given above.
@@ -429,21 +430,21 @@ What is not signed off
 ----------------------
 
 The signoff command has not run whole on the current RTL. Its checks ran in
-groups on route-12's final database (``runs/route-12.rst``), and the open
+groups on route-14's final database (``runs/route-14.rst``), and the open
 items stand in ``signoff/pending``. For the parent they mean:
 
-* timing: setup is met at SS, TT and FF; hold misses by 0.8 ps at FF on four
-  internal endpoints (bank write registers). The models describe a block that
-  misses its own hold by that much at FF;
+* timing: setup and hold are met at SS, TT and FF in both modes (+0.8 and
+  +1.4 ps);
 * slew: 485 internal pins exceed the 0.32 ns slew limit at SS (worst
   0.417 ns);
-* clocks: 28 port registers sit outside the 46.875 ps window of the mean
-  arrival at SS (up to 67.4 ps), so the port budgets of their ports are short
-  by up to 21 ps; clock slew passes;
+* clocks: every port register is within the 46.875 ps window of the mean
+  arrival at SS, but the port register ``bank_row[55]`` arrives 47.2 ps
+  after the mean at TT and 50.7 ps at FF, and one more port register is over
+  at FF; clock slew passes;
 * throughput: the bench's rate is 85.3% against the rule's 100%.
 
 Routing, DRC (the kit's deck), LVS (traced metal), static drop, power,
-gatesim and the RTL and netlist equivalence checks pass on route-12's final
+gatesim and the RTL and netlist equivalence checks pass on route-14's final
 database.
 
 The views themselves have two open points. The abstract and the models have

@@ -228,3 +228,21 @@ by the whole run of route-2.
      - 0 after eight passes of the detailed route (2 h 8 min at 10 threads); signoff routing, DRC and LVS pass
      - route-10's netlist plus repair buffers
      - route-12.rst
+   * - route-13
+     - route-12's repair ECO database routed whole (stopped after the swaps)
+     - -491.1 extracted before the swaps (TNS -45,079.9), -233.8 after them (1,009 swaps)
+     - -45,079.9 before the swaps
+     - -14.0 extracted
+     - route-12's guides
+     - 0 after eight passes of the detailed route (2 h 24 min at 10 threads, 46.2 GB peak)
+     - route-12's plus 530 repair cells, 107 of them barred HB1xp67
+     - route-13.rst
+   * - route-14
+     - final database; route-12's route with the clock window and capture clock steps of the ECO stage
+     - -24.5 extracted before the ECO stage, +0.8 after it (61 swaps); met at every corner in signoff (+0.8)
+     - 0 after the ECO stage
+     - -2.1 extracted before the ECO stage, +0.3 after it; met at every corner in signoff (+1.4)
+     - route-12's
+     - route-12's; signoff routing, DRC and LVS pass
+     - route-12's
+     - route-14.rst

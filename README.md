@@ -9,18 +9,18 @@ element order, with byte enables, fault squash and completions. It is one flat
 ASAP7 block, top module `ssi`, at 937.5 ps (1.0667 GHz), with every port on
 the south edge.
 
-![Routed layout of run route-12, the current RTL, whose detailed route ends with no violation](runs/route-12-routed.png)
+![Routed layout of run route-14 (route-12's detailed route with the ECO stage's swaps), the current RTL](runs/route-14-routed.png)
 
 The block is **not signed off**. The last whole `signoff run signoff/ssi.toml
 --record` ran on run `route-2` (`runs/route-2.rst`), the RTL frozen with the
 outline of 350.460 x 142.830 um, and ended `SIGNOFF FAIL` with 19 checks
 passing and 9 open. The current RTL (commit `671df55`) has since been taken to
-final databases (runs `route-10`, `route-11` and `route-12`) and `signoff`
+final databases (runs `route-10`, `route-11`, `route-12` and `route-14`) and `signoff`
 has run on them in check groups (`signoff run --only`), not as one whole run
 and not from a clean checkout; `signoff/pending` carries the figures of those
-groups. The figures below come from run `route-12` (flow of commit `5781a11`
-with the ECO stage of commit `6eacedc`, threshold-voltage swaps only) unless a
-row names another run.
+groups. The figures below come from run `route-14` (route-12's detailed
+route, flow of commit `5781a11`, with the ECO stage of commit `845362e`,
+threshold-voltage swaps only) unless a row names another run.
 
 The RTL has since been revised where the plan's data flow and the runs asked
 for it (plan, RTL freeze). The crossbar is decoded in each bank column from a
@@ -53,42 +53,48 @@ clock sinks moved to a near leaf and the register file clocks hung up to six
 tree levels up, a global route with a bounded timing repair aiming 60 ps
 above zero and delay cells for the hold endpoints it leaves (no overflow,
 35.85% of the capacity), and a detailed route that converged to no violation
-in eight passes (2 h 8 min at 10 threads, 44.8 GB peak). The ECO stage's
-threshold-voltage swaps took setup from -24.5 ps to +0.5 ps. On its final
-database `signoff` passes placement, grid, macros, size, structure, equiv,
-crossings, rtl, gatesim, routing, DRC, LVS, power, ir, parasitics, corners,
-sdc, constrained, exceptions and rebuilt (on its views). Setup is met at
-every corner and the clock slew limit now holds. It misses hold by 0.8 ps at
-FF on four endpoints (bank 0's and bank 1's `write_row_q`), the slew limit on
-485 pins at SS and the clocks window (28 port registers up to 67.4 ps from the
-mean arrival at SS). A repair ECO after the swaps (`flow/eco_repair.tcl`)
-took the slew pins to none and hold to +10.0 ps at its timer, but its detailed
-route stopped with DRT-1231 at a register next to one of its buffers, so it is
-off by default and not in the final database. Run `route-11`
-(`runs/route-11.rst`) without those tree fixes ended at -24.2 ps of setup on
-one endpoint and -2.3 ps of hold on two. goals, faults and record were not run
-on these databases.
+in eight passes (2 h 8 min at 10 threads, 44.8 GB peak). Run `route-14`
+(`runs/route-14.rst`) keeps that route and runs the ECO stage's swaps on it
+with two clock steps: cells above port registers that arrive late of the
+clocks window move one threshold step faster (20 clock cells), and so do the
+clock cells above the registers that still miss hold (17 cells on the write
+gate trees of banks 0, 1, 2, 4 and 5), with 25 data cells swapped for setup.
+On its final database `signoff` passes slack (setup and hold at SS, TT and FF
+in `func` and `shift`), placement, grid, macros, size,
+structure, equiv, crossings, rtl, gatesim, routing, DRC, LVS, power, ir,
+parasitics, corners, sdc, constrained, exceptions and rebuilt (on its views).
+The clocks window now holds at SS, where route-12 had 28 port registers
+outside it, but `bank_row[55]` stays 0.4 ps outside at TT and 3.9 ps at FF
+(the window step times the slow corner only). It misses the slew limit on 485
+pins at SS. The repair ECO (`flow/eco_repair.tcl`) mends
+them at its timer, but its incremental route stopped with DRT-1231, and a
+whole route of its database (run `route-13`, `runs/route-13.rst`) routed
+clean in 2 h 24 min but fell to -491.1 ps of setup, through 97 long-wire
+buffers of a delay cell that the flow bars and that the repair took because
+it set no dont-use list. That list is now applied; the repair and its route
+have not run again. goals, faults and record were not run on these
+databases.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS setup | 937.5 ps, WNS >= 0 | met at SS, TT and FF in `func` and `shift`, worst +0.5 ps at SS (route-11: -24.2 ps on 1 endpoint; route-10: -105.3 ps on 6; route-2: -361.7 ps) | route-12, `signoff` slack |
-| hold, SS and FF | WNS >= 0 | -0.8 ps at FF on 4 of 30,738 endpoints (`bank_row` to bank 0's and bank 1's `write_row_q`); met at SS and TT (route-11: -2.3 ps on 2; route-10: -26.8 ps on 37; route-2: -292.4 ps) | route-12, `signoff` slack |
-| port budgets | locked budgets | every `func` margin of the timing model positive, the tightest 28.0 ps of hold on `rb_data` at FF; no arc from `rst_n` to a pin; `scan_en` 207.0 ps of setup and 6.9 ps of hold margin in `shift` | route-12 views, `scripts/views/budgets.py` |
-| clocks window | port registers within 46.9 ps of the mean arrival | 28 of 2,246 port registers over at SS, worst 67.4 ps (`bank_row[55]`); 3 at TT, 2 at FF (route-11: 20 at SS up to 62.0 ps; route-10: 1 at 47.09 ps; route-2: 413 over, up to 101.3 ps) | route-12, `signoff` clocks |
+| clock, SS setup | 937.5 ps, WNS >= 0 | met at SS, TT and FF in `func` and `shift`, worst +0.8 ps (route-12: +0.5 ps; route-11: -24.2 ps on 1 endpoint; route-10: -105.3 ps on 6; route-2: -361.7 ps) | route-14, `signoff` slack |
+| hold, SS and FF | WNS >= 0 | met at SS, TT and FF, worst +1.4 ps (route-12: -0.8 ps at FF on 4 endpoints; route-11: -2.3 ps on 2; route-10: -26.8 ps on 37; route-2: -292.4 ps) | route-14, `signoff` slack |
+| port budgets | locked budgets | every `func` margin of the timing model positive, the tightest 28.0 ps of hold on `rb_data` at FF; no arc from `rst_n` to a pin; `scan_en` 207.2 ps of setup and 6.9 ps of hold margin in `shift` | route-14 views, `scripts/views/budgets.py` |
+| clocks window | port registers within 46.9 ps of the mean arrival | all 2,246 within at SS; at TT 1 over (`bank_row[55]`, 47.2 ps), at FF 2 over (worst `bank_row[55]`, 50.7 ps) (route-12: 28 over at SS up to 67.4 ps, 3 at TT, 2 at FF; route-2: 413 over, up to 101.3 ps) | route-14, `signoff` clocks |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
 | line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
 | line wait with port queueing | reported | 18 | bench `test=workload` |
 | cells | planned 125,000 (size check 187,500) | 94,913 at synthesis | route-10 (current RTL) |
 | utilization at RTL freeze | 46% | 45.9% at the floorplan at RTL freeze; the current RTL fills 33.60% of the frozen core | place-1; route-10, `make check-floorplan` |
-| SLVT share | <= 35% of cells | 11.2% of logic cells on the final database (11,773 of 105,157) | route-12, `make check-floorplan` |
-| scan | chains of at most 600 flops | 24 chains of 581 or 582 flops (13,957 flops), each flushed in simulation of the final netlist | route-12, `make scan-sim` |
-| static IR drop | <= 3% per rail | 1.13% (VDD) and 2.21% (VSS) at 173.8 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-12, `signoff` ir and power |
+| SLVT share | <= 35% of cells | 11.2% of logic cells on the final database (11,807 of 105,157) | route-14, `make check-floorplan` |
+| scan | chains of at most 600 flops | 24 chains of 581 or 582 flops (13,957 flops), each flushed in simulation of the final netlist | route-14, `make scan-sim` |
+| static IR drop | <= 3% per rail | 1.13% (VDD) and 2.21% (VSS) at 174.0 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-14, `signoff` ir and power |
 | global route | no overflow | none after twelve iterations and the repair, 35.85% of the capacity (route-2: 3,487 edges after five) | route-12 |
-| DRC, LVS | kit deck clean; LVS clean | DRC: the kit's 258 rules ran, no judged marker (3 of 3 items); LVS: traced metal matches, no short or open (7 of 7; the kit has no LVS deck) | route-12, `signoff` drc and lvs |
-| detailed route | no violation | none by the router after eight passes (2 h 8 min at 10 threads, 44.8 GB peak), 1.437 m of wire; the `signoff` routing check passes (5 of 5 items, 2,419 s) (route-2: 206,998 after the first pass) | route-12, `signoff` routing |
-| clock slew | 60 ps at TT; Liberty and SDC limits | clock pins pass, worst 38.5 ps at TT (route-11: 4 over, worst 216.3 ps at bank 0's `read_row_q[0]`, which route-12's tree hangs on a leaf 5 um away); 485 data pins over the 0.32 ns slew limit at SS (269 at TT, 231 at FF), worst 0.417 ns; every port buffered (route-11: 413 pins) | route-12, `signoff` clocks and electrical |
+| DRC, LVS | kit deck clean; LVS clean | DRC: the kit's deck on 108 of the die's 540 windows, no judged marker (3 of 3 items; 67,506 markers in 15 rules that stock blocks break too are not judged); LVS: traced metal matches, no short or open (7 of 7; the kit has no LVS deck) | route-14, `signoff` drc and lvs |
+| detailed route | no violation | none by the router after eight passes (route-12: 2 h 8 min at 10 threads, 44.8 GB peak), 1.437 m of wire; the `signoff` routing check passes on route-14 (5 of 5 items, 2,601 s) (route-2: 206,998 after the first pass) | route-12, route-14 `signoff` routing |
+| clock slew | 60 ps at TT; Liberty and SDC limits | clock pins pass (route-12: worst 38.5 ps at TT); 485 data pins over the 0.32 ns slew limit at SS (269 at TT, 231 at FF), worst 0.417 ns; every port buffered (route-11: 413 pins) | route-14, `signoff` clocks and electrical |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
 reading of the t+8 target (every line of a beat by t+8) can't be met by any
@@ -98,24 +104,28 @@ lines not held by a credit, a bank conflict or an older line.
 
 Known misses, with figures in `signoff/pending` and the plan:
 
-* Hold: -0.8 ps at FF on four endpoints of route-12, from the sequencer's
-  `bank_row` registers to bank 0's and bank 1's `write_row_q`, whose clock
-  comes through the bank's write gate 48.4 ps after the launch clock. The
-  path's two hold buffers and inverter are R already, and the ECO stage's
-  hold pass found no swap. Setup is met at every corner; route-11 missed it by
-  24.2 ps at the read return from bank 12, and route-12, whose tree clocks
-  the register files earlier, meets it.
+* Clocks: on route-14 every port register is within the 46.875 ps window of
+  the mean arrival at SS (route-12: 28 outside, up to 67.4 ps), but
+  `bank_row[55]` sits 47.2 ps after the mean at TT and 50.7 ps at FF (one
+  more register over at FF). The ECO stage's window step times the slow
+  corner only, and the clock cells above `bank_row[55]` up to
+  `clkbuf_4_7_0_clk_regs` are SL already. The late branches were the line
+  port's clock gate copies (ICGx1 cells behind CTS delay buffers) and one free
+  leaf, which come 51 to 57 ps later with extracted wires than with placement
+  parasitics (`make clock-spread`). Clock slew passes.
 * Slew: 485 data pins exceed the 0.32 ns limit at SS (269 at TT, 231 at FF),
   worst 0.417 ns, on long select nets that the repair at global route judged
   with estimated wires. The repair ECO (`make eco SSI_ECO_REPAIR=1`) mends them
-  at its timer, but its detailed route stops with DRT-1231 at the scan input
-  of a register next to one of its buffers, with the cause not found.
-* Clocks: 28 of 2,246 port registers sit outside the 46.875 ps window of the
-  mean arrival at SS (worst `bank_row[55]`, 67.4 ps), where the tree stage's
-  estimate had every one within 23.1 ps. `make clock-spread` ranks the line
-  port's clock gate copies (an ICGx1 into a BUFx24 root) as the branches that
-  grow latest with extracted wires. Clock slew passes (route-11: 216.3 ps at
-  bank 0's `read_row_q[0]`).
+  at its timer. Its incremental route stopped with DRT-1231 at a scan input
+  whose M2 shape crosses the edge of a detailed-route worker box while its
+  access points lie on one side; the whole route of its database (route-13)
+  ran clean but lost setup through 97 HB1xp67 long-wire buffers that the
+  repair took without a dont-use list. The list is now applied; the repair
+  has not run again (a repair and a whole route take about three hours).
+* Hold and setup are met at every corner on route-14 (+1.4 and +0.8 ps).
+  Route-12 missed hold by 0.8 ps at FF on four `bank_row` to `write_row_q`
+  paths whose cells were R already; the ECO stage now clocks those write
+  registers earlier through faster cells on their write gate trees.
 * RTL against the final netlist (`signoff` rtl): route-2 left 5,067 of 14,962
   registers not proved equal, because synthesis merged or dropped registers the
   check can't pair. On route-10's final database the check passes: every
@@ -192,7 +202,7 @@ Icarus Verilog, KLayout, Python 3.11 and, for `make model`, the Debian package
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make cts`, `make route`, `make final` | clock tree, routing, final database and GDS |
-| `make eco` | ECO on the routed database by threshold-voltage swaps (`flow/eco.tcl`), run by `make final`; with `SSI_ECO_REPAIR=1` also buffers for slew, hold and setup and a route of the nets they change (`flow/eco_repair.tcl`, `flow/eco_route.tcl`), which stopped with DRT-1231 on route-12 and is off by default |
+| `make eco` | ECO on the routed database by threshold-voltage swaps (`flow/eco.tcl`: a clock window step and a capture clock step for hold on the clock cells, then setup and hold passes on the data cells), run by `make final`; with `SSI_ECO_REPAIR=1` first buffers for slew, hold and setup (`flow/eco_repair.tcl`), a whole route of the repaired database (`flow/eco_route.tcl`) and the swaps again; that path lost setup on route-13 and is off by default |
 | `make scan-sim` | scan shift simulation of every chain (`NETLIST=`, default the final netlist) |
 | `make congestion` | short global route of a placed database with its congestion report (`ODB=`, `PNG=`) |
 | `make grid-drop` | static drop at VDD of a grid script (`GRID=`) rebuilt on a database (`GRID_ODB=`) |
@@ -205,19 +215,15 @@ Icarus Verilog, KLayout, Python 3.11 and, for `make model`, the Debian package
 the committed files.
 
 CI (`.ci/run`, which calls `make ci`) runs the model checks, synthesis and
-global placement without the routability-driven passes, the four-state reset
-simulation beside the placement, `signoff run --early` and the floorplan check.
-Beside all of them, bench, coverage and mutants run as three `signoff run
---only lock,design,<check>` runs of their own, since one run takes them one
-after another (24 minutes on commit `f32ed7a`). The model checks include the
-D2 grant term search. Each step prints its seconds. On a clean clone of
-commit `6eacedc` `.ci/run` passed 9 of 9 in 32 minutes at 4 threads, with an
-empty HOME, on a machine that was also running route-12's `signoff` groups
-and views: model 32 s, synthesis 527 s, placement 1,181 s, early 180 s,
-floorplan 5 s, and beside them bench 557 s, coverage 648 s and mutants 811 s.
-On a clean clone of commit `b6a6b73` at 8 threads, beside only two short
-OpenROAD sessions, it passed 9 of 9 in 26 minutes: model 18 s, synthesis
-405 s, placement 1,035 s, early 140 s, floorplan 4 s, bench 362 s, coverage
-460 s and mutants 610 s. The placement is the longest step, so CI stays above its 20-minute
-aim; later commits change flow scripts that CI does not run, documents and
-records.
+global placement without the routability-driven and timing-driven passes
+(none of the placement checks needs them), the four-state reset simulation
+beside the placement, `signoff run --early` and the floorplan check. Beside
+all of them, bench, coverage and mutants run as three `signoff run --only
+lock,design,<check>` runs of their own. The model checks include the D2 grant
+term search. Each step prints its seconds. On a clean clone of commit
+`b6a6b73` at 8 threads, with the timing-driven placement, it passed 9 of 9 in
+26 minutes (placement 1,035 s of it). On a clean clone of commit `845362e`,
+without it, it passed 9 of 9 in 36 minutes at 8 threads with an empty HOME,
+on a machine that was also running route-14's eight `signoff` groups and
+views: model 39 s, synthesis 997 s, placement 1,002 s, early 157 s, floorplan
+5 s, bench 1,245 s, coverage 1,535 s and mutants 1,508 s.
