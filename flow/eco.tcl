@@ -191,6 +191,24 @@ lassign [count_slvt] slvt total
 say [format "eco.tcl: SL cells %d of %d (%.2f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
 
 # Clock window passes
+# Clock cells above a clock pin, nearest first
+proc clock_cells_above {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set cell [$driver getInst]
+    lappend path [$cell getName]
+    set next "NULL"
+    foreach input [$cell getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+      if {[[$input getMTerm] getName] in {CLK A}} { set next [$input getNet]; break }
+    }
+    set net $next
+  }
+  return $path
+}
 source [file join [file dirname [info script]] clock_branches.tcl]
 set port_registers [ssi_port_registers]
 # Clock pin of each port register, and the clock cells above it, nearest first
@@ -202,21 +220,8 @@ foreach pin [all_registers -clock_pins] {
   set name [[$iterm getInst] getName]
   if {![dict exists $port_registers $name]} { continue }
   dict set port_clock_pins $name $pin
-  set path {}
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { break }
-    set cell [$driver getInst]
-    lappend path [$cell getName]
-    dict lappend below [$cell getName] $name
-    set next "NULL"
-    foreach input [$cell getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
-      if {[[$input getMTerm] getName] in {CLK A}} { set next [$input getNet]; break }
-    }
-    set net $next
-  }
+  set path [clock_cells_above $iterm]
+  foreach cell $path { dict lappend below $cell $name }
   dict set clock_path $name $path
 }
 if {[dict size $port_clock_pins] == 0} { error "eco.tcl: no port registers found" }
@@ -255,24 +260,6 @@ proc max_offset {offsets} {
     if {abs($offset) > $worst} { set worst [expr {abs($offset)}] }
   }
   return $worst
-}
-# Clock cells above a clock pin, nearest first
-proc clock_cells_above {iterm} {
-  set path {}
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { break }
-    set cell [$driver getInst]
-    lappend path [$cell getName]
-    set next "NULL"
-    foreach input [$cell getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
-      if {[[$input getMTerm] getName] in {CLK A}} { set next [$input getNet]; break }
-    }
-    set net $next
-  }
-  return $path
 }
 set clock_rejected {}
 set clock_target $::env(SSI_ECO_CLOCK_TARGET)
