@@ -226,4 +226,9 @@ term search. Each step prints its seconds. On a clean clone of commit
 without it, it passed 9 of 9 in 36 minutes at 8 threads with an empty HOME,
 on a machine that was also running route-14's eight `signoff` groups and
 views: model 39 s, synthesis 997 s, placement 1,002 s, early 157 s, floorplan
-5 s, bench 1,245 s, coverage 1,535 s and mutants 1,508 s.
+5 s, bench 1,245 s, coverage 1,535 s and mutants 1,508 s. On a clean clone of
+commit `011cefc`, alone on the machine at 8 threads with an empty HOME, it
+passed 9 of 9 in 17 minutes, within its 20-minute aim: model 21 s, synthesis
+435 s, placement 426 s, early 174 s, floorplan 4 s, bench 421 s, coverage
+495 s and mutants 646 s. Later commits change flow scripts that CI does not
+run, documents and records.
