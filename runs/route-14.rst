@@ -121,3 +121,7 @@ outside the window; the step would need the other corners in its measure.
 ``make scan-sim`` passed on the final netlist (24 chains) and
 ``make check-floorplan`` passed (SL 11.2%, 11,807 of 105,157 logic cells,
 placed utilization 40.77%). goals, faults and record were not run.
+
+Commit ``f57b637`` folds the two clock path walks of ``flow/eco.tcl`` into
+one procedure; run again on route-12's routed database with the same
+extraction, it wrote the same 61 swaps, byte for byte.
