@@ -229,10 +229,14 @@ export SSI_ECO_SETUP_KEEP ?= 40
 # Clock window step of flow/eco.tcl: port registers later than this (ps) after
 # the mean arrival of the port registers get faster clock cells above them,
 # where every port register below a cell arrives at least the floor (ps) after
-# that mean; the limit is 46.875 ps either side
+# that mean; the limit is 46.875 ps either side. A floor of 0 kept route-14's
+# stage from the one swap left above u_sequencer.bank_row[55]
+# (clkbuf_3_3_0_clk_regs, whose port registers reach down to -4.9 ps at the
+# slow corner); at -25 ps the registers below a swapped cell stay more than
+# 15 ps inside the window, since one step moves a clock buffer by a few ps.
 export SSI_ECO_CLOCK ?= 1
 export SSI_ECO_CLOCK_TARGET ?= 40
-export SSI_ECO_CLOCK_FLOOR ?= 0
+export SSI_ECO_CLOCK_FLOOR ?= -25
 
 # Repair ECO on the routed database after the swaps (flow/eco_repair.tcl, off
 # unless SSI_ECO_REPAIR = 1, see the Makefile):
@@ -241,8 +245,9 @@ export SSI_ECO_CLOCK_FLOOR ?= 0
 # bounded to this many iterations, setup aiming this many ps above zero (on
 # route-11's database it ended at +3.0 ps with the new nets on wire load
 # models); nets still over the slew limit split by this buffer; port
-# registers further than the window (ps) from the mean clock arrival moved to
-# a leaf within reach (um), the limit being 46.875 ps
+# registers further than the window (ps) from the mean clock arrival at the
+# slow or the fast corner moved to a leaf within reach (um), or their leaf
+# buffer lifted one level, the limit being 46.875 ps
 export SSI_ECO_REPAIR_SLEW_MARGIN ?= 10
 export SSI_ECO_REPAIR_CAP_MARGIN ?= 10
 export SSI_ECO_REPAIR_ITERATIONS ?= 300

@@ -16,13 +16,20 @@
 # the clock arrival of every register below them.
 # Clock window (SSI_ECO_CLOCK = 1): before them, a port register whose clock
 # arrives more than SSI_ECO_CLOCK_TARGET ps after the mean arrival of the port
-# registers (slow corner, SDC derates included; the limit is 5% of the period,
-# 46.875 ps) has the clock cells above it (buffers, clock gates) moved one step
-# faster, nearest the register first, where every port register below the
-# cell arrives at least SSI_ECO_CLOCK_FLOOR ps after that mean, so that none of
-# them leaves the window on the early side. On route-12 a hold guard here kept
-# two port registers out of the window (a swap above bank_row[55] also
-# launches bank_row[1] earlier, hold -2.1 to -3.8 ps), so hold is left to:
+# registers (the limit is 5% of the period, 46.875 ps) has the clock cells
+# above it (buffers, clock gates) moved one step faster, nearest the register
+# first, where every port register below the cell arrives at least
+# SSI_ECO_CLOCK_FLOOR ps after that mean, so that none of them leaves the
+# window on the early side. Arrivals are taken at each corner that the
+# session loads (slow and fast), midway between the early and the late
+# arrival of the rising edge with the SDC's derates, and a register's offset
+# is its latest at any corner. Route-14's stage timed the slow corner's late
+# arrival only; its final database met the window at SS and missed it at FF
+# by 3.9 ps (u_sequencer.bank_row[55] at +50.7 ps), an offset that this
+# measure gives to the tenth of a picosecond on the same database. On route-12
+# a hold guard here kept two port registers out of the window (a swap above
+# bank_row[55] also launches bank_row[1] earlier, hold -2.1 to -3.8 ps), so
+# hold is left to:
 # Hold by the capture clock (SSI_ECO_CLOCK = 1): after the hold passes, the
 # clock cells above a register that still misses hold move one step faster
 # where that lowers the total negative hold slack, keeps setup and keeps the
@@ -225,28 +232,29 @@ foreach pin [all_registers -clock_pins] {
   dict set clock_path $name $path
 }
 if {[dict size $port_clock_pins] == 0} { error "eco.tcl: no port registers found" }
+# {name {late early}}: each port register's offset (ps) from the mean arrival
+# of the port registers, the latest and the earliest over the corners
 proc port_offsets {} {
-  set arrivals {}
-  dict for {name pin} $::port_clock_pins { dict set arrivals $name [get_property $pin arrival_max_rise] }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-  # get_property gives the arrival in the libraries' unit, ps here
-  set offsets {}
-  dict for {name arrival} $arrivals { dict set offsets $name [expr {$arrival - $mean}] }
-  return $offsets
+  set arrivals [ssi_clock_arrivals [dict values $::port_clock_pins]]
+  set ::offset_corners [dict keys $arrivals]
+  set names [dict keys $::port_clock_pins]
+  return [ssi_clock_offsets $arrivals $names $names]
 }
+proc late_offset {name} { return [lindex [dict get $::offsets $name] 0] }
 proc window_summary {label offsets} {
   set late 0
   set early 0
   set worst -1e9
   set first 1e9
   dict for {name offset} $offsets {
-    if {$offset > 46.875} { incr late }
-    if {$offset < -46.875} { incr early }
-    if {$offset > $worst} { set worst $offset }
-    if {$offset < $first} { set first $offset }
+    lassign $offset latest earliest
+    if {$latest > 46.875} { incr late }
+    if {$earliest < -46.875} { incr early }
+    if {$latest > $worst} { set worst $latest }
+    if {$earliest < $first} { set first $earliest }
   }
-  say [format "%-22s port registers %d: %d late and %d early of the 46.875 ps window, offsets %+.1f to %+.1f ps" \
-    $label [dict size $offsets] $late $early $first $worst]
+  say [format "%-22s port registers %d at %s: %d late and %d early of the 46.875 ps window, offsets %+.1f to %+.1f ps" \
+    $label [dict size $offsets] [join $::offset_corners {, }] $late $early $first $worst]
 }
 # Worst hold slack and total negative hold slack (s)
 proc hold_state {} {
@@ -257,7 +265,8 @@ proc hold_state {} {
 proc max_offset {offsets} {
   set worst 0
   dict for {name offset} $offsets {
-    if {abs($offset) > $worst} { set worst [expr {abs($offset)}] }
+    lassign $offset latest earliest
+    set worst [expr {max($worst, $latest, -$earliest)}]
   }
   return $worst
 }
@@ -271,14 +280,14 @@ for {set pass 1} {$pass <= $clock_passes} {incr pass} {
   set swapped 0
   set seen {}
   foreach name [lsort -command {apply {{a b} {
-      expr {[dict get $::offsets $b] < [dict get $::offsets $a] ? -1 : 1}}}} [dict keys $offsets]] {
-    if {[dict get $offsets $name] <= $clock_target} { break }
+      expr {[late_offset $b] < [late_offset $a] ? -1 : 1}}}} [dict keys $offsets]] {
+    if {[late_offset $name] <= $clock_target} { break }
     foreach cell [dict get $clock_path $name] {
       if {[dict exists $seen $cell]} { break }
       if {[dict exists $clock_rejected $cell]} { continue }
       set earliest 1e9
       foreach other [dict get $below $cell] {
-        set offset [dict get $offsets $other]
+        set offset [lindex [dict get $offsets $other] 1]
         if {$offset < $earliest} { set earliest $offset }
       }
       # A cell higher up has these registers below it too
@@ -292,7 +301,7 @@ for {set pass 1} {$pass <= $clock_passes} {incr pass} {
       dict set seen $cell 1
       if {[vt_of $to] eq "SL"} { incr slvt }
       puts $::report [format "  clock pass %d: %s %s -> %s (%s at %+.1f ps, %d port registers below)" \
-        $pass $cell $from $to $name [dict get $offsets $name] [llength [dict get $below $cell]]]
+        $pass $cell $from $to $name [late_offset $name] [llength [dict get $below $cell]]]
       incr swapped
       break
     }

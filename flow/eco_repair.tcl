@@ -213,45 +213,57 @@ if {$::env(SSI_ECO_REPAIR_SETUP)} {
 
 # Port registers outside the clock window
 # Port budgets count from the mean clock arrival at the registers, and every
-# register on a port path must arrive within 5% of the period of it at each
-# corner. A register outside SSI_ECO_CLOCK_WINDOW ps of the mean at the slow
+# register on a port path must arrive within 5% of the period of it (46.875
+# ps) at each corner. Arrivals are measured as the clocks check measures them
+# (ssi_clock_arrivals, flow/clock_branches.tcl: midway between early and
+# late, at the slow and the fast corner). Route-12's form of this step took
+# the slow corner's late arrival against the mean of midway arrivals, counted
+# 432 port registers outside 40 ps where sign-off counted 28 outside 46.875,
+# and moved 15 of them to leaves that were in truth early.
+# A port register outside SSI_ECO_CLOCK_WINDOW ps of the mean at either
 # corner moves its clock pin to a leaf net of the same branch (below the same
-# clock gate, or free) whose registers arrive nearest the mean, within
-# SSI_ECO_CLOCK_REACH um of the register. The register itself stays in place.
-# The arrivals here carry the SDC's 5% late derate while the mean is
-# mean_clock_arrival's (389.0 ps on route-12, the mean signoff reports), so on
-# route-12 this step counted 432 port registers outside 40 ps where signoff
-# counted 28 outside 46.875 ps; the window step of flow/eco.tcl takes its mean
-# over the same arrivals.
-set mean [mean_clock_arrival clk slow]
+# clock gate, or free), within SSI_ECO_CLOCK_REACH um of the register, whose
+# registers arrive nearest the mean at both corners. The register stays in
+# place.
+# A late one with no such leaf lifts its leaf buffer: the buffer's input
+# moves from the net of the tree buffer above it to that buffer's own input
+# net, so that the leaf skips one buffer and its wire. On route-14,
+# u_sequencer.bank_row[55] and bank 2's read_q hung on clkbuf_leaf_71_clk_regs,
+# 58 um east of the buffer that drove it, at +50.7 and +49.2 ps at FF, with
+# every tree buffer above them SL already. A leaf is lifted only where all
+# its port registers are late by more than the window at some corner and
+# none is early of the mean.
 set clock_window $::env(SSI_ECO_CLOCK_WINDOW)
 set clock_reach [expr {$::env(SSI_ECO_CLOCK_REACH) * $micron}]
 
 source [file join [file dirname [info script]] clock_branches.tcl]
 
-# Clock pin arrival of every register, and the registers on port paths
-set clock_arrival {}
+set clock_pins {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
-  dict set clock_arrival [[$iterm getInst] getName] [list $iterm [get_property $pin arrival_max_rise]]
+  dict set clock_pins [[$iterm getInst] getName] $iterm
 }
-set port_registers {}
+set port_names {}
 foreach name [dict keys [ssi_port_registers]] {
-  if {[dict exists $clock_arrival $name]} { dict set port_registers $name 1 }
+  if {[dict exists $clock_pins $name]} { lappend port_names $name }
 }
-say "eco_repair.tcl: [dict size $port_registers] port registers, mean clock arrival [format %.1f $mean] ps at the slow corner"
+set arrivals [ssi_clock_arrivals [all_registers -clock_pins]]
+set offsets [ssi_clock_offsets $arrivals $port_names [dict keys $clock_pins]]
+say "eco_repair.tcl: [llength $port_names] port registers, arrivals at [join [dict keys $arrivals] {, }]"
 
-# Leaf nets by branch, with their registers' mean arrival and their driver's
-# place. A register file's own leaf is left to it.
-set leaf_arrivals {}
-dict for {name entry} $clock_arrival {
-  lassign $entry iterm arrival
+# Leaf nets by branch, with their registers' offsets (the mean of the
+# registers on the leaf, at each extreme) and their driver's place. A
+# register file's own leaf is left to it.
+set leaf_regs {}
+dict for {name iterm} $clock_pins {
   set net [$iterm getNet]
   if {$net eq "NULL"} { continue }
-  dict lappend leaf_arrivals [$net getName] $arrival
+  dict lappend leaf_regs [$net getName] $name
 }
+# Largest distance (ps) from the mean over corners and over late and early
+proc spread_of {late early} { return [expr {max(abs($late), abs($early))}] }
 set leaves {}
-dict for {net_name arrivals} $leaf_arrivals {
+dict for {net_name names} $leaf_regs {
   set net [$block findNet $net_name]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { continue }
@@ -260,42 +272,95 @@ dict for {net_name arrivals} $leaf_arrivals {
     if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
   }
   if {$macro} { continue }
+  set late 0.0; set early 0.0
+  foreach name $names {
+    lassign [dict get $offsets $name] l e
+    set late [expr {$late + $l}]; set early [expr {$early + $e}]
+  }
+  set late [expr {$late / [llength $names]}]; set early [expr {$early / [llength $names]}]
   lassign [[$driver getInst] getLocation] x y
-  dict lappend leaves [ssi_clock_branch $net] [list $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $x $y]
+  dict lappend leaves [ssi_clock_branch $net] [list $net [spread_of $late $early] $x $y]
 }
 
 set rehung 0
 set outside 0
-foreach name [dict keys $port_registers] {
-  lassign [dict get $clock_arrival $name] clock_pin arrival
-  if {abs($arrival - $mean) <= $clock_window} { continue }
+set lift {}
+foreach name $port_names {
+  lassign [dict get $offsets $name] late early
+  set spread [spread_of $late $early]
+  if {$spread <= $clock_window} { continue }
   incr outside
+  set clock_pin [dict get $clock_pins $name]
   set branch [ssi_clock_branch [$clock_pin getNet]]
   lassign [[$clock_pin getInst] getLocation] rx ry
   set best ""
-  set best_offset [expr {abs($arrival - $mean)}]
+  set best_offset $spread
   if {[dict exists $leaves $branch]} {
     foreach leaf [dict get $leaves $branch] {
-      lassign $leaf net leaf_arrival x y
+      lassign $leaf net leaf_offset x y
+      if {$net eq [$clock_pin getNet]} { continue }
       if {abs($x - $rx) + abs($y - $ry) > $clock_reach} { continue }
-      if {abs($leaf_arrival - $mean) < $best_offset} {
+      if {$leaf_offset < $best_offset} {
         set best $net
-        set best_offset [expr {abs($leaf_arrival - $mean)}]
+        set best_offset $leaf_offset
       }
     }
   }
   if {$best eq "" || $best_offset > $clock_window} {
-    say [format "  clock: %s at %+.1f ps from the mean, no leaf within reach" $name [expr {$arrival - $mean}]]
+    say [format "  clock: %s at %+.1f to %+.1f ps from the mean, no leaf within reach" $name $early $late]
+    if {$late > $clock_window} { dict set lift [[$clock_pin getNet] getName] 1 }
     continue
   }
   set from [[$clock_pin getNet] getName]
   $clock_pin disconnect
   $clock_pin connect $best
   incr rehung
-  say [format "  clock: %s at %+.1f ps from the mean, from %s to %s (its registers at %.1f ps from it)" $name \
-    [expr {$arrival - $mean}] $from [$best getName] $best_offset]
+  say [format "  clock: %s at %+.1f to %+.1f ps from the mean, from %s to %s (its registers within %.1f ps of it)" \
+    $name $early $late $from [$best getName] $best_offset]
 }
 say "eco_repair.tcl: $outside port registers outside $clock_window ps of the mean, $rehung moved to another leaf"
+
+set lifted 0
+foreach net_name [dict keys $lift] {
+  set net [$block findNet $net_name]
+  set lifts 1
+  foreach name [dict get $leaf_regs $net_name] {
+    if {[lsearch -exact $port_names $name] < 0} { continue }
+    lassign [dict get $offsets $name] late early
+    if {$late <= $clock_window || $early < 0} { set lifts 0 }
+  }
+  # Only between tree buffers: the buffer skipped keeps other loads, and the
+  # net the leaf moves to is driven by a tree buffer, not by a clock gate,
+  # whose x1 drive would then take two large buffers and their wires
+  set leaf_driver [$net getFirstOutput]
+  set above "NULL"
+  set target "NULL"
+  set input "NULL"
+  if {$leaf_driver ne "NULL"} {
+    set leaf [$leaf_driver getInst]
+    set input [$leaf findITerm A]
+  }
+  if {$lifts && $input ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+    set above_net [$input getNet]
+    set driver [$above_net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+        && [llength [$above_net getITerms]] > 2} {
+      set above $driver
+      set target [[[$above getInst] findITerm A] getNet]
+      set top [expr {$target eq "NULL" ? "NULL" : [$target getFirstOutput]}]
+      if {$top eq "NULL" || ![string match BUF* [[[$top getInst] getMaster] getName]]} { set target "NULL" }
+    }
+  }
+  if {$target eq "NULL"} {
+    say "  clock: leaf $net_name not lifted"
+    continue
+  }
+  $input disconnect
+  $input connect $target
+  incr lifted
+  say "  clock: leaf [$leaf getName] lifted from [$above_net getName] to [$target getName] (above [[$above getInst] getName])"
+}
+say "eco_repair.tcl: $lifted leaf buffers lifted one level"
 
 # Cells that the repair added or resized are placed; the others stay
 set free {}
