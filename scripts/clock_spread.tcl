@@ -1,5 +1,6 @@
-# Clock arrival of every port register from the mean, with extracted and with
-# placement parasitics, by clock branch (the clock gate or the root above it)
+# Clock arrival of every port register from the mean (the latest over the
+# slow and the fast corner), with extracted and with placement parasitics, by
+# clock branch (the clock gate or the root above it)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SSI_SPREAD_ODB) $::env(SSI_SPREAD_SDC)
@@ -11,31 +12,32 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] .. flow clock_branches.tcl]
 
-# Offset of each port register's clock arrival from the mean at the slow corner
-# The arrivals carry the SDC's 5% late derate, so the mean is taken over the
-# same arrivals. With mean_clock_arrival (389.0 ps on route-12, the mean that
-# signoff reports) the offsets came out about 32 ps larger than signoff's
-# (bank_row[55] +99.1 against +67.4 ps); 5% of its 456.3 ps arrival is 22.8 ps
-# of that, and the rest was not traced.
+# Offset of each port register's clock arrival from the mean of the port
+# registers, as the clocks check takes it: midway between the early and the
+# late arrival, at the slow and at the fast corner (ssi_clock_arrivals in
+# flow/clock_branches.tcl). The form before took the slow corner's late
+# arrival, 5% derate included, and read bank_row[55] at +99.1 ps on route-12
+# against signoff's +67.4 ps with mean_clock_arrival's mean. Each register
+# gets its latest offset over the corners, with its leaf net.
 proc port_offsets {} {
   set ports [ssi_port_registers]
-  set arrivals {}
+  set pins {}
+  set nets {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set name [[$iterm getInst] getName]
     if {![dict exists $ports $name]} { continue }
-    dict set arrivals $name [list [get_property $pin arrival_max_rise] [$iterm getNet]]
+    lappend pins $pin
+    dict set nets $name [$iterm getNet]
   }
-  if {[dict size $arrivals] == 0} { error "clock_spread.tcl: no port registers found" }
-  set sum 0.0
-  dict for {name entry} $arrivals { set sum [expr {$sum + [lindex $entry 0]}] }
-  set mean [expr {$sum / [dict size $arrivals]}]
+  if {[llength $pins] == 0} { error "clock_spread.tcl: no port registers found" }
+  set arrivals [ssi_clock_arrivals $pins]
+  set names [dict keys $nets]
   set offsets {}
-  dict for {name entry} $arrivals {
-    lassign $entry arrival net
-    dict set offsets $name [list [expr {$arrival - $mean}] $net]
+  dict for {name offset} [ssi_clock_offsets $arrivals $names $names] {
+    dict set offsets $name [list [lindex $offset 0] [dict get $nets $name]]
   }
-  puts [format "mean clock arrival %.1f ps (derated), %d port registers" $mean [dict size $offsets]]
+  puts [format "%d port registers, arrivals at %s" [dict size $offsets] [join [dict keys $arrivals] {, }]]
   return $offsets
 }
 
