@@ -232,11 +232,15 @@ export SSI_ECO_SETUP_KEEP ?= 40
 # that mean; the limit is 46.875 ps either side. A floor of 0 kept route-14's
 # stage from the one swap left above u_sequencer.bank_row[55]
 # (clkbuf_3_3_0_clk_regs, whose port registers reach down to -4.9 ps at the
-# slow corner); at -25 ps the registers below a swapped cell stay more than
-# 15 ps inside the window, since one step moves a clock buffer by a few ps.
+# slow corner). At -25 ps, on route-12's route, the step took four more
+# cells above it and stopped at +48.0 ps (FF) when the next one,
+# clkbuf_1_0_0_clk_regs, had port registers at -26 ps below it, with six
+# passes spent. At -30 ps the registers below a swapped cell stay more than
+# 14 ps inside the window, since one step moves a clock buffer by a few ps.
 export SSI_ECO_CLOCK ?= 1
 export SSI_ECO_CLOCK_TARGET ?= 40
-export SSI_ECO_CLOCK_FLOOR ?= -25
+export SSI_ECO_CLOCK_FLOOR ?= -30
+export SSI_ECO_CLOCK_PASSES ?= 10
 
 # Repair ECO on the routed database after the swaps (flow/eco_repair.tcl, off
 # unless SSI_ECO_REPAIR = 1, see the Makefile):

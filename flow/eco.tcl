@@ -34,6 +34,9 @@
 # clock cells above a register that still misses hold move one step faster
 # where that lowers the total negative hold slack, keeps setup and keeps the
 # port registers in the window.
+# Hold by the launch clock (SSI_ECO_CLOCK = 1): then the clock cells above the
+# launching register of an endpoint that still misses hold move one step
+# slower, under the same conditions.
 #
 # Extraction drops the detailed router's patches from the wires (route-10's
 # final database lost them, and the signoff routing check found 35,933 M2
@@ -275,7 +278,7 @@ set clock_target $::env(SSI_ECO_CLOCK_TARGET)
 set floor $::env(SSI_ECO_CLOCK_FLOOR)
 set offsets [port_offsets]
 window_summary "clock, before ECO" $offsets
-set clock_passes [expr {[env_var_equals SSI_ECO_CLOCK 1] ? $::env(SSI_ECO_PASSES) : 0}]
+set clock_passes [expr {[env_var_equals SSI_ECO_CLOCK 1] ? $::env(SSI_ECO_CLOCK_PASSES) : 0}]
 for {set pass 1} {$pass <= $clock_passes} {incr pass} {
   set swapped 0
   set seen {}
@@ -433,6 +436,57 @@ for {set pass 1} {$pass <= $hold_clock_passes} {incr pass} {
     }
   }
   timing_summary "hold clock pass $pass ($swapped)"
+  if {$swapped == 0} { break }
+}
+# Hold by the launch clock: an endpoint that still misses hold gets the clock
+# cells above its launching register moved one step slower, nearest first,
+# under the same three conditions. On route-12's route with the window step
+# at slow and fast, bank_row[10] launched 0.9 ps too early into bank 1's
+# write_row_q[4]: its leaf's branch buffer clkbuf_4_7_0_clk_regs had gone SL
+# for bank_row[55], the data path was RVT already, and the capture step found
+# no swap that kept setup.
+set launch_rejected {}
+for {set pass 1} {$pass <= $hold_clock_passes} {incr pass} {
+  set ends [find_timing_paths -path_delay min -slack_max 0 -sort_by_slack -group_path_count 200 -endpoint_path_count 1]
+  if {[llength $ends] == 0} { break }
+  set swapped 0
+  set seen {}
+  foreach path_end $ends {
+    set start [get_property $path_end startpoint]
+    if {[get_property $start is_port]} { continue }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
+    foreach cell [clock_cells_above $clock_pin] {
+      if {[dict exists $seen $cell]} { break }
+      if {[dict exists $launch_rejected $cell]} { continue }
+      set from [[[$block findInst $cell] getMaster] getName]
+      set to [vt_step $from -1]
+      if {$to eq ""} { continue }
+      set hold_before [hold_state]
+      set setup_before [sta::worst_slack_cmd max]
+      set window_before [max_offset [port_offsets]]
+      remember $cell $from
+      replace_cell [get_cells $cell] [lindex [get_lib_cells */$to] 0]
+      set hold_after [hold_state]
+      set setup_after [sta::worst_slack_cmd max]
+      set window_after [max_offset [port_offsets]]
+      if {[lindex $hold_after 1] <= [lindex $hold_before 1] + 1e-14
+          || $setup_after < min($setup_before, 0) - 1e-14
+          || $window_after > max($clock_target, $window_before) + 0.01} {
+        replace_cell [get_cells $cell] [lindex [get_lib_cells */$from] 0]
+        dict set launch_rejected $cell 1
+        continue
+      }
+      dict set seen $cell 1
+      if {[vt_of $from] eq "SL"} { incr slvt -1 }
+      puts $::report [format "  hold launch pass %d: %s %s -> %s (launch clock of %s)" \
+        $pass $cell $from $to [get_full_name $start]]
+      incr swapped
+      break
+    }
+  }
+  timing_summary "hold launch pass $pass ($swapped)"
   if {$swapped == 0} { break }
 }
 if {$hold_clock_passes > 0} { window_summary "clock, after ECO" [port_offsets] }

@@ -246,3 +246,12 @@ by the whole run of route-2.
      - route-12's; signoff routing, DRC and LVS pass
      - route-12's
      - route-14.rst
+   * - route-15
+     - route-12's route through the repair ECO with the dont-use list, routed whole, second swap pass (final stage stopped)
+     - -119.0 extracted before the second swap pass, -61.1 after it (71 cells swapped), through the repair's BUFx2 long-wire buffers
+     - -293.6 after the swaps
+     - -13.8 extracted, -10.9 after the swaps
+     - the repair's guides
+     - 0 after nine passes of the detailed route (2 h 12 min at 10 threads, 46.0 GB peak)
+     - route-12's plus 530 repair cells
+     - route-15.rst
