@@ -449,10 +449,11 @@ set launch_rejected {}
 for {set pass 1} {$pass <= $hold_clock_passes} {incr pass} {
   set ends [find_timing_paths -path_delay min -slack_max 0 -sort_by_slack -group_path_count 200 -endpoint_path_count 1]
   if {[llength $ends] == 0} { break }
+  # The path ends die with the first swap: take their start pins first
+  set starts [lmap path_end $ends {get_property $path_end startpoint}]
   set swapped 0
   set seen {}
-  foreach path_end $ends {
-    set start [get_property $path_end startpoint]
+  foreach start $starts {
     if {[get_property $start is_port]} { continue }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
     set clock_pin [$inst findITerm CLK]
