@@ -395,49 +395,6 @@ for {set pass 1} {$pass <= $::env(SSI_ECO_PASSES)} {incr pass} {
 # further from the mean than SSI_ECO_CLOCK_TARGET ps or than the farthest one
 # before.
 set hold_clock_passes [expr {[env_var_equals SSI_ECO_CLOCK 1] ? $::env(SSI_ECO_PASSES) : 0}]
-for {set pass 1} {$pass <= $hold_clock_passes} {incr pass} {
-  set ends [find_timing_paths -path_delay min -slack_max 0 -sort_by_slack -group_path_count 200 -endpoint_path_count 1]
-  if {[llength $ends] == 0} { break }
-  set pins [lmap path_end $ends {get_property $path_end endpoint}]
-  set swapped 0
-  set seen {}
-  foreach pin $pins {
-    if {[get_property $pin is_port]} { continue }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
-    foreach cell [clock_cells_above $clock_pin] {
-      if {[dict exists $seen $cell]} { break }
-      if {[dict exists $clock_rejected $cell]} { continue }
-      set from [[[$block findInst $cell] getMaster] getName]
-      set to [vt_step $from 1]
-      if {$to eq ""} { continue }
-      set hold_before [hold_state]
-      set setup_before [sta::worst_slack_cmd max]
-      set window_before [max_offset [port_offsets]]
-      remember $cell $from
-      replace_cell [get_cells $cell] [lindex [get_lib_cells */$to] 0]
-      set hold_after [hold_state]
-      set setup_after [sta::worst_slack_cmd max]
-      set window_after [max_offset [port_offsets]]
-      if {[lindex $hold_after 1] <= [lindex $hold_before 1] + 1e-14
-          || $setup_after < min($setup_before, 0) - 1e-14
-          || $window_after > max($clock_target, $window_before) + 0.01} {
-        replace_cell [get_cells $cell] [lindex [get_lib_cells */$from] 0]
-        dict set clock_rejected $cell 1
-        continue
-      }
-      dict set seen $cell 1
-      if {[vt_of $to] eq "SL"} { incr slvt }
-      puts $::report [format "  hold clock pass %d: %s %s -> %s (capture clock of %s)" \
-        $pass $cell $from $to [get_full_name $pin]]
-      incr swapped
-      break
-    }
-  }
-  timing_summary "hold clock pass $pass ($swapped)"
-  if {$swapped == 0} { break }
-}
 # Hold by the launch clock: an endpoint that still misses hold gets the clock
 # cells above its launching register moved one step slower, nearest first,
 # under the same three conditions. On route-12's route with the window step
@@ -445,51 +402,60 @@ for {set pass 1} {$pass <= $hold_clock_passes} {incr pass} {
 # write_row_q[4]: its leaf's branch buffer clkbuf_4_7_0_clk_regs had gone SL
 # for bank_row[55], the data path was RVT already, and the capture step found
 # no swap that kept setup.
-set launch_rejected {}
-for {set pass 1} {$pass <= $hold_clock_passes} {incr pass} {
-  set ends [find_timing_paths -path_delay min -slack_max 0 -sort_by_slack -group_path_count 200 -endpoint_path_count 1]
-  if {[llength $ends] == 0} { break }
-  # The path ends die with the first swap: take their start pins first
-  set starts [lmap path_end $ends {get_property $path_end startpoint}]
-  set swapped 0
-  set seen {}
-  foreach start $starts {
-    if {[get_property $start is_port]} { continue }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
-    foreach cell [clock_cells_above $clock_pin] {
-      if {[dict exists $seen $cell]} { break }
-      if {[dict exists $launch_rejected $cell]} { continue }
-      set from [[[$block findInst $cell] getMaster] getName]
-      set to [vt_step $from -1]
-      if {$to eq ""} { continue }
-      set hold_before [hold_state]
-      set setup_before [sta::worst_slack_cmd max]
-      set window_before [max_offset [port_offsets]]
-      remember $cell $from
-      replace_cell [get_cells $cell] [lindex [get_lib_cells */$to] 0]
-      set hold_after [hold_state]
-      set setup_after [sta::worst_slack_cmd max]
-      set window_after [max_offset [port_offsets]]
-      if {[lindex $hold_after 1] <= [lindex $hold_before 1] + 1e-14
-          || $setup_after < min($setup_before, 0) - 1e-14
-          || $window_after > max($clock_target, $window_before) + 0.01} {
-        replace_cell [get_cells $cell] [lindex [get_lib_cells */$from] 0]
-        dict set launch_rejected $cell 1
-        continue
+# hold_clock_passes SIDE: SIDE capture (faster cells above the endpoint's
+# register) or launch (slower cells above the start point's register)
+proc hold_clock_passes {side} {
+  set direction [expr {$side eq "capture" ? 1 : -1}]
+  set property [expr {$side eq "capture" ? "endpoint" : "startpoint"}]
+  set rejected {}
+  for {set pass 1} {$pass <= $::hold_clock_passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max 0 -sort_by_slack -group_path_count 200 -endpoint_path_count 1]
+    if {[llength $ends] == 0} { break }
+    # The path ends die with the first swap: take their pins first
+    set pins [lmap path_end $ends {get_property $path_end $property}]
+    set swapped 0
+    set seen {}
+    foreach pin $pins {
+      if {[get_property $pin is_port]} { continue }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
+      foreach cell [clock_cells_above $clock_pin] {
+        if {[dict exists $seen $cell]} { break }
+        if {[dict exists $rejected $cell]} { continue }
+        set from [[[$::block findInst $cell] getMaster] getName]
+        set to [vt_step $from $direction]
+        if {$to eq ""} { continue }
+        set hold_before [hold_state]
+        set setup_before [sta::worst_slack_cmd max]
+        set window_before [max_offset [port_offsets]]
+        remember $cell $from
+        replace_cell [get_cells $cell] [lindex [get_lib_cells */$to] 0]
+        set hold_after [hold_state]
+        set setup_after [sta::worst_slack_cmd max]
+        set window_after [max_offset [port_offsets]]
+        if {[lindex $hold_after 1] <= [lindex $hold_before 1] + 1e-14
+            || $setup_after < min($setup_before, 0) - 1e-14
+            || $window_after > max($::clock_target, $window_before) + 0.01} {
+          replace_cell [get_cells $cell] [lindex [get_lib_cells */$from] 0]
+          dict set rejected $cell 1
+          continue
+        }
+        dict set seen $cell 1
+        if {[vt_of $to] eq "SL"} { incr ::slvt }
+        if {[vt_of $from] eq "SL"} { incr ::slvt -1 }
+        puts $::report [format "  hold %s pass %d: %s %s -> %s (%s clock of %s)" \
+          [expr {$side eq "capture" ? "clock" : "launch"}] $pass $cell $from $to $side [get_full_name $pin]]
+        incr swapped
+        break
       }
-      dict set seen $cell 1
-      if {[vt_of $from] eq "SL"} { incr slvt -1 }
-      puts $::report [format "  hold launch pass %d: %s %s -> %s (launch clock of %s)" \
-        $pass $cell $from $to [get_full_name $start]]
-      incr swapped
-      break
     }
+    timing_summary "hold [expr {$side eq "capture" ? "clock" : "launch"}] pass $pass ($swapped)"
+    if {$swapped == 0} { break }
   }
-  timing_summary "hold launch pass $pass ($swapped)"
-  if {$swapped == 0} { break }
 }
+hold_clock_passes capture
+hold_clock_passes launch
 if {$hold_clock_passes > 0} { window_summary "clock, after ECO" [port_offsets] }
 
 set after [timing_summary "routed, after ECO"]
