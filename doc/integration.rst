@@ -190,15 +190,15 @@ greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
      - greatest (ps)
    * - SS (0.63 V, 100 C)
      - 308.4
-     - 350.7
+     - 349.4
      - 516.2
    * - TT (0.70 V, 25 C)
      - 242.2
-     - 277.0
+     - 276.2
      - 413.7
    * - FF (0.77 V, 0 C)
      - 203.9
-     - 234.6
+     - 234.2
      - 355.0
 
 The greatest insertion delay is at a register file clock pin, whose buffer
@@ -217,15 +217,15 @@ pin. The margin below says how much of the budget the block leaves unused at
 the block's worst bit, from the model's figures and the mean arrival above,
 without derates:
 
-* input setup at SS: 937.5 - 28 - (350.7 + budget) - setup,
-* input hold at FF: 234.6 - hold - 8, for an external delay of 0,
-* output setup at SS: 350.7 + 937.5 - budget - 28 - delay, at 4 fF,
-* output hold at FF: delay - 234.6 - 8, at 4 fF.
+* input setup at SS: 937.5 - 28 - (349.4 + budget) - setup,
+* input hold at FF: 234.2 - hold - 8, for an external delay of 0,
+* output setup at SS: 349.4 + 937.5 - budget - 28 - delay, at 4 fF,
+* output hold at FF: delay - 234.2 - 8, at 4 fF.
 
 For example ``rb_data`` has a setup of 37.7 ps at SS at its worst bit. Its
-budget lets it arrive 375 ps after the mean arrival, which is 350.7 + 375 =
-725.7 ps after the edge at the ``clk`` pin, and the model needs it by
-937.5 - 37.7 - 28 = 871.8 ps, so 146.1 ps of the budget is left. In shift the
+budget lets it arrive 375 ps after the mean arrival, which is 349.4 + 375 =
+724.4 ps after the edge at the ``clk`` pin, and the model needs it by
+937.5 - 37.7 - 28 = 871.8 ps, so 147.4 ps of the budget is left. In shift the
 period is 5 ns and every port's budget 2,500 ps (``python3
 scripts/views/budgets.py views constraints/shift.sdc LOGS`` with the model
 sessions' logs).
@@ -242,82 +242,82 @@ sessions' logs).
      - 375
      - 37.7 / 198.6
      -
-     - 146.1 / 28.0
+     - 147.4 / 27.6
    * - ``rb_valid``
      - 375
-     - -106.0 / 182.4
+     - -106.0 / 179.5
      -
-     - 289.8 / 44.2
+     - 291.1 / 46.7
    * - ``rb_ready``
      - 375
      -
-     - 496.3 / 310.0
-     - 388.9 / 67.4
+     - 487.0 / 307.1
+     - 396.9 / 64.9
    * - ``desc_data``
      - 420
-     - -47.2 / 197.1
+     - -38.3 / 194.3
      -
-     - 186.0 / 29.5
+     - 178.4 / 31.9
    * - ``desc_valid``
      - 420
-     - -7.0 / 163.9
+     - 1.9 / 161.0
      -
-     - 145.8 / 62.7
+     - 138.2 / 65.2
    * - ``desc_ready``
      - 420
      -
-     - 506.7 / 319.3
-     - 333.5 / 76.7
+     - 497.4 / 316.4
+     - 341.5 / 74.2
    * - ``ln_data``, ``ln_be``, ``ln_addr``, ``ln_elem``, ``ln_tag``, ``ln_valid``
      - 470
      -
      - 678.5 / 277.0
-     - 111.7 / 34.4
+     - 110.4 / 34.8
    * - ``ln_credit``
      - 470
-     - -154.7 / 130.8
+     - -154.8 / 130.9
      -
-     - 243.5 / 95.8
+     - 244.9 / 95.3
    * - ``flt_valid``, ``flt_tag``, ``flt_line``
      - 420
-     - -145.2 / 177.2
+     - -145.3 / 177.3
      -
-     - 284.0 / 49.4
+     - 285.4 / 48.9
    * - ``cmp_valid``, ``cmp_tag``, ``cmp_fault``, ``cmp_elem``
      - 420
      -
-     - 666.4 / 353.9
-     - 173.8 / 111.3
+     - 666.5 / 354.0
+     - 172.4 / 111.8
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - 515
-     - -59.1 / 176.3
+     - -59.1 / 176.4
      -
-     - 102.9 / 50.3
+     - 104.2 / 49.8
    * - ``reg_ack``, ``reg_rdata``
      - 515
      -
-     - 598.9 / 329.5
-     - 146.3 / 86.9
+     - 599.0 / 329.5
+     - 144.9 / 87.3
    * - ``rst_n``
      - 469 (2,500 in shift)
-     - -54.9 / 183.0
+     - -46.0 / 183.0
      -
-     - 144.7 / 43.6
+     - 137.1 / 43.2
    * - ``scan_in``
      - 469 (2,500 in shift)
      - -118.9 / 183.1
      -
-     - 208.7 / 43.5
+     - 210.0 / 43.1
    * - ``scan_en``
      - 2,500 in shift
-     - 1,914.1 / 219.7
+     - 1,923.0 / 219.7
      -
-     - 207.2 / 6.9 in shift
+     - 199.6 / 6.5 in shift
    * - ``scan_out``
      - 469 (2,500 in shift)
      -
-     - 633.2 / 306.1
-     - 158.0 / 63.5
+     - 624.2 / 306.1
+     - 165.7 / 63.9
 
 Each row gives the worst bit of its group, ``python3
 scripts/views/budgets.py views constraints/func.sdc LOGS`` prints each bus,
@@ -325,15 +325,15 @@ and ``python3 scripts/views/check_model.py build/views signoff/ssi.toml``
 prints every bus at every corner. What stands out:
 
 * Every margin in ``func`` is positive. The tightest are the hold margins of
-  ``rb_data`` (28.0 ps), ``desc_data`` (29.5 ps) and ``ln_be`` (34.4 ps) at FF
+  ``rb_data`` (27.6 ps), ``desc_data`` (31.9 ps) and ``ln_be`` (34.8 ps) at FF
   for an external delay of 0, and the setup margins of ``reg_addr``
-  (102.9 ps) and ``ln_be`` (111.7 ps) at SS.
+  (104.2 ps) and ``ln_be`` (110.4 ps) at SS.
 * ``rst_n`` has only setup and hold arcs: no combinational path runs from it
   to a pin (the route-2 model had arcs of 103.5 and 74.3 ps to ``rb_ready``
   and ``desc_ready``).
-* ``scan_en`` drives every scan flop and needs 1.91 ns at SS, which its
-  ``shift`` budget covers with 207.2 ps to spare; its hold margin at FF is
-  6.9 ps. Both modes hold ``scan_en`` constant in sign-off, so the block's own
+* ``scan_en`` drives every scan flop and needs 1.92 ns at SS, which its
+  ``shift`` budget covers with 199.6 ps to spare; its hold margin at FF is
+  6.5 ps. Both modes hold ``scan_en`` constant in sign-off, so the block's own
   checks do not time it.
 * The 80 unread inputs (``desc_data[127:78]``, ``reg_addr[1:0]`` and
   ``reg_wdata[31:4]``) have no arcs.
