@@ -8,12 +8,12 @@ block in the store unit. It gives the views, the pins and supplies, the clock
 and port timing as the block's own timing model gives them, the reset and
 test rules, and what is not signed off yet.
 
-The committed views (``views/``) come from run ``route-14``, the current
+The committed views (``views/``) come from run ``route-17``, the current
 RTL's final database: route-12's clean detailed route with the ECO stage's
 swaps, whose own extracted timing met setup by 0.8 ps and hold by 0.3 ps
-with both corners loaded, and signoff's by 0.8 and 1.4 ps
-(``runs/route-14.rst``). They were built by
-``make views VIEWS_RUN=route-14``
+with both corners loaded, and signoff's by 0.8 ps (SS) and 0.1 ps (FF)
+(``runs/route-17.rst``). They were built by
+``make views VIEWS_RUN=route-17``
 in a clone whose ``build/flow`` held that run, and the figures below are read
 from them (``scripts/views/budgets.py`` and ``scripts/views/check_model.py``)
 unless a section names another run. **None of it is signed off**, and the
@@ -80,7 +80,7 @@ are links to it. Each committed view starts with a comment that names its
 generator and the database it came from. The signoff command's ``rebuilt``
 check compares the committed abstract and models with the ones last built
 (``signoff run signoff/ssi.toml --only rebuilt``, which passed 4 of 4 on the
-route-14 views). ``make views-commit`` copies a new build into ``views/``.
+route-17 views). ``make views-commit`` copies a new build into ``views/``.
 
 Note that both SDC files source the signoff command's ``sdc.tcl`` for their
 port budgets, so a parent that reads them needs that file too. The timing
@@ -176,7 +176,7 @@ constraints assume 28 ps of setup and 8 ps of hold uncertainty in both modes,
 The tree is built with insertion delay, every clock gate copy clocking at
 most 32 registers within 60 um, so the gated registers are balanced against
 the free ones (plan, Clocking). Its insertion delay from the ``clk`` pin to the
-rising clock pins is given below, without derates (route-14's views; the mean
+rising clock pins is given below, without derates (route-17's views; the mean
 is printed by each corner's model session). The model holds the least and
 greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, so a parent tree can balance against them.
@@ -380,7 +380,7 @@ register and the next clears every control register and pipeline valid.
 store queue ignores because it is in reset too. In the current RTL ``rb_ready``,
 ``desc_ready`` and ``reg_ack`` leave registers that clear straight from
 ``rst_n``, so no combinational path runs from ``rst_n`` to a pin, and the
-route-14 model has none.
+route-17 model has none.
 
 Lines, credits and faults
 -------------------------
@@ -403,16 +403,16 @@ Scan and test
 Every flip-flop is a scan flop (SDFH, which has only a QN output), and the
 clock gates are opened by ``scan_en`` through their test enable. In mode
 ``shift`` the tester holds ``scan_en`` high and clocks ``clk`` at 200 MHz. The
-route-14 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 581 or
+route-17 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 581 or
 582 flops, 13,957 flops in all. Each flop inverts, so a chain of 582 flops
 returns what was shifted in and a chain of 581 its complement (chains 0, 2, 4,
 6, 8, 10, 13, 15, 17, 19 and 21 invert). ``build/views/ssi_scan.csv`` gives
 every chain's flops in shift order (instance, cell, and place), traced from
 the database through the SI pins and any buffers or inverters between them.
 The generator stops if a chain branches, breaks, loops or ends at another
-chain's ``scan_out``, or if a scan flop is on no chain. The route-14 final
+chain's ``scan_out``, or if a scan flop is on no chain. The route-17 final
 netlist passed the scan shift simulation of every chain (``make scan-sim``).
-Note that ``scan_en`` needs its 1.91 ns at SS before the first capture edge,
+Note that ``scan_en`` needs its 1.92 ns at SS before the first capture edge,
 as given above.
 
 SRAM view
@@ -430,22 +430,23 @@ What is not signed off
 ----------------------
 
 The signoff command has not run whole on the current RTL. Its checks ran in
-groups on route-14's final database (``runs/route-14.rst``), and the open
+groups on route-17's final database (``runs/route-17.rst``), and the open
 items stand in ``signoff/pending``. For the parent they mean:
 
-* timing: setup and hold are met at SS, TT and FF in both modes (+0.8 and
-  +1.4 ps);
+* timing: setup and hold are met at SS, TT and FF in both modes (setup
+  +0.8 ps at SS, hold +0.1 ps at FF), with no margin to spare inside the
+  block;
 * slew: 485 internal pins exceed the 0.32 ns slew limit at SS (worst
   0.417 ns);
-* clocks: every port register is within the 46.875 ps window of the mean
-  arrival at SS, but the port register ``bank_row[55]`` arrives 47.2 ps
-  after the mean at TT and 50.7 ps at FF, and one more port register is over
-  at FF; clock slew passes;
+* clocks: on route-16, the same database less one leaf buffer swap, every
+  port register was within the 46.875 ps window of the mean arrival at SS,
+  TT and FF (the latest, ``bank_row[55]``, 46.7 ps after it at FF); clock
+  slew passes;
 * throughput: the bench's rate is 85.3% against the rule's 100%.
 
-Routing, DRC (the kit's deck), LVS (traced metal), static drop, power,
-gatesim and the RTL and netlist equivalence checks pass on route-14's final
-database.
+DRC (the kit's deck), LVS (traced metal), power, gatesim and the RTL and
+netlist equivalence checks pass on route-17's final database; routing and
+static drop passed on route-14's, which has the same wires.
 
 The views themselves have two open points. The abstract and the models have
 not been read into a parent flow yet. They were only read back on their own,
