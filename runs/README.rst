@@ -255,3 +255,21 @@ by the whole run of route-2.
      - 0 after nine passes of the detailed route (2 h 12 min at 10 threads, 46.0 GB peak)
      - route-12's plus 530 repair cells
      - route-15.rst
+   * - route-16
+     - route-12's route with the window step at slow and fast (67 swaps)
+     - -24.5 extracted before the ECO stage, +0.8 after it; met at every corner in signoff (+0.8)
+     - 0 after the ECO stage
+     - -2.1 extracted before, -0.9 after the ECO stage; -0.35 at FF on one endpoint in signoff
+     - route-12's
+     - route-12's
+     - route-12's
+     - route-16.rst
+   * - route-17
+     - final database; route-16 with the launch clock hold step (68 swaps, the same as one pass of the stage)
+     - +0.8 in signoff at SS
+     - 0
+     - +0.3 after the ECO stage; met at every corner in signoff (+0.1 at FF)
+     - route-12's
+     - route-12's; signoff DRC and LVS pass
+     - route-12's
+     - route-17.rst
