@@ -94,7 +94,7 @@ faults and record were not run on these databases.
 | scan | chains of at most 600 flops | 24 chains of 581 or 582 flops (13,957 flops), each flushed in simulation of the final netlist | route-17, `make scan-sim` |
 | static IR drop | <= 3% per rail | 1.13% (VDD) and 2.21% (VSS) at 174.0 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-14, `signoff` ir and power |
 | global route | no overflow | none after twelve iterations and the repair, 35.85% of the capacity (route-2: 3,487 edges after five) | route-12 |
-| DRC, LVS | kit deck clean; LVS clean | DRC: the kit's deck on 108 of the die's 540 windows, no judged marker (3 of 3 items; markers in rules that stock blocks break too are not judged); LVS: traced metal matches, no short or open (7 of 7; the kit has no LVS deck) | route-17, `signoff` drc and lvs (route-14: the same) |
+| DRC, LVS | kit deck clean; LVS clean | DRC: the kit's deck on 108 of the die's 540 windows, no judged marker (3 of 3 items; 67,506 markers in 15 rules that stock blocks break too are not judged); LVS: traced metal matches, no short or open (7 of 7; the kit has no LVS deck) | route-17, `signoff` drc and lvs (route-14: the same) |
 | detailed route | no violation | none by the router after eight passes (route-12: 2 h 8 min at 10 threads, 44.8 GB peak), 1.437 m of wire; the `signoff` routing check passes on route-14 (5 of 5 items, 2,601 s) (route-2: 206,998 after the first pass) | route-12, route-14 `signoff` routing |
 | clock slew | 60 ps at TT; Liberty and SDC limits | clock pins pass (route-12: worst 38.5 ps at TT); 485 data pins over the 0.32 ns slew limit at SS (269 at TT, 231 at FF), worst 0.417 ns; every port buffered (route-11: 413 pins) | route-14, `signoff` clocks and electrical |
 
