@@ -159,7 +159,7 @@ its own fan-out needs.
 
 The static drop limit is 3% per rail, with each SRAM at 1.2 mW. The signoff
 command's ``ir`` check found 1.13% on ``VDD`` (at bank 4's register file) and
-2.21% on ``VSS`` (at bank 15's) on run ``route-14``'s final database, the
+2.21% on ``VSS`` (at bank 15's) on run ``route-17``'s final database, the
 grid of the current flow fed at its 32 M9 pins a rail with 174.0 mW on the
 workload, within the limit; route-2's sparser grid had 7.61% and 8.08%.
 The parent's own drop to the block's M9 pins comes
@@ -444,9 +444,9 @@ items stand in ``signoff/pending``. For the parent they mean:
   slew passes;
 * throughput: the bench's rate is 85.3% against the rule's 100%.
 
-DRC (the kit's deck), LVS (traced metal), power, gatesim and the RTL and
-netlist equivalence checks pass on route-17's final database; routing and
-static drop passed on route-14's, which has the same wires.
+Routing, DRC (the kit's deck), LVS (traced metal), static drop, power,
+gatesim and the RTL and netlist equivalence checks pass on route-17's final
+database.
 
 The views themselves have two open points. The abstract and the models have
 not been read into a parent flow yet. They were only read back on their own,

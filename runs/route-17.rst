@@ -75,10 +75,13 @@ a clean checkout):
      - 485 pins over the slew limit at SS (269 at TT, 231 at FF)
      - the same counts and worst pin
    * - placement, grid, macros, size, structure, equiv, rtl, crossings,
-       gatesim, design, bench, coverage, mutants, DRC, LVS, power,
+       gatesim, design, bench, coverage, mutants, routing, DRC, LVS,
        parasitics, corners
      - pass
      - pass
+   * - power, ir
+     - 174.0 mW; 1.13% and 2.21%
+     - 174.0 mW; 1.13% (VDD) and 2.21% (VSS)
    * - rebuilt (on the views rebuilt from this run)
      - pass
      - pass (4 of 4)

@@ -65,7 +65,7 @@ on the bank write gate trees), slows the launch clock of one more
 hold. On its final database `signoff` passes slack (setup and hold at SS, TT
 and FF in `func` and `shift`), placement, grid, macros, size, structure,
 equiv, rtl, crossings, gatesim, bench, coverage, mutants, design, DRC, LVS,
-power, parasitics, corners and rebuilt (on its views); clocks, routing, ir,
+power, ir, routing, parasitics, corners and rebuilt (on its views); clocks,
 sdc, constrained and exceptions were still running at this commit. On
 route-16, the same swaps less the last one, clocks passed at SS, TT and FF
 (`bank_row[55]` 46.7 ps from the mean at FF, the limit 46.875 ps). It misses the slew limit on 485 pins at SS, on long select nets
@@ -92,10 +92,10 @@ faults and record were not run on these databases.
 | utilization at RTL freeze | 46% | 45.9% at the floorplan at RTL freeze; the current RTL fills 33.60% of the frozen core | place-1; route-10, `make check-floorplan` |
 | SLVT share | <= 35% of cells | 11.2% of logic cells on the final database (11,815 of 105,157) | route-17, `make check-floorplan` |
 | scan | chains of at most 600 flops | 24 chains of 581 or 582 flops (13,957 flops), each flushed in simulation of the final netlist | route-17, `make scan-sim` |
-| static IR drop | <= 3% per rail | 1.13% (VDD) and 2.21% (VSS) at 174.0 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-14, `signoff` ir and power |
+| static IR drop | <= 3% per rail | 1.13% (VDD) and 2.21% (VSS) at 174.0 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-17, `signoff` ir and power |
 | global route | no overflow | none after twelve iterations and the repair, 35.85% of the capacity (route-2: 3,487 edges after five) | route-12 |
 | DRC, LVS | kit deck clean; LVS clean | DRC: the kit's deck on 108 of the die's 540 windows, no judged marker (3 of 3 items; 67,506 markers in 15 rules that stock blocks break too are not judged); LVS: traced metal matches, no short or open (7 of 7; the kit has no LVS deck) | route-17, `signoff` drc and lvs (route-14: the same) |
-| detailed route | no violation | none by the router after eight passes (route-12: 2 h 8 min at 10 threads, 44.8 GB peak), 1.437 m of wire; the `signoff` routing check passes on route-14 (5 of 5 items, 2,601 s) (route-2: 206,998 after the first pass) | route-12, route-14 `signoff` routing |
+| detailed route | no violation | none by the router after eight passes (route-12: 2 h 8 min at 10 threads, 44.8 GB peak), 1.437 m of wire; the `signoff` routing check passes on route-17 (5 of 5 items, 3,155 s beside nine other groups) (route-2: 206,998 after the first pass) | route-12, route-17 `signoff` routing |
 | clock slew | 60 ps at TT; Liberty and SDC limits | clock pins pass (route-12: worst 38.5 ps at TT); 485 data pins over the 0.32 ns slew limit at SS (269 at TT, 231 at FF), worst 0.417 ns; every port buffered (route-11: 413 pins) | route-14, `signoff` clocks and electrical |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
