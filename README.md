@@ -74,8 +74,10 @@ that the repair at global route judged with estimated wires. The repair ECO
 timer, and its database, routed whole (run `route-15`,
 `runs/route-15.rst`), came out clean but with 329 pins still over and setup
 at -61.1 ps through BUFx2 long-wire buffers that `repair_design` placed on
-register file read data nets, judging them with wire load models. goals,
-faults and record were not run on these databases.
+register file read data nets, judging them with wire load models. On
+route-17, goals ran in a group of its own and stopped with an error, since
+it judges figures that only bench and placement in the same run give; faults
+had nothing to plant (no `[[fault]]` is listed); record was not run.
 
 ## Targets and results
 
