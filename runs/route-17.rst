@@ -71,9 +71,17 @@ a clean checkout):
      - passes (36 of 36): setup +0.8 ps at SS, +118.9 ps at TT, +172.7 ps at
        FF; hold +12.3 ps at SS, +6.2 ps at TT, +0.1 ps at FF, in ``func`` and
        ``shift``
+   * - clocks
+     - SS passes; TT ``bank_row[55]`` +47.2 ps; FF 2 over, worst +50.7 ps
+     - passes (10 of 10): port registers within 35.7 ps of the mean at SS,
+       39.3 ps at TT and 46.7 ps at FF (``bank_row[55]``, the limit
+       46.875 ps); clock slew 38.5 ps at TT
    * - electrical
      - 485 pins over the slew limit at SS (269 at TT, 231 at FF)
      - the same counts and worst pin
+   * - sdc, constrained, exceptions
+     - pass
+     - pass
    * - placement, grid, macros, size, structure, equiv, rtl, crossings,
        gatesim, design, bench, coverage, mutants, routing, DRC, LVS,
        parasitics, corners

@@ -65,10 +65,10 @@ on the bank write gate trees), slows the launch clock of one more
 hold. On its final database `signoff` passes slack (setup and hold at SS, TT
 and FF in `func` and `shift`), placement, grid, macros, size, structure,
 equiv, rtl, crossings, gatesim, bench, coverage, mutants, design, DRC, LVS,
-power, ir, routing, parasitics, corners and rebuilt (on its views); clocks,
-sdc, constrained and exceptions were still running at this commit. On
-route-16, the same swaps less the last one, clocks passed at SS, TT and FF
-(`bank_row[55]` 46.7 ps from the mean at FF, the limit 46.875 ps). It misses the slew limit on 485 pins at SS, on long select nets
+power, ir, routing, parasitics, corners, sdc, constrained, exceptions,
+clocks (every port register within the window at SS, TT and FF; the latest,
+`bank_row[55]`, 46.7 ps after the mean at FF against 46.875 ps) and rebuilt
+(on its views). It misses the slew limit on 485 pins at SS, on long select nets
 that the repair at global route judged with estimated wires. The repair ECO
 (`make eco SSI_ECO_REPAIR=1`, `flow/eco_repair.tcl`) took them to 3 at its
 timer, and its database, routed whole (run `route-15`,
@@ -86,7 +86,7 @@ had nothing to plant (no `[[fault]]` is listed); record was not run.
 | clock, SS setup | 937.5 ps, WNS >= 0 | met at SS, TT and FF in `func` and `shift`, worst +0.8 ps at SS (route-14: +0.8 ps; route-12: +0.5 ps; route-11: -24.2 ps on 1 endpoint; route-10: -105.3 ps on 6; route-2: -361.7 ps) | route-17, `signoff` slack |
 | hold, SS and FF | WNS >= 0 | met at SS, TT and FF, worst +0.1 ps at FF (route-16: -0.35 ps at FF on 1 endpoint; route-14: +1.4 ps; route-12: -0.8 ps at FF on 4 endpoints; route-10: -26.8 ps on 37; route-2: -292.4 ps) | route-17, `signoff` slack |
 | port budgets | locked budgets | every `func` margin of the timing model positive, the tightest 27.6 ps of hold on `rb_data` at FF; no arc from `rst_n` to a pin; `scan_en` 199.6 ps of setup and 6.5 ps of hold margin in `shift` | route-17 views, `scripts/views/budgets.py` |
-| clocks window | port registers within 46.9 ps of the mean arrival | all 2,246 within at SS; at TT 1 over (`bank_row[55]`, 47.2 ps), at FF 2 over (worst `bank_row[55]`, 50.7 ps) (route-12: 28 over at SS up to 67.4 ps, 3 at TT, 2 at FF; route-2: 413 over, up to 101.3 ps) | route-14, `signoff` clocks |
+| clocks window | port registers within 46.9 ps of the mean arrival | all 2,246 within at SS (35.7 ps), TT (39.3 ps) and FF (46.7 ps, `bank_row[55]`) (route-14: 1 over at TT, 2 at FF up to 50.7 ps; route-12: 28 over at SS up to 67.4 ps; route-2: 413 over, up to 101.3 ps) | route-17, `signoff` clocks |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
 | line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
 | line wait with port queueing | reported | 18 | bench `test=workload` |
@@ -98,7 +98,7 @@ had nothing to plant (no `[[fault]]` is listed); record was not run.
 | global route | no overflow | none after twelve iterations and the repair, 35.85% of the capacity (route-2: 3,487 edges after five) | route-12 |
 | DRC, LVS | kit deck clean; LVS clean | DRC: the kit's deck on 108 of the die's 540 windows, no judged marker (3 of 3 items; 67,506 markers in 15 rules that stock blocks break too are not judged); LVS: traced metal matches, no short or open (7 of 7; the kit has no LVS deck) | route-17, `signoff` drc and lvs (route-14: the same) |
 | detailed route | no violation | none by the router after eight passes (route-12: 2 h 8 min at 10 threads, 44.8 GB peak), 1.437 m of wire; the `signoff` routing check passes on route-17 (5 of 5 items, 3,155 s beside nine other groups) (route-2: 206,998 after the first pass) | route-12, route-17 `signoff` routing |
-| clock slew | 60 ps at TT; Liberty and SDC limits | clock pins pass (route-12: worst 38.5 ps at TT); 485 data pins over the 0.32 ns slew limit at SS (269 at TT, 231 at FF), worst 0.417 ns; every port buffered (route-11: 413 pins) | route-14, `signoff` clocks and electrical |
+| clock slew | 60 ps at TT; Liberty and SDC limits | clock pins pass, worst 38.5 ps at TT; 485 data pins over the 0.32 ns slew limit at SS (269 at TT, 231 at FF), worst 0.417 ns; every port buffered (route-11: 413 pins) | route-17, `signoff` clocks and electrical |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
 reading of the t+8 target (every line of a beat by t+8) can't be met by any
