@@ -236,5 +236,6 @@ views: model 39 s, synthesis 997 s, placement 1,002 s, early 157 s, floorplan
 commit `011cefc`, alone on the machine at 8 threads with an empty HOME, it
 passed 9 of 9 in 17 minutes, within its 20-minute aim: model 21 s, synthesis
 435 s, placement 426 s, early 174 s, floorplan 4 s, bench 421 s, coverage
-495 s and mutants 646 s. Later commits change flow scripts that CI does not
-run, documents and records.
+495 s and mutants 646 s. On a clean clone of commit `c64cd77` at 8 threads
+with an empty HOME, beside the last of route-17's `signoff` groups, it passed
+9 of 9 in 19 minutes. Later commits change documents and records only.
