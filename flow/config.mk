@@ -244,14 +244,20 @@ export SSI_ECO_CLOCK_PASSES ?= 10
 
 # Repair ECO on the routed database after the swaps (flow/eco_repair.tcl, off
 # unless SSI_ECO_REPAIR = 1, see the Makefile):
-# repair_design this many percent under the slew and capacitance limits, since
-# the nets it makes are routed only after its estimate; hold and setup repair
+# repair_design only with SSI_ECO_REPAIR_DESIGN = 1 (it judges the nets it
+# makes with wire load models, see the stage);
+# repair_design, the driver step-up and the net split this many percent under
+# the slew limit (ps, the libraries' default_max_transition at every corner)
+# and repair_design under the capacitance limits, since the nets they change
+# are routed only after their estimate; hold and setup repair
 # bounded to this many iterations, setup aiming this many ps above zero (on
 # route-11's database it ended at +3.0 ps with the new nets on wire load
 # models); nets still over the slew limit split by this buffer; port
 # registers further than the window (ps) from the mean clock arrival at the
 # slow or the fast corner moved to a leaf within reach (um), or their leaf
 # buffer lifted one level, the limit being 46.875 ps
+export SSI_ECO_REPAIR_DESIGN ?= 0
+export SSI_ECO_REPAIR_SLEW_LIMIT ?= 320
 export SSI_ECO_REPAIR_SLEW_MARGIN ?= 10
 export SSI_ECO_REPAIR_CAP_MARGIN ?= 10
 export SSI_ECO_REPAIR_ITERATIONS ?= 300

@@ -74,16 +74,35 @@ set_global_routing_layer_adjustment M2-M7 0.25
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-repair_design -slew_margin $::env(SSI_ECO_REPAIR_SLEW_MARGIN) -cap_margin $::env(SSI_ECO_REPAIR_CAP_MARGIN)
-figures "after repair_design"
+# repair_design judges every net it makes with wire load models (EST-0027).
+# On route-15 it put 194 buffers on long nets, BUFx2 among them on register
+# file read data nets, and after the whole route these carried the worst
+# setup path (-61.1 ps, 190.6 ps of slew at a BUFx2 into 47.2 fF) while 329
+# pins were over the slew limit again. With SSI_ECO_REPAIR_DESIGN = 0 the
+# stage leaves it out: the pins over the limit go to the driver step-up and
+# the net split below, which judge the extracted wires.
+if {$::env(SSI_ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(SSI_ECO_REPAIR_SLEW_MARGIN) -cap_margin $::env(SSI_ECO_REPAIR_CAP_MARGIN)
+  figures "after repair_design"
+} else {
+  say "eco_repair.tcl: repair_design left out (SSI_ECO_REPAIR_DESIGN = 0)"
+}
 
-# Pins still over the slew limit. repair_design judges the nets that it
-# changes with wire load models here (EST-0027), and on route-11's database
-# it left 65 pins on long select nets (a BUFx5 into eight AO22 gates across
-# the bank columns) that it saw as within the limit. Their drivers step up in
-# drive strength, each to the first equivalent cell of the same threshold
-# voltage, outside DONT_USE_CELLS, that takes the net's loads under the limit
-# with the extracted wires, or else to the one that leaves fewest pins over.
+# Pins over the slew target: SSI_ECO_REPAIR_SLEW_MARGIN percent under the
+# library's limit (SSI_ECO_REPAIR_SLEW_LIMIT, ps), since the nets that this
+# stage changes are routed again after it. repair_design, where it runs,
+# judges the nets that it changes with wire load models here (EST-0027), and
+# on route-11's database it left 65 pins on long select nets (a BUFx5 into
+# eight AO22 gates across the bank columns) that it saw as within the limit.
+# The drivers of nets over the target step up in drive strength, each to the
+# first equivalent cell of the same threshold voltage, outside
+# DONT_USE_CELLS, that takes its output net and its input nets under the
+# target with the extracted wires, or else to the one that leaves fewest pins
+# over on them.
+set slew_limit $::env(SSI_ECO_REPAIR_SLEW_LIMIT)
+set slew_target [expr {$slew_limit * (1 - $::env(SSI_ECO_REPAIR_SLEW_MARGIN) / 100.0)}]
+set_max_transition $slew_target [current_design]
+figures [format "at a slew target of %.0f ps" $slew_target]
 proc slew_violators {} {
   sta::with_output_to_variable text { report_check_types -max_slew -violators -digits 3 }
   set pins {}
@@ -105,9 +124,22 @@ proc usable {name} {
   }
   return 1
 }
+# Pins over the slew target on the nets of a cell (slew_max: the worst of
+# rise and fall over the corners, in ps)
+proc cell_nets_over {cell} {
+  set over 0
+  foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell]] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} { error "eco_repair.tcl: no slew at [get_full_name $pin]" }
+      if {$slew > $::slew_target} { incr over }
+    }
+  }
+  return $over
+}
 set drivers {}
 foreach pin_name [slew_violators] {
-  set pin [get_pins $pin_name]
+  set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} { continue }
   set net [get_nets -of_objects $pin]
   set db_net [sta::sta_to_db_net $net]
@@ -121,35 +153,35 @@ foreach name [dict keys $drivers] {
   set cell [get_cells $name]
   set from [get_full_name [get_lib_cells -of_objects $cell]]
   set from_name [lindex [split $from /] end]
-  regexp {_ASAP7_75t_(R|L|SL)$} $from_name -> vt
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $from_name -> vt]} { continue }
+  # Cells of the same family (the name up to its drive strength), since
+  # sta::find_equiv_cells crashed (signal 11) in a session where no resizer
+  # command had run before it
   set candidates {}
-  foreach equiv [sta::find_equiv_cells [lindex [get_lib_cells $from] 0]] {
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_} $from_name -> family]} { continue }
+  foreach equiv [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
     set equiv_name [get_name $equiv]
-    if {![string match *_ASAP7_75t_$vt $equiv_name] || ![usable $equiv_name]} { continue }
-    if {[drive_of $equiv_name] <= [drive_of $from_name]} { continue }
+    if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_} $equiv_name -> equiv_family] || $equiv_family ne $family} { continue }
+    if {![usable $equiv_name] || [drive_of $equiv_name] <= [drive_of $from_name]} { continue }
     lappend candidates [list [drive_of $equiv_name] $equiv_name]
   }
-  set best_count [sta::max_slew_violation_count]
+  set candidates [lsort -unique $candidates]
+  set best_count [cell_nets_over $cell]
   set best $from_name
   foreach candidate [lsort -real -index 0 $candidates] {
     set target [lindex $candidate 1]
     replace_cell $cell [lindex [get_lib_cells */$target] 0]
-    set count [sta::max_slew_violation_count]
+    set count [cell_nets_over $cell]
     if {$count < $best_count} { set best_count $count; set best $target }
-    set over [slew_violators]
-    set left 0
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]] {
-      if {[lsearch -exact $over [get_full_name $pin]] >= 0} { incr left }
-    }
-    if {$left == 0} { break }
+    if {$count == 0} { break }
   }
   replace_cell $cell [lindex [get_lib_cells */$best] 0]
   if {$best ne $from_name} {
-    puts $::report "  slew: $name $from_name -> $best"
+    puts $::report "  slew: $name $from_name -> $best ($best_count pins over the target left on its nets)"
     incr upsized
   }
 }
-say "eco_repair.tcl: [dict size $drivers] drivers of nets over the slew limit, $upsized stepped up"
+say "eco_repair.tcl: [dict size $drivers] drivers of nets over the slew target, $upsized stepped up"
 figures "after driver step-up"
 
 # A net still over the limit at the strongest driver is split: the half of its
@@ -169,8 +201,11 @@ proc pin_xy {pin} {
 set split 0
 set split_nets {}
 foreach pin_name [slew_violators] {
-  set net [get_nets -of_objects [get_pins $pin_name]]
-  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { continue }
+  # Ports over the design-wide target (they have no library limit) are left
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} { continue }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { continue }
   dict set split_nets [get_full_name $net] 1
 }
 foreach net_name [dict keys $split_nets] {
@@ -200,6 +235,11 @@ foreach net_name [dict keys $split_nets] {
 }
 say "eco_repair.tcl: $split nets split"
 figures "after net split"
+# Back to the limit. The design-wide limit stays set and also covers pins
+# whose library gives none (on route-17's database 509 pins over it in this
+# timer, against 502 before the target was set)
+set_max_transition $slew_limit [current_design]
+figures [format "at the slew limit of %.0f ps" $slew_limit]
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(SSI_ECO_REPAIR_ITERATIONS) \

@@ -27,6 +27,34 @@ if {[env_var_equals SSI_ECO_ROUTE_ALL 1]} {
   set ::env(SSI_ECO_ROUTE_NEAR) -1
 }
 
+# Pins listed in the file SSI_ECO_ROUTE_STRIP (one a line, as DRT-1231 names
+# them) lose their nets' wires. flow/eco_route.sh adds each pin at which an
+# incremental route stops with DRT-1231 and runs the route again, since an
+# untouched net at such a pin, routed again with the repaired ones, lets the
+# router find the pin's access anew.
+set strip_pins 0
+if {[env_var_exists_and_non_empty SSI_ECO_ROUTE_STRIP] && [file exists $::env(SSI_ECO_ROUTE_STRIP)]} {
+  set file [open $::env(SSI_ECO_ROUTE_STRIP)]
+  foreach line [split [read $file] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match #* $name]} { continue }
+    set slash [string last / $name]
+    if {$slash < 0} { error "eco_route.tcl: $name in $::env(SSI_ECO_ROUTE_STRIP) is not a pin" }
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco_route.tcl: no instance $inst_name (from $::env(SSI_ECO_ROUTE_STRIP))" }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_route.tcl: no net at $name" }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "eco_route.tcl: [$net getName] at $name to route again"
+    incr strip_pins
+  }
+  close $file
+}
+puts "eco_route.tcl: $strip_pins pins from SSI_ECO_ROUTE_STRIP"
+
 # Neighbours of the repaired cells route again
 # On route-12 the router stopped 12 minutes in with DRT-1231 (no access point)
 # at a scan input of a register that the repair had not touched, two sites
