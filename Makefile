@@ -43,6 +43,8 @@ route: cts
 ECO_REPORTS = $(WORK_HOME)/reports/asap7/ssi/base
 SSI_ECO_ROUTE_ALL ?= 1
 SSI_ECO_ROUTE_ATTEMPTS ?= 4
+SSI_ECO_REPAIR_ROUNDS ?= 1
+SSI_ECO_REPAIR_SPLIT_AT2 ?= 0.5
 ECO_ENV = SSI_ECO_IN=5_3_fillcell.odb SSI_ECO_SDC=5_route.sdc SSI_ECO_OUT=$(RESULTS)/5_4_eco.odb \
 	SSI_ECO_SWAPS=$(ECO_REPORTS)/5_4_eco_swaps.txt SSI_ECO_REPORT=$(ECO_REPORTS)/5_4_eco.rpt \
 	SSI_ECO_REPAIR_IN=5_4_eco.odb SSI_ECO_REPAIR_OUT=$(RESULTS)/5_5_eco_repair.odb \
@@ -53,6 +55,16 @@ ECO_ENV = SSI_ECO_IN=5_3_fillcell.odb SSI_ECO_SDC=5_route.sdc SSI_ECO_OUT=$(RESU
 	SSI_ECO_CLOCK=$(if $(filter 1,$(SSI_ECO_REPAIR)),0,1)
 ECO2_ENV = SSI_ECO_IN=5_6_eco_route.odb SSI_ECO_SDC=5_route.sdc SSI_ECO_OUT=$(RESULTS)/5_7_eco.odb \
 	SSI_ECO_SWAPS=$(ECO_REPORTS)/5_7_eco_swaps.txt SSI_ECO_REPORT=$(ECO_REPORTS)/5_7_eco.rpt SSI_ECO_CLOCK=1
+# The second round of the repair (SSI_ECO_REPAIR_ROUNDS = 2) on the first
+# round's swapped database: split buffers part of the way to the far loads
+ECO3_ENV = SSI_ECO_SDC=5_route.sdc SSI_ECO_REPAIR_ROUND=2 SSI_ECO_REPAIR_SPLIT_AT=$(SSI_ECO_REPAIR_SPLIT_AT2) \
+	SSI_ECO_REPAIR_IN=5_7_eco.odb SSI_ECO_REPAIR_OUT=$(RESULTS)/5_8_eco_repair.odb \
+	SSI_ECO_REPAIR_REPORT=$(ECO_REPORTS)/5_8_eco_repair.rpt \
+	SSI_ECO_ROUTE_IN=5_8_eco_repair.odb SSI_ECO_ROUTE_OUT=$(RESULTS)/5_9_eco_route.odb \
+	SSI_ECO_ROUTE_DRC=$(ECO_REPORTS)/5_9_eco_route_drc.rpt SSI_ECO_ROUTE_ALL=$(SSI_ECO_ROUTE_ALL) \
+	SSI_ECO_ROUTE_STRIP=$(ECO_REPORTS)/5_9_eco_route_strip.txt
+ECO4_ENV = SSI_ECO_IN=5_9_eco_route.odb SSI_ECO_SDC=5_route.sdc SSI_ECO_OUT=$(RESULTS)/5_10_eco.odb \
+	SSI_ECO_SWAPS=$(ECO_REPORTS)/5_10_eco_swaps.txt SSI_ECO_REPORT=$(ECO_REPORTS)/5_10_eco.rpt SSI_ECO_CLOCK=1
 eco: route
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
@@ -63,7 +75,17 @@ ifeq ($(SSI_ECO_REPAIR),1)
 		env $(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 	$(ECO2_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco
 	$(ECO2_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_apply
+ifeq ($(SSI_ECO_REPAIR_ROUNDS),2)
+	$(ECO3_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_8_eco_repair
+	flow/eco_route.sh flow/eco_route_strip.txt $(ECO_REPORTS)/5_9_eco_route_strip.txt \
+		$(WORK_HOME)/logs/asap7/ssi/base/5_9_eco_route.log $(SSI_ECO_ROUTE_ATTEMPTS) \
+		env $(ECO3_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco_route
+	$(ECO4_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_10_eco
+	$(ECO4_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_10_eco_apply
+	cp -p $(RESULTS)/5_10_eco.odb $(RESULTS)/5_route.odb
+else
 	cp -p $(RESULTS)/5_7_eco.odb $(RESULTS)/5_route.odb
+endif
 else
 	cp -p $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 endif

@@ -264,6 +264,9 @@ export SSI_ECO_REPAIR_ITERATIONS ?= 300
 export SSI_ECO_REPAIR_SETUP ?= 1
 export SSI_ECO_REPAIR_SETUP_MARGIN ?= 15
 export SSI_ECO_REPAIR_SPLIT_CELL ?= BUFx12f_ASAP7_75t_L
+# Where a split buffer stands, as the part of the way from the driver to the
+# far loads' centre (the Makefile sets the second round's)
+export SSI_ECO_REPAIR_SPLIT_AT ?= 1
 export SSI_ECO_CLOCK_WINDOW ?= 40
 export SSI_ECO_CLOCK_REACH ?= 40
 # Cells this close (um) to a repaired cell in its row route again with it

@@ -185,11 +185,15 @@ say "eco_repair.tcl: [dict size $drivers] drivers of nets over the slew target, 
 figures "after driver step-up"
 
 # A net still over the limit at the strongest driver is split: the half of its
-# loads farther from the driver gets a buffer of its own at their centre. One
-# round only: the split net keeps its extracted wire to the far loads until it
-# is routed again, so the timer still sees its near loads over the limit (on
-# route-11's database, 4 of the 8 pins of the one net split); the extraction
-# after the route (step 7) gives the true figure.
+# loads farther from the driver gets a buffer of its own, at their centre or
+# part of the way there (SSI_ECO_REPAIR_SPLIT_AT). One split a net in each
+# round of the stage: the split net keeps its extracted wire to the far loads
+# until it is routed again, so the timer still sees its near loads over the
+# limit (on route-11's database, 4 of the 8 pins of the one net split); the
+# extraction after the route gives the true figure. On route-18 the first
+# round's buffers at the far loads' centre left 52 pins over at SS, most on
+# the long wire from the driver to the new buffer; the second round sets
+# them half way.
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 set split_cell [lindex [get_lib_cells */$::env(SSI_ECO_REPAIR_SPLIT_CELL)] 0]
 if {$split_cell eq ""} { error "eco_repair.tcl: no cell $::env(SSI_ECO_REPAIR_SPLIT_CELL)" }
@@ -198,6 +202,12 @@ proc pin_xy {pin} {
   set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+set split_at $::env(SSI_ECO_REPAIR_SPLIT_AT)
+# A buffer at the centre of one load would shorten no wire: nets of one load
+# are split only where the buffer stands short of it
+set min_loads [expr {$split_at < 1 ? 1 : 2}]
+# A second round of the stage names its buffers apart from the first's
+set round_tag [expr {[env_var_exists_and_non_empty SSI_ECO_REPAIR_ROUND] && $::env(SSI_ECO_REPAIR_ROUND) > 1 ? "_r$::env(SSI_ECO_REPAIR_ROUND)" : ""}]
 set split 0
 set split_nets {}
 foreach pin_name [slew_violators] {
@@ -212,7 +222,7 @@ foreach net_name [dict keys $split_nets] {
   set net [get_nets $net_name]
   set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
   set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-  if {[llength $drivers] != 1 || [llength $loads] < 2} { continue }
+  if {[llength $drivers] != 1 || [llength $loads] < $min_loads} { continue }
   lassign [pin_xy [lindex $drivers 0]] dx dy
   set ranked {}
   foreach pin $loads {
@@ -220,7 +230,7 @@ foreach net_name [dict keys $split_nets] {
     lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $pin]
   }
   set ranked [lsort -real -decreasing -index 0 $ranked]
-  set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+  set far [lrange $ranked 0 [expr {max(1, [llength $ranked] / 2) - 1}]]
   set sx 0; set sy 0; set pins {}
   foreach entry $far {
     lassign $entry - x y pin
@@ -228,9 +238,12 @@ foreach net_name [dict keys $split_nets] {
     lappend pins $pin
   }
   set index [incr split]
-  insert_buffer -buffer_cell $split_cell -load_pins $pins \
-    -location [list [expr {$sx / [llength $far] / double($micron)}] [expr {$sy / [llength $far] / double($micron)}]] \
-    -buffer_name ssi_eco_split_$index -net_name ssi_eco_split_net_$index
+  # The buffer stands SSI_ECO_REPAIR_SPLIT_AT of the way from the driver to
+  # the far loads' centre (1: at the centre)
+  set bx [expr {($dx + $split_at * ($sx / double([llength $far]) - $dx)) / double($micron)}]
+  set by [expr {($dy + $split_at * ($sy / double([llength $far]) - $dy)) / double($micron)}]
+  insert_buffer -buffer_cell $split_cell -load_pins $pins -location [list $bx $by] \
+    -buffer_name ssi_eco_split${round_tag}_$index -net_name ssi_eco_split${round_tag}_net_$index
   puts $::report "  split: $net_name, [llength $far] of [llength $loads] loads behind ssi_eco_split_$index"
 }
 say "eco_repair.tcl: $split nets split"

@@ -273,3 +273,12 @@ by the whole run of route-2.
      - route-12's; signoff DRC and LVS pass
      - route-12's
      - route-17.rst
+   * - route-18
+     - route-12's route, the repair ECO without repair_design (132 drivers stepped up, 75 nets split, 301 hold buffers), routed incrementally
+     - +4.6 extracted before the second swap pass; met at every corner in signoff
+     - 0
+     - -5.3 extracted before, +0.2 after the second swap pass; met at every corner in signoff
+     - route-12's
+     - 0 after five passes of the incremental route (1 h 9 min at 10 threads, 45.9 GB peak); signoff DRC and LVS pass; 52 slew pins at SS
+     - route-12's plus 516 repair cells
+     - route-18.rst
