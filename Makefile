@@ -33,15 +33,20 @@ route: cts
 
 # ECO on the routed database, from the filled route to the database that the
 # final stage takes: threshold-voltage swaps (flow/eco.tcl, made by
-# flow/eco_apply.tcl), then, with SSI_ECO_REPAIR = 1, buffers for slew, hold
-# and setup (flow/eco_repair.tcl), a detailed route of the whole repaired
-# database from its global route guides (flow/eco_route.tcl with
-# SSI_ECO_ROUTE_ALL = 1) and a second pass of swaps on the new wires. The
-# clock window step of flow/eco.tcl runs in the last pass of swaps only. The
-# route's incremental mode (SSI_ECO_ROUTE_ALL = 0) stopped three times with
-# DRT-1231 on route-12.
+# flow/eco_apply.tcl), then, with SSI_ECO_REPAIR = 1 (the default since run
+# route-18), drivers stepped up, nets split and buffers for hold and setup
+# (flow/eco_repair.tcl), a detailed route of the nets that the repair changed
+# (flow/eco_route.tcl, run again by flow/eco_route.sh where it stops with
+# DRT-1231) and a second pass of swaps on the new wires. The clock window step
+# of flow/eco.tcl runs in the last pass of swaps only. SSI_ECO_ROUTE_ALL = 1
+# routes the whole repaired database from its guides instead (route-15,
+# 2 h 12 min). SSI_ECO_REPAIR = 0 gives the swaps alone (route-17).
+# SSI_ECO_REPAIR_ROUNDS = 2 repeats the repair, route and swaps on the first
+# round's database; its one run (route-19) was stopped in its route's first
+# pass with 4.1 million violations and the memory full.
 ECO_REPORTS = $(WORK_HOME)/reports/asap7/ssi/base
-SSI_ECO_ROUTE_ALL ?= 1
+SSI_ECO_REPAIR ?= 1
+SSI_ECO_ROUTE_ALL ?= 0
 SSI_ECO_ROUTE_ATTEMPTS ?= 4
 SSI_ECO_REPAIR_ROUNDS ?= 1
 SSI_ECO_REPAIR_SPLIT_AT2 ?= 0.5

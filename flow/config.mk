@@ -242,8 +242,8 @@ export SSI_ECO_CLOCK_TARGET ?= 40
 export SSI_ECO_CLOCK_FLOOR ?= -30
 export SSI_ECO_CLOCK_PASSES ?= 10
 
-# Repair ECO on the routed database after the swaps (flow/eco_repair.tcl, off
-# unless SSI_ECO_REPAIR = 1, see the Makefile):
+# Repair ECO on the routed database after the swaps (flow/eco_repair.tcl, on
+# unless SSI_ECO_REPAIR = 0, see the Makefile):
 # repair_design only with SSI_ECO_REPAIR_DESIGN = 1 (it judges the nets it
 # makes with wire load models, see the stage);
 # repair_design, the driver step-up and the net split this many percent under

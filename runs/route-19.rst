@@ -1,0 +1,64 @@
+route-19: a second round of the repair ECO on route-18, stopped
+================================================================
+
+Route-18 (``runs/route-18.rst``) left 52 pins over the slew limit at SS,
+most on the wire from a driver to a split buffer that stood at its far
+loads' centre. This run takes the stage of commit ``8cba8cb`` a second time
+on route-18's swapped database (``5_7_eco.odb``), the path of
+``SSI_ECO_REPAIR_ROUNDS=2``: a split buffer stands half way from the driver
+to its far loads' centre (``SSI_ECO_REPAIR_SPLIT_AT=0.5``), and nets of one
+load are split too. The steps ran from ``/var/cache`` scripts in a copy of
+route-18's work folder, 8 threads, 10 for the route.
+
+The repair
+----------
+
+The repair session extracted route-18's wires itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (ps)
+     - hold (ps)
+     - pins over the slew limit
+   * - routed, before the repair
+     - +4.6
+     - +0.2
+     - 52 (286 over 288 ps)
+   * - driver step-up (57 drivers, 28 stepped up)
+     - +4.6
+     - +0.2
+     - 143 over 288 ps
+   * - net split (33 nets, 18 of them with one or two loads)
+     - +4.6
+     - +0.2
+     - 17 (41 over 288 ps)
+   * - hold repair
+     - +4.6
+     - +9.3
+     - 17
+   * - setup repair (17 cells resized)
+     - +15.2
+     - +9.3
+     - 17
+
+No port register was outside the 40 ps window of the clock step. 102 cells
+were added or resized (placed with a largest move of 3.4 um) and 222 nets
+lost their wires.
+
+The route, stopped
+------------------
+
+The incremental route started 7 minutes later, once route-18's ``signoff``
+routing check had ended, and route-18's timing group was stopped to leave it
+the memory. Its first pass counted 2,564,722 violations at 40% and 4,103,109
+at 70% (route-18's first pass ended at 18,739), the log filled with
+"marker bloat" warnings naming bank 0's read data net ``rd_data[33]``, and
+the machine's 47 GB were all in use. The route was stopped 32 minutes in.
+
+The cause has not been found. Route-18's route of the same stage ran on a
+database that came from the flow's whole detailed route; this one ran on a
+database whose wires came from an incremental route and a swap pass, and
+it split nets of one load, which route-18 did not. Neither was examined
+further in this session, and no database of this run is kept.
