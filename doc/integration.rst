@@ -8,12 +8,14 @@ block in the store unit. It gives the views, the pins and supplies, the clock
 and port timing as the block's own timing model gives them, the reset and
 test rules, and what is not signed off yet.
 
-The committed views (``views/``) come from run ``route-17``, the current
-RTL's final database: route-12's clean detailed route with the ECO stage's
-swaps, whose own extracted timing met setup by 0.8 ps and hold by 0.3 ps
-with both corners loaded, and signoff's by 0.8 ps (SS) and 0.1 ps (FF)
-(``runs/route-17.rst``). They were built by
-``make views VIEWS_RUN=route-17``
+The committed views (``views/``) come from run ``route-18``, the current
+RTL's final database: route-12's detailed route with the ECO stage's repair
+(drivers stepped up, long nets split, hold buffers), an incremental route
+of the changed nets and threshold-voltage swaps, whose own extracted timing
+met setup by 4.6 ps and hold by 0.2 ps with both corners loaded, and whose
+setup and hold signoff's slack check passes at SS, TT and FF
+(``runs/route-18.rst``). They were built by
+``make views VIEWS_RUN=route-18``
 in a clone whose ``build/flow`` held that run, and the figures below are read
 from them (``scripts/views/budgets.py`` and ``scripts/views/check_model.py``)
 unless a section names another run. **None of it is signed off**, and the
@@ -79,8 +81,8 @@ OpenRCX rules, so a single SPEF serves SS, TT and FF, and the per-corner names
 are links to it. Each committed view starts with a comment that names its
 generator and the database it came from. The signoff command's ``rebuilt``
 check compares the committed abstract and models with the ones last built
-(``signoff run signoff/ssi.toml --only rebuilt``, which passed 4 of 4 on the
-route-17 views). ``make views-commit`` copies a new build into ``views/``.
+(``signoff run signoff/ssi.toml --only rebuilt``, which passed on the
+route-18 views). ``make views-commit`` copies a new build into ``views/``.
 
 Note that both SDC files source the signoff command's ``sdc.tcl`` for their
 port budgets, so a parent that reads them needs that file too. The timing
@@ -159,7 +161,7 @@ its own fan-out needs.
 
 The static drop limit is 3% per rail, with each SRAM at 1.2 mW. The signoff
 command's ``ir`` check found 1.13% on ``VDD`` (at bank 4's register file) and
-2.21% on ``VSS`` (at bank 15's) on run ``route-17``'s final database, the
+2.22% on ``VSS`` (at bank 15's) on run ``route-18``'s final database, the
 grid of the current flow fed at its 32 M9 pins a rail with 174.0 mW on the
 workload, within the limit; route-2's sparser grid had 7.61% and 8.08%.
 The parent's own drop to the block's M9 pins comes
@@ -176,7 +178,7 @@ constraints assume 28 ps of setup and 8 ps of hold uncertainty in both modes,
 The tree is built with insertion delay, every clock gate copy clocking at
 most 32 registers within 60 um, so the gated registers are balanced against
 the free ones (plan, Clocking). Its insertion delay from the ``clk`` pin to the
-rising clock pins is given below, without derates (route-17's views; the mean
+rising clock pins is given below, without derates (route-18's views; the mean
 is printed by each corner's model session). The model holds the least and
 greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, so a parent tree can balance against them.
@@ -189,17 +191,17 @@ greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
      - mean at the registers (ps)
      - greatest (ps)
    * - SS (0.63 V, 100 C)
-     - 308.4
-     - 349.4
-     - 516.2
+     - 308.2
+     - 350.5
+     - 513.6
    * - TT (0.70 V, 25 C)
-     - 242.2
-     - 276.2
-     - 413.7
+     - 242.1
+     - 276.8
+     - 411.1
    * - FF (0.77 V, 0 C)
      - 203.9
-     - 234.2
-     - 355.0
+     - 234.4
+     - 352.6
 
 The greatest insertion delay is at a register file clock pin, whose buffer
 hangs from a tree net near its channel. The mean is what the port budgets
@@ -217,15 +219,15 @@ pin. The margin below says how much of the budget the block leaves unused at
 the block's worst bit, from the model's figures and the mean arrival above,
 without derates:
 
-* input setup at SS: 937.5 - 28 - (349.4 + budget) - setup,
-* input hold at FF: 234.2 - hold - 8, for an external delay of 0,
-* output setup at SS: 349.4 + 937.5 - budget - 28 - delay, at 4 fF,
-* output hold at FF: delay - 234.2 - 8, at 4 fF.
+* input setup at SS: 937.5 - 28 - (350.5 + budget) - setup,
+* input hold at FF: 234.4 - hold - 8, for an external delay of 0,
+* output setup at SS: 350.5 + 937.5 - budget - 28 - delay, at 4 fF,
+* output hold at FF: delay - 234.4 - 8, at 4 fF.
 
-For example ``rb_data`` has a setup of 37.7 ps at SS at its worst bit. Its
-budget lets it arrive 375 ps after the mean arrival, which is 349.4 + 375 =
-724.4 ps after the edge at the ``clk`` pin, and the model needs it by
-937.5 - 37.7 - 28 = 871.8 ps, so 147.4 ps of the budget is left. In shift the
+For example ``rb_data`` has a setup of 37.9 ps at SS at its worst bit. Its
+budget lets it arrive 375 ps after the mean arrival, which is 350.5 + 375 =
+725.5 ps after the edge at the ``clk`` pin, and the model needs it by
+937.5 - 37.9 - 28 = 871.6 ps, so 146.1 ps of the budget is left. In shift the
 period is 5 ns and every port's budget 2,500 ps (``python3
 scripts/views/budgets.py views constraints/shift.sdc LOGS`` with the model
 sessions' logs).
@@ -240,84 +242,84 @@ sessions' logs).
      - margin setup / hold (ps)
    * - ``rb_data``, ``rb_emask``, ``rb_field``, ``rb_tag``
      - 375
-     - 37.7 / 198.6
+     - 37.9 / 198.6
      -
-     - 147.4 / 27.6
+     - 146.1 / 27.8
    * - ``rb_valid``
      - 375
-     - -106.0 / 179.5
+     - -105.3 / 181.9
      -
-     - 291.1 / 46.7
+     - 289.3 / 44.5
    * - ``rb_ready``
      - 375
      -
-     - 487.0 / 307.1
-     - 396.9 / 64.9
+     - 496.0 / 309.9
+     - 389.0 / 67.5
    * - ``desc_data``
      - 420
-     - -38.3 / 194.3
+     - -47.0 / 197.0
      -
-     - 178.4 / 31.9
+     - 186.0 / 29.4
    * - ``desc_valid``
      - 420
-     - 1.9 / 161.0
+     - -7.2 / 163.9
      -
-     - 138.2 / 65.2
+     - 146.2 / 62.5
    * - ``desc_ready``
      - 420
      -
-     - 497.4 / 316.4
-     - 341.5 / 74.2
+     - 505.8 / 318.9
+     - 334.2 / 76.5
    * - ``ln_data``, ``ln_be``, ``ln_addr``, ``ln_elem``, ``ln_tag``, ``ln_valid``
      - 470
      -
-     - 678.5 / 277.0
-     - 110.4 / 34.8
+     - 678.5 / 281.7
+     - 111.5 / 39.3
    * - ``ln_credit``
      - 470
-     - -154.8 / 130.9
+     - -154.7 / 130.8
      -
-     - 244.9 / 95.3
+     - 243.7 / 95.6
    * - ``flt_valid``, ``flt_tag``, ``flt_line``
      - 420
-     - -145.3 / 177.3
+     - -145.1 / 177.2
      -
-     - 285.4 / 48.9
+     - 284.1 / 49.2
    * - ``cmp_valid``, ``cmp_tag``, ``cmp_fault``, ``cmp_elem``
      - 420
      -
-     - 666.5 / 354.0
-     - 172.4 / 111.8
+     - 669.9 / 354.2
+     - 170.1 / 111.8
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - 515
-     - -59.1 / 176.4
+     - -58.8 / 176.3
      -
-     - 104.2 / 49.8
+     - 102.8 / 50.1
    * - ``reg_ack``, ``reg_rdata``
      - 515
      -
-     - 599.0 / 329.5
-     - 144.9 / 87.3
+     - 598.8 / 329.6
+     - 146.2 / 87.2
    * - ``rst_n``
      - 469 (2,500 in shift)
-     - -46.0 / 183.0
+     - -47.3 / 182.9
      -
-     - 137.1 / 43.2
+     - 137.3 / 43.5
    * - ``scan_in``
      - 469 (2,500 in shift)
-     - -118.9 / 183.1
+     - -118.6 / 183.1
      -
-     - 210.0 / 43.1
+     - 208.6 / 43.3
    * - ``scan_en``
      - 2,500 in shift
-     - 1,923.0 / 219.7
+     - 1,910.0 / 219.6
      -
-     - 199.6 / 6.5 in shift
+     - 211.5 / 6.8 in shift
    * - ``scan_out``
      - 469 (2,500 in shift)
      -
-     - 624.2 / 306.1
-     - 165.7 / 63.9
+     - 633.1 / 305.9
+     - 157.9 / 63.5
 
 Each row gives the worst bit of its group, ``python3
 scripts/views/budgets.py views constraints/func.sdc LOGS`` prints each bus,
@@ -325,15 +327,15 @@ and ``python3 scripts/views/check_model.py build/views signoff/ssi.toml``
 prints every bus at every corner. What stands out:
 
 * Every margin in ``func`` is positive. The tightest are the hold margins of
-  ``rb_data`` (27.6 ps), ``desc_data`` (31.9 ps) and ``ln_be`` (34.8 ps) at FF
-  for an external delay of 0, and the setup margins of ``reg_addr``
-  (104.2 ps) and ``ln_be`` (110.4 ps) at SS.
+  ``rb_data`` (27.8 ps), ``desc_data`` (29.4 ps) and ``ln_data`` (39.3 ps) at
+  FF for an external delay of 0, and the setup margins of ``reg_addr``
+  (102.8 ps) and ``ln_be`` (111.5 ps) at SS.
 * ``rst_n`` has only setup and hold arcs: no combinational path runs from it
   to a pin (the route-2 model had arcs of 103.5 and 74.3 ps to ``rb_ready``
   and ``desc_ready``).
-* ``scan_en`` drives every scan flop and needs 1.92 ns at SS, which its
-  ``shift`` budget covers with 199.6 ps to spare; its hold margin at FF is
-  6.5 ps. Both modes hold ``scan_en`` constant in sign-off, so the block's own
+* ``scan_en`` drives every scan flop and needs 1.91 ns at SS, which its
+  ``shift`` budget covers with 211.5 ps to spare; its hold margin at FF is
+  6.8 ps. Both modes hold ``scan_en`` constant in sign-off, so the block's own
   checks do not time it.
 * The 80 unread inputs (``desc_data[127:78]``, ``reg_addr[1:0]`` and
   ``reg_wdata[31:4]``) have no arcs.
@@ -380,7 +382,7 @@ register and the next clears every control register and pipeline valid.
 store queue ignores because it is in reset too. In the current RTL ``rb_ready``,
 ``desc_ready`` and ``reg_ack`` leave registers that clear straight from
 ``rst_n``, so no combinational path runs from ``rst_n`` to a pin, and the
-route-17 model has none.
+route-18 model has none.
 
 Lines, credits and faults
 -------------------------
@@ -403,16 +405,16 @@ Scan and test
 Every flip-flop is a scan flop (SDFH, which has only a QN output), and the
 clock gates are opened by ``scan_en`` through their test enable. In mode
 ``shift`` the tester holds ``scan_en`` high and clocks ``clk`` at 200 MHz. The
-route-17 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 581 or
+route-18 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 581 or
 582 flops, 13,957 flops in all. Each flop inverts, so a chain of 582 flops
 returns what was shifted in and a chain of 581 its complement (chains 0, 2, 4,
 6, 8, 10, 13, 15, 17, 19 and 21 invert). ``build/views/ssi_scan.csv`` gives
 every chain's flops in shift order (instance, cell, and place), traced from
 the database through the SI pins and any buffers or inverters between them.
 The generator stops if a chain branches, breaks, loops or ends at another
-chain's ``scan_out``, or if a scan flop is on no chain. The route-17 final
+chain's ``scan_out``, or if a scan flop is on no chain. The route-18 final
 netlist passed the scan shift simulation of every chain (``make scan-sim``).
-Note that ``scan_en`` needs its 1.92 ns at SS before the first capture edge,
+Note that ``scan_en`` needs its 1.91 ns at SS before the first capture edge,
 as given above.
 
 SRAM view
@@ -430,22 +432,21 @@ What is not signed off
 ----------------------
 
 The signoff command has not run whole on the current RTL. Its checks ran in
-groups on route-17's final database (``runs/route-17.rst``), and the open
+groups on route-18's final database (``runs/route-18.rst``), and the open
 items stand in ``signoff/pending``. For the parent they mean:
 
-* timing: setup and hold are met at SS, TT and FF in both modes (setup
-  +0.8 ps at SS, hold +0.1 ps at FF), with no margin to spare inside the
-  block;
-* slew: 485 internal pins exceed the 0.32 ns slew limit at SS (worst
-  0.417 ns);
-* clocks: met; every port register is within the 46.875 ps window of the
-  mean arrival at SS, TT and FF, the latest (``bank_row[55]``) 46.7 ps after
-  it at FF, so the block leaves the parent no skew margin there; clock slew
-  passes;
+* timing: setup and hold are met at SS, TT and FF in both modes, with
+  little margin inside the block (see the run's record);
+* slew: 52 internal pins exceed the 0.32 ns slew limit at SS (worst
+  0.463 ns at the input of a split buffer), 20 at TT and 54 at FF;
+* clocks: met; every port register is within 36.6 ps of the mean arrival
+  at SS, 35.5 ps at TT and 37.6 ps at FF, against the 46.875 ps window, so
+  the block leaves the parent about 9 ps of that window; clock slew passes
+  (38.6 ps at TT);
 * throughput: the bench's rate is 85.3% against the rule's 100%.
 
 Routing, DRC (the kit's deck), LVS (traced metal), static drop, power,
-gatesim and the RTL and netlist equivalence checks pass on route-17's final
+gatesim and the RTL and netlist equivalence checks pass on route-18's final
 database.
 
 The views themselves have two open points. The abstract and the models have

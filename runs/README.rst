@@ -6,8 +6,10 @@ placement parasitics, with ideal clocks before the tree and propagated ones
 after it. Overflow is the global placer's final overflow for the placement
 runs and the global router's overflowing edges for the route runs. Figures
 marked extracted come from the whole ``signoff run`` on the final database.
-``signoff.csv`` is written by ``signoff run signoff/ssi.toml --record``, last
-by the whole run of route-2.
+``signoff.csv`` is written by ``signoff run signoff/ssi.toml --record``: by
+the whole run of route-2, and since renewed from route-18's groups (``--only
+--record`` in clones of their own, each group's changed rows copied into this
+file: slack, power, wire length, cell area and synthesis cells).
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +284,12 @@ by the whole run of route-2.
      - 0 after five passes of the incremental route (1 h 9 min at 10 threads, 45.9 GB peak); signoff DRC and LVS pass; 52 slew pins at SS
      - route-12's plus 516 repair cells
      - route-18.rst
+   * - route-19
+     - route-18 with a second round of the repair (split buffers half way, 102 cells); stopped
+     - +15.2 at the repair's timer
+     - 0 at the repair's timer
+     - +9.3 at the repair's timer
+     - route-18's
+     - stopped in the first pass of the incremental route at 4.1 million violations, memory full
+     - not kept
+     - route-19.rst

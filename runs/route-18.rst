@@ -113,7 +113,10 @@ Signoff
 
 ``signoff run --only --record`` in ten groups side by side, each in a clone
 of commit ``4a0ae4e`` whose ``build/flow`` held this run (not as one whole
-run, and not from a clean checkout):
+run, and not from a clean checkout). The timing group was stopped after
+slack, electrical, corners and parasitics, to leave the memory to route-19's
+detailed route, and slack, clocks, sdc, constrained and exceptions ran again
+in a group of their own on a clone of commit ``8cba8cb`` (the same stage):
 
 .. list-table::
    :header-rows: 1
@@ -127,12 +130,14 @@ run, and not from a clean checkout):
        ``ssi_eco_split_634231/A`` 0.463 ns at SS
    * - slack
      - passes: setup +0.8 ps at SS, hold +0.1 ps at FF
-     - passes (36 of 36)
+     - passes (36 of 36): setup +4.6 ps at SS, +117.5 ps at TT, +173.2 ps
+       at FF; hold +21.7 ps at SS, +12.5 ps at TT, +0.9 ps at FF, in
+       ``func`` and ``shift``
    * - clocks, sdc, constrained, exceptions
      - pass
-     - not judged: the group was stopped after slack, electrical, corners
-       and parasitics had passed or failed, to leave the memory to route-19's
-       detailed route
+     - pass: clocks 10 of 10, port registers within 36.6 ps of the mean at
+       SS, 35.5 ps at TT and 37.6 ps at FF (``bank_row[55]``), clock slew
+       38.6 ps at TT; sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3
    * - routing
      - pass
      - pass (5 of 5), 1.437 m of wire

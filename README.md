@@ -9,19 +9,21 @@ element order, with byte enables, fault squash and completions. It is one flat
 ASAP7 block, top module `ssi`, at 937.5 ps (1.0667 GHz), with every port on
 the south edge.
 
-![Routed layout of run route-17 (route-12's detailed route with the ECO stage's swaps), the current RTL](runs/route-17-routed.png)
+![Routed layout of run route-18 (route-12's detailed route with the ECO stage's repair, incremental route and swaps), the current RTL](runs/route-18-routed.png)
 
 The block is **not signed off**. The last whole `signoff run signoff/ssi.toml
 --record` ran on run `route-2` (`runs/route-2.rst`), the RTL frozen with the
 outline of 350.460 x 142.830 um, and ended `SIGNOFF FAIL` with 19 checks
 passing and 9 open. The current RTL (commit `671df55`) has since been taken to
-final databases (runs `route-10` to `route-17`) and `signoff` has run on
+final databases (runs `route-10` to `route-18`) and `signoff` has run on
 them in check groups (`signoff run --only`), not as one whole run and not
 from a clean checkout; `signoff/pending` carries the figures of those
-groups. The figures below come from run `route-17` (route-12's detailed
-route, flow of commit `5781a11`, with the ECO stage of commit `2e9421e`,
-threshold-voltage swaps only, the same 68 swaps as the stage of commit
-`c48397c` makes in one pass) unless a row names another run.
+groups, and `runs/signoff.csv` the figures that route-18's groups recorded
+(`--record`). The figures below come from run `route-18` (route-12's detailed
+route, flow of commit `5781a11`, with the ECO stage's repair of commit
+`4a0ae4e`: drivers stepped up and long nets split on extracted wires, hold
+and setup repair, an incremental route of the changed nets, and
+threshold-voltage swaps) unless a row names another run.
 
 The RTL has since been revised where the plan's data flow and the runs asked
 for it (plan, RTL freeze). The crossbar is decoded in each bank column from a
@@ -48,57 +50,56 @@ the walk stage, so a lane's grant is local to it (plan, Reset, Clocking and
 Write schedule). Bench, coverage and mutants pass on it, with the same bench
 figures, and it synthesizes to 94,913 cells (run `route-10`).
 
-The layout of the current RTL is closed but for slew. Run `route-12`
-(`runs/route-12.rst`) took route-10's placement through the tree, with far
-clock sinks moved to a near leaf and the register file clocks hung up to six
-tree levels up, a global route with a bounded timing repair aiming 60 ps
-above zero and delay cells for the hold endpoints it leaves (no overflow,
-35.85% of the capacity), and a detailed route that converged to no violation
-in eight passes (2 h 8 min at 10 threads, 44.8 GB peak). Runs `route-14` to
-`route-17` keep that route and run the ECO stage's threshold-voltage swaps
-on it. Route-17 (`runs/route-17.rst`) measures the clocks window as the
-`clocks` check does, midway between early and late arrival at the slow and
-the fast corner, and speeds the clock cells above late port registers
-(24 cells), speeds the capture clock of registers that miss hold (26 cells
-on the bank write gate trees), slows the launch clock of one more
-(`clkbuf_leaf_63_clk_regs`), and swaps 21 data cells for setup and one for
-hold. On its final database `signoff` passes slack (setup and hold at SS, TT
-and FF in `func` and `shift`), placement, grid, macros, size, structure,
-equiv, rtl, crossings, gatesim, bench, coverage, mutants, design, DRC, LVS,
-power, ir, routing, parasitics, corners, sdc, constrained, exceptions,
-clocks (every port register within the window at SS, TT and FF; the latest,
-`bank_row[55]`, 46.7 ps after the mean at FF against 46.875 ps) and rebuilt
-(on its views). It misses the slew limit on 485 pins at SS, on long select nets
-that the repair at global route judged with estimated wires. The repair ECO
-(`make eco SSI_ECO_REPAIR=1`, `flow/eco_repair.tcl`) took them to 3 at its
-timer, and its database, routed whole (run `route-15`,
-`runs/route-15.rst`), came out clean but with 329 pins still over and setup
-at -61.1 ps through BUFx2 long-wire buffers that `repair_design` placed on
-register file read data nets, judging them with wire load models. On
-route-17, goals ran in a group of its own and stopped with an error, since
-it judges figures that only bench and placement in the same run give; faults
-had nothing to plant (no `[[fault]]` is listed); record was not run.
+The layout of the current RTL is closed but for slew on 52 pins. Run
+`route-12` (`runs/route-12.rst`) took route-10's placement through the tree,
+with far clock sinks moved to a near leaf and the register file clocks hung up
+to six tree levels up, a global route with a bounded timing repair aiming
+60 ps above zero and delay cells for the hold endpoints it leaves (no
+overflow, 35.85% of the capacity), and a detailed route that converged to no
+violation in eight passes (2 h 8 min at 10 threads, 44.8 GB peak). Runs
+`route-14` to `route-17` kept that route with threshold-voltage swaps only,
+and missed the slew limit on 485 pins at SS, on long select nets that the
+repair at global route had judged with estimated wires. Route-18
+(`runs/route-18.rst`) runs the ECO stage's repair on it without
+`repair_design`: 132 drivers step up to a stronger cell of their family and
+75 nets are split, each judged on the extracted wires to 10% under the
+limit, 301 buffers repair hold, and the nets of the changed cells are routed
+again incrementally (clean in five passes, 1 h 9 min at 10 threads, 45.9 GB
+peak); a second pass of swaps then sets the clock window and hold. On its
+final database `signoff` passes slack (setup and hold at SS, TT and FF in
+`func` and `shift`), clocks (every port register within 37.6 ps of the
+mean arrival at SS, TT and FF against 46.875 ps), sdc, constrained, exceptions,
+placement, grid, macros, size,
+structure, equiv, rtl, crossings, gatesim, bench, coverage, mutants, design,
+DRC, LVS, power, ir, routing, parasitics, corners and rebuilt (on its
+views). It misses the slew limit on 52 pins at SS (20 at TT, 54 at FF),
+worst 0.463 ns at the input of a split buffer, and the throughput goal
+(goals, run with bench and placement). A second round of the repair with
+the split buffers half way to their loads (route-19) was stopped in its
+route's first pass at 4.1 million violations with the memory full.
+Faults had nothing to plant (no `[[fault]]` is listed); record renewed the
+figures of each group it ran with (`runs/signoff.csv`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS setup | 937.5 ps, WNS >= 0 | met at SS, TT and FF in `func` and `shift`, worst +0.8 ps at SS (route-14: +0.8 ps; route-12: +0.5 ps; route-11: -24.2 ps on 1 endpoint; route-10: -105.3 ps on 6; route-2: -361.7 ps) | route-17, `signoff` slack |
-| hold, SS and FF | WNS >= 0 | met at SS, TT and FF, worst +0.1 ps at FF (route-16: -0.35 ps at FF on 1 endpoint; route-14: +1.4 ps; route-12: -0.8 ps at FF on 4 endpoints; route-10: -26.8 ps on 37; route-2: -292.4 ps) | route-17, `signoff` slack |
-| port budgets | locked budgets | every `func` margin of the timing model positive, the tightest 27.6 ps of hold on `rb_data` at FF; no arc from `rst_n` to a pin; `scan_en` 199.6 ps of setup and 6.5 ps of hold margin in `shift` | route-17 views, `scripts/views/budgets.py` |
-| clocks window | port registers within 46.9 ps of the mean arrival | all 2,246 within at SS (35.7 ps), TT (39.3 ps) and FF (46.7 ps, `bank_row[55]`) (route-14: 1 over at TT, 2 at FF up to 50.7 ps; route-12: 28 over at SS up to 67.4 ps; route-2: 413 over, up to 101.3 ps) | route-17, `signoff` clocks |
+| clock, SS setup | 937.5 ps, WNS >= 0 | met at SS, TT and FF in `func` and `shift`, worst +4.6 ps at SS, +117.5 ps at TT, +173.2 ps at FF (route-17: +0.8 ps; route-12: +0.5 ps; route-11: -24.2 ps on 1 endpoint; route-10: -105.3 ps on 6; route-2: -361.7 ps) | route-18, `signoff` slack |
+| hold, SS and FF | WNS >= 0 | met at SS, TT and FF, worst +0.9 ps at FF, +12.5 ps at TT, +21.7 ps at SS (route-17: +0.1 ps at FF; route-16: -0.35 ps at FF on 1 endpoint; route-12: -0.8 ps at FF on 4 endpoints; route-10: -26.8 ps on 37; route-2: -292.4 ps) | route-18, `signoff` slack |
+| port budgets | locked budgets | every `func` margin of the timing model positive, the tightest 27.8 ps of hold on `rb_data` at FF; no arc from `rst_n` to a pin; `scan_en` 211.5 ps of setup and 6.8 ps of hold margin in `shift` | route-18 views, `scripts/views/budgets.py` |
+| clocks window | port registers within 46.9 ps of the mean arrival | all 2,246 within at SS (36.6 ps, `ln_data[129]`), TT (35.5 ps) and FF (37.6 ps, `bank_row[55]`) (route-17: 46.7 ps at FF; route-14: 1 over at TT, 2 at FF up to 50.7 ps; route-12: 28 over at SS up to 67.4 ps; route-2: 413 over, up to 101.3 ps) | route-18, `signoff` clocks |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.3% | bench `test=workload` |
 | line offered by t+8 | <= 8 (`bench_line_latency_max`) | 8 | bench `test=workload`, `test=banks` |
 | line wait with port queueing | reported | 18 | bench `test=workload` |
 | cells | planned 125,000 (size check 187,500) | 94,913 at synthesis | route-10 (current RTL) |
 | utilization at RTL freeze | 46% | 45.9% at the floorplan at RTL freeze; the current RTL fills 33.60% of the frozen core | place-1; route-10, `make check-floorplan` |
-| SLVT share | <= 35% of cells | 11.2% of logic cells on the final database (11,815 of 105,157) | route-17, `make check-floorplan` |
-| scan | chains of at most 600 flops | 24 chains of 581 or 582 flops (13,957 flops), each flushed in simulation of the final netlist | route-17, `make scan-sim` |
-| static IR drop | <= 3% per rail | 1.13% (VDD) and 2.21% (VSS) at 174.0 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-17, `signoff` ir and power |
+| SLVT share | <= 35% of cells | 11.2% of logic cells on the final database (11,788 of 105,533) | route-18, `make check-floorplan` |
+| scan | chains of at most 600 flops | 24 chains of 581 or 582 flops (13,957 flops), each flushed in simulation of the final netlist | route-18, `make scan-sim` |
+| static IR drop | <= 3% per rail | 1.13% (VDD) and 2.22% (VSS) at 174.0 mW on the workload, passes (route-2: 7.61% and 8.08%) | route-18, `signoff` ir and power |
 | global route | no overflow | none after twelve iterations and the repair, 35.85% of the capacity (route-2: 3,487 edges after five) | route-12 |
-| DRC, LVS | kit deck clean; LVS clean | DRC: the kit's deck on 108 of the die's 540 windows, no judged marker (3 of 3 items; 67,506 markers in 15 rules that stock blocks break too are not judged); LVS: traced metal matches, no short or open (7 of 7; the kit has no LVS deck) | route-17, `signoff` drc and lvs (route-14: the same) |
-| detailed route | no violation | none by the router after eight passes (route-12: 2 h 8 min at 10 threads, 44.8 GB peak), 1.437 m of wire; the `signoff` routing check passes on route-17 (5 of 5 items, 3,155 s beside nine other groups) (route-2: 206,998 after the first pass) | route-12, route-17 `signoff` routing |
-| clock slew | 60 ps at TT; Liberty and SDC limits | clock pins pass, worst 38.5 ps at TT; 485 data pins over the 0.32 ns slew limit at SS (269 at TT, 231 at FF), worst 0.417 ns; every port buffered (route-11: 413 pins) | route-17, `signoff` clocks and electrical |
+| DRC, LVS | kit deck clean; LVS clean | DRC: the kit's deck on 108 of the die's 540 windows, no judged marker (3 of 3 items; 68,137 markers in 15 rules that stock blocks break too are not judged); LVS: traced metal matches, no short or open (7 of 7; the kit has no LVS deck) | route-18, `signoff` drc and lvs (route-17: the same) |
+| detailed route | no violation | none by the router after eight passes (route-12: 2 h 8 min at 10 threads, 44.8 GB peak) and after five passes of route-18's incremental route of the repaired nets (1 h 9 min at 10 threads, 45.9 GB peak), 1.437 m of wire; the `signoff` routing check passes on route-18 (5 of 5 items) (route-2: 206,998 after the first pass) | route-12, route-18 `signoff` routing |
+| clock slew | 60 ps at TT; Liberty and SDC limits | clock pins pass, worst 38.6 ps at TT; 52 data pins over the 0.32 ns slew limit at SS (20 at TT, 54 at FF), worst 0.463 ns; every port buffered (route-17: 485 pins; route-11: 413) | route-18, `signoff` clocks and electrical |
 
 Figures that rest on the SRAM's typical-only view are estimates. The literal
 reading of the t+8 target (every line of a beat by t+8) can't be met by any
@@ -108,30 +109,39 @@ lines not held by a credit, a bank conflict or an older line.
 
 Known misses, with figures in `signoff/pending` and the plan:
 
-* Slew: 485 data pins exceed the 0.32 ns limit at SS (269 at TT, 231 at FF),
-  worst 0.417 ns, on long select nets that the repair at global route judged
-  with estimated wires. The repair ECO (`make eco SSI_ECO_REPAIR=1`) takes
-  them to 3 at its timer. Its incremental route stopped with DRT-1231 at a
-  scan input whose M2 shape crosses the edge of a detailed-route worker box
-  while its access points lie on one side. Its whole route came out clean
-  twice: route-13 lost setup through 97 HB1xp67 long-wire buffers taken
-  without a dont-use list, and route-15, with the list, kept 329 pins over
-  and lost setup to -61.1 ps through BUFx2 long-wire buffers that
-  `repair_design` placed on register file read data nets, judging the nets
-  it makes with wire load models. Those are three attempts; a fourth would
-  buffer the long nets from extracted wires after a first route of the new
-  nets, and has not been written.
-* Clocks: met on route-17 at SS, TT and FF. Route-14's window step timed the
+* Slew: 52 data pins exceed the 0.32 ns limit at SS on route-18 (20 at TT,
+  54 at FF), worst 0.463 ns, against 485 on route-17. Four attempts: the
+  repair ECO's incremental route of route-12 stopped with DRT-1231 at a scan
+  input (route-12); the whole route of the repaired database lost setup
+  through 97 HB1xp67 long-wire buffers taken without a dont-use list
+  (route-13) and, with the list, through BUFx2 long-wire buffers that
+  `repair_design` placed judging the nets it makes with wire load models
+  (route-15, 329 pins left); route-18 left `repair_design` out, stepped
+  drivers up and split nets on the extracted wires, and routed the changed
+  nets incrementally (the DRT-1231 pin's net routed again with them). What
+  is left: the inputs of split buffers, which stand at their far loads'
+  centre at the end of a long wire from the driver; near loads of split
+  nets; scan inputs behind a flop's QN over a long wire (no stronger scan
+  flop is outside the dont-use list); hold buffers on long wires; and, at FF
+  only, loads of BUFx24 drivers that the step-up chose (among them 15 of
+  the 48 loads of `net21541`). A second round of
+  the repair on route-18 with the split buffers half way (route-19,
+  `SSI_ECO_REPAIR_ROUNDS=2`) was stopped in its route's first pass at 4.1
+  million violations with the memory full; the cause has not been found
+  (the router's markers name bank 0's `rd_data[33]`).
+* Clocks: met on route-18 at SS, TT and FF, within 37.6 ps of the mean
+  (route-17: 46.7 ps at FF). Route-14's window step timed the
   slow corner's late arrival only and left `bank_row[55]` 47.2 ps after the
   mean at TT and 50.7 ps at FF; the step now takes both corners as the check
   does. The late branches were the line port's clock gate copies (ICGx1
   cells behind CTS delay buffers) and one free leaf, which come 51 to 57 ps
   later with extracted wires than with placement parasitics
   (`make clock-spread`).
-* Hold and setup are met at every corner on route-17. Speeding the clock
-  branch above `bank_row[55]` launched `bank_row[10]` 0.35 ps too early into
-  bank 1's `write_row_q[4]` at FF (route-16); the ECO stage now also slows
-  the launching register's clock where that keeps setup and the window.
+* Hold and setup are met at every corner on route-18, with little margin:
+  setup +4.6 ps at SS and hold +0.9 ps at FF. Any new route moves them, and
+  the ECO stage's swaps have to run again on it (route-16 missed hold by
+  0.35 ps at FF after a clock window step; the stage now also slows the
+  launching register's clock where that keeps setup and the window).
 * RTL against the final netlist (`signoff` rtl): route-2 left 5,067 of 14,962
   registers not proved equal, because synthesis merged or dropped registers the
   check can't pair. On route-10's final database the check passes: every
@@ -208,7 +218,7 @@ Icarus Verilog, KLayout, Python 3.11 and, for `make model`, the Debian package
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make cts`, `make route`, `make final` | clock tree, routing, final database and GDS |
-| `make eco` | ECO on the routed database by threshold-voltage swaps (`flow/eco.tcl`: a clock window step at the slow and the fast corner, setup and hold passes on the data cells, then capture and launch clock steps for hold on the clock cells), run by `make final`; with `SSI_ECO_REPAIR=1` first buffers for slew, hold and setup (`flow/eco_repair.tcl`), a whole route of the repaired database (`flow/eco_route.tcl`) and the swaps again; that path lost setup on route-13 and route-15 and is off by default |
+| `make eco` | ECO on the routed database, run by `make final`: threshold-voltage swaps (`flow/eco.tcl`: a clock window step at the slow and the fast corner, setup and hold passes on the data cells, then capture and launch clock steps for hold on the clock cells), the repair (`flow/eco_repair.tcl`: drivers stepped up and long nets split on extracted wires, hold and setup repair, the clock step), an incremental route of the changed nets (`flow/eco_route.sh`, `flow/eco_route.tcl`) and the swaps again; `SSI_ECO_REPAIR=0` gives the swaps alone (route-17), `SSI_ECO_ROUTE_ALL=1` a whole route (route-15) |
 | `make scan-sim` | scan shift simulation of every chain (`NETLIST=`, default the final netlist) |
 | `make congestion` | short global route of a placed database with its congestion report (`ODB=`, `PNG=`) |
 | `make grid-drop` | static drop at VDD of a grid script (`GRID=`) rebuilt on a database (`GRID_ODB=`) |
@@ -236,6 +246,8 @@ views: model 39 s, synthesis 997 s, placement 1,002 s, early 157 s, floorplan
 commit `011cefc`, alone on the machine at 8 threads with an empty HOME, it
 passed 9 of 9 in 17 minutes, within its 20-minute aim: model 21 s, synthesis
 435 s, placement 426 s, early 174 s, floorplan 4 s, bench 421 s, coverage
-495 s and mutants 646 s. On a clean clone of commit `c64cd77` at 8 threads
-with an empty HOME, beside the last of route-17's `signoff` groups, it passed
-9 of 9 in 19 minutes. Later commits change documents and records only.
+495 s and mutants 646 s. On a clean clone of commit `ef2bbb5` at 8 threads
+with an empty HOME, beside one of route-18's `signoff` groups, it passed 9 of
+9 in 16 minutes: model 18 s, synthesis 367 s, placement 401 s, early 172 s,
+floorplan 7 s, bench 345 s, coverage 414 s and mutants 542 s. Later commits
+change documents and records only.
