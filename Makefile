@@ -70,23 +70,25 @@ ECO3_ENV = SSI_ECO_SDC=5_route.sdc SSI_ECO_REPAIR_ROUND=2 SSI_ECO_REPAIR_SPLIT_A
 	SSI_ECO_ROUTE_STRIP=$(ECO_REPORTS)/5_9_eco_route_strip.txt
 ECO4_ENV = SSI_ECO_IN=5_9_eco_route.odb SSI_ECO_SDC=5_route.sdc SSI_ECO_OUT=$(RESULTS)/5_10_eco.odb \
 	SSI_ECO_SWAPS=$(ECO_REPORTS)/5_10_eco_swaps.txt SSI_ECO_REPORT=$(ECO_REPORTS)/5_10_eco.rpt SSI_ECO_CLOCK=1
+# One round of the repair: $(1) its repair and route settings, $(2) the
+# settings of the swap pass after it, $(3), $(4) and $(5) the log stems of the
+# repair, the route and the swap pass
+define eco_repair_round
+	$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=$(3)
+	flow/eco_route.sh flow/eco_route_strip.txt $(ECO_REPORTS)/$(4)_strip.txt \
+		$(WORK_HOME)/logs/asap7/ssi/base/$(4).log $(SSI_ECO_ROUTE_ATTEMPTS) \
+		env $(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(4)
+	$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(5)
+	$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=$(5)_apply
+endef
+
 eco: route
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 ifeq ($(SSI_ECO_REPAIR),1)
-	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair
-	flow/eco_route.sh flow/eco_route_strip.txt $(ECO_REPORTS)/5_6_eco_route_strip.txt \
-		$(WORK_HOME)/logs/asap7/ssi/base/5_6_eco_route.log $(SSI_ECO_ROUTE_ATTEMPTS) \
-		env $(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
-	$(ECO2_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco
-	$(ECO2_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_apply
+	$(call eco_repair_round,$(ECO_ENV),$(ECO2_ENV),5_5_eco_repair,5_6_eco_route,5_7_eco)
 ifeq ($(SSI_ECO_REPAIR_ROUNDS),2)
-	$(ECO3_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_8_eco_repair
-	flow/eco_route.sh flow/eco_route_strip.txt $(ECO_REPORTS)/5_9_eco_route_strip.txt \
-		$(WORK_HOME)/logs/asap7/ssi/base/5_9_eco_route.log $(SSI_ECO_ROUTE_ATTEMPTS) \
-		env $(ECO3_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco_route
-	$(ECO4_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_10_eco
-	$(ECO4_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_10_eco_apply
+	$(call eco_repair_round,$(ECO3_ENV),$(ECO4_ENV),5_8_eco_repair,5_9_eco_route,5_10_eco)
 	cp -p $(RESULTS)/5_10_eco.odb $(RESULTS)/5_route.odb
 else
 	cp -p $(RESULTS)/5_7_eco.odb $(RESULTS)/5_route.odb
