@@ -250,4 +250,5 @@ passed 9 of 9 in 17 minutes, within its 20-minute aim: model 21 s, synthesis
 with an empty HOME, beside one of route-18's `signoff` groups, it passed 9 of
 9 in 16 minutes: model 18 s, synthesis 367 s, placement 401 s, early 172 s,
 floorplan 7 s, bench 345 s, coverage 414 s and mutants 542 s. Later commits
-change documents and records only.
+change documents and records, and the form of the Makefile's `eco` target
+(`make -n` prints the same commands), which CI does not run.
