@@ -42,8 +42,8 @@ route: cts
 # routes the whole repaired database from its guides instead (route-15,
 # 2 h 12 min). SSI_ECO_REPAIR = 0 gives the swaps alone (route-17).
 # SSI_ECO_REPAIR_ROUNDS = 2 repeats the repair, route and swaps on the first
-# round's database; its one run (route-19) was stopped in its route's first
-# pass with 4.1 million violations and the memory full.
+# round's database; its runs (route-19, and route-20 with the buffers at the
+# centre) were stopped in their route's first pass with the memory full.
 ECO_REPORTS = $(WORK_HOME)/reports/asap7/ssi/base
 SSI_ECO_REPAIR ?= 1
 SSI_ECO_ROUTE_ALL ?= 0

@@ -293,3 +293,12 @@ file: slack, power, wire length, cell area and synthesis cells).
      - stopped in the first pass of the incremental route at 4.1 million violations, memory full
      - not kept
      - route-19.rst
+   * - route-20
+     - route-19 with the split buffers at the centre (99 cells); stopped
+     - +15.2 at the repair's timer
+     - 0 at the repair's timer
+     - +9.3 at the repair's timer
+     - route-18's
+     - stopped at 20% of the first pass of the incremental route, the router at 48 GB
+     - not kept
+     - route-19.rst

@@ -1,5 +1,5 @@
-route-19: a second round of the repair ECO on route-18, stopped
-================================================================
+route-19 and route-20: a second round of the repair ECO on route-18, stopped
+============================================================================
 
 Route-18 (``runs/route-18.rst``) left 52 pins over the slew limit at SS,
 most on the wire from a driver to a split buffer that stood at its far
@@ -62,3 +62,28 @@ database that came from the flow's whole detailed route; this one ran on a
 database whose wires came from an incremental route and a swap pass, and
 it split nets of one load, which route-18 did not. Neither was examined
 further in this session, and no database of this run is kept.
+
+Route-20: the same round with the buffers at the centre
+--------------------------------------------------------
+
+To tell the buffers' place and the nets of one load apart from the round
+itself, route-20 ran the same second round from route-18's swapped database
+with ``SSI_ECO_REPAIR_SPLIT_AT=1`` (split buffers at the far loads' centre,
+no net of one load split), the stage of commit ``14f31be``. The repair:
+57 drivers, 28 stepped up, 30 nets split (most of them a flop's QN into a
+scan input and one gate), setup +15.2 ps and hold +9.3 ps at its timer, 19
+pins over the slew limit, 99 cells added or resized and 216 nets to route
+again.
+
+Its incremental route reached 20% of the first pass with no violation
+counted, but the router already held 48 GB (route-18's route held 37 GB at
+the same point), and the log had 76 "marker bloat" warnings, on
+``_011061_`` among other nets, as route-19's had. Route-18's route had none.
+It was stopped 13 minutes in.
+
+So the failure follows a second incremental route on a database whose wires
+came from the first one, whatever the split buffers' place. Why the router's
+markers and memory grow there was not found; the next step is to read the
+first markers' nets in route-18's final database (``_011061_`` is a scan
+net between ``u_sequencer.d1_data[164]`` and ``d1_data[161]``, beside bank
+0's ``rd_data[33]``), or to route the second round's nets whole.

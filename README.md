@@ -76,7 +76,8 @@ views). It misses the slew limit on 52 pins at SS (20 at TT, 54 at FF),
 worst 0.463 ns at the input of a split buffer, and the throughput goal
 (goals, run with bench and placement). A second round of the repair with
 the split buffers half way to their loads (route-19) was stopped in its
-route's first pass at 4.1 million violations with the memory full.
+route's first pass at 4.1 million violations with the memory full, and
+the same round with the buffers at the centre (route-20) as well.
 Faults had nothing to plant (no `[[fault]]` is listed); record renewed the
 figures of each group it ran with (`runs/signoff.csv`).
 
@@ -127,8 +128,11 @@ Known misses, with figures in `signoff/pending` and the plan:
   the 48 loads of `net21541`). A second round of
   the repair on route-18 with the split buffers half way (route-19,
   `SSI_ECO_REPAIR_ROUNDS=2`) was stopped in its route's first pass at 4.1
-  million violations with the memory full; the cause has not been found
-  (the router's markers name bank 0's `rd_data[33]`).
+  million violations with the memory full, and so was the same round with
+  the buffers at the centre (route-20, the router at 48 GB at 20% of the
+  first pass): a second incremental route on route-18's database fails
+  whatever the buffers' place, and why has not been found
+  (`runs/route-19.rst`).
 * Clocks: met on route-18 at SS, TT and FF, within 37.6 ps of the mean
   (route-17: 46.7 ps at FF). Route-14's window step timed the
   slow corner's late arrival only and left `bank_row[55]` 47.2 ps after the
