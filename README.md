@@ -151,6 +151,12 @@ Known misses, with figures in `signoff/pending` and the plan:
   check can't pair. On route-10's final database the check passes: every
   compare point is proved but 107 of 45,005 (`cursor_map` bits of the line
   drain), which rest on 20,000 random cycles, so its row is no longer pending.
+* Whole sign-off: `make signoff` has not run from a clean checkout. Its flow
+  steps took about 3 h 45 min on route-12's stages (synthesis 7 min, global
+  placement 14 min, the tree 13 min, global route 51 min, detailed route
+  2 h 11 min at 10 threads, from the flow's logs) and the ECO stage about
+  1 h 30 min on route-18, before the views and the whole `signoff run`; it
+  has not fitted in one working session beside the runs above.
 * Throughput: 85.3% against 100% in the workload. The model now evaluates the
   write mechanisms cycle by cycle (`python3 model/ssi_model.py mechanisms`,
   plan, Throughput and bank map). Write combining alone meets no more cases
