@@ -259,6 +259,9 @@ passed 9 of 9 in 17 minutes, within its 20-minute aim: model 21 s, synthesis
 495 s and mutants 646 s. On a clean clone of commit `ef2bbb5` at 8 threads
 with an empty HOME, beside one of route-18's `signoff` groups, it passed 9 of
 9 in 16 minutes: model 18 s, synthesis 367 s, placement 401 s, early 172 s,
-floorplan 7 s, bench 345 s, coverage 414 s and mutants 542 s. Later commits
-change documents and records, and the form of the Makefile's `eco` target
-(`make -n` prints the same commands), which CI does not run.
+floorplan 7 s, bench 345 s, coverage 414 s and mutants 542 s. On a clean
+clone of commit `6c8c166` (the Makefile's `eco` target in its final form),
+alone on the machine but for a database preparation, it passed 9 of 9 in 19
+minutes: model 24 s, synthesis 431 s, placement 468 s, early 215 s,
+floorplan 8 s, bench 426 s, coverage 522 s and mutants 662 s. Later commits
+change documents and records only.
