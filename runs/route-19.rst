@@ -81,9 +81,20 @@ the same point), and the log had 76 "marker bloat" warnings, on
 ``_011061_`` among other nets, as route-19's had. Route-18's route had none.
 It was stopped 13 minutes in.
 
-So the failure follows a second incremental route on a database whose wires
-came from the first one, whatever the split buffers' place. Why the router's
-markers and memory grow there was not found; the next step is to read the
-first markers' nets in route-18's final database (``_011061_`` is a scan
-net between ``u_sequencer.d1_data[164]`` and ``d1_data[161]``, beside bank
-0's ``rd_data[33]``), or to route the second round's nets whole.
+A third, diagnostic run took route-18's swapped database with no repair:
+the fillers removed and the wires of the 182 signal nets of the cells within
+3 um of the first marker (91.0, 88.67 um) destroyed, then the same
+incremental route. At 20% of its first pass it held 38.5 GB with no marker
+warning, and at 30% 44.0 GB with 537 violations, as route-18's own route
+did; it was stopped there, 13 minutes in, since it had shown what it was
+run for.
+
+So a second incremental route on route-18's database behaves as the first
+did when nothing but wires changes there, and the growth of markers and
+memory comes with the second round's repair, whatever the split buffers'
+place. Which of its changes (28 drivers stepped up, many of them to
+BUFx16f and BUFx24; 30 or 33 split buffers, most on a flop's QN into a scan
+input; hold buffers) sets it off was not found. The first markers name
+``_011061_``, a scan net between ``u_sequencer.d1_data[164]`` and
+``d1_data[161]``, beside bank 0's ``rd_data[33]``, next to two of the
+split scan nets (``_011053_`` and ``_011058_``).
