@@ -130,9 +130,10 @@ Known misses, with figures in `signoff/pending` and the plan:
   `SSI_ECO_REPAIR_ROUNDS=2`) was stopped in its route's first pass at 4.1
   million violations with the memory full, and so was the same round with
   the buffers at the centre (route-20, the router at 48 GB at 20% of the
-  first pass): a second incremental route on route-18's database fails
-  whatever the buffers' place, and why has not been found
-  (`runs/route-19.rst`).
+  first pass). A diagnostic incremental route of route-18's database with
+  wires stripped but no repair ran as route-18's did, so the failure comes
+  with the second round's repair; which of its changes sets it off has not
+  been found (`runs/route-19.rst`).
 * Clocks: met on route-18 at SS, TT and FF, within 37.6 ps of the mean
   (route-17: 46.7 ps at FF). Route-14's window step timed the
   slow corner's late arrival only and left `bank_row[55]` 47.2 ps after the
