@@ -6,7 +6,7 @@ set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Hold scan_en low so the scan muxes and clock gate test enables stay in capture.
-# Shift is timed in its own mode.
+# Shift times scan_en and the scan paths.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

@@ -5,8 +5,8 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan_en high so every scan flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its change into and out of shift is timed at the
+# scan flops and the clock gates beside the shift paths themselves.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -181,6 +181,12 @@ export SSI_CTS_SETUP_ITERATIONS ?= 3000
 export SSI_HOLD_BUFFER_PERCENT = 10
 export SSI_HOLD_ITERATIONS = 5000
 export SSI_HOLD_MEND_PASSES = 4
+
+# Hold margin (ps) of scan_en in mode shift, made at the tree's root after the
+# clock tree (flow/scan_enable_hold.tcl), and the most delay cells it may add.
+# The margin covers the clock's move from placement to routed parasitics.
+export SSI_SCAN_ENABLE_MARGIN = 25
+export SSI_SCAN_ENABLE_CELLS = 12
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

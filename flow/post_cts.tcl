@@ -274,3 +274,7 @@ if {$::env(SSI_CTS_REPAIR) ne "0"} {
   report_tns -max -digits 1
   detailed_placement
 }
+
+# Scan enable hold in shift, where no case analysis holds it
+source [file join [file dirname [info script]] scan_enable_hold.tcl]
+detailed_placement

@@ -122,7 +122,8 @@ module ssi
 
   // Status and events
   logic                              ctrl_pause;
-  logic [3:0]                        st_count;
+  logic [SI:0]                       st_count;
+  logic                              holding;
   logic [2:0]                        desc_count;
   logic [3:0]                        credits;
   logic                              ev_walk;
@@ -182,6 +183,7 @@ module ssi
     .bank_en        (bank_en),
     .bank_row       (bank_row),
     .desc_count     (desc_count),
+    .holding        (holding),
     .ev_walk        (ev_walk),
     .ev_desc        (ev_desc),
     .ev_beat        (ev_beat)
@@ -306,8 +308,7 @@ module ssi
     .ev_credit_err (ev_credit_err)
   );
 
-  // We derive idle from the two counts. A descriptor between the queue and its start
-  // is in neither, and idle can read 1 for those cycles.
+  // Idle while no store is in the sequencer's stages or in the store table
   ssi_reg_port u_reg_port (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -322,7 +323,7 @@ module ssi
     .st_count      (st_count),
     .desc_count    (desc_count),
     .credits       (credits),
-    .idle          (st_count == 4'd0 && desc_count == 3'd0),
+    .idle          (st_count == '0 && !holding),
     .ev_walk       (ev_walk),
     .ev_desc       (ev_desc),
     .ev_fault_err  (ev_fault_err),

@@ -1,8 +1,11 @@
 // The line drain keeps the store table and hands the store-queue port one finished line
 // a cycle, in address order. A start is registered and takes two cycles to fill its
-// table entry, which then holds the first line's word addresses ready-made. We keep a
-// cursor on the store being drained and step its bank map and element position from
-// line to line. The line is read and windowed at t+5 and meets its byte enables at t+6.
+// entry, which then holds the first line's word addresses ready-made. The wide fields
+// that only the cursor reads live in a drain table of half as many entries, freed once
+// the store's last line is picked, while the store table keeps the store until it
+// completes. We keep a cursor on the store being drained and step its bank map and
+// element position from line to line. The line is read and windowed at t+5 and meets
+// its byte enables at t+6.
 module ssi_line_drain
   import ssi_pkg::*;
 (
@@ -14,7 +17,7 @@ module ssi_line_drain
   // store start
   input  logic                            st_valid,
   output logic                            st_ready,
-  output logic [2:0]                      st_index,
+  output logic [SI-1:0]                   st_index,
   input  logic [47:0]                     st_base,
   input  logic [2:0]                      st_nf_m1,
   input  logic [1:0]                      st_esize,
@@ -33,11 +36,11 @@ module ssi_line_drain
 
   // mask and finished lines
   input  logic                            mask_valid,
-  input  logic [2:0]                      mask_index,
+  input  logic [SI-1:0]                   mask_index,
   input  logic [5:0]                      mask_beat,
   input  logic [63:0]                     mask_bits,
   input  logic                            fin_valid,
-  input  logic [2:0]                      fin_index,
+  input  logic [SI-1:0]                   fin_index,
   input  logic [5:0]                      fin_lines,
   input  logic                            fin_last,
 
@@ -55,9 +58,9 @@ module ssi_line_drain
   output logic                            pick,
   output logic [2:0]                      refund,
   input  logic                            credit_valid,
-  input  logic [2:0]                      credit_index,
+  input  logic [SI-1:0]                   credit_index,
   input  logic                            flt_hit,
-  input  logic [2:0]                      flt_index,
+  input  logic [SI-1:0]                   flt_index,
   input  logic [5:0]                      flt_number,
   input  logic [7:0]                      flt_elem,
   input  logic                            flt_busy,
@@ -67,7 +70,7 @@ module ssi_line_drain
   output logic [41:0]                     lo_addr,
   output logic [7:0]                      lo_elem,
   output logic [5:0]                      lo_tag,
-  output logic [2:0]                      lo_index,
+  output logic [SI-1:0]                   lo_index,
   output logic [5:0]                      lo_line,
 
   // completion
@@ -78,7 +81,7 @@ module ssi_line_drain
 
   // register port
   input  logic                            ctrl_pause,
-  output logic [3:0]                      st_count
+  output logic [SI:0]                     st_count
 );
 
   localparam logic [BW:0]   BANKS = (BW + 1)'(NUM_BANKS);
@@ -251,49 +254,57 @@ module ssi_line_drain
     return result;
   endfunction
 
-  // Store table
-  logic [7:0]           store_valid;
-  logic [7:0]           store_ready;
-  logic [7:0]           store_last;
-  logic [7:0]           store_drained;
-  logic [7:0]           store_freed;
-  logic [7:0]           store_fault;
-  logic [7:0][5:0]      store_finished;
-  logic [7:0][3:0]      store_waiting;
-  logic [7:0][5:0]      store_lines;
-  logic [7:0][4:0]      store_rows;
-  logic [7:0][41:0]     store_line0;
-  logic [7:0][5:0]      store_tag;
-  logic [7:0][8:0]      store_vl;
-  logic [7:0][8:0]      store_vstart;
-  logic [7:0]           store_vm;
-  logic [7:0][2:0]      store_nf_m1;
-  logic [7:0][1:0]      store_esize;
-  logic [7:0]           store_skew;
-  logic [7:0][6:0]      store_step_element;
-  logic [7:0][2:0]      store_step_offset;
-  logic [7:0][9:0]      store_element0;
-  logic [7:0][2:0]      store_offset0;
-  logic [7:0][5:0]      store_fault_line;
-  logic [7:0][7:0]      store_fault_elem;
-  logic [7:0][255:0]    store_mask;
-  line_map_t [7:0]      store_following;
-  word_map_t [7:0]      store_words;
+  // Store table, one entry per store from its start to its completion
+  localparam int DRAINS = STORES / 2;
+  localparam int DI = $clog2(DRAINS);
 
-  logic [2:0]           head;
-  logic [2:0]           tail;
-  logic [3:0]           count;
-  logic [2:0]           free_pointer;
+  logic [STORES-1:0]        store_valid;
+  logic [STORES-1:0]        store_last;
+  logic [STORES-1:0]        store_drained;
+  logic [STORES-1:0]        store_freed;
+  logic [STORES-1:0]        store_fault;
+  logic [STORES-1:0][5:0]   store_finished;
+  logic [STORES-1:0][3:0]   store_waiting;
+  logic [STORES-1:0][4:0]   store_rows;
+  logic [STORES-1:0][5:0]   store_tag;
+  logic [STORES-1:0][5:0]   store_fault_line;
+  logic [STORES-1:0][7:0]   store_fault_elem;
+
+  // Drain table, indexed by the low bits of the store index
+  logic [DRAINS-1:0]        store_ready;
+  logic [DRAINS-1:0][5:0]   store_lines;
+  logic [DRAINS-1:0][41:0]  store_line0;
+  logic [DRAINS-1:0][8:0]   store_vl;
+  logic [DRAINS-1:0][8:0]   store_vstart;
+  logic [DRAINS-1:0]        store_vm;
+  logic [DRAINS-1:0][2:0]   store_nf_m1;
+  logic [DRAINS-1:0][1:0]   store_esize;
+  logic [DRAINS-1:0]        store_skew;
+  logic [DRAINS-1:0][6:0]   store_step_element;
+  logic [DRAINS-1:0][2:0]   store_step_offset;
+  logic [DRAINS-1:0][9:0]   store_element0;
+  logic [DRAINS-1:0][2:0]   store_offset0;
+  logic [DRAINS-1:0][255:0] store_mask;
+  line_map_t [DRAINS-1:0]   store_following;
+  word_map_t [DRAINS-1:0]   store_words;
+
+  logic [SI-1:0]        head;
+  logic [SI-1:0]        tail;
+  logic [SI:0]          count;
+  logic [DI:0]          draining;
+  logic [SI-1:0]        free_pointer;
   logic                 start;
 
-  assign st_ready = count != 4'd8;
+  // A start also needs a free drain entry. Stores drain in start order, so fewer
+  // than DRAINS undrained stores means the entry of the store DRAINS back is free.
+  assign st_ready = count != (SI + 1)'(STORES) && draining != (DI + 1)'(DRAINS);
   assign st_index = tail;
   assign st_count = count;
   assign start = st_valid & st_ready;
 
   // Start register
   logic                 start_valid;
-  logic [2:0]           start_index;
+  logic [SI-1:0]        start_index;
   logic [2:0]           start_base_low;
   logic [2:0]           start_nf_m1;
   logic [1:0]           start_esize;
@@ -353,7 +364,7 @@ module ssi_line_drain
 
   // First element and first line words, a cycle after the division by nf
   logic                 init_valid;
-  logic [2:0]           init_index;
+  logic [DI-1:0]        init_index;
   logic [8:0]           init_vstart;
   logic                 init_skew;
   start_map_t           init_map;
@@ -368,7 +379,7 @@ module ssi_line_drain
   end
 
   always_ff @(posedge clk) begin
-    init_index <= start_index;
+    init_index <= start_index[DI-1:0];
     init_segment <= SEGMENT_START[{start_nf_m1, 6'(start_offset >> start_esize)}];
     init_vstart <= start_vstart;
     init_skew <= start_skew;
@@ -378,9 +389,11 @@ module ssi_line_drain
   // Cursor on the store being drained. A store spans at most 33 lines, so the low six
   // bits of the line address wrap at most once and the carry is added at t+5.
   logic                 cursor_loaded;
-  logic [2:0]           cursor_index;
-  logic [7:0]           cursor_select;
-  logic [2:0]           load_index;
+  logic [SI-1:0]        cursor_index;
+  logic [STORES-1:0]    cursor_select;
+  logic [DRAINS-1:0]    cursor_slot;
+  logic [SI-1:0]        load_index;
+  logic [DI-1:0]        load_slot;
   logic [5:0]           cursor_line;
   logic [5:0]           cursor_finished;
   logic [5:0]           cursor_lines;
@@ -418,7 +431,8 @@ module ssi_line_drain
   assign fault_cut = flt_hit && flt_index == cursor_index;
   assign pick = cursor_loaded && line_ready && credit_ok && !ctrl_pause && !fault_cut;
   assign cursor_done = cursor_loaded && (cursor_lines == 6'd0 || fault_cut || (pick && cursor_line + 6'd1 == cursor_lines));
-  assign load_ready = store_valid[load_index] && store_ready[load_index] && !store_drained[load_index];
+  assign load_slot = load_index[DI-1:0];
+  assign load_ready = store_valid[load_index] && store_ready[load_slot] && !store_drained[load_index];
   assign load = (!cursor_loaded || cursor_done) && load_ready;
 
   assign cursor_following = step_map(cursor_map, cursor_skew);
@@ -468,17 +482,17 @@ module ssi_line_drain
   assign window_high = vl_high < touched ? vl_high : touched;
 
   // First carry of a loaded store
-  assign load_offset = store_offset0[load_index];
-  assign load_step_offset = store_step_offset[load_index];
-  assign load_fields = {1'b0, store_nf_m1[load_index]} + 4'd1;
+  assign load_offset = store_offset0[load_slot];
+  assign load_step_offset = store_step_offset[load_slot];
+  assign load_fields = {1'b0, store_nf_m1[load_slot]} + 4'd1;
   assign load_carry = {1'b0, load_offset} + {1'b0, load_step_offset} >= load_fields;
 
-  // The mask is selected with the one-hot copy of the cursor index, because each of
+  // The mask is selected with the one-hot copy of the drain entry, because each of
   // its bits drives 256 mask bits.
   always_comb begin
     cursor_mask = '0;
-    for (int i = 0; i < 8; i++) begin
-      cursor_mask = cursor_mask | ({256{cursor_select[i]}} & store_mask[i]);
+    for (int i = 0; i < DRAINS; i++) begin
+      cursor_mask = cursor_mask | ({256{cursor_slot[i]}} & store_mask[i]);
     end
   end
 
@@ -497,7 +511,7 @@ module ssi_line_drain
       load_index <= '0;
     end else if (load) begin
       cursor_loaded <= 1'b1;
-      load_index <= load_index + 3'd1;
+      load_index <= load_index + SI'(1);
     end else if (cursor_done) begin
       cursor_loaded <= 1'b0;
     end
@@ -512,27 +526,28 @@ module ssi_line_drain
 
     if (load) begin
       cursor_index <= load_index;
-      cursor_select <= 8'd1 << load_index;
+      cursor_select <= STORES'(1) << load_index;
+      cursor_slot <= DRAINS'(1) << load_slot;
       cursor_line <= '0;
-      cursor_lines <= store_lines[load_index];
-      cursor_addr_high <= store_line0[load_index][41:6];
-      cursor_addr_full <= full_groups(store_line0[load_index][41:6]);
-      cursor_addr_low <= store_line0[load_index][5:0];
+      cursor_lines <= store_lines[load_slot];
+      cursor_addr_high <= store_line0[load_slot][41:6];
+      cursor_addr_full <= full_groups(store_line0[load_slot][41:6]);
+      cursor_addr_low <= store_line0[load_slot][5:0];
       cursor_addr_wrap <= 1'b0;
       cursor_tag <= store_tag[load_index];
-      cursor_vl <= store_vl[load_index];
-      cursor_vstart <= store_vstart[load_index];
-      cursor_vm <= store_vm[load_index];
-      cursor_nf_m1 <= store_nf_m1[load_index];
-      cursor_esize <= store_esize[load_index];
-      cursor_skew <= store_skew[load_index];
-      cursor_step_element <= store_step_element[load_index];
+      cursor_vl <= store_vl[load_slot];
+      cursor_vstart <= store_vstart[load_slot];
+      cursor_vm <= store_vm[load_slot];
+      cursor_nf_m1 <= store_nf_m1[load_slot];
+      cursor_esize <= store_esize[load_slot];
+      cursor_skew <= store_skew[load_slot];
+      cursor_step_element <= store_step_element[load_slot];
       cursor_step_offset <= load_step_offset;
-      cursor_element <= 11'(signed'(store_element0[load_index]));
+      cursor_element <= 11'(signed'(store_element0[load_slot]));
       cursor_offset <= load_offset;
       cursor_carry <= load_carry;
-      cursor_map <= store_following[load_index];
-      cursor_read <= store_words[load_index];
+      cursor_map <= store_following[load_slot];
+      cursor_read <= store_words[load_slot];
     end else if (pick) begin
       cursor_line <= cursor_line + 6'd1;
       cursor_addr_low <= cursor_addr_low + 6'd1;
@@ -548,7 +563,7 @@ module ssi_line_drain
   // Read stage (t+5)
   logic                 read_valid;
   logic                 read_squash;
-  logic [2:0]           read_index;
+  logic [SI-1:0]        read_index;
   logic [5:0]           read_line;
   logic [35:0]          read_addr_high;
   logic [4:0]           read_addr_full;
@@ -618,7 +633,7 @@ module ssi_line_drain
   // Window stage (t+6)
   logic                          window_valid;
   logic                          window_squash;
-  logic [2:0]                    window_index;
+  logic [SI-1:0]                 window_index;
   logic [5:0]                    window_line;
   logic [41:0]                   window_addr;
   logic [5:0]                    window_tag;
@@ -691,7 +706,7 @@ module ssi_line_drain
   logic                 word_valid;
   logic                 word_squash;
   logic                 word_empty;
-  logic [2:0]           word_index;
+  logic [SI-1:0]        word_index;
   logic [5:0]           word_line;
   logic [41:0]          word_addr;
   logic [5:0]           word_tag;
@@ -771,26 +786,26 @@ module ssi_line_drain
   assign refund = 3'(read_squash) + 3'(window_squash) + 3'(word_drop);
 
   // Awaited credits, recorded fault
-  logic [7:0][2:0]      released;
-  logic [7:0][3:0]      remaining;
-  logic [7:0][3:0]      waiting_next;
-  logic [7:0]           fault_next;
-  logic [7:0][5:0]      fault_line_next;
-  logic [7:0][7:0]      fault_elem_next;
+  logic [STORES-1:0][2:0]      released;
+  logic [STORES-1:0][3:0]      remaining;
+  logic [STORES-1:0][3:0]      waiting_next;
+  logic [STORES-1:0]           fault_next;
+  logic [STORES-1:0][5:0]      fault_line_next;
+  logic [STORES-1:0][7:0]      fault_elem_next;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      released[i] = 3'(credit_valid && credit_index == 3'(i))
-                  + 3'(read_squash && read_index == 3'(i))
-                  + 3'(window_squash && window_index == 3'(i))
-                  + 3'(word_drop && word_index == 3'(i));
+    for (int i = 0; i < STORES; i++) begin
+      released[i] = 3'(credit_valid && credit_index == SI'(i))
+                  + 3'(read_squash && read_index == SI'(i))
+                  + 3'(window_squash && window_index == SI'(i))
+                  + 3'(word_drop && word_index == SI'(i));
       remaining[i] = store_waiting[i] - 4'(released[i]);
       // The pick comes late, so it only chooses between two ready counts.
       waiting_next[i] = (pick && cursor_select[i]) ? remaining[i] + 4'd1 : remaining[i];
       fault_next[i] = store_fault[i];
       fault_line_next[i] = store_fault_line[i];
       fault_elem_next[i] = store_fault_elem[i];
-      if (flt_hit && flt_index == 3'(i) && (!store_fault[i] || flt_number < store_fault_line[i])) begin
+      if (flt_hit && flt_index == SI'(i) && (!store_fault[i] || flt_number < store_fault_line[i])) begin
         fault_next[i] = 1'b1;
         fault_line_next[i] = flt_number;
         fault_elem_next[i] = flt_elem;
@@ -819,19 +834,21 @@ module ssi_line_drain
       head <= '0;
       tail <= '0;
       count <= '0;
+      draining <= '0;
       free_pointer <= '0;
       row_free_valid <= 1'b0;
       cmp_valid <= 1'b0;
     end else begin
       if (start) begin
-        tail <= tail + 3'd1;
+        tail <= tail + SI'(1);
       end
       if (complete) begin
-        head <= head + 3'd1;
+        head <= head + SI'(1);
       end
-      count <= count + 4'(start) - 4'(complete);
+      count <= count + (SI + 1)'(start) - (SI + 1)'(complete);
+      draining <= draining + (DI + 1)'(start) - (DI + 1)'(cursor_done);
       if (free_ready) begin
-        free_pointer <= free_pointer + 3'd1;
+        free_pointer <= free_pointer + SI'(1);
       end
       row_free_valid <= free_ready;
       cmp_valid <= complete;
@@ -857,12 +874,11 @@ module ssi_line_drain
       store_finished <= '0;
       store_waiting <= '0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < STORES; i++) begin
         store_waiting[i] <= waiting_next[i];
         store_fault[i] <= fault_next[i];
-        if (start_valid && start_index == 3'(i)) begin
+        if (start_valid && start_index == SI'(i)) begin
           store_valid[i] <= 1'b1;
-          store_ready[i] <= 1'b0;
           store_last[i] <= 1'b0;
           store_drained[i] <= 1'b0;
           store_freed[i] <= 1'b0;
@@ -870,21 +886,26 @@ module ssi_line_drain
           store_finished[i] <= '0;
           store_waiting[i] <= '0;
         end
-        if (init_valid && init_index == 3'(i)) begin
-          store_ready[i] <= 1'b1;
-        end
-        if (fin_valid && fin_index == 3'(i)) begin
+        if (fin_valid && fin_index == SI'(i)) begin
           store_finished[i] <= fin_lines;
           store_last[i] <= fin_last;
         end
         if (cursor_done && cursor_select[i]) begin
           store_drained[i] <= 1'b1;
         end
-        if (free_ready && free_pointer == 3'(i)) begin
+        if (free_ready && free_pointer == SI'(i)) begin
           store_freed[i] <= 1'b1;
         end
-        if (complete && head == 3'(i)) begin
+        if (complete && head == SI'(i)) begin
           store_valid[i] <= 1'b0;
+        end
+      end
+      for (int j = 0; j < DRAINS; j++) begin
+        if (start_valid && start_index[DI-1:0] == DI'(j)) begin
+          store_ready[j] <= 1'b0;
+        end
+        if (init_valid && init_index == DI'(j)) begin
+          store_ready[j] <= 1'b1;
         end
       end
     end
@@ -892,30 +913,34 @@ module ssi_line_drain
 
   // Table fields
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < STORES; i++) begin
       store_fault_line[i] <= fault_line_next[i];
       store_fault_elem[i] <= fault_elem_next[i];
-      if (start_valid && start_index == 3'(i)) begin
-        store_lines[i] <= start_lines;
+      if (start_valid && start_index == SI'(i)) begin
         store_rows[i] <= start_rows;
-        store_line0[i] <= start_line0;
         store_tag[i] <= start_tag;
-        store_vl[i] <= start_vl;
-        store_vstart[i] <= start_vstart;
-        store_vm[i] <= start_vm;
-        store_nf_m1[i] <= start_nf_m1;
-        store_esize[i] <= start_esize;
-        store_skew[i] <= start_skew;
-        store_step_element[i] <= start_step[9:3];
-        store_step_offset[i] <= start_step[2:0];
         store_fault_elem[i] <= start_vstart[7:0];
         store_fault_line[i] <= '0;
       end
-      if (init_valid && init_index == 3'(i)) begin
-        store_element0[i] <= 10'(init_vstart) - 10'(init_segment[8:3]);
-        store_offset0[i] <= init_segment[2:0];
-        store_following[i] <= step_map(first_line(init_map), init_skew);
-        store_words[i] <= map_words(first_line(init_map));
+    end
+    for (int j = 0; j < DRAINS; j++) begin
+      if (start_valid && start_index[DI-1:0] == DI'(j)) begin
+        store_lines[j] <= start_lines;
+        store_line0[j] <= start_line0;
+        store_vl[j] <= start_vl;
+        store_vstart[j] <= start_vstart;
+        store_vm[j] <= start_vm;
+        store_nf_m1[j] <= start_nf_m1;
+        store_esize[j] <= start_esize;
+        store_skew[j] <= start_skew;
+        store_step_element[j] <= start_step[9:3];
+        store_step_offset[j] <= start_step[2:0];
+      end
+      if (init_valid && init_index == DI'(j)) begin
+        store_element0[j] <= 10'(init_vstart) - 10'(init_segment[8:3]);
+        store_offset0[j] <= init_segment[2:0];
+        store_following[j] <= step_map(first_line(init_map), init_skew);
+        store_words[j] <= map_words(first_line(init_map));
       end
     end
   end
@@ -926,7 +951,7 @@ module ssi_line_drain
   // beat index has two bits.
   logic         mask_input_clk;
   logic         mask_write_valid;
-  logic [2:0]   mask_write_index;
+  logic [DI-1:0]  mask_write_index;
   logic [1:0]   mask_write_beat;
   logic [63:0]  mask_write_bits;
   logic [1:0]   mask_esize;
@@ -950,7 +975,7 @@ module ssi_line_drain
   );
 
   always_ff @(posedge mask_input_clk) begin
-    mask_write_index <= mask_index;
+    mask_write_index <= mask_index[DI-1:0];
     mask_write_beat <= mask_beat[1:0];
     mask_write_bits <= mask_bits;
   end
@@ -980,14 +1005,14 @@ module ssi_line_drain
     end
   end
 
-  for (genvar i = 0; i < 8; i++) begin : gen_mask
+  for (genvar i = 0; i < DRAINS; i++) begin : gen_mask
     logic         mask_clk;
     logic [255:0] mask;
 
     ssi_clock_gate mask_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (mask_write_valid && mask_write_index == 3'(i)),
+      .enable    (mask_write_valid && mask_write_index == DI'(i)),
       .scan_en   (scan_en),
       .gated_clk (mask_clk)
     );
@@ -1004,6 +1029,6 @@ module ssi_line_drain
   end
 
   logic unused_ok;
-  assign unused_ok = &{1'b0, st_base[47:3], st_skew[BW-1:1], st_col0[BW-1:4], mask_beat[5:2]};
+  assign unused_ok = &{1'b0, st_base[47:3], st_skew[BW-1:1], st_col0[BW-1:4], mask_beat[5:2], mask_index[SI-1:DI]};
 
 endmodule

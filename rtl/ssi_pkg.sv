@@ -10,7 +10,7 @@ package ssi_pkg;
   localparam int ROWS = 64;
   localparam int LANES = 64;
   localparam int DESC_DEPTH = 4;
-  localparam int STORES = 8;
+  localparam int STORES = 16;
   localparam int CREDITS = 8;
 
   // Five bits hold every bank index and count for 14 to 20 banks.

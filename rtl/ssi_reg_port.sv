@@ -16,7 +16,7 @@ module ssi_reg_port
 
   // block state
   output logic        ctrl_pause,
-  input  logic [3:0]  st_count,
+  input  logic [SI:0] st_count,
   input  logic [2:0]  desc_count,
   input  logic [3:0]  credits,
   input  logic        idle,
@@ -83,7 +83,7 @@ module ssi_reg_port
     case (word)
       6'h00: read_value = ID;
       6'h01: read_value = {31'd0, ctrl_pause};
-      6'h02: read_value = {20'd0, st_count, idle, desc_count, credits};
+      6'h02: read_value = {(23 - SI)'(0), st_count, idle, desc_count, credits};
       6'h03: read_value = {28'd0, error};
       6'h04: read_value = lines;
       6'h05: read_value = stores;

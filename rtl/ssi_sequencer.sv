@@ -75,6 +75,7 @@ module ssi_sequencer
 
   // Status and events
   output logic [2:0] desc_count,
+  output logic holding,
   output logic ev_walk,
   output logic ev_desc,
   output logic ev_beat
@@ -638,6 +639,7 @@ module ssi_sequencer
 
   assign rows_fit = 7'(b_store.rows) <= 7'(ROWS) - rows_used;
   assign b_move = b_valid && st_count != 2'd2 && rows_fit;
+  assign holding = queue_used != 3'd0 || a_valid || b_valid || st_count != 2'd0;
   assign st_offer = st_head ^ st_started[0];
   assign st_handshake = st_valid_q & st_ready;
   assign st_valid = st_valid_q;
@@ -729,12 +731,33 @@ module ssi_sequencer
     end
   end
 
-  // Cleared from the pin like desc_ready_q
+  // Beats that the started stores still expect. A beat is taken only against
+  // one of them, so its store has left preparation and the walk can decode it in
+  // the cycle after it is taken. A beat offered earlier waits at the port.
+  logic [6:0] expected;
+  logic [6:0] expected_moved;
+  logic [5:0] b_beats;
+
+  assign b_beats = b_store.has_beats
+                 ? 6'(3'(b_store.beat_last - b_store.beat_first) + 3'd1) * 6'({1'b0, b_store.nf_m1} + 4'd1)
+                 : 6'd0;
+  assign expected_moved = expected + (b_move ? 7'(b_beats) : 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      expected <= '0;
+    end else begin
+      expected <= expected_moved - 7'(beat_push);
+    end
+  end
+
+  // Cleared from the pin like desc_ready_q. The beat handshake selects between two
+  // ready terms at the end, because rb_valid comes late from the port.
   always_ff @(posedge clk) begin
     if (!rst_n || reset) begin
       rb_ready_q <= 1'b0;
     end else begin
-      rb_ready_q <= buffer_count_next != 2'd2;
+      rb_ready_q <= buffer_count_next != 2'd2 && (beat_push ? expected_moved > 7'd1 : expected_moved != 7'd0);
     end
   end
 

@@ -17,7 +17,7 @@ module ssi_sq_port
   input  logic [41:0]   lo_addr,
   input  logic [7:0]    lo_elem,
   input  logic [5:0]    lo_tag,
-  input  logic [2:0]    lo_index,
+  input  logic [SI-1:0] lo_index,
   input  logic [5:0]    lo_line,
 
   // store queue
@@ -37,9 +37,9 @@ module ssi_sq_port
   input  logic          pick,
   input  logic [2:0]    refund,
   output logic          credit_valid,
-  output logic [2:0]    credit_index,
+  output logic [SI-1:0] credit_index,
   output logic          flt_hit,
-  output logic [2:0]    flt_index,
+  output logic [SI-1:0] flt_index,
   output logic [5:0]    flt_number,
   output logic [7:0]    flt_elem,
   output logic          flt_busy,
@@ -102,24 +102,27 @@ module ssi_sq_port
     fault_line <= flt_line;
   end
 
+  // Sent-line queue state, ahead of the count that it guards
+  logic [7:0]      queue_valid;
+  logic [2:0]      queue_head;
+  logic [2:0]      queue_tail;
+  logic            pop;
+
+  // A credit counts only while a sent line awaits it. Picked lines that have not
+  // left yet hold their credits too, so a credit judged against the count alone
+  // could be taken for one of them and let a ninth line out.
+  assign pop = credit_in && queue_valid[queue_head];
+
   // Credit count. Both outcomes of the pick are worked out ahead, because the pick is
   // decided late in the drain and should only choose between them.
   logic [4:0] count;
-  logic [4:0] settled;
-  logic [4:0] settled_pick;
-  logic       credit_error;
-  logic       credit_error_pick;
   logic [4:0] count_next;
   logic [4:0] count_next_pick;
 
   assign credits = count[3:0];
   assign credit_ok = count != 5'd0;
-  assign settled = count + 5'(refund);
-  assign settled_pick = settled - 5'd1;
-  assign credit_error = credit_in && settled >= FULL;
-  assign credit_error_pick = credit_in && settled_pick >= FULL;
-  assign count_next = settled + 5'(credit_in && !credit_error);
-  assign count_next_pick = settled_pick + 5'(credit_in && !credit_error_pick);
+  assign count_next = count + 5'(refund) + 5'(pop);
+  assign count_next_pick = count_next - 5'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -127,24 +130,17 @@ module ssi_sq_port
       ev_credit_err <= 1'b0;
     end else begin
       count <= pick ? count_next_pick : count_next;
-      ev_credit_err <= pick ? credit_error_pick : credit_error;
+      ev_credit_err <= credit_in && !queue_valid[queue_head];
     end
   end
 
   // Sent-line queue
-  logic [7:0]      queue_valid;
-  logic [7:0][2:0] queue_index;
+  logic [7:0][SI-1:0] queue_index;
   logic [7:0][5:0] queue_line;
   logic [7:0][5:0] queue_addr;
   logic [7:0][5:0] queue_tag;
   logic [7:0][7:0] queue_elem;
-  logic [2:0]      queue_head;
-  logic [2:0]      queue_tail;
-  logic            pop;
 
-  // A line awaiting its credit keeps the count below 8, which lets the pop skip the
-  // count check.
-  assign pop = credit_in && queue_valid[queue_head];
   assign credit_valid = pop;
   assign credit_index = queue_index[queue_head];
 
@@ -177,7 +173,7 @@ module ssi_sq_port
 
   // Fault lookup
   logic [7:0] match;
-  logic [2:0] match_index;
+  logic [SI-1:0] match_index;
   logic [5:0] match_line;
   logic [7:0] match_elem;
 
