@@ -235,16 +235,18 @@ Lines, credits and faults
 -------------------------
 
 The block holds a credit count, 8 after reset. A line leaves only with a
-credit, and each cycle with ``ln_credit`` high returns one. A credit that would
-take the count above 8 is ignored and sets ``ERROR.credit``. The store queue
-must return credits in the order the lines were sent, and a line that it drops
-keeps its place in that order. A credit returned in the cycle of a pick is
-counted from the next cycle on, so the order of the two does not matter.
+credit, and each cycle with ``ln_credit`` high returns one. A sent line awaits
+its credit from its ``ln_valid`` until its credit comes back, and at most eight
+lines await credits. A credit is taken only while a sent line awaits it. Any
+other credit is ignored and sets ``ERROR.credit``. The store queue must return
+credits in the order the lines were sent, and a line that it drops keeps its
+place in that order. A credit returned in the cycle of a pick is counted from
+the next cycle on, so the order of the two does not matter.
 
 ``ln_valid`` is not answered. The store queue takes every offered line. A
-credit returned in cycle ``c`` can be used by a pick from cycle ``c + 2`` on.
-The store queue may return a line's fault from the cycle after that line's
-``ln_valid`` on.
+line's credit may come back from the cycle of its ``ln_valid`` on, and its
+fault from the cycle after that ``ln_valid`` on. A credit returned in cycle
+``c`` can be used by a pick from cycle ``c + 2`` on.
 
 A fault (``flt_valid``) names a sent line by its store's tag and
 ``ln_addr[5:0]``. The store queue returns a line's fault no later than that
@@ -278,9 +280,15 @@ A store completes once all its beats are taken, every line of it is sent,
 dropped or squashed, and every sent line has its credit back. Completions
 are in descriptor order, at most one per cycle, on ``cmp_valid`` for one cycle.
 ``cmp_fault`` is 1 after a fault, and ``cmp_elem`` is then ``ln_elem`` of the
-recorded faulting line. Without a fault ``cmp_elem`` is 0. A store whose last
-credit comes back in cycle ``c`` completes in cycle ``c + 2`` at the earliest,
-and in ``c + 3`` at the earliest when a fault for it came in the same cycle.
+recorded faulting line. Without a fault ``cmp_elem`` is 0.
+
+When the last of these is the credit of a sent line, returned in cycle ``c``,
+the store completes in cycle ``c + 2``. Each consecutive cycle from ``c`` on
+with ``flt_valid`` high, for any store, delays it by one cycle, because no
+store completes two cycles after a cycle with ``flt_valid`` high. It never
+completes before the store ahead of it, which can delay it further. For
+example, a store whose last credit and a fault for it both come in ``c``
+completes in ``c + 3``.
 
 Latency and throughput
 ----------------------
@@ -344,7 +352,8 @@ writes.
      - ``FAULTS``
      - RO
      - 0
-     - faults recorded (accepted ``flt_valid``), wraps
+     - ``flt_valid`` that named a line awaiting its credit, one ignored as
+       younger included, wraps
    * - 0x1C
      - ``BEATS``
      - RO
