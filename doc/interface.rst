@@ -8,7 +8,8 @@ and registers. It is the reference for the testbench and the reference model
 (``model/ssi_model.py``).
 
 All ports are synchronous to the rising edge of ``clk``. A transfer on a
-valid/ready interface happens in a cycle where both are high.
+valid/ready interface happens in a cycle where both are high. A valid may
+fall, and its data change, before its transfer. Only transfers are taken.
 
 Ports
 -----
@@ -141,7 +142,8 @@ Descriptor
      - element size E = 1, 2, 4 or 8 bytes for codes 0 to 3
    * - 61:53
      - ``vl``
-     - vector length in elements, 0 to 256
+     - vector length in elements, 0 to 511 (above VLMAX the row
+       ``vl > VLMAX`` of the special descriptors applies)
    * - 70:62
      - ``vstart``
      - first element to store
@@ -158,6 +160,15 @@ Descriptor
 Tags of the stores held by the block (accepted and not yet completed) must be
 distinct. The block does not check this.
 
+The block holds at most 24 stores: four in the descriptor queue, two in the
+preparation stages, two in the start entries and sixteen in the store table.
+A store is in the store table from its start to its completion. A started
+store keeps its start entry until the walk takes it, but it is counted once,
+in the store table. Of the ``STATUS`` counts, descriptors waiting covers the
+descriptor queue alone and stores in the store table covers the started
+stores. A store in preparation, or in a start entry before its start, is in
+neither count, and ``idle`` is still 0 while it is held.
+
 Store layout
 ------------
 
@@ -171,8 +182,8 @@ holds it. Only bytes of active elements are written to memory.
 
 The store spans the bytes from ``F0 = base + vstart*S`` to
 ``F1 = base + vl*S - 1``, and its lines are ``L0 = F0 >> 6`` to ``L1 = F1 >> 6``.
-Lines are sent in ascending address order, each at most once. A line with no
-active byte is not sent. For each sent line:
+Addresses wrap at 2^48. Lines are sent in ascending address order, each at
+most once. A line with no active byte is not sent. For each sent line:
 
 * ``ln_addr`` is the line address (bits 47:6),
 * ``ln_be[k]`` is set when byte ``k`` of the line belongs to an active element
@@ -331,8 +342,8 @@ writes.
      - ``STATUS``
      - RO
      - 0x0000_0088
-     - bits 3:0 credits, bits 6:4 descriptors waiting, bit 7 idle (no store
-       held), bits 11:8 stores in the store table
+     - bits 3:0 credits, bits 6:4 descriptors waiting (0 to 4), bit 7 idle
+       (no store held), bits 12:8 stores in the store table (0 to 16)
    * - 0x0C
      - ``ERROR``
      - W1C
@@ -360,10 +371,11 @@ writes.
      - 0
      - beats taken, wraps
 
-A write to ``CTRL`` takes effect in the cycle after its request: a set
-``pause`` stops picks from then on, and lines already picked still leave. A read
-returns the value before a write in the same cycle. An ``ERROR`` bit set by an
-event in the cycle of a write-one-to-clear stays set.
+Reserved bits read 0 and ignore writes. A write takes effect in the cycle
+after its request. A set ``pause`` stops picks from then on, and lines already
+picked still leave. A read returns the value before a write in the same
+cycle. An ``ERROR`` bit set by an event in the cycle of a write-one-to-clear
+stays set.
 
 Reset
 -----
