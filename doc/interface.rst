@@ -213,8 +213,13 @@ mask bits of beats of fields other than 0 are ignored.
 beat that doesn't match is still taken as the walk's next beat, and sets
 ``ERROR.walk``.
 
-Beats may arrive before their descriptor. They wait in the beat buffer, and
-``rb_ready`` falls once it holds two beats.
+``rb_ready`` is high while the beat buffer (two entries) has room and the
+started stores still expect a beat that has not been taken. A store counts as
+started from the cycle after it leaves preparation, so the first beat of a
+store whose descriptor is accepted in cycle ``d`` can be taken from ``d + 4``
+on at the earliest. A beat offered before then waits with ``rb_valid`` high
+and is not taken. The producer must therefore not make a descriptor wait for
+a beat to be taken.
 
 Special descriptors
 -------------------
@@ -304,12 +309,17 @@ completes in ``c + 3``.
 Latency and throughput
 ----------------------
 
-A beat touches the 8-byte words that hold its bytes. For a beat accepted in
-cycle ``t`` that touches no more words than there are banks, with no conflict
-on a bank, a line that it finishes is offered by cycle ``t + 8`` when a credit is
+A beat touches the 8-byte words that hold its bytes. Take ``t`` as the later
+of the cycles in which the beat and its store's descriptor are accepted. For a
+beat that touches no more words than there are banks, with no conflict on a
+bank, a line that it finishes is offered by cycle ``t + 8`` when a credit is
 free and no older line waits for the port. When one beat finishes ``k`` lines,
-the last of them is offered by ``t + 8 + (k - 1)``. The plan gives the
-pipeline and the rate of every case.
+the last of them is offered by ``t + 8 + (k - 1)``.
+
+Lines leave at one a cycle while each credit comes back within two cycles
+after its line's ``ln_valid``. A credit that comes back three cycles after its
+line, for example, limits the port to eight lines in nine cycles. The
+Caracas-SSI plan gives the pipeline and the rate of every case.
 
 Registers
 ---------
@@ -461,8 +471,8 @@ Order where requests meet
      - ``pause`` acts from the next cycle, on picks only
    * - a register write to ``ERROR`` in the cycle an error is set
      - the bit stays set
-   * - a descriptor and a beat of that store in one cycle
-     - both taken, the beat waits for the descriptor if needed
+   * - a descriptor and a beat of an earlier store in one cycle
+     - both taken
    * - a beat or descriptor handshake at the end of ``F``
      - taken, then cleared by the reset, so no line or completion follows
    * - a register request in ``F``
