@@ -33,8 +33,8 @@ Units
        mask (``fakeregfile_64x64``) behind a wrapper
    * - line drain
      - ``ssi_line_drain``
-     - store table, line pick, read of the eight line words, byte enables and
-       first element
+     - store table, drain table, line pick, read of the eight line words,
+       byte enables and first element
    * - store-queue port
      - ``ssi_sq_port``
      - line output register, credit count, sent-line queue, fault lookup and
@@ -47,7 +47,7 @@ Units
      - wrapper of the kit's ICG, test enable on ``scan_en``
 
 Parameters live in ``ssi_pkg``: ``NUM_BANKS`` (16), ``ROWS`` (64),
-``LANES`` (64), ``DESC_DEPTH`` (4), ``STORES`` (8, the store table) and
+``LANES`` (64), ``DESC_DEPTH`` (4), ``STORES`` (16, the store table) and
 ``CREDITS`` (8). Every unit works for ``NUM_BANKS`` from 14 to 20.
 
 Bank map
@@ -362,11 +362,26 @@ after placement.
 Line drain
 ----------
 
-The store table holds up to eight stores, from the start of their first beat
-to their completion, in a ring. Each entry keeps the descriptor, ``d``, ``c0``,
-``start_row`` and row count, the 256 mask bits (written from the beats of field
-0), the finished line count, the pick position, the recorded fault and the
-count of lines awaiting credits.
+The store table holds up to sixteen stores in a ring, each from its start to
+its completion, under a four-bit store index. Each entry keeps the tag, the
+line and row counts, the finished line count, the count of lines awaiting
+credits and the recorded fault. The wide fields that only the drain uses sit
+in a drain table of eight entries, indexed by the low three bits of the store
+index: the line address, the sizes, the bank map (``d`` and ``c0``), the
+element position and the 256 mask bits written from the beats of field 0. A
+drain entry is released when the store's last line has been picked, not at
+the completion. A store can therefore start only when the store table has a
+free entry and fewer than eight started stores are not yet drained.
+
+We sized the two tables on a stream of one-beat stores (E = 8, nf = 1,
+vl = 8), one a cycle. Such a store is held in the store table for about eleven
+cycles from its start to its completion when its credit comes back in the
+cycle after its line, and for about twelve when the credit comes two cycles
+after the line. At one store a cycle that takes at least twelve to thirteen
+entries, and sixteen (a four-bit index) carry the stream. The same store
+spends only about five cycles in the drain table, so eight entries are plenty
+there. A long store spends most of its time being drained, so for long stores
+the eight drain entries set the limit, as a single eight-entry table would.
 
 The drain registers only the bits that can vary, since synthesis drops
 constant registers and the signoff command's ``rtl`` check then cannot pair
@@ -375,8 +390,8 @@ table sets ``d`` to 0 or 1 and ``c0`` to at most 15, and two bits of a mask's
 beat index, because a 2,048-bit register is four beats. A table with a larger
 skew or start column needs those fields widened. For the same reason the two
 table reads of the start (segments per line, and the first line's segment
-offset) are written as registers of the table entry, which is where synthesis
-put them.
+offset) are written as registers of the drain table entry, which is where
+synthesis put them.
 
 The drain picks one line a cycle, from the oldest store with a finished line not
 yet picked, while a credit is free and ``CTRL.pause`` is clear. It keeps, for
@@ -511,8 +526,12 @@ The credit count is kept at the pick. Its next value is the count, plus the
 registered ``ln_credit``, minus a pick, plus refunds of dropped or squashed
 lines, and stays within 0 to 8. Sent lines wait in a queue of eight (store,
 line, first element) until their credit returns, in send order. A registered
-fault is looked up in that queue, recorded in the store table, and clears the
-younger lines of that store in the drain stages in the next cycle.
+credit is counted only when that queue holds a line. Otherwise it is ignored
+and sets ``ERROR.credit``, because a credit counted while picked lines are
+still in the drain stages would let a ninth line overwrite the queue's oldest
+entry. A registered fault is looked up in that queue, recorded in the store
+table, and clears the younger lines of that store in the drain stages in the
+next cycle.
 
 Reset
 -----
@@ -914,21 +933,25 @@ Clocking
 --------
 
 There is one clock, ``clk``, at 937.5 ps in mode ``func`` and 5 ns in mode
-``shift``. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF,
-each with 5% on-chip variation and 10% more on the SRAM, whose view is typical
-only. Every figure that rests on the SRAM view is an estimate. The 32 SRAM clock
-pins (25 fF each) are sinks of the register tree, each SRAM on a leaf buffer
-of its own in its channel, so that its arrival matches its own write and read
-address registers. ``flow/cts_pre.tcl`` takes the SRAM clock pins off the
-clock net before the tree build, and ``flow/post_cts.tcl`` hangs each SRAM on
-a buffer beside its clock pins, which sit 25.6 um up the channel. The buffer
-takes its input from the free tree (no clock gate above it) at the leaf buffer
-nearest to it, or one or two levels above that leaf where the driver is within
-40 um. The level and the buffer size are chosen to bring the SRAM 25 ps
-ahead of the earlier of its read and write address registers, within 60 ps of
-clock slew at SS. The earlier one is the read address register, which is free,
-while the write registers sit behind the bank's write gate and came 50 to
-180 ps later on route-5's tree. With the placement regions on, both sit in
+``shift``. Mode ``func`` holds ``scan_en`` at 0. In ``shift`` it is timed like
+any other input, so sign-off checks its setup and hold at the scan flops and
+clock gates with the derates. Setup is signed off at SS (0.63 V, 100 C) and
+hold at SS and FF, each with 5% on-chip variation and 10% more on the SRAM,
+whose view is typical only. Every figure that rests on the SRAM view is an
+estimate.
+
+The 32 SRAM clock pins (25 fF each) are sinks of the register tree, each SRAM
+on a leaf buffer of its own in its channel, so that its arrival matches its own
+write and read address registers. ``flow/cts_pre.tcl`` takes the SRAM clock
+pins off the clock net before the tree build, and ``flow/post_cts.tcl`` hangs
+each SRAM on a buffer beside its clock pins, which sit 25.6 um up the channel.
+The buffer takes its input from the free tree (no clock gate above it) at the
+leaf buffer nearest to it, or one or two levels above that leaf where the
+driver is within 40 um. The level and the buffer size are chosen to bring the
+SRAM 25 ps ahead of the earlier of its read and write address registers, within
+60 ps of clock slew at SS. The earlier one is the read address register, which
+is free, while the write registers sit behind the bank's write gate and came 50
+to 180 ps later on route-5's tree. With the placement regions on, both sit in
 the bank column just below the mouth.
 
 One buffer a pair (about 109 fF with the channel wire) gave 73 to 92 ps of
@@ -1277,7 +1300,7 @@ Internal interfaces
 
 Signals between the units, all registered at their source unless marked. ``NB``
 is ``NUM_BANKS``, ``BW`` is ``$clog2(NB)`` (5 bits are used for every count from
-14 to 20), and ``SI`` is the 3-bit store table index.
+14 to 20), and ``SI`` is the 4-bit store table index.
 
 Store start, sequencer to line drain. The sequencer starts a store when the head
 descriptor has been prepared and the ring has its rows. A store with no beats or
@@ -1291,7 +1314,8 @@ with a descriptor error starts too.
      - meaning
    * - ``st_valid`` / ``st_ready``
      - 1 / 1
-     - start a store (``st_ready``: the store table has a free entry)
+     - start a store (``st_ready``: the store table has a free entry and
+       fewer than eight started stores are not yet drained)
    * - ``st_index``
      - SI
      - drain to sequencer: the entry the next start takes (the table's tail)
