@@ -58,12 +58,15 @@ Limits, errors and resets
        store queue.
      - medium
      - Only datapath registers without reset sit behind gates, and every
-       gate's enable is forced on during reset. ``rb_ready`` and
-       ``desc_ready`` are ANDed with ``rst_n``, and ``reg_req`` is ANDed with
-       ``rst_n`` where it is taken (see R4). The block and the store queue are reset
-       together. The minimum reset (two cycles) follows from the registered
-       reset.
-     - ``test=reset``, the four-state reset simulation
+       gate's enable is forced on during reset. The ready and acknowledge
+       registers (``rb_ready``, ``desc_ready``, ``reg_ack``) clear straight
+       from ``rst_n`` at the end of the first reset cycle. A transfer at that
+       edge is taken by logic that is still running and cleared by the
+       registered reset one edge later (Caracas-SSI interface, section
+       Reset). The block and the store queue are reset together. The minimum
+       reset (two cycles) follows from the registered reset.
+     - ``test=reset`` (transfers on every interface at the first reset edge),
+       the four-state reset simulation
    * - L5
      - With nf = 8 and E = 8 one beat finishes eight lines, and one line port
        can't offer all of them by t+8.
@@ -146,9 +149,10 @@ Ordinary operation
      - One-beat stores held their sequencer slot until the mask merge and ran
        at 50%.
      - medium
-     - A descriptor leaves the sequencer when its last beat is decoded, and
-       masks, counts and completion state live in the eight-entry store
-       table.
+     - A descriptor leaves the sequencer when its last beat is decoded.
+       Counts and completion state live in the sixteen-entry store table and
+       the masks in the eight-entry drain table (Caracas-SSI plan, section
+       Line drain).
      - ``test=workload`` (one-beat and two-beat stores)
    * - O4
      - At 14 or 15 banks every 32-bit beat with nf of 2 or more touches more
@@ -210,20 +214,27 @@ Second round
        469 ps and ``reg_ack`` due 515 ps before the edge, that path needs
        984 ps in a 937.5 ps cycle.
      - medium
-     - The request is gated with ``rst_n`` where it is taken, and ``reg_ack``
-       comes straight from its register. No request is taken in reset, and an
-       acknowledge in the first reset cycle answers a request made before it.
-     - ``test=reset``, slack of the port paths
+     - ``reg_ack`` comes straight from a register that clears from ``rst_n``
+       at the end of the first reset cycle, and ``reg_req`` is not gated. A
+       request in that cycle is taken, its write may act for one cycle, and
+       the registered reset clears it one edge later, so it is never
+       acknowledged. An acknowledge in the first reset cycle answers a
+       request made before it.
+     - ``test=reset`` (a write to ``CTRL`` at the first reset edge), slack of
+       the port paths
    * - R5
      - The plan ANDs ``desc_ready`` with ``rst_n``. The locked budgets leave
        937.5 - 469 - 420 - 28 = 20.5 ps for the input buffer, the gate and
        the output buffer, and run ``place-3`` measures 77 ps for them in
        SLVT.
      - medium
-     - None within the locked budgets. The gate stays, since without it a
-       descriptor could be taken in the first reset cycle, and the path is a
-       listed timing miss (-55.6 ps).
-     - runs/place-3.rst, ``signoff/pending``
+     - No gate. ``desc_ready`` and ``rb_ready`` come from registers that
+       clear from ``rst_n`` at the end of the first reset cycle, so nothing
+       runs from ``rst_n`` to a pin (Caracas-SSI plan, section Reset). A
+       descriptor taken at that edge is cleared by the registered reset one
+       edge later.
+     - ``test=reset`` (a descriptor and a beat at the first reset edge), slack
+       of the ``rst_n`` and ready port paths
    * - R6
      - ``ln_valid`` and ``cmp_valid`` come from registers cleared by the
        registered reset, so they can still be high in the first two cycles of
