@@ -369,9 +369,10 @@ output, an output has no arc, or a value is not finite.
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and the parent resets the block and
-its store queue together. The interface's section Reset gives the cycle-by-cycle
-rule. The block registers ``rst_n`` once and resets its control registers from
+``rst_n`` is synchronous and active low. A reset drops every store the block
+holds without a completion, so the parent resets the block together with its
+store queue and the producers of its beats and descriptors. The Caracas-SSI
+interface, section Reset, gives the cycle-by-cycle rule. The block registers ``rst_n`` once and resets its control registers from
 that copy, so it enters reset at the edge after ``rst_n`` is first sampled low
 and leaves it one edge after ``rst_n`` is sampled high. Datapath registers and
 the SRAMs are not reset.
