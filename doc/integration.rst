@@ -170,10 +170,12 @@ on top of these figures.
 Clock
 -----
 
-``clk`` is the only clock. It runs at 937.5 ps in mode ``func`` (``scan_en``
-low) and at 5 ns (200 MHz) in mode ``shift`` (``scan_en`` high). The block's
-constraints assume 28 ps of setup and 8 ps of hold uncertainty in both modes,
-5% early and late derates on cells and nets, and 10% on the SRAMs.
+``clk`` is the only clock. It runs at 937.5 ps in mode ``func`` and at 5 ns
+(200 MHz) in mode ``shift``. Mode ``func`` holds ``scan_en`` at 0. In
+``shift`` ``scan_en`` is timed like any other input, so sign-off checks its
+setup and hold with the derates. The block's constraints assume 28 ps of setup
+and 8 ps of hold uncertainty in both modes, 5% early and late derates on cells
+and nets, and 10% on the SRAMs.
 
 The tree is built with insertion delay, every clock gate copy clocking at
 most 32 registers within 60 um, so the gated registers are balanced against
@@ -314,7 +316,7 @@ sessions' logs).
      - 2,500 in shift
      - 1,910.0 / 219.6
      -
-     - 211.5 / 6.8 in shift
+     - 211.5 / 6.8 in shift (not from sign-off, see below)
    * - ``scan_out``
      - 469 (2,500 in shift)
      -
@@ -333,10 +335,10 @@ prints every bus at every corner. What stands out:
 * ``rst_n`` has only setup and hold arcs: no combinational path runs from it
   to a pin (the route-2 model had arcs of 103.5 and 74.3 ps to ``rb_ready``
   and ``desc_ready``).
-* ``scan_en`` drives every scan flop and needs 1.91 ns at SS, which its
-  ``shift`` budget covers with 211.5 ps to spare; its hold margin at FF is
-  6.8 ps. Both modes hold ``scan_en`` constant in sign-off, so the block's own
-  checks do not time it.
+* ``scan_en`` drives every scan flop and clock gate. Its figures (1.91 ns of
+  setup at SS, 211.5 ps left of its ``shift`` budget and 6.8 ps of hold margin
+  at FF) are those of the views script without the derates, not of sign-off,
+  and they stand until a new layout replaces them.
 * The 80 unread inputs (``desc_data[127:78]``, ``reg_addr[1:0]`` and
   ``reg_wdata[31:4]``) have no arcs.
 
@@ -345,14 +347,14 @@ Notes on the models
 
 The models are written from the database's own SDC with three changes. The
 input drivers are dropped, because a driving cell on ``clk`` would be counted
-into every arc. The derates are dropped, because
-``write_timing_model`` sets them aside anyway. The case analysis on
-``scan_en`` is dropped, so that one model a corner serves both modes. No arc
-depends on the clock period, so the 5 ns of ``shift`` changes nothing in the
-model. To show that the rest is unchanged, a TT model was also written with
-the case kept (``SSI_VIEWS_FUNC_ONLY=1`` in ``scripts/views/model.tcl``) and
-compared arc by arc with the committed one. Its 2,144 arcs had the same
-values, and it lacked only the setup and hold arcs of ``scan_en``.
+into every arc. The derates are dropped, because ``write_timing_model`` sets
+them aside anyway. The case analysis that holds ``scan_en`` at 0 in ``func``
+is dropped, so that one model a corner serves both modes. No arc depends on
+the clock period, so the 5 ns of ``shift`` changes nothing in the model. To
+show that the rest is unchanged, a TT model was also written with the case
+kept (``SSI_VIEWS_FUNC_ONLY=1`` in ``scripts/views/model.tcl``) and compared
+arc by arc with the committed one. Its 2,144 arcs had the same values, and it
+lacked only the setup and hold arcs of ``scan_en``.
 
 The models carry no derate, so the parent applies its own on-chip variation
 to the block as to its own cells, and 10% on whatever it reads from the SRAMs.
@@ -416,7 +418,7 @@ The generator stops if a chain branches, breaks, loops or ends at another
 chain's ``scan_out``, or if a scan flop is on no chain. The route-18 final
 netlist passed the scan shift simulation of every chain (``make scan-sim``).
 Note that ``scan_en`` needs its 1.91 ns at SS before the first capture edge,
-as given above.
+a figure without derates (see Ports and budgets).
 
 SRAM view
 ---------
@@ -438,6 +440,8 @@ items stand in ``signoff/pending``. For the parent they mean:
 
 * timing: setup and hold are met at SS, TT and FF in both modes, with
   little margin inside the block (see the run's record);
+* ``scan_en``: sign-off has not timed it on a layout yet, and its margins
+  under Ports and budgets are the views script's figures without derates;
 * slew: 52 internal pins exceed the 0.32 ns slew limit at SS (worst
   0.463 ns at the input of a split buffer), 20 at TT and 54 at FF;
 * clocks: met; every port register is within 36.6 ps of the mean arrival
