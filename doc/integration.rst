@@ -92,6 +92,10 @@ Outline and pins
 ----------------
 
 The die is 350.460 x 142.830 um, with a core margin of 2.16 um on every side.
+The core is 2.5:1, but the margin makes the die 2.454:1, which misses the
+2.5:1 rectangle that the requirements ask for. The outline has been fixed
+since RTL freeze.
+
 The 1,506 signal pins (798 inputs with ``clk``, 708 outputs) sit on the south
 edge and alternate between M5 (0.024 x 0.192 um) and M7 (0.032 x 0.256 um),
 about 0.23 um apart, so pins on one layer are 0.46 um apart. From the west they
@@ -448,7 +452,8 @@ items stand in ``signoff/pending``. For the parent they mean:
   at SS, 35.5 ps at TT and 37.6 ps at FF, against the 46.875 ps window, so
   the block leaves the parent about 9 ps of that window; clock slew passes
   (38.6 ps at TT);
-* throughput: the bench's rate is 85.3% against the rule's 100%.
+* throughput: the bench's rate is 85.3% against the rule's 100%;
+* aspect: the die misses the required 2.5:1 (see Outline and pins).
 
 Routing, DRC (the kit's deck), LVS (traced metal), static drop, power,
 gatesim and the RTL and netlist equivalence checks pass on route-18's final
