@@ -214,8 +214,8 @@ beat that doesn't match is still taken as the walk's next beat, and sets
 ``ERROR.walk``.
 
 ``rb_ready`` is high while the beat buffer (two entries) has room and the
-started stores still expect a beat that has not been taken. A store counts as
-started from the cycle after it leaves preparation, so the first beat of a
+stores past preparation still expect a beat that has not been taken. A store
+counts from the cycle after it leaves preparation, so the first beat of a
 store whose descriptor is accepted in cycle ``d`` can be taken from ``d + 4``
 on at the earliest. A beat offered before then waits with ``rb_valid`` high
 and is not taken. The producer must therefore not make a descriptor wait for
