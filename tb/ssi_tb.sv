@@ -456,7 +456,7 @@ module ssi_tb;
   int           bt_cycle [MAX_BEATS];
   int           bt_passes [MAX_BEATS];
   int           bt_start [MAX_BEATS];
-  bit           bt_late [MAX_BEATS];
+  int           bt_due [MAX_BEATS];
   int           sb_beat_count;
   int           resolve_next;
   int           resolve_store;
@@ -687,9 +687,8 @@ module ssi_tb;
       bt_start[resolve_next] = bt_cycle[resolve_next];
       if (resolve_next > 0 && bt_start[resolve_next - 1] + bt_passes[resolve_next - 1] > bt_start[resolve_next])
         bt_start[resolve_next] = bt_start[resolve_next - 1] + bt_passes[resolve_next - 1];
-      // A beat taken within three cycles of its descriptor waits for the store to start. The latency bound
-      // says nothing of that wait, so such lines are kept out of the bound and the figures.
-      bt_late[resolve_next] = st_desc_cycle[s] >= bt_cycle[resolve_next] - 3;
+      // The bound counts from the later of the beat's and its descriptor's acceptance
+      bt_due[resolve_next] = (st_desc_cycle[s] > bt_cycle[resolve_next]) ? st_desc_cycle[s] : bt_cycle[resolve_next];
       need_cycles += (words <= NUM_BANKS) ? 1.0 : real'(words) / NUM_BANKS;
       pass_cycles += passes;
       if (verbose)
@@ -775,10 +774,10 @@ module ssi_tb;
     n = st_first_beat[s] + (b - st[s].b_lo) * st[s].nf + st[s].nf - 1;
     if (n >= resolve_next)
       return;
-    t = bt_cycle[n];
+    t = bt_due[n];
     latency = cycle - t;
-    held_conflict = bt_passes[n] > 1 || bt_start[n] > t || bt_late[n];
-    held_port = last_offer >= bt_start[n] + 8;
+    held_conflict = bt_passes[n] > 1 || bt_start[n] > bt_cycle[n];
+    held_port = last_offer >= ((bt_start[n] > t) ? bt_start[n] : t) + 8;
     held_credit = 0;
     for (int pick = t + 4; pick <= cycle - 4; pick++)
       if (pick >= 2 && pick + 3 < MAX_CYCLES && CREDITS - offered_by[pick + 3] + credited_by[pick - 2] <= 0)
@@ -804,7 +803,7 @@ module ssi_tb;
     if (latency > bank_latency[first_bank])
       bank_latency[first_bank] = latency;
     if (check_bound && latency > 8)
-      fail($sformatf("line %h of store %0d (first word in bank %0d) offered %0d cycles after its beat of cycle %0d",
+      fail($sformatf("line %h of store %0d (first word in bank %0d) offered %0d cycles after its beat and descriptor (cycle %0d)",
                      line, s, first_bank, latency, t));
   endfunction
 
