@@ -1121,8 +1121,8 @@ module ssi_tb;
       if (rb_ready || desc_ready || ln_valid || cmp_valid)
         fail("ready or valid high in the second cycle after reset");
     end else if (since_reset == 2) begin
-      if (!rb_ready || !desc_ready)
-        fail("rb_ready or desc_ready still low in the third cycle after reset");
+      if (!desc_ready)
+        fail("desc_ready still low in the third cycle after reset");
     end
 
     // transfers
@@ -2052,8 +2052,8 @@ module ssi_tb;
     starve = 0;
     wait_done(3000, "ring fill released");
     wait_cycles(4);
-    if (!rb_ready || !desc_ready)
-      fail("ring: rb_ready or desc_ready low with the block idle");
+    if (rb_ready || !desc_ready)
+      fail($sformatf("ring: rb_ready %0d and desc_ready %0d with no store held", rb_ready, desc_ready));
     check_idle("ring");
   endtask
 
@@ -2245,9 +2245,9 @@ module ssi_tb;
     if (sb_desc_count == 0 || st_desc_cycle[0] != start + 4)
       fail($sformatf("first descriptor after reset taken in cycle %0d, expected R+2 = %0d",
                      (sb_desc_count == 0) ? -1 : st_desc_cycle[0], start + 4));
-    if (sb_beat_count == 0 || bt_cycle[0] != start + 4)
-      fail($sformatf("first beat after reset taken in cycle %0d, expected R+2 = %0d",
-                     (sb_beat_count == 0) ? -1 : bt_cycle[0], start + 4));
+    if (sb_beat_count == 0 || sb_desc_count == 0 || bt_cycle[0] < st_desc_cycle[0] + 4)
+      fail($sformatf("first beat after reset taken in cycle %0d, before its descriptor of cycle %0d was prepared",
+                     (sb_beat_count == 0) ? -1 : bt_cycle[0], (sb_desc_count == 0) ? -1 : st_desc_cycle[0]));
     reg_expect(ADDR_CTRL, 0, 32'h1, "CTRL written in reset");
     wait_done(3000, "traffic after the second reset");
     check_idle("after attempts in reset and R");
@@ -2274,18 +2274,19 @@ module ssi_tb;
     flt_at = -10;
 
     // Transfers on every interface at the edge that first samples rst_n low. Eight lines of a store wait for
-    // their credits with every beat and descriptor taken, so both readies are high and steady. In the first
-    // reset cycle a beat and a one-line descriptor of a new tag are offered, the head line gets its credit and
-    // its fault, and a write sets CTRL.pause. The logic is still running at that edge and takes them all, and
-    // the reset must then leave no trace of them.
+    // their credits and its last beat is held back, so the started store still expects a beat and both
+    // readies are high and steady. In the first reset cycle a beat and a one-line descriptor of a new tag are
+    // offered, the head line gets its credit and its fault, and a write sets CTRL.pause. The logic is still
+    // running at that edge and takes them all, and the reset must then leave no trace of them.
     plan_clear();
     starve = 1;
     credit_allow = 0;
     lines_before = sq_count;
-    void'(add_store(3, 2, 32, 0, 0, MASK_ONES));
+    void'(add_store(3, 4, 32, 0, 0, MASK_ONES));
+    beat_limit = plan_beat_count - 1;
     waited = 0;
     quiet = 0;
-    while ((sq_count < lines_before + CREDITS || beat_next < plan_beat_count || quiet < 4) && waited < 400) begin
+    while ((sq_count < lines_before + CREDITS || beat_next < beat_limit || quiet < 4) && waited < 400) begin
       @(sampled);
       quiet = (rb_ready && desc_ready && !rb_valid && !desc_valid) ? quiet + 1 : 0;
       waited++;
