@@ -1352,7 +1352,7 @@ module ssi_tb;
   task automatic check_idle(string what);
     logic [31:0] expected_error;
     wait_cycles(8);
-    reg_expect(ADDR_STATUS, STATUS_IDLE, 32'h0000_0fff, {what, " STATUS"});
+    reg_expect(ADDR_STATUS, STATUS_IDLE, 32'h0000_1fff, {what, " STATUS"});
     reg_expect(ADDR_LINES, 32'(sq_count), '1, {what, " LINES"});
     reg_expect(ADDR_STORES, 32'(n_cmp), '1, {what, " STORES"});
     reg_expect(ADDR_BEATS, 32'(sb_beat_count), '1, {what, " BEATS"});
@@ -1716,7 +1716,7 @@ module ssi_tb;
     if (sq_count != lines_before + 15 || st_sent[long_store] != 14)
       fail($sformatf("full table: %0d lines offered, %0d of them from the 14-line store, expected 15 and 14",
                      sq_count - lines_before, st_sent[long_store]));
-    reg_expect(ADDR_STATUS, 32'h0000_0800, 32'h0000_0f8f, "STATUS with the table full and no credit");
+    reg_expect(ADDR_STATUS, 32'h0000_0800, 32'h0000_1f8f, "STATUS with the table full and no credit");
     starve = 0;
     wait_done(1000, "full table behind a picked store");
     if (sq_count != lines_before + 15)
@@ -1858,7 +1858,7 @@ module ssi_tb;
         end
         wait_beats(1000);
         wait_cycles(8);
-        reg_expect(ADDR_STATUS, 32'h0000_0800, 32'h0000_0f80, "STATUS with eight stores held while paused");
+        reg_expect(ADDR_STATUS, 32'h0000_0800, 32'h0000_1f80, "STATUS with eight stores held while paused");
         reg_write(ADDR_CTRL, 32'h0);
         wait_done(2000, "masks held while paused");
       end
@@ -2081,7 +2081,7 @@ module ssi_tb;
       fail($sformatf("ID reads %h and %h", rq_rdata[index[0]], rq_rdata[index[8]]));
     if (rq_rdata[index[1]][0] != 0)
       fail("CTRL not 0 after reset");
-    if (rq_rdata[index[2]][11:0] != STATUS_IDLE[11:0] || rq_rdata[index[9]][11:0] != STATUS_IDLE[11:0])
+    if (rq_rdata[index[2]][12:0] != STATUS_IDLE[12:0] || rq_rdata[index[9]][12:0] != STATUS_IDLE[12:0])
       fail($sformatf("STATUS reads %h and %h after reset", rq_rdata[index[2]], rq_rdata[index[9]]));
     for (int i = 3; i <= 7; i++)
       if (rq_rdata[index[i]] != 0)
@@ -2099,7 +2099,7 @@ module ssi_tb;
     index[6] = reg_push(1, 8'hFC, '1);
     reg_wait(index[6]);
     reg_expect(ADDR_ID, ID_VALUE, '1, "ID after a write");
-    reg_expect(ADDR_STATUS, STATUS_IDLE, 32'h0000_0fff, "STATUS after a write");
+    reg_expect(ADDR_STATUS, STATUS_IDLE, 32'h0000_1fff, "STATUS after a write");
     reg_expect(ADDR_LINES, 0, '1, "LINES after a write");
     reg_expect(ADDR_BEATS, 0, '1, "BEATS after a write");
     reg_expect(8'h20, 0, '1, "unmapped 20 after a write");
@@ -2212,7 +2212,7 @@ module ssi_tb;
     index[2] = reg_push(0, ADDR_BEATS, 0);
     index[3] = reg_push(0, ADDR_ERROR, 0);
     reg_wait(index[3]);
-    if (rq_ignored[index[0]] || rq_rdata[index[0]][11:0] != STATUS_IDLE[11:0])
+    if (rq_ignored[index[0]] || rq_rdata[index[0]][12:0] != STATUS_IDLE[12:0])
       fail($sformatf("STATUS reads %h right after reset", rq_rdata[index[0]]));
     if (rq_rdata[index[1]] != 0 || rq_rdata[index[2]] != 0 || rq_rdata[index[3]] != 0)
       fail("counters or ERROR not cleared by reset");
@@ -2324,7 +2324,7 @@ module ssi_tb;
     index[2] = reg_push(0, ADDR_ERROR, 0);
     index[3] = reg_push(0, ADDR_FAULTS, 0);
     reg_wait(index[3]);
-    if (rq_rdata[index[0]][11:0] != STATUS_IDLE[11:0] || rq_rdata[index[1]][0] || rq_rdata[index[2]][3:0] != 0 ||
+    if (rq_rdata[index[0]][12:0] != STATUS_IDLE[12:0] || rq_rdata[index[1]][0] || rq_rdata[index[2]][3:0] != 0 ||
         rq_rdata[index[3]] != 0)
       fail($sformatf("reset edge: STATUS %h CTRL %h ERROR %h FAULTS %h after the reset", rq_rdata[index[0]],
                      rq_rdata[index[1]], rq_rdata[index[2]], rq_rdata[index[3]]));
