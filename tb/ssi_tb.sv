@@ -418,6 +418,7 @@ module ssi_tb;
   logic [31:0] rq_rdata [MAX_REQUESTS];
   bit         rq_done [MAX_REQUESTS];
   bit         rq_ignored [MAX_REQUESTS];
+  int         rq_cycle [MAX_REQUESTS];
   int         rq_count;
   int         rq_next;
   int         rq_hold_until;
@@ -503,6 +504,7 @@ module ssi_tb;
   int last_beat_cycle;
   int latency_max;
   int wait_max;
+  int awaiting_max;
   int counted_lines;
   bit check_bound;
   bit [NUM_BANKS-1:0] bank_seen;
@@ -941,6 +943,8 @@ module ssi_tb;
         fp_fire[k] = cycle + fp_delay[k];
     end
     sq_count++;
+    if (sq_count - sq_head > awaiting_max)
+      awaiting_max = sq_count - sq_head;
     st_sent[s]++;
     line_timing(s, line);
     last_offer = cycle;
@@ -1263,6 +1267,7 @@ module ssi_tb;
     rq_on_pins = -1;
     if (rq_next < rq_count && next >= rq_hold_until) begin
       rq_on_pins = rq_next;
+      rq_cycle[rq_next] = next;
       reg_req = 1'b1;
       reg_we = rq_we[rq_next];
       reg_addr = rq_addr[rq_next];
@@ -1296,6 +1301,7 @@ module ssi_tb;
     rq_rdata[index] = '0;
     rq_done[index] = 0;
     rq_ignored[index] = 0;
+    rq_cycle[index] = -1;
     rq_count++;
     return index;
   endfunction
@@ -1721,7 +1727,83 @@ module ssi_tb;
     wait_done(1000, "full table behind a picked store");
     if (sq_count != lines_before + 15)
       fail($sformatf("full table: %0d lines offered in all, expected 15", sq_count - lines_before));
+
+    excess_credit(0, 1);
+    excess_credit(1, 12);
+    excess_credit(0, 12);
     check_idle("credits");
+  endtask
+
+  // An excess credit while no sent line awaits one. With every credit home (picked = 0) it comes in the cycle
+  // that lifts the pause. With picked = 1 it comes three cycles after that, while the first picks are still
+  // inside the block and the count is below 8. Credits come back credit_delay cycles after their lines, and a
+  // delay of 12 lets eight lines await them at once.
+  task automatic excess_credit(bit picked, int credit_delay);
+    string what;
+    int s;
+    int lift;
+    int lift_index;
+    int status_index;
+    int error_index;
+    int lines_at_credit;
+    what = $sformatf("excess credit with %0s, credits after %0d cycles",
+                     picked ? "picked lines inside" : "every credit home", credit_delay);
+    starve = 0;
+    set_credits(1, 1);
+    reg_write(ADDR_ERROR, 32'h8);
+    exp_err_credit = 0;
+    reg_write(ADDR_CTRL, 32'h1);
+    s = add_store_at(random_base(64), 3, 8, 32, 0, 0, MASK_ONES);
+    wait_beats(600);
+    wait_cycles(16);
+    if (st_beats_done[s] != st[s].nbeats || st_sent[s] != 0)
+      fail($sformatf("%s: %0d of %0d beats taken and %0d lines sent while paused", what, st_beats_done[s],
+                     st[s].nbeats, st_sent[s]));
+    reg_expect(ADDR_STATUS, 32'h8, 32'hf, {what, ": credits while paused"});
+
+    awaiting_max = sq_count - sq_head;
+    lift = cycle + 2;
+    rq_hold_until = lift;
+    lift_index = reg_push(1, ADDR_CTRL, 32'h0);
+    set_credits(credit_delay, credit_delay);
+    if (picked) begin
+      while (cycle < lift + 2)
+        @(sampled);
+      credit_at = lift + 3;
+      rq_hold_until = lift + 3;
+      status_index = reg_push(0, ADDR_STATUS, 0);
+    end else begin
+      credit_at = lift;
+    end
+    wait_cycles(credit_at - cycle);
+    lines_at_credit = st_sent[s];
+
+    // The excess credit itself must set ERROR.credit, not a later credit that finds the count full
+    rq_hold_until = credit_at + 8;
+    error_index = reg_push(0, ADDR_ERROR, 0);
+    wait_done(1500, what);
+    reg_wait(error_index);
+
+    if (rq_cycle[lift_index] != lift)
+      fail($sformatf("%s: pause lifted in cycle %0d, planned %0d", what, rq_cycle[lift_index], lift));
+    if (lines_at_credit != 0)
+      fail($sformatf("%s: %0d lines already sent when the credit came", what, lines_at_credit));
+    if (picked && (rq_cycle[status_index] != lift + 3 || rq_rdata[status_index][3:0] >= 4'd8))
+      fail($sformatf("%s: STATUS read in cycle %0d shows %0d credits, expected fewer than 8 in cycle %0d", what,
+                     rq_cycle[status_index], rq_rdata[status_index][3:0], lift + 3));
+    if (!exp_err_credit)
+      fail($sformatf("%s: the bench saw no excess credit", what));
+    if (!rq_rdata[error_index][3])
+      fail($sformatf("%s: ERROR reads %h in cycle %0d, 8 cycles after the credit", what, rq_rdata[error_index],
+                     rq_cycle[error_index]));
+    if (awaiting_max > CREDITS)
+      fail($sformatf("%s: %0d lines awaited credits at once", what, awaiting_max));
+    $display("credits: %s in cycle %0d, pause lifted in %0d, ERROR %h 8 cycles later, at most %0d lines awaiting credits, store %0s",
+             what, credit_at, lift, rq_rdata[error_index], awaiting_max,
+             (st_cmp_cycle[s] >= 0) ? "completed" : "not completed");
+    reg_expect(ADDR_ERROR, 32'h8, 32'h8, {what, ": ERROR.credit"});
+    credit_at = -10;
+    set_credits(1, 1);
   endtask
 
   // Element masks from an eight-element pattern, inverted in the groups of eight elements that groups selects.
@@ -2731,6 +2813,7 @@ module ssi_tb;
     last_beat_cycle = -1;
     latency_max = 0;
     wait_max = 0;
+    awaiting_max = 0;
     counted_lines = 0;
     check_bound = 0;
     bank_seen = '0;
