@@ -12,7 +12,7 @@ module ssi_tb;
   localparam int MAX_CYCLES = 24000;
   localparam int MAX_EVENTS = 4;
   localparam int MAX_FAULT_PLANS = 64;
-  localparam int MAX_REQUESTS = 1024;
+  localparam int MAX_REQUESTS = 2048;
   localparam int MAX_PAUSES = 32;
   localparam int MODEL_DESCS = 512;
   localparam int MODEL_LINES = 4096;
@@ -1373,6 +1373,17 @@ module ssi_tb;
     wait_cycles(length + 3);
   endtask
 
+  // Holds the descriptor and beat drivers at the next unsent entry of the plan
+  function automatic void hold_stimulus();
+    desc_limit = desc_next;
+    beat_limit = beat_next;
+  endfunction
+
+  function automatic void release_stimulus();
+    desc_limit = MAX_STORES;
+    beat_limit = MAX_BEATS;
+  endfunction
+
   function automatic void set_credits(int delay_min, int delay_max);
     credit_delay_min = delay_min;
     credit_delay_max = delay_max;
@@ -2263,6 +2274,76 @@ module ssi_tb;
       void'(reg_push(0, 8'(4 * (i % 10)), 0));
     wait_done(3000, "reads during traffic");
     check_idle("regs");
+    status_while_held();
+  endtask
+
+  // STATUS in every cycle from the one after a descriptor is taken in an idle block, with the store's beats
+  // held back for 20 cycles. The idle bit must stay clear until the store completes and be set again after.
+  task automatic status_while_held();
+    int s;
+    int first;
+    int reads;
+    int issued;
+    int done;
+    int busy_idle;
+    int first_busy_idle;
+    int late_busy;
+    int first_late_busy;
+    int bad_fields;
+    logic [31:0] status;
+    reads = 120;
+    set_credits(1, 1);
+    wait_cycles(8);
+    hold_stimulus();
+    s = add_store_at(random_base(64), 3, 2, 32, 0, 0, MASK_ONES);
+    first = rq_count;
+    for (int i = 0; i < reads; i++)
+      void'(reg_push(0, ADDR_STATUS, 0));
+    issued = cycle + 1;
+    rq_hold_until = issued + 1;
+    desc_limit = plan_desc_count;
+    wait_cycles(20);
+    beat_limit = MAX_BEATS;
+    wait_done(400, "STATUS while a store is held");
+    reg_wait(first + reads - 1);
+    release_stimulus();
+    if (s >= sb_desc_count || st_cmp_cycle[s] < 0)
+      return;
+    if (st_desc_cycle[s] != issued)
+      fail($sformatf("STATUS while held: descriptor taken in cycle %0d, offered in %0d", st_desc_cycle[s], issued));
+    done = st_cmp_cycle[s];
+    busy_idle = 0;
+    late_busy = 0;
+    bad_fields = 0;
+    first_busy_idle = -1;
+    first_late_busy = -1;
+    for (int i = first; i < first + reads; i++) begin
+      status = rq_rdata[i];
+      if (status[6:4] > 3'd4 || status[12:8] > 5'd16 || status[31:13] != 0)
+        bad_fields++;
+      if (rq_cycle[i] > st_desc_cycle[s] && rq_cycle[i] < done && status[7]) begin
+        busy_idle++;
+        if (first_busy_idle < 0)
+          first_busy_idle = i;
+      end
+      if (rq_cycle[i] >= done + 4 && !status[7]) begin
+        late_busy++;
+        if (first_late_busy < 0)
+          first_late_busy = i;
+      end
+    end
+    $display("regs: descriptor taken in cycle %0d, completion in %0d, STATUS read idle in %0d cycles before it",
+             st_desc_cycle[s], done, busy_idle);
+    if (busy_idle > 0)
+      fail($sformatf("STATUS while held: idle set in %0d cycles with the store held, first d+%0d (%h)", busy_idle,
+                     rq_cycle[first_busy_idle] - st_desc_cycle[s], rq_rdata[first_busy_idle]));
+    if (late_busy > 0)
+      fail($sformatf("STATUS while held: idle clear in %0d cycles from completion + 4, first at completion + %0d (%h)",
+                     late_busy, rq_cycle[first_late_busy] - done, rq_rdata[first_late_busy]));
+    if (rq_cycle[first + reads - 1] < done + 4)
+      fail("STATUS while held: the reads ended before completion + 4");
+    if (bad_fields > 0)
+      fail($sformatf("STATUS while held: %0d reads with a field out of range", bad_fields));
   endtask
 
   task automatic test_reset();
