@@ -254,6 +254,8 @@ module ssi_tb;
   logic [63:0]  plan_mask [MAX_BEATS];
   logic [2:0]   plan_field [MAX_BEATS];
   logic [5:0]   plan_tag [MAX_BEATS];
+  int           plan_beat_store [MAX_BEATS];
+  int           plan_beat_offer [MAX_BEATS];
   int plan_desc_count;
   int plan_beat_count;
   int desc_next;
@@ -263,6 +265,7 @@ module ssi_tb;
   int beat_next;
   int beat_limit;
   int beat_gap_pct;
+  int beat_lead;
   bit beat_holding;
 
   localparam int MASK_RANDOM = 0;
@@ -325,6 +328,8 @@ module ssi_tb;
       endcase
       plan_field[n] = 3'(pos % r.nf);
       plan_tag[n] = 6'(r.tag);
+      plan_beat_store[n] = index;
+      plan_beat_offer[n] = -1;
       if (pos == corrupt_at && corrupt_kind == CORRUPT_FIELD)
         plan_field[n] = plan_field[n] ^ 3'd1;
       if (pos == corrupt_at && corrupt_kind == CORRUPT_TAG)
@@ -1174,6 +1179,16 @@ module ssi_tb;
     end
   end
 
+  // With beat_lead set, a beat is raised only once its store's descriptor has been taken that many cycles
+  // before. Plan and scoreboard number the stores alike only while no reset falls between them.
+  function automatic bit desc_ahead(int n, int when);
+    int s;
+    if (beat_lead < 0)
+      return 1;
+    s = plan_beat_store[n];
+    return s < sb_desc_count && st_desc_cycle[s] + beat_lead <= when;
+  endfunction
+
   // Drivers, at the falling edge
   function automatic void drive();
     int next;
@@ -1200,9 +1215,11 @@ module ssi_tb;
     end
 
     // beats
-    if (!beat_holding && beat_next < plan_beat_count && beat_next < beat_limit &&
-        int'($urandom_range(99)) >= beat_gap_pct)
+    if (!beat_holding && beat_next < plan_beat_count && beat_next < beat_limit && desc_ahead(beat_next, next) &&
+        int'($urandom_range(99)) >= beat_gap_pct) begin
       beat_holding = 1;
+      plan_beat_offer[beat_next] = next;
+    end
     rb_valid = beat_holding;
     if (beat_holding) begin
       rb_data = plan_data[beat_next];
@@ -1426,12 +1443,152 @@ module ssi_tb;
     wait_done(12000, "workload");
     window = last_beat_cycle - first_beat_cycle + 1;
     $display("FIGURE throughput_pct %0.1f", (window > 0) ? need_cycles * 100.0 / window : 0.0);
-    $display("FIGURE line_latency_max %0d", latency_max);
-    $display("FIGURE line_wait_max %0d", wait_max);
     $display("workload: %0d beats in %0d cycles, %0.1f cycles by the rule, %0d by the passes of the bank map",
              sb_beat_count, window, need_cycles, pass_cycles);
+
+    // The throughput figure covers the stores above. The one-beat cases below count towards the latency
+    // figures only.
+    sweep_one_beat();
+    stream_one_beat(1);
+    stream_one_beat(2);
+    $display("FIGURE line_latency_max %0d", latency_max);
+    $display("FIGURE line_wait_max %0d", wait_max);
     $display("workload: %0d of %0d lines held by no credit, conflict or older line", counted_lines, sq_count);
     check_idle("workload");
+  endtask
+
+  function automatic string signed_text(int value);
+    return (value < 0) ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  // One-beat stores (E = 8, nf = 1, vl = 8, one line each) in an idle block, with the beat raised from six
+  // cycles before its descriptor is taken to six cycles after. Every line is due by max(t, d) + 8, with t the
+  // beat's and d the descriptor's acceptance.
+  task automatic sweep_one_beat();
+    int s;
+    int n;
+    int line_index;
+    int due;
+    int latency;
+    int worst;
+    string late;
+    string early;
+    set_credits(1, 1);
+    worst = 0;
+    late = "";
+    early = "";
+    for (int offset = -6; offset <= 6; offset++) begin
+      wait_cycles(6);
+      hold_stimulus();
+      s = add_store_at(random_base(64), 3, 1, 8, 0, 0, MASK_ONES);
+      n = plan_beat_count - 1;
+      line_index = sq_count;
+      if (offset <= 0) begin
+        beat_limit = plan_beat_count;
+        wait_cycles(-offset);
+        desc_limit = plan_desc_count;
+      end else begin
+        desc_limit = plan_desc_count;
+        wait_cycles(offset);
+        beat_limit = plan_beat_count;
+      end
+      wait_done(300, "one-beat sweep");
+      release_stimulus();
+      if (s >= sb_desc_count || st_sent[s] != 1) begin
+        fail($sformatf("one-beat sweep: store %0d sent %0d lines, expected 1", s, (s < sb_desc_count) ? st_sent[s] : 0));
+        continue;
+      end
+      if (plan_beat_offer[n] - st_desc_cycle[s] != offset)
+        fail($sformatf("one-beat sweep: beat raised %0d cycles after its descriptor was taken, planned %0d",
+                       plan_beat_offer[n] - st_desc_cycle[s], offset));
+      due = bt_due[st_first_beat[s]];
+      latency = sq_cycle[line_index] - due;
+      $display("workload one-beat: beat raised at d%s, taken at d%s, line at max(t, d)%s", signed_text(offset),
+               signed_text(bt_cycle[st_first_beat[s]] - st_desc_cycle[s]), signed_text(latency));
+      if (latency > 8)
+        late = {late, $sformatf(" %0d", offset)};
+      if (latency > worst)
+        worst = latency;
+      if (bt_cycle[st_first_beat[s]] < st_desc_cycle[s] + 4)
+        early = {early, $sformatf(" %0d", offset)};
+    end
+    if (late != "")
+      fail($sformatf("one-beat sweep: line later than max(t, d) + 8 for beats raised at offsets%s from d (worst max(t, d) + %0d)",
+                     late, worst));
+    if (early != "")
+      fail($sformatf("one-beat sweep: beat taken before d + 4 for beats raised at offsets%s from d", early));
+  endtask
+
+  // Forty one-beat stores with rb_valid high throughout and every descriptor taken at least four cycles before
+  // its beat is raised. The stream must take a beat every cycle and send every line by t + 8.
+  task automatic stream_one_beat(int credit_delay);
+    int first_beat;
+    int first_line;
+    int last;
+    int waited;
+    int stalls;
+    int gaps;
+    int window;
+    int worst;
+    int latency;
+    bit running;
+    set_credits(credit_delay, credit_delay);
+    wait_cycles(6);
+    hold_stimulus();
+    first_beat = plan_beat_count;
+    first_line = sq_count;
+    for (int i = 0; i < 40; i++)
+      void'(add_store_at(random_base(64), 3, 1, 8, 0, 0, MASK_ONES));
+    last = plan_beat_count - 1;
+
+    // Descriptors get a head start, and the drive keeps each beat four cycles behind its descriptor
+    beat_lead = 4;
+    desc_limit = MAX_STORES;
+    wait_cycles(8);
+    beat_limit = MAX_BEATS;
+
+    stalls = 0;
+    gaps = 0;
+    running = 0;
+    waited = 0;
+    while (beat_next <= last && waited < 600) begin
+      @(sampled);
+      waited++;
+      if (running && !rb_valid)
+        gaps++;
+      else if (running && !rb_ready)
+        stalls++;
+      if (beat_next > first_beat)
+        running = 1;
+    end
+    wait_done(600, "one-beat stream");
+    beat_lead = -1;
+    if (sb_beat_count <= last) begin
+      fail($sformatf("one-beat stream, credits after %0d cycles: %0d of 40 beats taken", credit_delay,
+                     sb_beat_count - first_beat));
+      return;
+    end
+
+    window = bt_cycle[last] - bt_cycle[first_beat] + 1;
+    worst = 0;
+    for (int i = first_line; i < sq_count; i++) begin
+      latency = sq_cycle[i] - bt_due[st_first_beat[sq_store[i]]];
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("workload stream, credits after %0d cycles: 40 beats in %0d cycles (%0.3f a cycle), rb_ready low %0d, rb_valid low %0d, lines by t+%0d",
+             credit_delay, window, 40.0 / window, stalls, gaps, worst);
+    if (sq_count - first_line != 40)
+      fail($sformatf("one-beat stream, credits after %0d cycles: %0d lines for 40 stores", credit_delay,
+                     sq_count - first_line));
+    if (gaps > 0)
+      fail($sformatf("one-beat stream, credits after %0d cycles: rb_valid low in %0d cycles, as a descriptor was not taken four cycles ahead of its beat",
+                     credit_delay, gaps));
+    if (stalls > 0)
+      fail($sformatf("one-beat stream, credits after %0d cycles: rb_ready low in %0d cycles, %0.3f beats a cycle",
+                     credit_delay, stalls, 40.0 / window));
+    if (worst > 8)
+      fail($sformatf("one-beat stream, credits after %0d cycles: lines up to t + %0d", credit_delay, worst));
   endtask
 
   // Beats of a store against the passes of the bench's bank map. With beats offered back to back, beat n + 2
@@ -2866,6 +3023,7 @@ module ssi_tb;
     plan_clear();
     desc_gap_pct = 0;
     beat_gap_pct = 0;
+    beat_lead = -1;
     credit_delay_min = 1;
     credit_delay_max = 1;
     starve = 0;
