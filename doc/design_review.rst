@@ -300,3 +300,101 @@ the channel mouths and the reset arithmetic sound, and four faults.
        pins, balanced to its address registers (``flow/post_cts.tcl``)
      - the ``clocks`` check and the clock-path slew on the final layout;
        no final layout of the revised RTL yet
+
+Store table and beat admission
+------------------------------
+
+The store table, the drain table, the beat admission by ``rb_ready``, the
+credit rule and the timing of ``scan_en`` in ``shift`` were reviewed in the
+same way once the plan and the interface gave them, by working cases through
+those two documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A drain entry released only at a store's last pick is never released
+       for a store with no lines or one whose picks a fault stops, so eight
+       ``vl = 0`` stores in a row would block every later start.
+     - high
+     - The entry is released when the cursor leaves the store: at its last
+       pick, when a fault stops its picks, or at once with no lines. The
+       plan said only the first.
+     - ``make model`` (drain model), ``test=review``, ``test=faults``
+   * - T2
+     - The drain entry is fixed by the index, so counting undrained stores is
+       safe only if stores drain in index order. Releasing a store with no
+       lines at its start would let store 8 overwrite the entry of a long
+       store 0 before its first pick.
+     - high
+     - The cursor takes every store in index order, stores with no lines
+       included, so the count is exact. The plan now says so.
+     - ``make model`` (drain model, no read of a restarted entry),
+       ``test=workload`` (long store, then one-beat stores)
+   * - T3
+     - An entry released at the pick while the window, byte enable and word
+       stages still read it gives a long store's last line the fields of the
+       store that reuses the entry.
+     - high
+     - The pick copies every field that later stages use into their
+       registers, and only the cursor's load and the mask read at the pick
+       use the drain table. The plan now says so.
+     - ``make model`` (drain model), ``test=workload``
+   * - T4
+     - A beat is taken against a store past preparation, before its start.
+       With fifteen ``vl = 0`` stores waiting behind a credit held for 28
+       cycles, a one-beat store's line leaves at ``t + 31``.
+     - medium
+     - The table fills only while older stores wait for credits, so this is
+       backpressure from the store queue. The interface states that the
+       bound needs a free store table entry.
+     - not tested
+   * - T5
+     - The plan's residence of a one-beat store in the tables (eleven and
+       five cycles) is low by one or two cycles.
+     - medium
+     - The plan gives the residence measured in the bench.
+     - ``test=workload`` (one-beat streams)
+   * - T6
+     - The drain model keeps a two-entry table released at completion and
+       misses the drain table, its early release and the stores that leave
+       it without a last pick.
+     - medium
+     - The drain model has a one-entry drain table beside its two-entry
+       store table.
+     - ``make model`` (drain model)
+   * - T7
+     - The plan did not define the count of expected beats, and a store with
+       no beats seemed to keep its start entry.
+     - low
+     - The plan gives the count (``nf * (beat_last - beat_first + 1)``, zero
+       without beats) and the walk's cycle without a beat that frees the
+       entry.
+     - ``test=workload``, ``test=review``
+   * - T8
+     - The interface's reset section still took beats from ``R+2``, and the
+       rate of one-beat stores did not state that it needs descriptors four
+       cycles ahead.
+     - low
+     - Both are stated.
+     - ``test=reset``, ``test=workload``
+   * - T9
+     - A credit one cycle before its line's ``ln_valid`` and an excess credit
+       while lines are queued had no stated outcome.
+     - low
+     - The interface gives both.
+     - ``test=credits`` (excess credits)
+   * - T10
+     - The plan did not give the delay step at the root of ``scan_en``, and a
+       hold repair that sees ``scan_en`` would put a delay cell on each of
+       about 14,000 scan enables.
+     - low
+     - The plan gives the step, which runs after the hold repair with
+       ``scan_en`` free, while the repair runs with it held at 0.
+     - ``signoff`` slack in ``shift`` on a layout of this RTL (not run yet)

@@ -259,6 +259,12 @@ credits in the order the lines were sent, and a line that it drops keeps its
 place in that order. A credit returned in the cycle of a pick is counted from
 the next cycle on, so the order of the two does not matter.
 
+The block judges a credit by its sent-line queue, which takes a line at the
+edge that raises its ``ln_valid``. A credit in the cycle before a line's
+``ln_valid`` is therefore taken for that line. An excess credit that comes
+while lines await theirs is taken for the oldest of them, and the error then
+shows when a later credit finds no line awaiting it.
+
 ``ln_valid`` is not answered. The store queue takes every offered line. A
 line's credit may come back from the cycle of its ``ln_valid`` on, and its
 fault from the cycle after that ``ln_valid`` on. A credit returned in cycle
@@ -316,10 +322,17 @@ bank, a line that it finishes is offered by cycle ``t + 8`` when a credit is
 free and no older line waits for the port. When one beat finishes ``k`` lines,
 the last of them is offered by ``t + 8 + (k - 1)``.
 
+The bound also needs a free entry in the store table when the store leaves
+preparation. The table fills only while older stores wait for their credits,
+so a store queue that holds credits back can delay lines of younger stores
+beyond ``t + 8``.
+
 Lines leave at one a cycle while each credit comes back within two cycles
 after its line's ``ln_valid``. A credit that comes back three cycles after its
-line, for example, limits the port to eight lines in nine cycles. The
-Caracas-SSI plan gives the pipeline and the rate of every case.
+line, for example, limits the port to eight lines in nine cycles. Stores of
+one beat run at one beat a cycle when each descriptor is accepted at least
+four cycles before its beat is offered. The Caracas-SSI plan gives the
+pipeline and the rate of every case.
 
 Registers
 ---------
@@ -429,7 +442,7 @@ from ``rst_n`` to an output.
      - low
      - low
    * - ``R+2`` on
-     - normal
+     - normal (``rb_ready`` from ``R+6`` at the earliest)
      - acknowledges a request of ``R+1`` on
      - normal
 
@@ -443,8 +456,9 @@ clears it, so it leaves no trace. The same holds for a register request in
 request is never acknowledged. ``rb_valid``, ``desc_valid``, ``reg_req``,
 ``ln_credit`` and ``flt_valid`` in any later cycle with ``rst_n`` low and in
 cycle ``R`` are ignored. ``reg_req``, ``ln_credit`` and ``flt_valid`` are taken
-from ``R+1`` on, so a register request in ``R+1`` is acknowledged in ``R+2``,
-and beats and descriptors from ``R+2`` on.
+from ``R+1`` on, so a register request in ``R+1`` is acknowledged in ``R+2``.
+Descriptors are taken from ``R+2`` on, and a beat from ``R+6`` at the
+earliest, four cycles after the first descriptor.
 
 Order where requests meet
 -------------------------

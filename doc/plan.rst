@@ -228,6 +228,28 @@ A beat of ``L`` passes finishes its lines ``L - 1`` cycles later, and one beat
 finishing ``k`` lines sends the last at ``t + 8 + (k - 1)``, because the port
 takes one line a cycle.
 
+Descriptors and beat admission
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor accepted in cycle ``d`` is written to the descriptor queue at the
+end of ``d``, leaves it in ``d+1`` and spends ``d+2`` and ``d+3`` in the two
+preparation stages, which work out the line and row counts, the bank map and
+the store's first beat. At the end of ``d+3`` it moves into one of two start
+entries, starts in the store table from ``d+4`` and waits there until the walk
+is done with the store ahead. A store without beats (``vl = 0`` or
+``vstart >= vl``) goes through the walk as one cycle without a beat, which frees
+its start entry.
+
+The sequencer counts the beats that the stores past preparation still expect.
+A store adds ``nf * (beat_last - beat_first + 1)`` when it leaves the second
+stage (nothing for a store without beats), and every beat taken removes one.
+``rb_ready`` is high while that count is above zero and the beat buffer has
+room, so a beat is taken only when its store can be in the walk in the next
+cycle, and D1 decodes it at ``t+1``. A store's first beat can be taken from
+``d+4`` on, and a beat offered earlier waits at the port. One-beat stores at
+one a cycle need each descriptor four cycles ahead of its beat, which the
+four-entry descriptor queue allows.
+
 Walk and lane decode
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -369,9 +391,14 @@ credits and the recorded fault. The wide fields that only the drain uses sit
 in a drain table of eight entries, indexed by the low three bits of the store
 index: the line address, the sizes, the bank map (``d`` and ``c0``), the
 element position and the 256 mask bits written from the beats of field 0. A
-drain entry is released when the store's last line has been picked, not at
-the completion. A store can therefore start only when the store table has a
-free entry and fewer than eight started stores are not yet drained.
+drain entry is released when the cursor leaves the store, not at the
+completion: when its last line is picked, when a fault stops its picks, or at
+once for a store with no lines. The cursor takes the stores in index order, so
+with fewer than eight started stores not yet drained the entry of the store
+eight back is free. A store therefore starts only when the store table has a
+free entry and fewer than eight started stores are not yet drained. The pick
+copies every field that the later stages use into their registers, so only the
+cursor's load and the mask read at the pick use the drain table.
 
 We sized the two tables on a stream of one-beat stores (E = 8, nf = 1,
 vl = 8), one a cycle. Such a store is held in the store table for about eleven
@@ -1118,7 +1145,8 @@ Every flip-flop is a scan flop. Synthesis maps to DFFHQN cells, and
 own scan insertion fails on ASAP7. With 14,220 flops (run ``place-3``), 16
 chains of at most 600 can't hold them, so the block has 24 chains
 (``scan_in[23:0]``, ``scan_out[23:0]``) of about 593 flops. That is close to
-the limit, and a 25th chain is needed once the count passes 14,400. ``flow/scan_stitch.tcl`` stitches them
+the limit, and a 25th chain is needed once the count passes 14,400 (the current RTL has
+14,329, run ``route-21``). ``flow/scan_stitch.tcl`` stitches them
 after global placement in stripes from west to east. Note that SDFH has only
 a QN output, so a chain inverts at every flop.
 
@@ -1132,6 +1160,18 @@ goes from a free flop into a gated one. For this the gate copies are made
 before the stitch. On route-5's tree, stitching the gated flops first (without
 grouping them by copy) cut the scan inputs that miss hold from 2,784 to 2,330
 and the worst from -149.0 to -111.4 ps.
+
+``repair_design`` builds the ``scan_en`` tree after the stitch. Mode ``shift``
+times ``scan_en`` with the derates, and its hold check runs from the mean
+clock arrival at the port (minimum input delay 0) to the latest scan flop or
+clock gate, so the tree must be slower than the spread of the clock tree plus
+the derates. ``flow/scan_enable_hold.tcl`` runs after the clock tree and its
+hold repair. It lifts the case analysis, since ``func``'s SDC gives
+``scan_en`` the same minimum input delay and hold uncertainty, and puts
+HB4xp67 delay cells behind the port buffer, one at a time, until the worst
+hold slack from ``scan_en`` is 25 ps at both corners
+(``SSI_SCAN_ENABLE_MARGIN``). The hold repair itself runs with ``scan_en`` held
+at 0, so it never sees the 14,000 scan enables and puts no delay cell on each.
 
 RTL freeze
 ----------
