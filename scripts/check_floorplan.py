@@ -13,10 +13,12 @@ PLACED = os.environ.get("SSI_CHECK_ODB", os.path.join(RESULTS, "3_place.odb"))
 SYNTH = os.environ.get("SSI_CHECK_SYNTH", os.path.join(RESULTS, "1_synth.odb"))
 CONFIG = os.environ.get("SSI_CHECK_CONFIG", os.path.join(ROOT, "flow", "config.mk"))
 LIMITS = os.path.join(ROOT, "signoff", "ssi.limits.toml")
+PENDING = os.path.join(ROOT, "signoff", "pending")
 
 # Rounding the core to whole rows and sites moves utilization by well under half a point.
 UTILIZATION_TOLERANCE = 0.5
 ASPECT_TOLERANCE = 0.01
+DIE_ASPECT = 2.5
 # Scan flops, taps, port buffers and repair add area after the core is sized.
 PLACED_UTILIZATION_MAX = 60.0
 CHANNEL_TOLERANCE = 0.2
@@ -25,11 +27,39 @@ PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 LANE_BUSES = {"rb_data": 8, "rb_emask": 1, "ln_data": 8, "ln_be": 1}
 
 failures = []
+listed = []
 
 
-def fail(message):
+def pending_rows():
+    """Rows of signoff/pending under keys without a colon, the project's own checks."""
+    rows = {}
+    if os.path.exists(PENDING):
+        with open(PENDING) as pending:
+            for line in pending:
+                key, _, reason = line.strip().partition(" ")
+                if key and not key.startswith("#") and ":" not in key:
+                    rows[key] = reason.strip()
+    return rows
+
+
+PENDING_ROWS = pending_rows()
+
+
+# A miss under a key that signoff/pending lists is printed as open and does not
+# fail the run, so the listed miss can land. The key of a check that passes must
+# leave the list.
+def fail(message, key=None):
+    if key is not None and key in PENDING_ROWS:
+        listed.append(key)
+        print(f"OPEN: {message} (signoff/pending: {key})")
+        return
     failures.append(message)
     print(f"FAIL: {message}")
+
+
+def passed(key):
+    if key in PENDING_ROWS:
+        fail(f"{key} passes but is still listed in signoff/pending")
 
 
 def settings():
@@ -93,9 +123,17 @@ if "DIE_AREA" in config:
     print(f"netlist fills {sized:.2f}% of the frozen core ({target}% at RTL freeze)")
 elif abs(sized - target) > UTILIZATION_TOLERANCE:
     fail(f"netlist fills {sized:.2f}% of the core, target {target}%")
+# The requirement's 2.5:1 is the die's. The flow sizes the core at SSI_ASPECT
+# and adds its margin on every side, so both are held to it.
 aspect = core.dx() / core.dy()
 if abs(aspect / float(config["SSI_ASPECT"]) - 1) > ASPECT_TOLERANCE:
     fail(f"core aspect {aspect:.3f}, target {config['SSI_ASPECT']}")
+die_aspect = die.dx() / die.dy()
+if abs(die_aspect / DIE_ASPECT - 1) > ASPECT_TOLERANCE:
+    fail(f"die {die.dx() / micron:.3f} x {die.dy() / micron:.3f} um is {die_aspect:.3f}:1, "
+         f"target {DIE_ASPECT}:1", "die_aspect")
+else:
+    passed("die_aspect")
 placed = 100.0 * area(block) / core_area
 if placed > PLACED_UTILIZATION_MAX:
     fail(f"placed utilization {placed:.1f}% is over {PLACED_UTILIZATION_MAX}%")
@@ -251,4 +289,7 @@ if config["MIN_ROUTING_LAYER"] not in stack:
 if failures:
     print(f"check_floorplan: {len(failures)} failures")
     sys.exit(1)
-print("check_floorplan: pass")
+if listed:
+    print(f"check_floorplan: open, listed in signoff/pending: {', '.join(listed)}")
+else:
+    print("check_floorplan: pass")
