@@ -1902,8 +1902,8 @@ Protocol models
 Two Murphi models in ``model/murphi`` check the credit and fault protocol and
 the drain pipeline. They are built and run by ``make -C model/murphi model``,
 which translates each model with Rumur, compiles the verifier with ``cc -O2
--mcx16`` and fails when a tool is missing, a property fails or the verifier
-does not report a result.
+-mcx16`` and fails when a tool is missing, a property fails, a cover point is
+never reached or the verifier does not report a result.
 
 The message model (``ssi_messages.m``) treats the block and the store queue as
 two processes joined by message channels. The block picks lines with credits,
@@ -1917,23 +1917,44 @@ before it in its store has faulted, and otherwise drops it in its place.
 Stores start and complete in a ring, so the model also covers a fault while
 the next store drains.
 
-The drain model (``ssi_drain.m``) fires one rule per clock cycle. The inputs
-of a cycle are a store start, a finished count from the sequencer, whether the
-picked line is empty, ``ln_credit`` and ``flt_valid``. The registers are those
-of the plan: the credit count, the registered credit, the registered fault,
-the lookup result, the four stages after the pick (read address, SRAM output,
-line word, line output), the sent-line queue and the store table with its row
-ring. The pick uses the finished count of the same cycle and needs a count
-above zero, and the next count is the count plus the registered credit, minus
-the pick, plus the refunds.
+The drain model (``ssi_drain.m``) fires one rule per clock cycle and follows
+the registers of the line drain and the store-queue port. The inputs of a
+cycle are a store start, a finished count from the sequencer, whether the
+picked line is empty, ``ln_credit`` and ``flt_valid``. A start is registered.
+In the next cycle it writes its store table entry and the start fields of its
+drain entry, and one cycle later the init fields, after which the cursor can
+load it. The cursor loads stores in index order and picks from its own store
+while the count is above zero, using the finished count of the same cycle. It
+is done when its last line is picked, when the lookup result names its store,
+or at once for a store with no lines. A store starts only when the store table
+has a free entry and the count of stores started and not yet done
+(``draining``) is below the number of drain entries. After the pick come the
+four stages of this plan (read address, SRAM output, line word, line output).
+A line enters the sent-line queue as it is loaded into the line output
+register. The store queue can return its credit
+from the cycle of its ``ln_valid`` on and its fault from the next cycle on.
+The count's next value is the count plus the refunds plus a credit taken from
+the queue, minus the pick. The head store completes in the cycle in which its
+last awaited credit is released, with the lookup result of that cycle in its
+fault.
+
+The store queue of the drain model may also raise ``ln_credit`` for no line
+(an extra credit). We allow it only where it will find the sent-line queue
+empty, because a credit that meets a waiting line is taken as that line's own
+and cannot be told apart from it. An extra credit can still come while lines
+are in the drain stages or beside a pick, where a check against the count
+alone would take it.
 
 Sizes and results
 ~~~~~~~~~~~~~~~~~
 
 Both models have a store table of two entries, three lines per store and two
-credits, so the sent-line queue holds two lines. In the drain model a store
-has zero to three lines and takes one or two rows of a ring of three, so a
-new store often waits for rows. The figures are from one run of
+credits, so the sent-line queue holds two lines. The drain model has a drain
+table of one entry, which every store uses. A store can therefore start as
+soon as the store before it is drained, and its start rewrites the entry while
+that store still frees its rows or waits for credits. In the drain model a
+store has zero to three lines and takes one or two rows of a ring of three, so
+a new store often waits for rows. The figures are from one run of
 ``make -C model/murphi model`` with four threads.
 
 .. list-table::
@@ -1948,11 +1969,34 @@ new store often waits for rows. The figures are from one run of
      - 299,822
      - 2 s
    * - ``ssi_drain``
-     - 335,028
-     - 1,520,436
-     - 130 s
+     - 345,340
+     - 1,972,792
+     - 256 s
 
 Most of the drain model's time goes into the liveness pass.
+
+The drain model's cover points show that the cases the drain table and the
+credit rule must handle are reached. Hits count rule firings in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cover point
+     - hits
+   * - store with no lines drained
+     - 19,256
+   * - fault stops a store's picks
+     - 53,632
+   * - extra credit with lines in the drain stages
+     - 96,280
+   * - extra credit beside a pick
+     - 90,616
+   * - completion with the fault of its lookup result
+     - 284,080
+   * - drain entry restarted while the store before it drains its rows
+     - 53,396
+   * - drain entry restarted while the store before it awaits credits
+     - 38,924
 
 Properties
 ~~~~~~~~~~
@@ -1965,13 +2009,25 @@ Properties
      - model
    * - ownership
      - the count stays within 0 to ``CREDITS``, and the count, the lines in
-       the drain, the lines in the store queue and the credits on their way
-       back always add up to ``CREDITS``
+       the drain and the lines awaiting credits always add up to ``CREDITS``.
+       The lines awaiting credits are those in the store queue, on their way
+       to it and with their credits on the way back
      - both
    * - unexpected messages
-     - no credit arrives with the sent-line queue empty, no fault names a line
-       that is not awaiting its credit, no line arrives at a full store queue
+     - no fault names a line that is not awaiting its credit, no line arrives
+       at a full store queue or finds the sent-line queue full. In the message
+       model no credit arrives with the sent-line queue empty
      - both
+   * - extra credits
+     - a credit is ignored exactly when it is an extra one, which sets
+       ``ERROR.credit`` and leaves the count and the queue as they were, and
+       at most ``CREDITS`` lines await credits
+     - drain
+   * - drain table
+     - the cursor loads a store only from a drain entry whose start and init
+       fields that store wrote, every pick reads the mask of its own store's
+       entry, and every offered line was built from its own store's entry
+     - drain
    * - order
      - lines of a store are offered in ascending order and at most once, and
        no line overtakes an older store
@@ -1996,7 +2052,8 @@ Properties
      - drain
    * - progress
      - Rumur's deadlock check, and every state can reach an idle block with
-       all credits home
+       all credits home, also with stores of no lines and with faults that
+       stop a store's picks
      - both
 
 Each property was shown to fail by breaking one rule in a copy of a model.
@@ -2040,19 +2097,19 @@ then run again unchanged.
      - no squash into the line output register
      - line offered three cycles after the fault
    * - drain
-     - faulted store still picked
+     - the lookup result does not stop the cursor
      - line offered three cycles after the fault
    * - drain
-     - squashed or empty lines not refunded
+     - empty lines not refunded
      - ownership invariant
    * - drain
      - a fault on a younger line replaces the record
      - completion names the wrong line
    * - drain
-     - completion not held for a pending lookup result
+     - completion not held while a fault is in its lookup
      - completion fault flag wrong
    * - drain
-     - rows freed before the last line is picked
+     - rows freed before the store is drained
      - SRAM read of freed rows
    * - drain
      - rows freed before the last finished count
@@ -2061,23 +2118,35 @@ then run again unchanged.
      - freed flag not kept
      - row ring invariant
    * - drain
-     - youngest store picked first
-     - line overtook an older store
-   * - drain
-     - a faulted store never completes
+     - a faulted store never completes, with extra credits turned off so
+       that the stuck block repeats its state
      - deadlock
+   * - drain
+     - start not gated by ``draining``
+     - mask read from a drain entry restarted by a younger store
+   * - drain
+     - ``draining`` lowered at the cursor load, not when the cursor is done
+     - mask read from a drain entry restarted by a younger store
+   * - drain
+     - cursor loads without waiting for the init fields
+     - read of the entry's undefined init owner after reset
+   * - drain
+     - credit judged by the count, as ``count + refunds - pick < CREDITS``
+     - ``ERROR.credit`` not set by exactly the extra credits
 
 Counterexample
 ~~~~~~~~~~~~~~
 
-With the rules of this plan as written, the drain model found one error. A
-store has one line, and the store queue returns its fault and its credit in
-the same cycle ``c``. The credit pops the sent-line queue at the end of
-``c + 1``, so the store can complete in ``c + 2``. The lookup result of the
-fault is only written to the store table at the end of ``c + 2``, so the
-completion reported ``cmp_fault = 0``. The fix is that a store does not
-complete while the lookup result names it. Such a store completes in
-``c + 3``, which still meets the bound of the interface document.
+The drain model shows why a completion must wait for a fault's lookup. A store
+has one line, and the store queue returns its fault and its credit in the same
+cycle ``c``. The credit pops the sent-line queue at the end of ``c + 1``, so
+the store could complete in ``c + 1``, while the lookup result of the fault
+reaches the store table only at the end of ``c + 2``. Such a completion
+reports ``cmp_fault = 0``. No store therefore completes in a cycle in which a
+fault waits for its lookup, and a store that completes in the cycle of a
+lookup result takes that result into its fault. The store of the example
+completes in ``c + 2`` and raises ``cmp_valid`` in ``c + 3``, as the interface
+document gives.
 
 Rules the models assume
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2089,15 +2158,16 @@ take them as rules.
   ``f + 1``. A credit returned in the same cycle pops the queue only at the
   end of ``f + 1``, so the lookup still finds the line.
 * In ``f + 2`` the lookup result is written to the store table and squashes
-  every younger line of that store that enters a drain stage at the end of
-  ``f + 2``, including the line picked in ``f + 2``. Picks of the store stop
-  from ``f + 3`` on. The squash and the empty-line drop of one line refund one
-  credit.
-* A store does not complete in a cycle where the lookup result of a fault on
-  it is pending. A store whose fault comes with its last credit in cycle ``c``
-  completes in ``c + 3`` at the earliest.
+  every line of that store in the read, window and word stages. It also stops
+  the cursor when the cursor is on that store, so no line of the store is
+  picked from ``f + 2`` on. The squash and the empty-line drop of one line
+  refund one credit.
+* No store completes in a cycle in which a fault waits for its lookup. A store
+  whose fault comes with its last credit in cycle ``c`` completes in
+  ``c + 2``.
 * A credit returned in cycle ``c`` is added to the count at the end of
-  ``c + 1`` and can be used by a pick in ``c + 2``.
+  ``c + 1``, when the sent-line queue holds a line, and can be used by a pick
+  in ``c + 2``.
 * The store queue returns a fault for a line from the cycle after that line's
   ``ln_valid`` on.
 * After a fault on line ``n`` of store ``s``, the store queue drops every line
@@ -2114,14 +2184,22 @@ take them as rules.
 Limits
 ~~~~~~
 
-The models have two stores, two credits and three lines, so the four-line
-refund and a full queue of eight are not reached. ``CTRL.pause``, reset, the
-register port, the bank writes and the line data are left out, and the line
-number stands for ``ln_elem``. Faults are matched by store and line number,
-so two lines of one store that alias in ``ln_addr[5:0]`` are not covered. In
-the message model the delay from a fault to its squash is unbounded, which
-covers the three-cycle window, and every store has three lines. The bound
-of ``c + 2`` for a completion is not checked as a property. Freeing rows with
-the last line still in the read address register did not fail the drain
-model, because a line is checked only against rows freed in an earlier cycle.
-The read-stage condition is kept as the plan states it.
+The models have two stores, two credits and three lines, so refunds of three
+lines in one cycle and a full queue of eight are not reached. With one drain
+entry the drain model never holds two started stores that are not yet drained,
+so a cursor that loads the next store in the cycle its store is done is not
+covered. ``CTRL.pause``, reset, the register port, stores with a descriptor
+error, the bank writes, the mask writes and the line data are left out, and
+the line number stands for ``ln_elem``. The mask writes of a store whose picks
+a fault stopped can still come after its drain entry is released. They land in
+the entry of the store started after it, and are overwritten by that store's
+own writes, which come later in beat order. Faults are matched by store and
+line number, so two lines of one store that alias in ``ln_addr[5:0]`` are not
+covered. In the message model the delay from a fault to its squash is
+unbounded, which covers the three-cycle window, and every store has three
+lines. The bound of ``c + 2`` for a completion is not checked as a property.
+An extra credit that meets a waiting line is not covered, since the block
+takes it as that line's credit. Freeing rows with the last line still in the
+read address register did not fail the drain model, because a line is checked
+only against rows freed in an earlier cycle. The read-stage condition is kept
+as the plan states it.
