@@ -705,6 +705,14 @@ module ssi_tb;
     end
   endfunction
 
+  // Store whose walk holds beat n, or -1 while its descriptor has not been taken
+  function automatic int beat_owner(int n);
+    for (int s = 0; s < sb_desc_count; s++)
+      if (n < st_first_beat[s] + st[s].nbeats)
+        return s;
+    return -1;
+  endfunction
+
   function automatic void take_desc(logic [127:0] d);
     int s;
     s = sb_desc_count;
@@ -2508,6 +2516,7 @@ module ssi_tb;
     int index [4];
     int start;
     int waited;
+    int owner;
     int quiet;
     int lines_before;
     set_credits(1, 3);
@@ -2565,10 +2574,23 @@ module ssi_tb;
     if (sb_desc_count == 0 || st_desc_cycle[0] != start + 4)
       fail($sformatf("first descriptor after reset taken in cycle %0d, expected R+2 = %0d",
                      (sb_desc_count == 0) ? -1 : st_desc_cycle[0], start + 4));
-    if (sb_beat_count == 0 || sb_desc_count == 0 || bt_cycle[0] < st_desc_cycle[0] + 4)
-      fail($sformatf("first beat after reset taken in cycle %0d, before its descriptor of cycle %0d was prepared",
-                     (sb_beat_count == 0) ? -1 : bt_cycle[0], (sb_desc_count == 0) ? -1 : st_desc_cycle[0]));
     reg_expect(ADDR_CTRL, 0, 32'h1, "CTRL written in reset");
+
+    // The first beat is due at d + 4 at the earliest, so it cannot have been taken by the reads above
+    waited = 0;
+    while (sb_beat_count == 0 && !all_done() && waited < 200) begin
+      @(sampled);
+      waited++;
+    end
+    owner = (sb_beat_count > 0) ? beat_owner(0) : -1;
+    if (owner < 0)
+      fail($sformatf("no beat taken in the %0d cycles after the descriptors of the second reset", waited));
+    else if (bt_cycle[0] < st_desc_cycle[owner] + 4)
+      fail($sformatf("first beat after reset taken in cycle %0d, before its descriptor of cycle %0d was prepared",
+                     bt_cycle[0], st_desc_cycle[owner]));
+    else
+      $display("reset: first descriptor after the second reset taken at R+2 (cycle %0d), its first beat at d%s",
+               st_desc_cycle[owner], signed_text(bt_cycle[0] - st_desc_cycle[owner]));
     wait_done(3000, "traffic after the second reset");
     check_idle("after attempts in reset and R");
 
