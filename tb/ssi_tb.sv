@@ -120,6 +120,8 @@ module ssi_tb;
     if (ended)
       return;
     ended = 1;
+    if (resolve_next < sb_beat_count)
+      fail($sformatf("%0d beats taken that no accepted descriptor expects", sb_beat_count - resolve_next));
     $display("%s: %0d cycles, %0d descriptors, %0d beats, %0d lines, %0d completions, %0d faults taken", test_name,
              cycle, sb_desc_count, sb_beat_count, sq_count, n_cmp, n_faults);
     if (errors == 0) begin
@@ -682,6 +684,10 @@ module ssi_tb;
       if (resolve_store >= sb_desc_count)
         break;
       s = resolve_store;
+      if (bt_cycle[resolve_next] < st_desc_cycle[s] + 4)
+        fail($sformatf("beat %0d of store %0d taken in cycle %0d, at d%s of its descriptor (cycle %0d), before d + 4",
+                       resolve_next, s, bt_cycle[resolve_next], signed_text(bt_cycle[resolve_next] - st_desc_cycle[s]),
+                       st_desc_cycle[s]));
       pos = resolve_next - st_first_beat[s];
       b = st[s].b_lo + pos / st[s].nf;
       f = pos % st[s].nf;
@@ -1480,11 +1486,9 @@ module ssi_tb;
     int latency;
     int worst;
     string late;
-    string early;
     set_credits(1, 1);
     worst = 0;
     late = "";
-    early = "";
     for (int offset = -6; offset <= 6; offset++) begin
       wait_cycles(6);
       hold_stimulus();
@@ -1517,14 +1521,10 @@ module ssi_tb;
         late = {late, $sformatf(" %0d", offset)};
       if (latency > worst)
         worst = latency;
-      if (bt_cycle[st_first_beat[s]] < st_desc_cycle[s] + 4)
-        early = {early, $sformatf(" %0d", offset)};
     end
     if (late != "")
       fail($sformatf("one-beat sweep: line later than max(t, d) + 8 for beats raised at offsets%s from d (worst max(t, d) + %0d)",
                      late, worst));
-    if (early != "")
-      fail($sformatf("one-beat sweep: beat taken before d + 4 for beats raised at offsets%s from d", early));
   endtask
 
   // Forty one-beat stores with rb_valid high throughout and every descriptor taken at least four cycles before
