@@ -1528,8 +1528,15 @@ module ssi_tb;
   endtask
 
   // Forty one-beat stores with rb_valid high throughout and every descriptor taken at least four cycles before
-  // its beat is raised. The stream must take a beat every cycle and send every line by t + 8.
+  // its beat is raised. The stream must take a beat every cycle and send every line by t + 8. STATUS is read in
+  // every cycle, and the store table count must pass 8 without going above 16.
   task automatic stream_one_beat(int credit_delay);
+    int first_store;
+    int first_read;
+    int reads;
+    int table_max;
+    int table_over;
+    int residence [$];
     int first_beat;
     int first_line;
     int last;
@@ -1543,11 +1550,18 @@ module ssi_tb;
     set_credits(credit_delay, credit_delay);
     wait_cycles(6);
     hold_stimulus();
+    first_store = plan_desc_count;
     first_beat = plan_beat_count;
     first_line = sq_count;
     for (int i = 0; i < 40; i++)
       void'(add_store_at(random_base(64), 3, 1, 8, 0, 0, MASK_ONES));
     last = plan_beat_count - 1;
+
+    // STATUS reads back to back from the first descriptor until after the last completion
+    reads = 120;
+    first_read = rq_count;
+    for (int i = 0; i < reads; i++)
+      void'(reg_push(0, ADDR_STATUS, 0));
 
     // Descriptors get a head start, and the drive keeps each beat four cycles behind its descriptor
     beat_lead = 4;
@@ -1570,6 +1584,7 @@ module ssi_tb;
         running = 1;
     end
     wait_done(600, "one-beat stream");
+    reg_wait(first_read + reads - 1);
     beat_lead = -1;
     if (sb_beat_count <= last) begin
       fail($sformatf("one-beat stream, credits after %0d cycles: %0d of 40 beats taken", credit_delay,
@@ -1597,6 +1612,33 @@ module ssi_tb;
                      credit_delay, stalls, 40.0 / window));
     if (worst > 8)
       fail($sformatf("one-beat stream, credits after %0d cycles: lines up to t + %0d", credit_delay, worst));
+
+    // store table count and residence
+    table_max = 0;
+    table_over = 0;
+    for (int i = first_read; i < first_read + reads; i++) begin
+      if (int'(rq_rdata[i][12:8]) > table_max)
+        table_max = int'(rq_rdata[i][12:8]);
+      if (rq_rdata[i][12:8] > 5'd16)
+        table_over++;
+    end
+    for (int s = first_store; s < first_store + 40; s++)
+      if (s < sb_desc_count && st_cmp_cycle[s] >= 0)
+        residence.push_back(st_cmp_cycle[s] - st_desc_cycle[s]);
+    residence.sort();
+    if (residence.size() != 40) begin
+      fail($sformatf("one-beat stream, credits after %0d cycles: %0d of 40 stores completed", credit_delay,
+                     residence.size()));
+      return;
+    end
+    $display("MEASURE one-beat stream, credits after %0d cycles: store table count up to %0d (STATUS read in %0d cycles from cycle %0d), residence from descriptor to cmp_valid %0d cycles at most, %0d typical (median of 40, least %0d)",
+             credit_delay, table_max, reads, rq_cycle[first_read], residence[39], residence[20], residence[0]);
+    if (table_over > 0)
+      fail($sformatf("one-beat stream, credits after %0d cycles: STATUS showed more than 16 stores in the table in %0d reads",
+                     credit_delay, table_over));
+    if (table_max <= 8)
+      fail($sformatf("one-beat stream, credits after %0d cycles: store table count reached only %0d, not above 8",
+                     credit_delay, table_max));
   endtask
 
   // Beats of a store against the passes of the bench's bank map. With beats offered back to back, beat n + 2
