@@ -8,8 +8,12 @@ block in the store unit. It gives the views, the pins and supplies, the clock
 and port timing as the block's own timing model gives them, the reset and
 test rules, and what is not signed off yet.
 
-The committed views (``views/``) come from run ``route-18``, the current
-RTL's final database: route-12's detailed route with the ECO stage's repair
+The committed views (``views/``) come from run ``route-18``, the final
+database of the RTL of commit ``671df55``. The current RTL differs from it in
+the store table, the beat admission, the credit rule and STATUS (the
+interface gives the rules), and its layout (run ``route-21``) is not finished,
+so the views and the figures below are of the earlier RTL. Route-18 is
+route-12's detailed route with the ECO stage's repair
 (drivers stepped up, long nets split, hold buffers), an incremental route
 of the changed nets and threshold-voltage swaps, whose own extracted timing
 met setup by 4.6 ps and hold by 0.2 ps with both corners loaded, and whose

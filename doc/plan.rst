@@ -401,14 +401,16 @@ copies every field that the later stages use into their registers, so only the
 cursor's load and the mask read at the pick use the drain table.
 
 We sized the two tables on a stream of one-beat stores (E = 8, nf = 1,
-vl = 8), one a cycle. Such a store is held in the store table for about eleven
-cycles from its start to its completion when its credit comes back in the
-cycle after its line, and for about twelve when the credit comes two cycles
-after the line. At one store a cycle that takes at least twelve to thirteen
-entries, and sixteen (a four-bit index) carry the stream. The same store
-spends only about five cycles in the drain table, so eight entries are plenty
-there. A long store spends most of its time being drained, so for long stores
-the eight drain entries set the limit, as a single eight-entry table would.
+vl = 8), one a cycle. The bench's one-beat streams (``test=workload``) read
+STATUS in every cycle. With each credit back one cycle after its line they saw
+up to 10 stores in the store table, each completing 17 to 19 cycles after its
+descriptor, and with credits two cycles after the line up to 11, completing
+18 to 20 cycles after it. Eight entries would therefore stall the stream, and
+sixteen (a four-bit index) carry it with room for slower credits. A store
+spends only about six cycles in the drain table, from its start to its pick,
+so eight entries are plenty there. A long store spends most of its time being
+drained, so for long stores the eight drain entries set the limit, as a
+single eight-entry table would.
 
 The drain registers only the bits that can vary, since synthesis drops
 constant registers and the signoff command's ``rtl`` check then cannot pair

@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set delay_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
 if {$delay_cell eq ""} { error "scan_enable_hold.tcl: no HB4xp67_ASAP7_75t_L cell" }
+set buffer_cell [lindex [get_lib_cells */$::env(SSI_PORT_BUFFER_CELL)] 0]
+if {$buffer_cell eq ""} { error "scan_enable_hold.tcl: no $::env(SSI_PORT_BUFFER_CELL) cell" }
 
 proc scan_enable_hold_slack {} {
   set ends [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1]
@@ -42,9 +44,15 @@ while {$slack < $::env(SSI_SCAN_ENABLE_MARGIN)} {
   if {$stage eq "NULL"} { error "scan_enable_hold.tcl: scan_en has no port buffer" }
   lassign [$stage getLocation] x y
   incr inserted
-  insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] \
-    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+  set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] -location $location \
     -buffer_name ssi_scan_enable_delay_$inserted -net_name ssi_scan_enable_net_$inserted
+
+  # The delay cell now drives the root net. It is weak, so a buffer goes in
+  # behind it to drive the tree as the port buffer did (run route-21 had one
+  # HB4xp67 into 16 loads).
+  insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location $location \
+    -buffer_name ssi_scan_enable_buffer_$inserted -net_name ssi_scan_enable_tree_$inserted
   estimate_parasitics -placement
   set slack [scan_enable_hold_slack]
   puts [format "Scan enable hold: %.1f ps after %d delay cells" $slack $inserted]
