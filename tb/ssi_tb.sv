@@ -2045,6 +2045,86 @@ module ssi_tb;
     end
   endfunction
 
+  // Completion of stores that send no line, each accepted in cycle d by an idle block with every credit home.
+  // The misaligned store has one beat, raised with its descriptor, which the block takes and discards.
+  task automatic completion_without_lines();
+    string what [3];
+    int bound [5];
+    int s;
+    int older;
+    int beat;
+    int d;
+    int delay;
+    int behind;
+    int desc_gap;
+    int beat_gap;
+    what = '{"vl = 0", "vstart = vl = 8", "misaligned base (E = 8, base + 4), one beat"};
+    // The interface gives no completion time for these stores, so the bounds are the cycles the block takes now
+    bound = '{11, 11, 11, 15, 1};
+    desc_gap = desc_gap_pct;
+    beat_gap = beat_gap_pct;
+    desc_gap_pct = 0;
+    beat_gap_pct = 0;
+    set_credits(1, 1);
+
+    // alone in an idle block
+    for (int c = 0; c < 3; c++) begin
+      wait_done(300, "completion without lines, idle before");
+      wait_cycles(8);
+      hold_stimulus();
+      beat = plan_beat_count;
+      case (c)
+        0: s = add_store_at(random_base(8), 3, 1, 0, 0, 0, MASK_ONES);
+        1: s = add_store_at(random_base(8), 3, 1, 8, 8, 0, MASK_ONES);
+        default: s = add_store_at(random_base(8) + 4, 3, 1, 8, 0, 0, MASK_ONES);
+      endcase
+      release_stimulus();
+      wait_done(300, {"completion without lines, ", what[c]});
+      if (s >= sb_desc_count || st_cmp_cycle[s] < 0)
+        continue;
+      d = st_desc_cycle[s];
+      delay = st_cmp_cycle[s] - d;
+      if (c == 2)
+        $display("MEASURE completion without lines, %s: beat taken at d%s, cmp_valid at d%s, bound d+%0d", what[c],
+                 signed_text(bt_cycle[beat] - d), signed_text(delay), bound[c]);
+      else
+        $display("MEASURE completion without lines, %s: cmp_valid at d%s, bound d+%0d", what[c], signed_text(delay),
+                 bound[c]);
+      if (delay > bound[c])
+        fail($sformatf("completion without lines, %s: cmp_valid at d+%0d, later than d+%0d", what[c], delay,
+                       bound[c]));
+      if (st_sent[s] != 0)
+        fail($sformatf("completion without lines, %s: %0d lines sent", what[c], st_sent[s]));
+    end
+
+    // vl = 0 right behind a one-beat store, whose credit comes back one cycle after its line
+    wait_done(300, "completion without lines, idle before");
+    wait_cycles(8);
+    hold_stimulus();
+    older = add_store_at(random_base(64), 3, 1, 8, 0, 0, MASK_ONES);
+    s = add_store_at(random_base(8), 3, 1, 0, 0, 0, MASK_ONES);
+    release_stimulus();
+    wait_done(300, "completion without lines, vl = 0 behind a one-beat store");
+    if (s < sb_desc_count && st_cmp_cycle[s] >= 0 && st_cmp_cycle[older] >= 0) begin
+      d = st_desc_cycle[s];
+      delay = st_cmp_cycle[s] - d;
+      behind = st_cmp_cycle[s] - st_cmp_cycle[older];
+      $display("MEASURE completion without lines, vl = 0 behind a one-beat store: descriptors at d%s and d, older line at d%s, its credit at d%s, its cmp_valid at d%s, vl = 0 cmp_valid at d%s (bound d+%0d) and %0d cycles after the older one (bound %0d)",
+               signed_text(st_desc_cycle[older] - d), signed_text(sq_cycle[sq_count - 1] - d),
+               signed_text(st_last_credit[older] - d), signed_text(st_cmp_cycle[older] - d), signed_text(delay),
+               bound[3], behind, bound[4]);
+      if (delay > bound[3])
+        fail($sformatf("completion without lines, vl = 0 behind a one-beat store: cmp_valid at d+%0d, later than d+%0d",
+                       delay, bound[3]));
+      if (behind > bound[4])
+        fail($sformatf("completion without lines, vl = 0 behind a one-beat store: cmp_valid %0d cycles after the older store's, bound %0d",
+                       behind, bound[4]));
+    end
+
+    desc_gap_pct = desc_gap;
+    beat_gap_pct = beat_gap;
+  endtask
+
   task automatic test_masks();
     int s;
     int vlmax;
@@ -2168,6 +2248,7 @@ module ssi_tb;
     s = plan_store(make_desc(random_base(1), 0, 2, 100, 10, 0, plan_desc_count % 64), MASK_ONES, CORRUPT_TAG, 0);
     void'(add_store(3, 8, 32, 0, 1, MASK_RANDOM));
     wait_done(3000, "walk mismatches");
+    completion_without_lines();
     check_idle("masks");
     reg_write(ADDR_ERROR, 32'h0000_0003);
     exp_err_walk = 0;
