@@ -302,3 +302,12 @@ file: slack, power, wire length, cell area and synthesis cells).
      - stopped at 20% of the first pass of the incremental route, the router at 48 GB
      - not kept
      - route-19.rst
+   * - route-21
+     - the RTL of commit ``a7f05a9`` from synthesis to a final database, with the swaps only (no repair ECO)
+     - +2.5 at SS in ``func`` (signoff); -145.8 at SS in ``shift`` on the ``scan_en`` chain
+     - -6,499 in ``shift`` at SS (94 endpoints), 0 in ``func``
+     - +0.9 at SS (signoff, both modes)
+     - 0 (36.77% of the capacity)
+     - 0 after eight passes (1 h 10 min at 10 threads, 46.8 GB peak); 566 slew pins at SS
+     - 98,440 at synthesis, 41.81% placed
+     - route-21.rst
