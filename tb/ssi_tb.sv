@@ -1828,6 +1828,17 @@ module ssi_tb;
     plan_fault(s, r.l0 + 3, r.l0 + 3, 5, 0);
     wait_done(3000, "two faults for one store");
 
+    // younger fault first on every store table entry
+    // The older fault comes three cycles after the younger one, so the entry must hold the recorded line
+    // number itself rather than take it from the fault port.
+    for (int i = 0; i < 16; i++) begin
+      s = add_store(0, 1, 256, 0, 0, MASK_ONES);
+      r = decode(plan_desc[s]);
+      plan_fault(s, r.l0 + 3, r.l0 + 3, 1, 0);
+      plan_fault(s, r.l0 + 1, r.l0 + 3, 4, 0);
+    end
+    wait_done(3000, "younger fault first on every table entry");
+
     // fault and credit of one line in the same cycle
     set_credits(3, 9);
     void'(fault_store(0, 3, 180, 4, 4, 0, 1));
