@@ -343,10 +343,13 @@ prints every bus at every corner. What stands out:
 * ``rst_n`` has only setup and hold arcs: no combinational path runs from it
   to a pin (the route-2 model had arcs of 103.5 and 74.3 ps to ``rb_ready``
   and ``desc_ready``).
-* ``scan_en`` drives every scan flop and clock gate. Its figures (1.91 ns of
-  setup at SS, 211.5 ps left of its ``shift`` budget and 6.8 ps of hold margin
-  at FF) are those of the views script without the derates, not of sign-off,
-  and they stand until a new layout replaces them.
+* ``scan_en`` drives every scan flop and clock gate. Its figures here (1.91 ns
+  of setup at SS, 211.5 ps left of its ``shift`` budget and 6.8 ps of hold
+  margin at FF) are those of the views script without the derates, not of
+  sign-off. On run ``route-21``, the layout of the current RTL, sign-off times
+  ``scan_en`` in ``shift`` with the derates: hold has 58.0 ps at FF and
+  149.3 ps at SS, and setup misses by 145.8 ps at SS, because the net reaches
+  the scan enables through a serial chain of buffers (``runs/route-21.rst``).
 * The 80 unread inputs (``desc_data[127:78]``, ``reg_addr[1:0]`` and
   ``reg_wdata[31:4]``) have no arcs.
 
@@ -448,8 +451,9 @@ items stand in ``signoff/pending``. For the parent they mean:
 
 * timing: setup and hold are met at SS, TT and FF in both modes, with
   little margin inside the block (see the run's record);
-* ``scan_en``: sign-off has not timed it on a layout yet, and its margins
-  under Ports and budgets are the views script's figures without derates;
+* ``scan_en``: the margins under Ports and budgets are the views script's
+  figures without derates; on route-21 sign-off finds its setup in
+  ``shift`` 145.8 ps short at SS;
 * slew: 52 internal pins exceed the 0.32 ns slew limit at SS (worst
   0.463 ns at the input of a split buffer), 20 at TT and 54 at FF;
 * clocks: met; every port register is within 36.6 ps of the mean arrival

@@ -176,6 +176,14 @@ root delay alone costs more setup at SS than hold needs at FF, and a smaller
 delay cell would not close setup without a faster tree, so the next run
 builds the ``scan_en`` tree balanced instead of as a chain.
 
-Not run on this database: the repair ECO (slew), DRC, LVS, power, ir,
-gatesim, rtl, the views and the whole ``signoff run``; SCAN_SIM_TEXT.
+On the renamed database DRC (the kit's deck on 108 of 540 windows, no judged
+marker, 67,809 markers in 14 rules that stock blocks break too), LVS (7 of 7),
+power (169.1 mW on the workload), ir (1.13% at VDD, 2.21% at VSS), rtl (7 of
+7) and gatesim (24 of 24) pass. ``make scan-sim`` passes on the final netlist
+(24 chains of 597 or 598 flops), ``make reset-sim`` on the synthesized one,
+and ``make check-floorplan`` on the final database is open only on the die's
+aspect.
+
+Not run on this database: the repair ECO (slew), the views, ``--record``, and
+the whole ``signoff run``.
 
