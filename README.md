@@ -31,8 +31,9 @@ sdc, constrained and exceptions pass, and so do the scan shift and four-state
 reset simulations and the floorplan check (open only on the die's aspect).
 Setup and hold are met in `func` at SS, TT and FF, and hold in `shift`. Setup in `shift` misses by 145.8 ps at SS on the `scan_en` paths, one
 port register is outside the clock window at TT and FF, and 566 pins are over
-the slew limit at SS. The hand-off views in `views/` were built from route-18
-and are of the previous RTL.
+the slew limit at SS. The hand-off views in `views/` were built from
+route-21's final database (`make views VIEWS_RUN=route-21`) and are not
+signed off.
 
 ## Targets and results
 
@@ -41,7 +42,7 @@ and are of the previous RTL.
 | clock, SS setup | 937.5 ps, WNS >= 0 | `func`: met at SS (+2.5 ps), TT (+97.2 ps) and FF (+138.1 ps); `shift`: -145.8 ps at SS on 94 `scan_en` endpoints (a miss), +511.3 ps at TT, +883.1 ps at FF | route-21, `signoff` slack |
 | hold, SS and FF | WNS >= 0 | met at SS (+0.9 ps), TT (+3.9 ps) and FF (+1.5 ps) in both modes | route-21, `signoff` slack |
 | `scan_en` in `shift` | setup and hold with 5% OCV | hold +58.0 ps at FF and +149.3 ps at SS; setup -145.8 ps at SS (a miss), through a serial chain of about 50 buffers of 2.2 ns | route-21, `signoff` slack and a query of mode `shift` on the final database |
-| port budgets | locked budgets | route-18 (previous RTL): every `func` margin of the timing model positive, the tightest 27.8 ps of hold on `rb_data` at FF (without the derates); not rebuilt for route-21 | route-18 views, `scripts/views/budgets.py` |
+| port budgets | locked budgets | every `func` margin of the timing model positive, the tightest 30.3 ps of hold on `rb_data` at FF (the views script, without the derates); no arc from `rst_n` to a pin | route-21 views, `scripts/views/budgets.py` |
 | clocks window | port registers within 46.9 ps of the mean arrival | within at SS (43.1 ps); one register over at TT (51.3 ps) and FF (58.4 ps), `u_sequencer.bank_row[75]` (a miss) | route-21, `signoff` clocks |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.5% (a miss) | bench `test=workload` |
 | line offered by t+8 | <= 8 (`bench_line_latency_max`), t the later of the beat's and its descriptor's acceptance | 8, one-beat stores with the beat offered from six cycles before to six after its descriptor included | bench `test=workload`, `test=banks` |
@@ -66,9 +67,9 @@ bank conflict or an older line at the port.
 
 Each miss stands in `signoff/pending` with its figure.
 
-* Layout of the current RTL: route-21 has a final database but not the
-  repair ECO, the views, or a whole `signoff run`; `make signoff` has not run
-  on this RTL from a clean checkout.
+* Layout of the current RTL: route-21 has a final database and views, but not
+  the repair ECO or a whole `signoff run` (route-2's whole run took 4 h
+  20 min); `make signoff` has not run on this RTL from a clean checkout.
 * `scan_en` setup in `shift`: -145.8 ps at SS on 94 endpoints. The net reaches
   the scan enables through a serial chain of about 50 BUFx16f load-splitting
   buffers that `repair_design` built (2.2 ns at SS), and the root delay cell
@@ -121,7 +122,7 @@ Each miss stands in `signoff/pending` with its figure.
 | `signoff/` | sign-off configuration; `ssi.limits.toml` holds the specification's limits |
 | `doc/` | the plan, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | generated hand-off views of route-18: LEF abstract, Liberty models at SS, TT and FF, pin order table |
+| `views/` | generated hand-off views of route-21: LEF abstract, Liberty models at SS, TT and FF, pin order table |
 
 ## Tools and commands
 
