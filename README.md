@@ -9,7 +9,7 @@ element order, with byte enables, fault squash and completions. It is one flat
 ASAP7 block, top module `ssi`, at 937.5 ps (1.0667 GHz), with every port on
 the south edge.
 
-![Placement density of run route-21 after the clock tree, the current RTL](runs/route-21-cts.png)
+![Routed layout of run route-21, the current RTL](runs/route-21-routed.png)
 
 The block is **not signed off**. The current RTL (commit `a7f05a9`) mends
 four defects at the ports: a credit is judged by the sent-line queue, STATUS
@@ -29,8 +29,9 @@ figures of route-18, the final database of the previous RTL (commit
 `671df55`). Routing, DRC, LVS, power, ir, rtl, equiv, structure, gatesim,
 sdc, constrained and exceptions pass, and so do the scan shift and four-state
 reset simulations and the floorplan check (open only on the die's aspect).
-Setup and hold are met in `func` at SS, TT and FF, and hold in `shift`. Setup in `shift` misses by 145.8 ps at SS on the `scan_en` paths, one
-port register is outside the clock window at TT and FF, and 566 pins are over
+Setup and hold are met in `func` at SS, TT and FF, and hold in `shift`.
+Setup in `shift` misses by 145.8 ps at SS on the `scan_en` paths, one port
+register is outside the clock window at TT and FF, and 566 pins are over
 the slew limit at SS. The hand-off views in `views/` were built from
 route-21's final database (`make views VIEWS_RUN=route-21`) and are not
 signed off.
