@@ -168,7 +168,9 @@ global placement without the routability-driven and timing-driven passes
 (none of the placement checks needs them), the four-state reset simulation
 beside the placement, `signoff run --early` and the floorplan check. Beside
 all of them, bench, coverage and mutants run as three `signoff run --only
-lock,design,<check>` runs of their own. Each step prints its seconds. On a clean clone of commit `6c8c166`, alone on the machine at 8
-threads with an empty HOME, it passed 9 of 9 in 19 minutes. On this RTL,
-bench, coverage and mutants passed as the same three `signoff` runs in the
-working tree (bench 271 s, coverage 338 s, mutants 424 s), beside a flow run.
+lock,design,<check>` runs of their own. Each step prints its seconds. On a
+clean clone of commit `453e5a2` (the RTL, bench and flow of this state; later
+commits change documents, views and records only), with an empty HOME and 8
+threads, it passed 9 of 9 in 11 minutes: model 11 s,
+synthesis 248 s, placement 281 s, early 105 s, floorplan 3 s, bench 230 s,
+coverage 286 s and mutants 435 s.
