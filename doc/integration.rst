@@ -8,21 +8,16 @@ block in the store unit. It gives the views, the pins and supplies, the clock
 and port timing as the block's own timing model gives them, the reset and
 test rules, and what is not signed off yet.
 
-The committed views (``views/``) come from run ``route-18``, the final
-database of the RTL of commit ``671df55``. The current RTL differs from it in
-the store table, the beat admission, the credit rule and STATUS (the
-interface gives the rules), and its layout (run ``route-21``) is not finished,
-so the views and the figures below are of the earlier RTL. Route-18 is
-route-12's detailed route with the ECO stage's repair
-(drivers stepped up, long nets split, hold buffers), an incremental route
-of the changed nets and threshold-voltage swaps, whose own extracted timing
-met setup by 4.6 ps and hold by 0.2 ps with both corners loaded, and whose
-setup and hold signoff's slack check passes at SS, TT and FF
-(``runs/route-18.rst``). They were built by
-``make views VIEWS_RUN=route-18``
-in a clone whose ``build/flow`` held that run, and the figures below are read
-from them (``scripts/views/budgets.py`` and ``scripts/views/check_model.py``)
-unless a section names another run. **None of it is signed off**, and the
+The committed views (``views/``) were built with ``make views
+VIEWS_RUN=route-21`` from run ``route-21``, the final database of the current
+RTL (commit ``a7f05a9``). That run took the RTL from synthesis to a final
+database with the ECO stage's threshold-voltage swaps but not its repair, and
+its sign-off ran in check groups, not as one whole run. It meets setup in
+``func`` by 2.5 ps at SS and hold by 0.9 ps, and misses setup in ``shift`` by
+145.8 ps at SS on the ``scan_en`` paths (run record route-21, section Sign-off
+on the final database, ``runs/route-21.rst``). The figures below are read from
+the views (``scripts/views/budgets.py`` and ``scripts/views/check_model.py``)
+unless a section names another source. **None of it is signed off**, and the
 views will be built again from the first database that passes sign-off.
 
 Views
@@ -30,10 +25,11 @@ Views
 
 ``make views`` builds every view from the final database of the flow (or the
 database named by ``VIEWS_ODB``, with the ``.sdc``, ``.spef`` and ``.gds``
-beside it) into ``build/views``. It takes about 18 minutes on two threads: one
-OpenROAD session for the abstract and the tables, then one for each corner's
-timing model, because with several corners loaded ``write_timing_model``
-gives the fast model the slow corner's clock-to-output.
+beside it) into ``build/views``. It runs one OpenROAD session for the
+abstract and the tables, then one for each corner's timing model, because with
+several corners loaded ``write_timing_model`` gives the fast model the slow
+corner's clock-to-output. On route-18's database, of the earlier RTL, this
+took about 18 minutes on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +81,8 @@ OpenRCX rules, so a single SPEF serves SS, TT and FF, and the per-corner names
 are links to it. Each committed view starts with a comment that names its
 generator and the database it came from. The signoff command's ``rebuilt``
 check compares the committed abstract and models with the ones last built
-(``signoff run signoff/ssi.toml --only rebuilt``, which passed on the
-route-18 views). ``make views-commit`` copies a new build into ``views/``.
+(``signoff run signoff/ssi.toml --only rebuilt``). ``make views-commit``
+copies a new build into ``views/``.
 
 Note that both SDC files source the signoff command's ``sdc.tcl`` for their
 port budgets, so a parent that reads them needs that file too. The timing
@@ -156,11 +152,11 @@ a 10.8 um pitch, each from y = 2.151 to 140.679 um:
 
 M9 is the kit's top routing layer, so the parent's M9 straps run over the
 block on these tracks and join the pins by overlap. The abstract obstructs M8
-only where the block's straps are (14 horizontal straps a rail), so the
+only where the block's straps are (13 horizontal straps a rail), so the
 parent must keep its own M8 and any other M9 off the block.
 
 The abstract obstructs M1 to M7 whole, from x = 2.16 to 348.312 um and
-y = 0 to 142.574 um (``write_abstract_lef -bloat_occupied_layers``). The
+y = 0 to 142.493 um (``write_abstract_lef -bloat_occupied_layers``). The
 margin holds no cells and is on the site grid and the M4 and M5 tracks, so
 parent rows can abut the outline without a halo. The 1,506 signal wires leave
 southward on M5 and M7, so the parent must keep those layers free of straps
@@ -168,12 +164,10 @@ and blockages south of the pin segment (x = 2.27 to 348.18 um) for as far as
 its own fan-out needs.
 
 The static drop limit is 3% per rail, with each SRAM at 1.2 mW. The signoff
-command's ``ir`` check found 1.13% on ``VDD`` (at bank 4's register file) and
-2.22% on ``VSS`` (at bank 15's) on run ``route-18``'s final database, the
-grid of the current flow fed at its 32 M9 pins a rail with 174.0 mW on the
-workload, within the limit; route-2's sparser grid had 7.61% and 8.08%.
-The parent's own drop to the block's M9 pins comes
-on top of these figures.
+command's ``ir`` check found 1.13% on ``VDD`` and 2.21% on ``VSS`` on run
+``route-21``'s final database, with the grid fed at its 32 M9 pins a rail and
+169.1 mW on the workload. Route-2's sparser grid had 7.61% and 8.08%. The
+parent's own drop to the block's M9 pins comes on top of these figures.
 
 Clock
 -----
@@ -188,8 +182,8 @@ and nets, and 10% on the SRAMs.
 The tree is built with insertion delay, every clock gate copy clocking at
 most 32 registers within 60 um, so the gated registers are balanced against
 the free ones (plan, Clocking). Its insertion delay from the ``clk`` pin to the
-rising clock pins is given below, without derates (route-18's views; the mean
-is printed by each corner's model session). The model holds the least and
+rising clock pins is given below, without derates (the mean is printed by each
+corner's model session). The model holds the least and
 greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, so a parent tree can balance against them.
 
@@ -201,22 +195,21 @@ greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
      - mean at the registers (ps)
      - greatest (ps)
    * - SS (0.63 V, 100 C)
-     - 308.2
-     - 350.5
-     - 513.6
+     - 285.8
+     - 328.4
+     - 418.1
    * - TT (0.70 V, 25 C)
-     - 242.1
-     - 276.8
-     - 411.1
+     - 231.0
+     - 260.4
+     - 345.0
    * - FF (0.77 V, 0 C)
-     - 203.9
-     - 234.4
-     - 352.6
+     - 198.1
+     - 222.9
+     - 308.0
 
-The greatest insertion delay is at a register file clock pin, whose buffer
-hangs from a tree net near its channel. The mean is what the port budgets
-count from. Signoff's ``clocks`` check measures the port registers against
-it at SS, TT and FF (see What is not signed off).
+The mean is what the port budgets count from. Signoff's ``clocks`` check
+measures the port registers against it at SS, TT and FF (see What is not
+signed off).
 
 Ports and budgets
 -----------------
@@ -229,15 +222,15 @@ pin. The margin below says how much of the budget the block leaves unused at
 the block's worst bit, from the model's figures and the mean arrival above,
 without derates:
 
-* input setup at SS: 937.5 - 28 - (350.5 + budget) - setup,
-* input hold at FF: 234.4 - hold - 8, for an external delay of 0,
-* output setup at SS: 350.5 + 937.5 - budget - 28 - delay, at 4 fF,
-* output hold at FF: delay - 234.4 - 8, at 4 fF.
+* input setup at SS: 937.5 - 28 - (328.4 + budget) - setup,
+* input hold at FF: 222.9 - hold - 8, for an external delay of 0,
+* output setup at SS: 328.4 + 937.5 - budget - 28 - delay, at 4 fF,
+* output hold at FF: delay - 222.9 - 8, at 4 fF.
 
-For example ``rb_data`` has a setup of 37.9 ps at SS at its worst bit. Its
-budget lets it arrive 375 ps after the mean arrival, which is 350.5 + 375 =
-725.5 ps after the edge at the ``clk`` pin, and the model needs it by
-937.5 - 37.9 - 28 = 871.6 ps, so 146.1 ps of the budget is left. In shift the
+For example ``rb_data`` has a setup of 40.8 ps at SS at its worst bit. Its
+budget lets it arrive 375 ps after the mean arrival, which is 328.4 + 375 =
+703.4 ps after the edge at the ``clk`` pin, and the model needs it by
+937.5 - 40.8 - 28 = 868.7 ps, so 165.3 ps of the budget is left. In shift the
 period is 5 ns and every port's budget 2,500 ps (``python3
 scripts/views/budgets.py views constraints/shift.sdc LOGS`` with the model
 sessions' logs).
@@ -252,84 +245,84 @@ sessions' logs).
      - margin setup / hold (ps)
    * - ``rb_data``, ``rb_emask``, ``rb_field``, ``rb_tag``
      - 375
-     - 37.9 / 198.6
+     - 40.8 / 184.6
      -
-     - 146.1 / 27.8
+     - 165.3 / 30.3
    * - ``rb_valid``
      - 375
-     - -105.3 / 181.9
+     - 39.8 / 148.7
      -
-     - 289.3 / 44.5
+     - 166.3 / 66.2
    * - ``rb_ready``
      - 375
      -
-     - 496.0 / 309.9
-     - 389.0 / 67.5
+     - 574.6 / 356.5
+     - 288.3 / 125.6
    * - ``desc_data``
      - 420
-     - -47.0 / 197.0
+     - 7.6 / 182.5
      -
-     - 186.0 / 29.4
+     - 153.5 / 32.4
    * - ``desc_valid``
      - 420
-     - -7.2 / 163.9
+     - 10.8 / 165.2
      -
-     - 146.2 / 62.5
+     - 150.3 / 49.7
    * - ``desc_ready``
      - 420
      -
-     - 505.8 / 318.9
-     - 334.2 / 76.5
+     - 547.0 / 345.4
+     - 270.9 / 114.5
    * - ``ln_data``, ``ln_be``, ``ln_addr``, ``ln_elem``, ``ln_tag``, ``ln_valid``
      - 470
      -
-     - 678.5 / 281.7
-     - 111.5 / 39.3
+     - 639.1 / 268.8
+     - 128.8 / 37.9
    * - ``ln_credit``
      - 470
-     - -154.7 / 130.8
+     - -112.7 / 145.6
      -
-     - 243.7 / 95.6
+     - 223.8 / 69.3
    * - ``flt_valid``, ``flt_tag``, ``flt_line``
      - 420
-     - -145.1 / 177.2
+     - -130.0 / 169.9
      -
-     - 284.1 / 49.2
+     - 291.1 / 45.0
    * - ``cmp_valid``, ``cmp_tag``, ``cmp_fault``, ``cmp_elem``
      - 420
      -
-     - 669.9 / 354.2
-     - 170.1 / 111.8
+     - 596.7 / 316.0
+     - 221.2 / 85.1
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - 515
-     - -58.8 / 176.3
+     - -21.3 / 166.0
      -
-     - 102.8 / 50.1
+     - 87.4 / 48.9
    * - ``reg_ack``, ``reg_rdata``
      - 515
      -
-     - 598.8 / 329.6
-     - 146.2 / 87.2
+     - 485.5 / 294.6
+     - 237.4 / 63.7
    * - ``rst_n``
      - 469 (2,500 in shift)
-     - -47.3 / 182.9
+     - 7.9 / 158.5
      -
-     - 137.3 / 43.5
+     - 104.2 / 56.4
    * - ``scan_in``
      - 469 (2,500 in shift)
-     - -118.6 / 183.1
+     - -89.6 / 173.3
      -
-     - 208.6 / 43.3
+     - 201.7 / 41.6
    * - ``scan_en``
      - 2,500 in shift
-     - 1,910.0 / 219.6
+     - 2,116.8 / 123.1
      -
-     - 211.5 / 6.8 in shift (not from sign-off, see below)
+     - 26.8 / 91.8 in shift (without derates, see below)
    * - ``scan_out``
      - 469 (2,500 in shift)
      -
-     - 633.1 / 305.9
-     - 157.9 / 63.5
+     - 613.2 / 304.8
+     - 155.7 / 73.9
 
 Each row gives the worst bit of its group, ``python3
 scripts/views/budgets.py views constraints/func.sdc LOGS`` prints each bus,
@@ -337,19 +330,20 @@ and ``python3 scripts/views/check_model.py build/views signoff/ssi.toml``
 prints every bus at every corner. What stands out:
 
 * Every margin in ``func`` is positive. The tightest are the hold margins of
-  ``rb_data`` (27.8 ps), ``desc_data`` (29.4 ps) and ``ln_data`` (39.3 ps) at
-  FF for an external delay of 0, and the setup margins of ``reg_addr``
-  (102.8 ps) and ``ln_be`` (111.5 ps) at SS.
+  ``rb_data`` (30.3 ps), ``desc_data`` (32.4 ps), ``rb_emask`` (37.3 ps) and
+  ``ln_data`` (37.9 ps) at FF for an external delay of 0, and the setup
+  margins of ``reg_we`` (87.4 ps) and ``reg_addr`` (90.6 ps) at SS.
 * ``rst_n`` has only setup and hold arcs: no combinational path runs from it
   to a pin (the route-2 model had arcs of 103.5 and 74.3 ps to ``rb_ready``
   and ``desc_ready``).
-* ``scan_en`` drives every scan flop and clock gate. Its figures here (1.91 ns
-  of setup at SS, 211.5 ps left of its ``shift`` budget and 6.8 ps of hold
-  margin at FF) are those of the views script without the derates, not of
-  sign-off. On run ``route-21``, the layout of the current RTL, sign-off times
-  ``scan_en`` in ``shift`` with the derates: hold has 58.0 ps at FF and
-  149.3 ps at SS, and setup misses by 145.8 ps at SS, because the net reaches
-  the scan enables through a serial chain of buffers (``runs/route-21.rst``).
+* ``scan_en`` drives every scan flop and clock gate. Its figures here
+  (2.12 ns of setup at SS, 26.8 ps left of its ``shift`` budget and 91.8 ps
+  of hold margin at FF) are those of the views script, without the derates.
+  Sign-off times ``scan_en`` in ``shift`` on the same database with the
+  derates. Hold then has 58.0 ps at FF and 149.3 ps at SS, but setup misses
+  by 145.8 ps at SS, because the net reaches the scan enables through a
+  serial chain of about 50 buffers (run record route-21, section Sign-off on
+  the final database).
 * The 80 unread inputs (``desc_data[127:78]``, ``reg_addr[1:0]`` and
   ``reg_wdata[31:4]``) have no arcs.
 
@@ -362,10 +356,12 @@ into every arc. The derates are dropped, because ``write_timing_model`` sets
 them aside anyway. The case analysis that holds ``scan_en`` at 0 in ``func``
 is dropped, so that one model a corner serves both modes. No arc depends on
 the clock period, so the 5 ns of ``shift`` changes nothing in the model. To
-show that the rest is unchanged, a TT model was also written with the case
-kept (``SSI_VIEWS_FUNC_ONLY=1`` in ``scripts/views/model.tcl``) and compared
-arc by arc with the committed one. Its 2,144 arcs had the same values, and it
-lacked only the setup and hold arcs of ``scan_en``.
+show that the rest is unchanged, a TT model was written with the case kept
+(``SSI_VIEWS_FUNC_ONLY=1`` in ``scripts/views/model.tcl``) and compared arc by
+arc with the committed one. That was done on route-18's views, of the earlier
+RTL, and not repeated on route-21's. Its 2,144 arcs had the same values, and
+it lacked only the setup and hold arcs of ``scan_en``. Route-21's TT model
+also has 2,144 arcs.
 
 The models carry no derate, so the parent applies its own on-chip variation
 to the block as to its own cells, and 10% on whatever it reads from the SRAMs.
@@ -396,7 +392,7 @@ register and the next clears every control register and pipeline valid.
 store queue ignores because it is in reset too. In the current RTL ``rb_ready``,
 ``desc_ready`` and ``reg_ack`` leave registers that clear straight from
 ``rst_n``, so no combinational path runs from ``rst_n`` to a pin, and the
-route-18 model has none.
+models have none.
 
 Lines, credits and faults
 -------------------------
@@ -419,24 +415,26 @@ Scan and test
 Every flip-flop is a scan flop (SDFH, which has only a QN output), and the
 clock gates are opened by ``scan_en`` through their test enable. In mode
 ``shift`` the tester holds ``scan_en`` high and clocks ``clk`` at 200 MHz. The
-route-18 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 581 or
-582 flops, 13,957 flops in all. Each flop inverts, so a chain of 582 flops
-returns what was shifted in and a chain of 581 its complement (chains 0, 2, 4,
-6, 8, 10, 13, 15, 17, 19 and 21 invert). ``build/views/ssi_scan.csv`` gives
-every chain's flops in shift order (instance, cell, and place), traced from
-the database through the SI pins and any buffers or inverters between them.
-The generator stops if a chain branches, breaks, loops or ends at another
-chain's ``scan_out``, or if a scan flop is on no chain. The route-18 final
-netlist passed the scan shift simulation of every chain (``make scan-sim``).
-Note that ``scan_en`` needs its 1.91 ns at SS before the first capture edge,
-a figure without derates (see Ports and budgets).
+route-21 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 597 or
+598 flops, 14,329 flops in all, so one chain has 598 flops and 23 have 597
+(24 x 597 = 14,328). Each flop inverts, so the chain of 598 returns what was
+shifted in and a chain of 597 its complement. ``build/views/ssi_scan.csv``
+names them and gives every chain's flops in shift order (instance, cell, and
+place), traced from the database through the SI pins and any buffers or
+inverters between them. The generator stops if a chain branches, breaks,
+loops or ends at another chain's ``scan_out``, or if a scan flop is on no
+chain. The route-21 final
+netlist passes the scan shift simulation of every chain (``make scan-sim``).
+Note that ``scan_en`` needs its 2.12 ns at SS before the first capture edge
+by the views script, without derates. With the derates, sign-off finds its
+setup 145.8 ps short at SS (see Ports and budgets).
 
 SRAM view
 ---------
 
 The 16 register files (``fakeregfile_64x64``) have a typical Liberty view only,
-which all three models use. The figures that rest on it are the greatest
-insertion delay (at a register file read clock, with its 25 fF pin from the
+which all three models use. The figures that rest on it are the clock
+arrivals at the register file read clocks (their 25 fF pins are from the
 typical view), the block's internal paths through the SRAMs, which the block's
 sign-off derates by 10% and which the models do not show, and the drop
 figures, which take each SRAM at 1.2 mW. By the plan's pipeline every port
@@ -446,31 +444,39 @@ What is not signed off
 ----------------------
 
 The signoff command has not run whole on the current RTL. Its checks ran in
-groups on route-18's final database (``runs/route-18.rst``), and the open
-items stand in ``signoff/pending``. For the parent they mean:
+groups on route-21's final database (``runs/route-21.rst``), not from a clean
+checkout and without ``--record``, and the open items stand in
+``signoff/pending``. For the parent they mean:
 
-* timing: setup and hold are met at SS, TT and FF in both modes, with
-  little margin inside the block (see the run's record);
-* ``scan_en``: the margins under Ports and budgets are the views script's
-  figures without derates; on route-21 sign-off finds its setup in
-  ``shift`` 145.8 ps short at SS;
-* slew: 52 internal pins exceed the 0.32 ns slew limit at SS (worst
-  0.463 ns at the input of a split buffer), 20 at TT and 54 at FF;
-* clocks: met; every port register is within 36.6 ps of the mean arrival
-  at SS, 35.5 ps at TT and 37.6 ps at FF, against the 46.875 ps window, so
-  the block leaves the parent about 9 ps of that window; clock slew passes
-  (38.6 ps at TT);
-* throughput: the bench's rate is 85.3% against the rule's 100%;
+* timing: setup and hold in ``func`` are met at SS, TT and FF with little
+  margin inside the block (2.5 ps of setup at SS and 0.9 ps of hold), and
+  hold is met in ``shift``.
+* ``scan_en``: with the derates, sign-off finds its setup in ``shift``
+  145.8 ps short at SS on 94 endpoints. The margins under Ports and budgets
+  are the views script's figures without derates.
+* slew: route-21 ran the ECO stage's swaps but not its repair, and 566 pins
+  exceed the 0.32 ns slew limit at SS (worst 0.467 ns), 268 at TT and 241 at
+  FF. One pin, the root delay cell of ``scan_en``, is over its capacitance
+  limit (25.0 fF at SS).
+* clocks: every port register is within 43.1 ps of the mean arrival at SS,
+  which leaves the parent 46.875 - 43.1 = 3.8 ps of the window. At TT and FF
+  ``u_sequencer.bank_row[75]`` is 51.3 ps and 58.4 ps after the mean, so
+  there the block already uses more than the whole window. Clock slew passes
+  (40.0 ps at TT).
+* throughput: the bench's rate is 85.5% against the rule's 100%.
 * aspect: the die misses the required 2.5:1 (see Outline and pins).
 
-Routing, DRC (the kit's deck), LVS (traced metal), static drop, power,
-gatesim and the RTL and netlist equivalence checks pass on route-18's final
-database.
+Routing, DRC (the kit's deck on 108 of the 540 windows), LVS (traced metal),
+static drop, power, gatesim, structure and the RTL and netlist equivalence
+checks pass on route-21's final database.
 
 The views themselves have two open points. The abstract and the models have
-not been read into a parent flow yet. They were only read back on their own,
-the abstract and the three models by OpenROAD and the models by Yosys. The abstract's obstructions also name the threshold implant
-layers, as ``write_abstract_lef`` writes them.
+not been read into a parent flow yet, and the only read-back on their own (the
+abstract and the three models by OpenROAD, the models by Yosys) was of
+route-18's views, of the earlier RTL. Route-21's models pass
+``check_model.py`` at SS, TT and FF. The abstract's
+obstructions also name the threshold implant layers, as
+``write_abstract_lef`` writes them.
 
 Checks of the view generators
 -----------------------------
