@@ -58,6 +58,14 @@ export SSI_SCAN_CHAINS = 24
 export SSI_CHAIN_MAX = 600
 export POST_FLOORPLAN_TCL = $(SSI_ROOT)/flow/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(SSI_ROOT)/flow/scan_stitch.tcl
+
+# scan_en tree (flow/scan_enable_tree.tcl): each leaf buffer drives at most
+# 24 scan enables and each trunk buffer at most 12 buffers
+export SSI_SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_R
+export SSI_SCAN_ENABLE_FANOUT = 24
+export SSI_SCAN_ENABLE_TRUNK = BUFx16f_ASAP7_75t_R
+export SSI_SCAN_ENABLE_TRUNK_FANOUT = 12
+
 export SSI_GATE_SINKS = 32
 export SSI_GATE_SPAN = 60
 # Buffer for the ports still unbuffered after the tree (flow/port_buffers.tcl)

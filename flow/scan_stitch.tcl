@@ -20,7 +20,10 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 
 # repair_design skips a net under case analysis, which would leave scan_en driving
-# every scan flop unbuffered. The case is lifted while its tree is built.
+# every scan flop unbuffered. The case is lifted while the rest is repaired,
+# and scan_en gets a tree of its own first, since repair_design would buffer
+# it as a chain.
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
