@@ -1163,7 +1163,14 @@ before the stitch. On route-5's tree, stitching the gated flops first (without
 grouping them by copy) cut the scan inputs that miss hold from 2,784 to 2,330
 and the worst from -149.0 to -111.4 ps.
 
-``repair_design`` builds the ``scan_en`` tree after the stitch. Mode ``shift``
+``flow/scan_enable_tree.tcl`` builds the ``scan_en`` tree after the stitch,
+before ``repair_design``. It splits the scan enables by location, halving the
+longer side of each box until a box holds at most 24, puts a BUFx8 at each
+box's centre, and groups those buffers the same way under BUFx16f trunks of
+at most 12, up to one trunk buffer that takes the port's wire. On route-21's
+placed database this gave five levels and 457 ps from the port to the
+farthest enable at SS, where ``repair_design`` had built a chain 37 buffers
+deep along the net's Steiner tree (2.0 ns). Mode ``shift``
 times ``scan_en`` with the derates, and its hold check runs from the mean
 clock arrival at the port (minimum input delay 0) to the latest scan flop or
 clock gate, so the tree must be slower than the spread of the clock tree plus

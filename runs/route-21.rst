@@ -173,8 +173,22 @@ corner per OpenROAD session::
 
 The setup figure equals sign-off's, so the query reads the same paths. The
 root delay alone costs more setup at SS than hold needs at FF, and a smaller
-delay cell would not close setup without a faster tree, so the next run
-builds the ``scan_en`` tree balanced instead of as a chain.
+delay cell would not close setup without a faster tree. The chain was there
+from the scan stitch on (37 buffers deep in the placed database, 703 buffers).
+``flow/scan_enable_tree.tcl`` (commit ``645bd53``) now builds the tree by
+splitting the enables by location. On this run's placed database, with the
+chain removed, it gave 1,171 buffers in five levels and 457 ps from the port
+to the farthest enable at SS with placement parasitics, against 2.03 ns for
+the chain, with slews up to 102.5 ps::
+
+  2   34.0   41.2   58.4  567.2 ^ ssi_scan_enable_tree_5_1171/Y (BUFx16f_ASAP7_75t_R)
+  8   84.9  102.5   89.1  656.3 ^ ssi_scan_enable_tree_4_1169/Y (BUFx16f_ASAP7_75t_R)
+  8   47.8   64.2  121.7  778.1 ^ ssi_scan_enable_tree_3_1160/Y (BUFx16f_ASAP7_75t_R)
+  8   16.4   28.6   81.9  860.0 ^ ssi_scan_enable_tree_2_1088/Y (BUFx16f_ASAP7_75t_R)
+ 14   24.3   56.1   62.5  922.6 ^ ssi_scan_enable_tree_1_507/Y (BUFx8_ASAP7_75t_R)
+
+No run has taken the new tree through the clock tree, the root delay and the
+route yet.
 
 On the renamed database DRC (the kit's deck on 108 of 540 windows, no judged
 marker, 67,809 markers in 14 rules that stock blocks break too), LVS (7 of 7),

@@ -74,8 +74,10 @@ Each miss stands in `signoff/pending` with its figure.
 * `scan_en` setup in `shift`: -145.8 ps at SS on 94 endpoints. The net reaches
   the scan enables through a serial chain of about 50 BUFx16f load-splitting
   buffers that `repair_design` built (2.2 ns at SS), and the root delay cell
-  for hold adds 233 ps. Hold from `scan_en` has 58.0 ps at FF, so the tree
-  must be rebuilt as a balanced tree, and the delay cell then sized to it.
+  for hold adds 233 ps. Hold from `scan_en` has 58.0 ps at FF. The flow now
+  builds a balanced tree at the scan stitch (`flow/scan_enable_tree.tcl`,
+  457 ps from the port on route-21's placed database), which no layout run has
+  taken through the clock tree and route yet.
 * Clocks: `u_sequencer.bank_row[75]` is 51.3 ps after the mean at TT and
   58.4 ps at FF, against 46.875 ps.
 * Slew: 566 pins over the 0.32 ns limit at SS on route-21, which did not run
