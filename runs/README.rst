@@ -7,9 +7,10 @@ after it. Overflow is the global placer's final overflow for the placement
 runs and the global router's overflowing edges for the route runs. Figures
 marked extracted come from the whole ``signoff run`` on the final database.
 ``signoff.csv`` is written by ``signoff run signoff/ssi.toml --record``: by
-the whole run of route-2, and since renewed from route-18's groups (``--only
---record`` in clones of their own, each group's changed rows copied into this
-file: slack, power, wire length, cell area and synthesis cells).
+the whole run of route-2, and since renewed from route-21's groups (``--only
+--record`` in worktrees of their own, each group's changed rows copied into
+this file: bench, synthesis cells, cell area, wire length, power, slack and
+the timed endpoints and exceptions).
 
 .. list-table::
    :header-rows: 1

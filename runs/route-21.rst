@@ -112,8 +112,13 @@ Sign-off on the final database
 
 ``signoff run --only`` in check groups, from a worktree of commit
 ``6d8a553`` (the same RTL and constraints) whose ``build/flow`` was this
-run's, without ``--record``; the lock check had no lock folder there and was
-not applicable. The timing, layout and routing groups ran on the first final
+run's; the lock check had no lock folder there and was not applicable. Four
+groups ran again with ``--record`` from worktrees of commit ``d108277`` beside
+the lock (bench; size, placement and routing; power; slack, constrained and
+exceptions), and their figures are in ``runs/signoff.csv``. In that round the
+routing check stopped with an error: one of its tile sessions was ended by
+the kernel's out-of-memory killer while CI ran beside it, and only its
+figures were recorded (the earlier routing check had passed, 5 of 5). The timing, layout and routing groups ran on the first final
 database, the logic group on the renamed one.
 
 .. list-table::
@@ -198,6 +203,7 @@ power (169.1 mW on the workload), ir (1.13% at VDD, 2.21% at VSS), rtl (7 of
 and ``make check-floorplan`` on the final database is open only on the die's
 aspect.
 
-Not run on this database: the repair ECO (slew), the views, ``--record``, and
-the whole ``signoff run``.
+Not run on this database: the repair ECO (slew) and the whole ``signoff
+run``. The views were built from it (``make views VIEWS_RUN=route-21``) and
+committed.
 

@@ -24,9 +24,8 @@ Run `route-21` (`runs/route-21.rst`) took this RTL from synthesis to a final
 database: no overflow at global route, a detailed route with no violation,
 and the ECO stage's threshold-voltage swaps, but not its repair of slew.
 `signoff` ran on it in check groups (`signoff run --only`), not as one whole
-run and not from a clean checkout, so `runs/signoff.csv` still holds the
-figures of route-18, the final database of the previous RTL (commit
-`671df55`). Routing, DRC, LVS, power, ir, rtl, equiv, structure, gatesim,
+run and not from a clean checkout, and `runs/signoff.csv` holds the figures
+that four of those groups recorded (`--record`). Routing, DRC, LVS, power, ir, rtl, equiv, structure, gatesim,
 sdc, constrained and exceptions pass, and so do the scan shift and four-state
 reset simulations and the floorplan check (open only on the die's aspect).
 Setup and hold are met in `func` at SS, TT and FF, and hold in `shift`.
@@ -171,8 +170,8 @@ global placement without the routability-driven and timing-driven passes
 beside the placement, `signoff run --early` and the floorplan check. Beside
 all of them, bench, coverage and mutants run as three `signoff run --only
 lock,design,<check>` runs of their own. Each step prints its seconds. On a
-clean clone of commit `453e5a2` (the RTL, bench and flow of this state; later
-commits change documents, views and records only), with an empty HOME and 8
-threads, it passed 9 of 9 in 11 minutes: model 11 s,
-synthesis 248 s, placement 281 s, early 105 s, floorplan 3 s, bench 230 s,
-coverage 286 s and mutants 435 s.
+clean clone of commit `d108277` (the RTL, bench and flow of this state; later
+commits change documents and records only), with an empty HOME and 8 threads,
+alone on the machine, it passed 9 of 9 in 10 minutes: model 11 s, synthesis
+262 s, placement 256 s, early 109 s, floorplan 3 s, bench 248 s, coverage
+286 s and mutants 427 s.
