@@ -172,6 +172,6 @@ all of them, bench, coverage and mutants run as three `signoff run --only
 lock,design,<check>` runs of their own. Each step prints its seconds. On a
 clean clone of commit `d108277` (the RTL, bench and flow of this state; later
 commits change documents and records only), with an empty HOME and 8 threads,
-alone on the machine, it passed 9 of 9 in 10 minutes: model 11 s, synthesis
+beside one `signoff` group, it passed 9 of 9 in 10 minutes: model 11 s, synthesis
 262 s, placement 256 s, early 109 s, floorplan 3 s, bench 248 s, coverage
 286 s and mutants 427 s.
