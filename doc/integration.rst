@@ -342,7 +342,7 @@ prints every bus at every corner. What stands out:
   Sign-off times ``scan_en`` in ``shift`` on the same database with the
   derates. Hold then has 58.0 ps at FF and 149.3 ps at SS, but setup misses
   by 145.8 ps at SS, because the net reaches the scan enables through a
-  serial chain of about 50 buffers (run record route-21, section Sign-off on
+  serial chain of 37 buffers (run record route-21, section Sign-off on
   the final database).
 * The 80 unread inputs (``desc_data[127:78]``, ``reg_addr[1:0]`` and
   ``reg_wdata[31:4]``) have no arcs.

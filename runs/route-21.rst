@@ -166,7 +166,7 @@ database, the logic group on the renamed one.
 
 The shift setup miss is the ``scan_en`` net: from the root delay cell
 (233 ps at SS with its 16 loads) it reaches the scan enables through a serial
-chain of about 50 BUFx16f load-splitting buffers that ``repair_design`` built,
+chain of 37 BUFx16f load-splitting buffers that ``repair_design`` built,
 2.2 ns at SS. Its hold margin came from ``scan_en`` to the scan enables of
 ``u_reg_port.beats`` at both corners, read with the constraints of mode
 ``shift`` on the final database and the flow's extracted parasitics, one

@@ -41,7 +41,7 @@ signed off.
 |---|---|---|---|
 | clock, SS setup | 937.5 ps, WNS >= 0 | `func`: met at SS (+2.5 ps), TT (+97.2 ps) and FF (+138.1 ps); `shift`: -145.8 ps at SS on 94 `scan_en` endpoints (a miss), +511.3 ps at TT, +883.1 ps at FF | route-21, `signoff` slack |
 | hold, SS and FF | WNS >= 0 | met at SS (+0.9 ps), TT (+3.9 ps) and FF (+1.5 ps) in both modes | route-21, `signoff` slack |
-| `scan_en` in `shift` | setup and hold with 5% OCV | hold +58.0 ps at FF and +149.3 ps at SS; setup -145.8 ps at SS (a miss), through a serial chain of about 50 buffers of 2.2 ns | route-21, `signoff` slack and a query of mode `shift` on the final database |
+| `scan_en` in `shift` | setup and hold with 5% OCV | hold +58.0 ps at FF and +149.3 ps at SS; setup -145.8 ps at SS (a miss), through a serial chain of 37 buffers of 2.2 ns | route-21, `signoff` slack and a query of mode `shift` on the final database |
 | port budgets | locked budgets | every `func` margin of the timing model positive, the tightest 30.3 ps of hold on `rb_data` at FF (the views script, without the derates); no arc from `rst_n` to a pin | route-21 views, `scripts/views/budgets.py` |
 | clocks window | port registers within 46.9 ps of the mean arrival | within at SS (43.1 ps); one register over at TT (51.3 ps) and FF (58.4 ps), `u_sequencer.bank_row[75]` (a miss) | route-21, `signoff` clocks |
 | throughput rule | 100% (`bench_throughput_pct`) | 85.5% (a miss) | bench `test=workload` |
@@ -71,7 +71,7 @@ Each miss stands in `signoff/pending` with its figure.
   the repair ECO or a whole `signoff run` (route-2's whole run took 4 h
   20 min); `make signoff` has not run on this RTL from a clean checkout.
 * `scan_en` setup in `shift`: -145.8 ps at SS on 94 endpoints. The net reaches
-  the scan enables through a serial chain of about 50 BUFx16f load-splitting
+  the scan enables through a serial chain of 37 BUFx16f load-splitting
   buffers that `repair_design` built (2.2 ns at SS), and the root delay cell
   for hold adds 233 ps. Hold from `scan_en` has 58.0 ps at FF. The flow now
   builds a balanced tree at the scan stitch (`flow/scan_enable_tree.tcl`,
@@ -95,7 +95,8 @@ Each miss stands in `signoff/pending` with its figure.
   none of them is in the RTL.
 * Hold and setup margins are small (+2.5 ps setup at SS and +0.9 ps hold on
   route-21), and the repair ECO will move them.
-* Mutants: the mutants check passes (27 of 30 over all modules, 19 of 20 in control
+* Mutants: the mutants check passes (27 of 30 over all modules, 19 of 20 in
+  control
   logic) and leaves four survivors, which by our reading no test at the pins
   can see. Mutant 16 removes the grant term of one lane, bank and row that no
   legal store uses (`python3 tests/grant_terms.py summary` counts 286 such
