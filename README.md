@@ -96,15 +96,14 @@ Each miss stands in `signoff/pending` with its figure.
 * Hold and setup margins are small (+2.5 ps setup at SS and +0.9 ps hold on
   route-21), and the repair ECO will move them.
 * Mutants: the mutants check passes (27 of 30 over all modules, 19 of 20 in
-  control
-  logic) and leaves four survivors, which by our reading no test at the pins
+  control logic) and leaves four survivors, which by our reading no test at the pins
   can see. Mutant 16 removes the grant term of one lane, bank and row that no
   legal store uses (`python3 tests/grant_terms.py summary` counts 286 such
   terms of 3,568). Mutant 14 keeps one row in `pass_rest` after its pass, so a
   bank writes the same bytes again; the sequencer's assertions catch it in a
   build with `--assert`, and the mutants run takes the RTL without them.
-  Mutant 7 holds the reset copy of one bank's write gate in reset, which keeps the gate
-  open, so the write registers also load in cycles where the SRAM ignores
+  Mutant 7 holds the reset copy of one bank's write gate in reset, which keeps
+  the gate open, so the write registers also load in cycles where the SRAM ignores
   them. Mutant 103 makes every E = 8 mask write also write mask bit 51 of its
   drain entry, which only a smaller element size reads, and such a store
   writes that bit from its own field 0 beat before its line is picked. The
