@@ -231,6 +231,13 @@ export DETAILED_ROUTE_END_ITERATION ?=
 export SKIP_INCREMENTAL_REPAIR = 0
 export SSI_GRT_REPAIR_ITERATIONS ?= 2000
 export SSI_GRT_SETUP_MARGIN ?= 60
+# repair_design at global route aims this many percent under the slew limit.
+# On route-21 the 566 pins over 0.32 ns at SS after the detailed route had
+# read 1.0 to 1.5 times less with global route parasitics (all but 31 of them
+# under the limit there), 1.25 times less for 366 of them; a 30% margin holds
+# 556 of the 566 at the same ratio, and 2,575 pins read over 0.224 ns at the
+# global route of route-21.
+export SSI_GRT_SLEW_MARGIN ?= 30
 
 # Timing ECO on the routed database (flow/eco.tcl): threshold-voltage swaps in
 # up to this many passes over this many worst endpoints each, the SL share of

@@ -61,3 +61,9 @@ if {[info exists ::env(SSI_GRT_REPAIR_ITERATIONS)] && [info commands ::repair_ti
     }
   }
 }
+
+# Slew margin of the stage's repair_design (the flow's SLEW_MARGIN), for this
+# stage only: extracted wires after the detailed route read slower than the
+# global route's estimate
+set ::env(SLEW_MARGIN) $::env(SSI_GRT_SLEW_MARGIN)
+puts "route_pre.tcl: repair_design slew margin $::env(SLEW_MARGIN)%"
