@@ -33,8 +33,8 @@ route: cts
 
 # ECO on the routed database, from the filled route to the database that the
 # final stage takes: threshold-voltage swaps (flow/eco.tcl, made by
-# flow/eco_apply.tcl), then, with SSI_ECO_REPAIR = 1 (the default since run
-# route-18), drivers stepped up, nets split and buffers for hold and setup
+# flow/eco_apply.tcl), then, with SSI_ECO_REPAIR = 1 (the default from run
+# route-18 to route-21), drivers stepped up, nets split and buffers for hold and setup
 # (flow/eco_repair.tcl), a detailed route of the nets that the repair changed
 # (flow/eco_route.tcl, run again by flow/eco_route.sh where it stops with
 # DRT-1231) and a second pass of swaps on the new wires. The clock window step
@@ -44,8 +44,11 @@ route: cts
 # SSI_ECO_REPAIR_ROUNDS = 2 repeats the repair, route and swaps on the first
 # round's database; its runs (route-19, and route-20 with the buffers at the
 # centre) were stopped in their route's first pass with the memory full.
+# The default is the swaps alone since route-22, whose incremental route of
+# the repair (10 threads) was ended by the kernel at 49 GB in its first pass;
+# the repair round last ran whole on route-18 (commit 4a0ae4e).
 ECO_REPORTS = $(WORK_HOME)/reports/asap7/ssi/base
-SSI_ECO_REPAIR ?= 1
+SSI_ECO_REPAIR ?= 0
 SSI_ECO_ROUTE_ALL ?= 0
 SSI_ECO_ROUTE_ATTEMPTS ?= 4
 SSI_ECO_REPAIR_ROUNDS ?= 1
