@@ -243,7 +243,9 @@ export SSI_GRT_SLEW_MARGIN ?= 30
 # up to this many passes over this many worst endpoints each, the SL share of
 # the standard cells kept under this percentage (the target allows 35), and a
 # hold swap only where the cell keeps this much setup slack (ps)
-export SSI_ECO_PASSES ?= 6
+# On route-22 the sixth setup pass still swapped five cells (-8.5 to -7.6 ps,
+# after the clock window step had cost 21 ps), so the passes go on to twelve.
+export SSI_ECO_PASSES ?= 12
 export SSI_ECO_PATHS ?= 3000
 export SSI_ECO_SLVT_MAX ?= 30
 export SSI_ECO_SETUP_KEEP ?= 40
