@@ -249,6 +249,10 @@ export SSI_ECO_PASSES ?= 12
 export SSI_ECO_PATHS ?= 3000
 export SSI_ECO_SLVT_MAX ?= 30
 export SSI_ECO_SETUP_KEEP ?= 40
+# The hold passes aim this many ps above zero (flow/eco.tcl): sign-off read
+# route-22's first final database 2.4 ps worse in hold at FF than the swap
+# pass's timer
+export SSI_ECO_HOLD_MARGIN ?= 5
 # Clock window step of flow/eco.tcl: port registers later than this (ps) after
 # the mean arrival of the port registers get faster clock cells above them,
 # where every port register below a cell arrives at least the floor (ps) after

@@ -353,6 +353,19 @@ for {set pass 1} {$pass <= $::env(SSI_ECO_PASSES)} {incr pass} {
   if {$swapped == 0} { break }
 }
 
+# Hold margin: the hold passes and the hold clock passes below work against
+# the SDC's hold uncertainty raised by SSI_ECO_HOLD_MARGIN ps, which is taken
+# back before the last summary. Sign-off read route-22's final database at
+# -2.2 ps of hold at FF where this timer read +0.2 ps.
+set sdc_file [open $::env(SSI_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {set_clock_uncertainty -hold (\S+) \[get_clocks clk\]} $sdc_text -> hold_uncertainty]} {
+  error "eco.tcl: no hold uncertainty of clk in $::env(SSI_SDC)"
+}
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(SSI_ECO_HOLD_MARGIN)}] [get_clocks clk]
+timing_summary "hold margin $::env(SSI_ECO_HOLD_MARGIN) ps"
+
 # Hold passes
 set keep $::env(SSI_ECO_SETUP_KEEP)
 for {set pass 1} {$pass <= $::env(SSI_ECO_PASSES)} {incr pass} {
@@ -456,6 +469,7 @@ proc hold_clock_passes {side} {
 }
 hold_clock_passes capture
 hold_clock_passes launch
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 if {$hold_clock_passes > 0} { window_summary "clock, after ECO" [port_offsets] }
 
 set after [timing_summary "routed, after ECO"]
