@@ -9,13 +9,12 @@ and port timing as the block's own timing model gives them, the reset and
 test rules, and what is not signed off yet.
 
 The committed views (``views/``) were built with ``make views
-VIEWS_RUN=route-21`` from run ``route-21``, the final database of the current
+VIEWS_RUN=route-22`` from run ``route-22``, the final database of the current
 RTL (commit ``a7f05a9``). That run took the RTL from synthesis to a final
-database with the ECO stage's threshold-voltage swaps but not its repair, and
-its sign-off ran in check groups, not as one whole run. It meets setup in
-``func`` by 2.5 ps at SS and hold by 0.9 ps, and misses setup in ``shift`` by
-145.8 ps at SS on the ``scan_en`` paths (run record route-21, section Sign-off
-on the final database, ``runs/route-21.rst``). The figures below are read from
+database with the ECO stage's threshold-voltage swaps, and the whole
+``signoff run`` on it meets setup and hold in both modes at SS, TT and FF,
+with 0.2 ps of setup at SS and 0.7 ps of hold at SS in ``func`` (run record
+route-22, section Sign-off, ``runs/route-22.rst``). The figures below are read from
 the views (``scripts/views/budgets.py`` and ``scripts/views/check_model.py``)
 unless a section names another source. **None of it is signed off**, and the
 views will be built again from the first database that passes sign-off.
@@ -165,7 +164,7 @@ its own fan-out needs.
 
 The static drop limit is 3% per rail, with each SRAM at 1.2 mW. The signoff
 command's ``ir`` check found 1.13% on ``VDD`` and 2.21% on ``VSS`` on run
-``route-21``'s final database, with the grid fed at its 32 M9 pins a rail and
+``route-22``'s final database, with the grid fed at its 32 M9 pins a rail and
 169.1 mW on the workload. Route-2's sparser grid had 7.61% and 8.08%. The
 parent's own drop to the block's M9 pins comes on top of these figures.
 
@@ -195,17 +194,17 @@ greatest as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
      - mean at the registers (ps)
      - greatest (ps)
    * - SS (0.63 V, 100 C)
-     - 285.8
-     - 328.4
-     - 418.1
+     - 303.7
+     - 341.7
+     - 464.4
    * - TT (0.70 V, 25 C)
-     - 231.0
-     - 260.4
-     - 345.0
+     - 243.1
+     - 270.6
+     - 370.4
    * - FF (0.77 V, 0 C)
-     - 198.1
-     - 222.9
-     - 308.0
+     - 204.1
+     - 230.1
+     - 320.0
 
 The mean is what the port budgets count from. Signoff's ``clocks`` check
 measures the port registers against it at SS, TT and FF (see What is not
@@ -222,15 +221,15 @@ pin. The margin below says how much of the budget the block leaves unused at
 the block's worst bit, from the model's figures and the mean arrival above,
 without derates:
 
-* input setup at SS: 937.5 - 28 - (328.4 + budget) - setup,
-* input hold at FF: 222.9 - hold - 8, for an external delay of 0,
-* output setup at SS: 328.4 + 937.5 - budget - 28 - delay, at 4 fF,
-* output hold at FF: delay - 222.9 - 8, at 4 fF.
+* input setup at SS: 937.5 - 28 - (341.7 + budget) - setup,
+* input hold at FF: 230.1 - hold - 8, for an external delay of 0,
+* output setup at SS: 341.7 + 937.5 - budget - 28 - delay, at 4 fF,
+* output hold at FF: delay - 230.1 - 8, at 4 fF.
 
-For example ``rb_data`` has a setup of 40.8 ps at SS at its worst bit. Its
-budget lets it arrive 375 ps after the mean arrival, which is 328.4 + 375 =
-703.4 ps after the edge at the ``clk`` pin, and the model needs it by
-937.5 - 40.8 - 28 = 868.7 ps, so 165.3 ps of the budget is left. In shift the
+For example ``rb_data`` has a setup of 41.7 ps at SS at its worst bit. Its
+budget lets it arrive 375 ps after the mean arrival, which is 341.7 + 375 =
+716.7 ps after the edge at the ``clk`` pin, and the model needs it by
+937.5 - 41.7 - 28 = 867.8 ps, so 151.1 ps of the budget is left. In shift the
 period is 5 ns and every port's budget 2,500 ps (``python3
 scripts/views/budgets.py views constraints/shift.sdc LOGS`` with the model
 sessions' logs).
@@ -245,84 +244,84 @@ sessions' logs).
      - margin setup / hold (ps)
    * - ``rb_data``, ``rb_emask``, ``rb_field``, ``rb_tag``
      - 375
-     - 40.8 / 184.6
+     - 41.7 / 188.1
      -
-     - 165.3 / 30.3
+     - 151.1 / 34.0
    * - ``rb_valid``
      - 375
-     - 39.8 / 148.7
+     - 80.2 / 155.1
      -
-     - 166.3 / 66.2
+     - 112.6 / 67.0
    * - ``rb_ready``
      - 375
      -
-     - 574.6 / 356.5
-     - 288.3 / 125.6
+     - 589.1 / 364.0
+     - 287.1 / 125.9
    * - ``desc_data``
      - 420
-     - 7.6 / 182.5
+     - -35.1 / 190.4
      -
-     - 153.5 / 32.4
+     - 182.9 / 31.7
    * - ``desc_valid``
      - 420
-     - 10.8 / 165.2
+     - -8.7 / 174.2
      -
-     - 150.3 / 49.7
+     - 156.5 / 47.9
    * - ``desc_ready``
      - 420
      -
-     - 547.0 / 345.4
-     - 270.9 / 114.5
+     - 567.8 / 353.0
+     - 263.4 / 114.9
    * - ``ln_data``, ``ln_be``, ``ln_addr``, ``ln_elem``, ``ln_tag``, ``ln_valid``
      - 470
      -
-     - 639.1 / 268.8
-     - 128.8 / 37.9
+     - 706.8 / 275.4
+     - 74.4 / 37.3
    * - ``ln_credit``
      - 470
-     - -112.7 / 145.6
+     - -122.3 / 148.1
      -
-     - 223.8 / 69.3
+     - 220.1 / 74.0
    * - ``flt_valid``, ``flt_tag``, ``flt_line``
      - 420
-     - -130.0 / 169.9
+     - -150.0 / 178.7
      -
-     - 291.1 / 45.0
+     - 297.8 / 43.4
    * - ``cmp_valid``, ``cmp_tag``, ``cmp_fault``, ``cmp_elem``
      - 420
      -
-     - 596.7 / 316.0
-     - 221.2 / 85.1
+     - 606.6 / 323.4
+     - 224.6 / 85.3
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - 515
-     - -21.3 / 166.0
+     - -25.7 / 184.4
      -
-     - 87.4 / 48.9
+     - 78.5 / 37.7
    * - ``reg_ack``, ``reg_rdata``
      - 515
      -
-     - 485.5 / 294.6
-     - 237.4 / 63.7
+     - 494.3 / 301.9
+     - 241.9 / 63.8
    * - ``rst_n``
      - 469 (2,500 in shift)
-     - 7.9 / 158.5
+     - 8.3 / 174.9
      -
-     - 104.2 / 56.4
+     - 90.5 / 47.2
    * - ``scan_in``
      - 469 (2,500 in shift)
-     - -89.6 / 173.3
+     - -105.5 / 170.5
      -
-     - 201.7 / 41.6
+     - 204.3 / 51.6
    * - ``scan_en``
      - 2,500 in shift
-     - 2,116.8 / 123.1
+     - 258.5 / 100.2
      -
-     - 26.8 / 91.8 in shift (without derates, see below)
+     - 1,871.8 / 121.9 in shift (without derates)
    * - ``scan_out``
      - 469 (2,500 in shift)
      -
-     - 613.2 / 304.8
-     - 155.7 / 73.9
+     - 613.2 / 310.6
+     - 169.0 / 72.5
 
 Each row gives the worst bit of its group, ``python3
 scripts/views/budgets.py views constraints/func.sdc LOGS`` prints each bus,
@@ -330,20 +329,18 @@ and ``python3 scripts/views/check_model.py build/views signoff/ssi.toml``
 prints every bus at every corner. What stands out:
 
 * Every margin in ``func`` is positive. The tightest are the hold margins of
-  ``rb_data`` (30.3 ps), ``desc_data`` (32.4 ps), ``rb_emask`` (37.3 ps) and
-  ``ln_data`` (37.9 ps) at FF for an external delay of 0, and the setup
-  margins of ``reg_we`` (87.4 ps) and ``reg_addr`` (90.6 ps) at SS.
+  ``desc_data`` (31.7 ps), ``rb_data`` (34.0 ps), ``ln_be`` (37.3 ps) and
+  ``reg_addr`` (37.7 ps) at FF for an external delay of 0, and the setup
+  margins of ``ln_data`` (74.4 ps) and ``reg_we`` (78.5 ps) at SS.
 * ``rst_n`` has only setup and hold arcs: no combinational path runs from it
   to a pin (the route-2 model had arcs of 103.5 and 74.3 ps to ``rb_ready``
   and ``desc_ready``).
-* ``scan_en`` drives every scan flop and clock gate. Its figures here
-  (2.12 ns of setup at SS, 26.8 ps left of its ``shift`` budget and 91.8 ps
-  of hold margin at FF) are those of the views script, without the derates.
-  Sign-off times ``scan_en`` in ``shift`` on the same database with the
-  derates. Hold then has 58.0 ps at FF and 149.3 ps at SS, but setup misses
-  by 145.8 ps at SS, because the net reaches the scan enables through a
-  serial chain of 37 buffers (run record route-21, section Sign-off on
-  the final database).
+* ``scan_en`` drives every scan flop and clock gate through a balanced tree
+  of five levels (1,171 buffers). Its figures here (258.5 ps of setup at SS,
+  1,871.8 ps left of its ``shift`` budget and 121.9 ps of hold margin at FF)
+  are those of the views script, without the derates. Sign-off times
+  ``scan_en`` in ``shift`` on the same database with the derates (see What
+  is not signed off).
 * The 80 unread inputs (``desc_data[127:78]``, ``reg_addr[1:0]`` and
   ``reg_wdata[31:4]``) have no arcs.
 
@@ -359,9 +356,8 @@ the clock period, so the 5 ns of ``shift`` changes nothing in the model. To
 show that the rest is unchanged, a TT model was written with the case kept
 (``SSI_VIEWS_FUNC_ONLY=1`` in ``scripts/views/model.tcl``) and compared arc by
 arc with the committed one. That was done on route-18's views, of the earlier
-RTL, and not repeated on route-21's. Its 2,144 arcs had the same values, and
-it lacked only the setup and hold arcs of ``scan_en``. Route-21's TT model
-also has 2,144 arcs.
+RTL, and not repeated on later views. Its 2,144 arcs had the same values,
+and it lacked only the setup and hold arcs of ``scan_en``.
 
 The models carry no derate, so the parent applies its own on-chip variation
 to the block as to its own cells, and 10% on whatever it reads from the SRAMs.
@@ -415,7 +411,7 @@ Scan and test
 Every flip-flop is a scan flop (SDFH, which has only a QN output), and the
 clock gates are opened by ``scan_en`` through their test enable. In mode
 ``shift`` the tester holds ``scan_en`` high and clocks ``clk`` at 200 MHz. The
-route-21 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 597 or
+route-22 database has 24 chains, ``scan_in[k]`` to ``scan_out[k]``, of 597 or
 598 flops, 14,329 flops in all, so one chain has 598 flops and 23 have 597
 (24 x 597 = 14,328). Each flop inverts, so the chain of 598 returns what was
 shifted in and a chain of 597 its complement. ``build/views/ssi_scan.csv``
@@ -423,11 +419,10 @@ names them and gives every chain's flops in shift order (instance, cell, and
 place), traced from the database through the SI pins and any buffers or
 inverters between them. The generator stops if a chain branches, breaks,
 loops or ends at another chain's ``scan_out``, or if a scan flop is on no
-chain. The route-21 final
+chain. The route-22 final
 netlist passes the scan shift simulation of every chain (``make scan-sim``).
-Note that ``scan_en`` needs its 2.12 ns at SS before the first capture edge
-by the views script, without derates. With the derates, sign-off finds its
-setup 145.8 ps short at SS (see Ports and budgets).
+Note that ``scan_en`` needs its 258.5 ps of setup at SS before each edge that
+it must meet, by the views script, without derates.
 
 SRAM view
 ---------
@@ -443,37 +438,31 @@ path starts or ends at a flip-flop, so no port arc runs through an SRAM.
 What is not signed off
 ----------------------
 
-The signoff command has not run whole on the current RTL. Its checks ran in
-groups on route-21's final database (``runs/route-21.rst``), not from a clean
-checkout and without ``--record``, and the open items stand in
-``signoff/pending``. For the parent they mean:
+The whole ``signoff run signoff/ssi.toml --record`` ran on route-22's final
+database (``runs/route-22.rst``) and ended open: every check passes but the
+goal ``bench_throughput_pct``, which stands in ``signoff/pending``. The
+project's own floorplan check is open on the die's aspect. For the parent
+they mean:
 
-* timing: setup and hold in ``func`` are met at SS, TT and FF with little
-  margin inside the block (2.5 ps of setup at SS and 0.9 ps of hold), and
-  hold is met in ``shift``.
-* ``scan_en``: with the derates, sign-off finds its setup in ``shift``
-  145.8 ps short at SS on 94 endpoints. The margins under Ports and budgets
-  are the views script's figures without derates.
-* slew: route-21 ran the ECO stage's swaps but not its repair, and 566 pins
-  exceed the 0.32 ns slew limit at SS (worst 0.467 ns), 268 at TT and 241 at
-  FF. One pin, the root delay cell of ``scan_en``, is over its capacitance
-  limit (25.0 fF at SS).
-* clocks: every port register is within 43.1 ps of the mean arrival at SS,
-  which leaves the parent 46.875 - 43.1 = 3.8 ps of the window. At TT and FF
-  ``u_sequencer.bank_row[75]`` is 51.3 ps and 58.4 ps after the mean, so
-  there the block already uses more than the whole window. Clock slew passes
-  (40.0 ps at TT).
+* timing: setup and hold are met in both modes at SS, TT and FF, with little
+  margin inside the block (0.2 ps of setup at SS, 0.7 ps of hold at SS and
+  2.7 ps at FF), so the parent should not count on slack inside the block.
+* ``scan_en``: with the derates, its setup in ``shift`` has 1,770.4 ps at SS
+  (sign-off; it is the worst path of the mode), and its hold has 89.8 ps at
+  FF and 187.2 ps at SS (a query of mode ``shift`` on the final database with
+  the flow's extracted parasitics, one corner a session).
+* clocks: every port register is within 41.0 ps of the mean arrival at
+  SS, 39.3 ps at TT and 41.1 ps at FF, which leaves the parent the
+  rest of the 46.875 ps window. Clock slew passes (51.1 ps at TT).
+* slew and capacitance: no pin over the limits at any corner (worst slew
+  0.318 ns at SS).
 * throughput: the bench's rate is 85.5% against the rule's 100%.
 * aspect: the die misses the required 2.5:1 (see Outline and pins).
-
-Routing, DRC (the kit's deck on 108 of the 540 windows), LVS (traced metal),
-static drop, power, gatesim, structure and the RTL and netlist equivalence
-checks pass on route-21's final database.
 
 The views themselves have two open points. The abstract and the models have
 not been read into a parent flow yet, and the only read-back on their own (the
 abstract and the three models by OpenROAD, the models by Yosys) was of
-route-18's views, of the earlier RTL. Route-21's models pass
+route-18's views, of the earlier RTL. Route-22's models pass
 ``check_model.py`` at SS, TT and FF. The abstract's
 obstructions also name the threshold implant layers, as
 ``write_abstract_lef`` writes them.

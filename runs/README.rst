@@ -7,10 +7,8 @@ after it. Overflow is the global placer's final overflow for the placement
 runs and the global router's overflowing edges for the route runs. Figures
 marked extracted come from the whole ``signoff run`` on the final database.
 ``signoff.csv`` is written by ``signoff run signoff/ssi.toml --record``: by
-the whole run of route-2, and since renewed from route-21's groups (``--only
---record`` in worktrees of their own, each group's changed rows copied into
-this file: bench, synthesis cells, cell area, wire length, power, slack and
-the timed endpoints and exceptions).
+the whole run of route-2, renewed from route-21's groups, and since written
+by the whole run on route-22's final database.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +310,12 @@ the timed endpoints and exceptions).
      - 0 after eight passes (1 h 10 min at 10 threads, 46.8 GB peak); 566 slew pins at SS
      - 98,440 at synthesis, 41.81% placed
      - route-21.rst
+   * - route-22
+     - the RTL of commit ``a7f05a9`` with the balanced ``scan_en`` tree and the 30% slew margin at global route, from synthesis to a final database with the swaps (the repair ECO's route ended by the kernel at 49 GB)
+     - +0.2 at SS in ``func``, +1,770.4 at SS in ``shift`` (signoff, extracted)
+     - 0
+     - +0.7 at SS, +2.7 at FF (signoff, both modes)
+     - 0 (37.02% of the capacity)
+     - 0 after eight passes (1 h 13 min at 10 threads, 46.7 GB peak); no slew or capacitance pin over
+     - 98,440 at synthesis, 42.18% placed
+     - route-22.rst
