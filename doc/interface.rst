@@ -313,9 +313,10 @@ example, a store whose last credit and a fault for it both come in ``c``
 completes in ``c + 3``.
 
 A store that sends no line (``vl = 0``, ``vstart >= vl``, or a descriptor
-error) completes by cycle ``d + 11``, where ``d`` is the cycle in which its
-descriptor is accepted, when the block holds no other store and any beats of
-the store are offered from ``d`` on. Behind another store it completes in the
+error) completes by cycle ``d + 11``, or seven cycles after its last beat is
+taken if that is later, where ``d`` is the cycle in which its descriptor is
+accepted, when the block holds no other store and any beats of the store are
+offered from ``d`` on. Behind another store it completes in the
 cycle after that store's completion if that is later. Cycles with
 ``flt_valid`` high delay it as above.
 
